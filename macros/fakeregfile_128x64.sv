@@ -1,0 +1,36 @@
+// ============================================================================
+// fakeregfile_128x64.sv : simulation model of the 128x64 1R1W register file
+// ============================================================================
+
+// Pins as in the macro's LEF. wmask_in selects the bits that a write changes.
+// A read at the edge of a write to the same word returns the old word. Read
+// data is unknown after a read edge without ren_in.
+module fakeregfile_128x64 (
+  output logic [63:0]  rdata_out,
+  input  logic [6:0]   raddr_in,
+  input  logic [6:0]   waddr_in,
+  input  logic         ren_in,
+  input  logic         wen_in,
+  input  logic [63:0]  wdata_in,
+  input  logic [63:0]  wmask_in,
+  input  logic         rclk,
+  input  logic         wclk
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
