@@ -1,0 +1,244 @@
+// ============================================================================
+// odp_csr.sv : register port, configuration and event counters
+// ============================================================================
+
+module odp_csr
+  import sneffels_odp_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 32
+) (
+  input  logic                     core_clk,
+  input  logic                     core_reset_n,
+  input  logic                     csr_clk,
+  // The raw pin feeds both the asynchronous synchronizer here and the
+  // synchronous bridge into core_clk.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                     csr_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                     scan_en,
+  input  logic                     csr_req,
+  output logic                     csr_ack,
+  input  logic                     csr_write,
+  input  logic [CSR_ADDR_W-1:0]    csr_addr,
+  input  logic [CSR_DATA_W-1:0]    csr_wdata,
+  output logic [CSR_DATA_W-1:0]    csr_rdata,
+  input  logic                     init_done,
+  input  logic                     queue_full,
+  input  logic [COUNTERS-1:0]      events,
+  output logic                     prefetch_enable,
+  output logic [THRESHOLD_W-1:0]   threshold
+);
+
+  // --------------------------------------------------------------------------
+  // Register-port clock side
+  // --------------------------------------------------------------------------
+
+  logic csr_reset_n;
+  logic acknowledge;
+
+  odp_reset_sync u_csr_reset_sync (
+    .clk         (csr_clk),
+    .reset_in_n  (csr_rst_n),
+    .reset_out_n (csr_reset_n)
+  );
+
+  // The second synchronizer flop is the csr_ack register.
+  odp_sync_bit u_acknowledge_sync (
+    .clk      (csr_clk),
+    .reset_n  (csr_reset_n),
+    .data_in  (acknowledge),
+    .data_out (csr_ack)
+  );
+
+  // --------------------------------------------------------------------------
+  // Core clock side of the handshake
+  // --------------------------------------------------------------------------
+
+  logic port_reset_n;
+  logic request_synced;
+  logic request_delayed;
+  logic core_ready;
+  logic access;
+  logic read_access;
+  logic write_access;
+
+  // Register-port reset in core_clk
+  odp_reset_bridge u_port_reset_bridge (
+    .clk         (core_clk),
+    .reset_in_n  (csr_rst_n),
+    .reset_out_n (port_reset_n)
+  );
+
+  // Request synchronizer
+  odp_sync_bit u_request_sync (
+    .clk      (core_clk),
+    .reset_n  (port_reset_n),
+    .data_in  (csr_req),
+    .data_out (request_synced)
+  );
+
+  // One stage more on the request than on the bridged reset, so that a
+  // register-port reset that falls no later than csr_req rises always reaches
+  // the handshake before the request does, whichever way the synchronizers
+  // resolve.
+  always_ff @(posedge core_clk) begin
+    if (!port_reset_n) begin
+      request_delayed <= 1'b0;
+    end else begin
+      request_delayed <= request_synced;
+    end
+  end
+
+  // A request waits while the core is in reset or initializing. The
+  // qualifier is registered because core_reset_n asserts asynchronously, and
+  // the acknowledge and read-data flops must agree on whether an access took
+  // place.
+  always_ff @(posedge core_clk) begin
+    if (!port_reset_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_reset_n & init_done;
+    end
+  end
+
+  // Access strobes
+  assign access       = request_delayed & ~acknowledge & core_ready & port_reset_n;
+  assign read_access  = access & ~csr_write;
+  assign write_access = access & csr_write;
+
+  // Acknowledge register
+  always_ff @(posedge core_clk) begin
+    if (!port_reset_n) begin
+      acknowledge <= 1'b0;
+    end else if (access) begin
+      acknowledge <= 1'b1;
+    end else if (!request_delayed) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  logic count_enable;
+  logic gate_enable;
+  logic gated_clk;
+
+  // Open in either reset, for an access and for counted events
+  assign gate_enable = ~core_reset_n
+                     | ~port_reset_n
+                     | (request_delayed & ~acknowledge)
+                     | (count_enable & (|events));
+
+  odp_clock_gate u_clock_gate (
+    .clk       (core_clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Configuration registers
+  // --------------------------------------------------------------------------
+
+  // Write decode
+  logic control_write;
+  logic threshold_write;
+  logic counter_clear;
+
+  assign control_write   = write_access & (csr_addr == CSR_CONTROL);
+  assign threshold_write = write_access & (csr_addr == CSR_THRESHOLD);
+  assign counter_clear   = write_access & (csr_addr == CSR_COUNTER_CLEAR);
+
+  // CONTROL and THRESHOLD
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      prefetch_enable <= 1'b1;
+      count_enable    <= 1'b1;
+      threshold       <= THRESHOLD_W'(THRESHOLD_DEFAULT);
+    end else begin
+      if (control_write) begin
+        prefetch_enable <= csr_wdata[CONTROL_PREFETCH_ENABLE];
+        count_enable    <= csr_wdata[CONTROL_COUNT_ENABLE];
+      end
+      if (threshold_write) begin
+        threshold <= csr_wdata[THRESHOLD_W-1:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Event counters
+  // --------------------------------------------------------------------------
+
+  logic [CSR_DATA_W-1:0] counter [COUNTERS];
+
+  // A clear beats an event in the same cycle
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    always_ff @(posedge gated_clk) begin
+      if (!core_reset_n) begin
+        counter[index] <= '0;
+      end else if (counter_clear) begin
+        counter[index] <= '0;
+      end else if (count_enable && events[index]) begin
+        counter[index] <= counter[index] + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  logic [CSR_DATA_W-1:0] read_value;
+  logic [CSR_DATA_W-1:0] read_data;
+
+  // Read multiplexer
+  always_comb begin
+    read_value = '0;
+    case (csr_addr)
+      CSR_ID: begin
+        read_value = {ID_CODE, 8'(TRACKER_DEPTH), 8'h00};
+      end
+      CSR_CONTROL: begin
+        read_value[CONTROL_PREFETCH_ENABLE] = prefetch_enable;
+        read_value[CONTROL_COUNT_ENABLE]    = count_enable;
+      end
+      CSR_THRESHOLD: begin
+        read_value[THRESHOLD_W-1:0] = threshold;
+      end
+      CSR_STATUS: begin
+        read_value[STATUS_INIT_DONE]  = init_done;
+        read_value[STATUS_QUEUE_FULL] = queue_full;
+      end
+      CSR_REQUESTS:        read_value = counter[EVENT_REQUEST];
+      CSR_HITS:            read_value = counter[EVENT_HIT];
+      CSR_MISSES:          read_value = counter[EVENT_MISS];
+      CSR_PREFETCHES:      read_value = counter[EVENT_PREFETCH];
+      CSR_FAULTS:          read_value = counter[EVENT_FAULT];
+      CSR_PAGE_REQUESTS:   read_value = counter[EVENT_PAGE_REQUEST];
+      CSR_REPLAYS:         read_value = counter[EVENT_REPLAY];
+      CSR_ERRORS:          read_value = counter[EVENT_ERROR];
+      CSR_PROTOCOL_ERRORS: read_value = counter[EVENT_PROTOCOL_ERROR];
+      CSR_INVALIDATIONS:   read_value = counter[EVENT_INVALIDATION];
+      CSR_STALL_CYCLES:    read_value = counter[EVENT_STALL];
+      default: ;
+    endcase
+  end
+
+  // Reset by the register port only, so that a core reset keeps the data of
+  // a raised acknowledge. A write loads zero.
+  always_ff @(posedge gated_clk) begin
+    if (!port_reset_n) begin
+      read_data <= '0;
+    end else if (read_access) begin
+      read_data <= read_value;
+    end else if (write_access) begin
+      read_data <= '0;
+    end
+  end
+
+  assign csr_rdata = read_data;
+
+endmodule
