@@ -45,7 +45,7 @@ module sneffels_odp
   output logic                     ats_inv_ready,
   input  logic [PASID_W-1:0]       ats_inv_pasid,
   input  logic [PAGE_W-1:0]        ats_inv_page,
-  input  logic                     ats_inv_global,
+  input  logic                     ats_inv_all_pages,
   output logic                     ats_inv_done,
 
   // PRI page request

@@ -121,7 +121,7 @@ package sneffels_odp_pkg;
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    logic                global;
+    logic                all_pages;
     logic [PAGE_W-1:0]   page;
     logic [PASID_W-1:0]  pasid;
   } ats_inv_t;
