@@ -401,13 +401,13 @@ The hub sends invalidations of one page or of every page.
      - in
      - 20
      - ``core_clk``
-     - PASID of the page. Ignored when ``ats_inv_global`` is 1.
+     - PASID of the page. Ignored when ``ats_inv_all_pages`` is 1.
    * - ``ats_inv_page``
      - in
      - 52
      - ``core_clk``
-     - Virtual page. Ignored when ``ats_inv_global`` is 1.
-   * - ``ats_inv_global``
+     - Virtual page. Ignored when ``ats_inv_all_pages`` is 1.
+   * - ``ats_inv_all_pages``
      - in
      - 1
      - ``core_clk``
@@ -676,9 +676,9 @@ is answered by one pulse of ``ats_inv_done`` at edge d, with d greater than i.
 from edge d + 1.
 
 A page invalidation removes the translation of that PASID and page. A global
-invalidation removes every translation, and ``dma_req_ready`` is low while it
-sweeps the 256 cache sets. Both mark the matching open tracker entries stale
-(section 2.3). No response given at or after edge d carries a translation that
+invalidation (``ats_inv_all_pages`` = 1) removes every translation, and
+``dma_req_ready`` is low while it sweeps the 256 cache sets. Both mark the
+matching open tracker entries stale (section 2.3). No response given at or after edge d carries a translation that
 the invalidation removed, whether it came from the cache or from a completion
 of a request that was outstanding when the invalidation was accepted.
 Responses given before edge d may carry it. Parked requests, page requests and
@@ -1171,7 +1171,8 @@ Register-port reset alone
 through a two-flop synchronizer on ``csr_clk``. It reaches the core side of the
 handshake through a two-flop synchronizer on ``core_clk`` without asynchronous
 clear, so the core side is cleared within four ``core_clk`` edges after
-``csr_rst_n`` falls. ``csr_ack`` is low from the moment ``csr_rst_n`` falls.
+``csr_rst_n`` falls. ``csr_ack`` is low from the first ``csr_clk`` edge after
+``csr_rst_n`` falls.
 
 Both sides of the handshake are cleared, so a request cut short by the reset
 is never performed once the reset has reached the core side. An access that
