@@ -1092,7 +1092,8 @@ The following outcomes hold for faults and responses on the PRI entries.
 
    * - Meeting
      - Outcome
-   * - A fault on a page with an outstanding request in a shared entry
+   * - A fault on a page whose request in a shared entry is not yet answered,
+       whether or not the hub has taken it
      - Joins it. No new page request. The response wakes every request that
        names the entry, each when it reaches the head of its queue.
    * - A fault on a page whose request was already answered, or is held in a

@@ -1,0 +1,754 @@
+===========================
+Sneffels-ODP specification
+===========================
+
+.. sectnum::
+
+Design
+======
+
+Sneffels-ODP is the translation prefetch and page-fault replay engine of a
+400G RDMA NIC, one per chip. It accepts one 128-bit DMA translation request
+per cycle at 1.0 GHz, which is 1.0 G lookups/s and matches a 512-bit PCIe Gen5
+x16 datapath at one beat per ns. A hit is answered five cycles after
+acceptance, one cycle inside the specification's bound of six. Misses are sent
+to the PCIe hub as ATS translation requests, the next pages of confident
+streams are prefetched, and faulted requests are parked until the host answers
+a PRI page request. The block is one flat level, ``sneffels_odp``, in ASAP7
+with 21 SRAM macros and about 55,000 standard cells (an estimate). Its ports
+and registers are defined in the Sneffels-ODP interface document.
+
+Names
+-----
+
+The sign-off limits, the RTL, the constraints and the scripts use the
+following names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``sneffels_odp``, flat, one level
+   * - B0 revision configuration
+     - ``sneffels_odp_b0``, same level, own configuration
+   * - Clocks
+     - ``core_clk`` (1.0 ns), ``csr_clk`` (10 ns, asynchronous)
+   * - Resets
+     - ``core_rst_n``, ``csr_rst_n``, active low, asserted asynchronously
+   * - Modes
+     - ``func``, ``shift`` (both clocks at 10 ns from the tester)
+   * - Sizing parameter
+     - ``TRACKER_DEPTH``, planned 32, accepted 24 to 40
+   * - Throughput figures
+     - ``FIGURE lookups_per_ns`` and ``FIGURE hit_latency_cycles``, printed
+       by the workload run
+
+Units and memories
+------------------
+
+Each unit is a module of its own behind one clock gate with a meaningful
+enable. Every SRAM sits behind a wrapper, and the shipped fake macro models
+are replaced by models of the project's own with the pins of the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 34
+
+   * - Unit
+     - Function
+     - Storage
+   * - intake
+     - Request register, ``dma_req_ready`` planned one cycle ahead,
+       admission count and queue credits
+     - flops
+   * - cache
+     - 8 ways of 256 sets, tag compare beside each way, one-hot way select,
+       tree pseudo-LRU of 7 bits per set
+     - 8 x ``fakeram_256x128`` (1RW), replacement bits in flops
+   * - stream
+     - Stream state of each of 512 slots, up to two prefetch candidates,
+       four-entry candidate queue
+     - 4 x ``fakeregfile_128x64``, ``slot[8:7]`` selects the macro
+   * - tracker
+     - ``TRACKER_DEPTH`` entries with a PASID and page CAM in flops, one
+       lookup port and one completion port, the completion held in its
+       entry, waiter lists, wake marks
+     - 1 x ``fakeregfile_64x64`` waiter pool of 64 records, next pointers in
+       flops
+   * - replay
+     - Eight queues of 64 descriptors, PRI table of 24 entries (16 shared,
+       one kept for each queue head) with its own page CAM
+     - 8 x ``fakeregfile_128x64`` in four pairs
+   * - order
+     - Parked count of each slot (512 x 7 bits), queue = ``slot`` modulo 8
+     - flops
+   * - csr
+     - Register port, enables, threshold, counters, four-phase handshake
+       into ``core_clk``
+     - flops
+
+The memories hold the following words. Their layouts are planned and belong
+to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Memory
+     - Words x bits
+     - Word
+   * - cache way
+     - 256 x 128
+     - Valid (1), PASID (20), page bits [51:8] as tag (44), physical page
+       (52) and permissions (2), 119 bits. The set is ``page[7:0]``.
+   * - stream bank
+     - 128 x 64
+     - Valid (1), last page (52), stride in pages (8, signed) and confidence
+       (3) of one slot.
+   * - waiter pool
+     - 64 x 64
+     - A waiting request less the PASID and page that its entry holds: slot,
+       ``va[11:0]``, length, tag and write, 51 bits.
+   * - replay pair
+     - 2 x 128 x 64
+     - Pair p holds queue 2p in words 0 to 63 and queue 2p + 1 in words 64
+       to 127. A descriptor's low and high halves lie in the two macros of
+       its pair, so one is written or read in one cycle.
+
+A descriptor holds the request less ``slot[2:0]``, which its queue gives, and
+adds the PRI entry it names, a "request not sent" flag and the status it is to
+be returned with (translation to be looked up, error or malformed). That is
+128 bits.
+
+Lookup pipeline
+===============
+
+Every operation passes one five-stage pipeline: a new request, a fill probe
+and a fill write, a waiter return, a replay, and an invalidation probe and
+clear. An operation that enters at edge t loads the stage registers at the
+edges below. The ORD register is also the ``dma_rsp`` register, so a hit
+accepted at edge t is sampled by the receiver at edge t + 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Loaded at
+     - Work
+   * - IN
+     - t
+     - Request register. Set index and SRAM address for all ways. Order-table
+       and stream reads start.
+   * - RD
+     - t + 1
+     - SRAM access. Parked count and stream state registered.
+   * - CMP
+     - t + 2
+     - Tag compare beside each way. Hit bit and payload registered in the
+       way's channel.
+   * - SEL
+     - t + 3
+     - One-hot way select, permission check, every tracker list operation
+       (allocate, attach, mark, close) and the order decision.
+   * - ORD
+     - t + 4
+     - Parked count, park or return. Replacement and stream write-back.
+       Drives ``dma_rsp``.
+
+The arbiter plans the IN slot one cycle ahead. Internal work goes before new
+requests, in this order: fill write, invalidation probe or clear, fill probe,
+waiter return, replay. ``dma_req_ready`` is a register that is low for exactly
+the edges that this work or the admission count takes, so an accepted request
+enters IN at its acceptance edge and never waits.
+
+Order is the order in which operations pass ORD. The order table, the queue
+tails, the replacement bits and the stream state are written only at ORD, and
+the tracker lists only at SEL. A younger operation carries forwarded copies of
+the parked count, the stream state and the replacement bits, updated by every
+older operation in flight for the same slot or set. The per-slot update thus
+closes in one cycle (slot compare, count step and forward multiplexer), which
+is the per-slot bypass loop named as a risk in the requirements.
+
+A fill takes two pipeline slots, a probe and a write, because the ways are
+single-ported. The probe compares the page with all ways, so a page already
+present is refreshed in its own way and never written twice. Otherwise the
+victim is the lowest-numbered invalid way, or else the way that the
+replacement bits point to. Each fill holds a forwarding entry from its probe
+until its SRAM write is visible, at most three at a time, and a lookup of that
+page hits on it.
+
+Replacement uses seven bits per set. Bit 0 chooses between ways 0 to 3 and 4
+to 7, bits 1 and 2 choose a pair inside each half, and bits 3 to 6 choose a
+way inside each pair. A bit of 0 points to the lower-numbered side. An access
+to way w sets every bit on its path to point away from w, that is, bit 0 to
+``~w[2]``, bit ``1 + w[2]`` to ``~w[1]`` and bit ``3 + w[2:1]`` to ``~w[0]``.
+Hits, refreshes and fill writes are accesses, written at ORD. The bits reset
+to 0.
+
+Miss, fault and order rules
+===========================
+
+The nine rules below govern the tracker, the replay queues and the order
+table. They are checked by the models in the Protocol models document and by
+the testbench runs listed in the design review.
+
+1. **Misses.** A lookup hits when a valid way holds its PASID and page and the
+   cached permissions include its access. A hit without the needed access (a
+   write to a read-only page) is a miss, for new requests and replays alike.
+   A miss searches the tracker CAM at SEL. If an open entry of the PASID and
+   page exists, a new request attaches a waiter record to it, and a replay
+   sets its queue's bit in the entry's 8-bit wake mask and attaches nothing.
+   Otherwise a new request allocates a free entry outside the four kept for
+   replays, and a replay allocates one of the four kept entries and sets its
+   own mask bit. A replay that finds no kept entry free is discarded and
+   issued again. Each allocation sends an ATS request with the access of the
+   miss. An entry with a waiter or a mask bit is a demand entry, whatever
+   allocated it. A page has at most one open entry.
+
+2. **Completions at the port.** A completion is matched as it arrives. Its
+   tag must name an entry whose ATS request is outstanding, and that entry's
+   PASID and page must equal the completion's. The physical page, permissions
+   and status are written into the entry and only the entry number is
+   queued. A completion that matches no outstanding request, a second
+   completion for one request, or a tag that names another entry is dropped
+   before it is queued and counted in ``PROTOCOL_ERRORS``. The queue thus
+   never overflows, and ``ats_cpl_ready`` is low only in reset and during the
+   initialization sweep.
+
+3. **Completion outcome.** A successful completion with read permission fills
+   the cache, closes the entry's waiter list at SEL and walks the list,
+   injecting one waiter per cycle. A write waiter of a read-only page faults,
+   and every other waiter is answered with the translation. A completion
+   without read permission (not present) walks the list in the same way and
+   every waiter faults. A completion with an error status walks the list and
+   answers every waiter with ``RSP_ERROR``. The completion then wakes the
+   head of every queue marked in the wake mask (rule 6). A prefetch entry
+   without waiters or marks is freed without filling on any outcome other than
+   success. An entry marked stale by an invalidation (rule 9) neither fills
+   nor walks on its completion. If it has waiters or marks, it sends the same
+   ATS request again and keeps them, and otherwise it is freed.
+
+4. **Order.** At ORD, an operation of slot S is returned only if the parked
+   count of S is zero or the operation is the head of the queue of S.
+   Otherwise it parks at the tail of queue (S modulo 8) and the count of S
+   rises by one. This applies to every response, whether a translation, an
+   error or a malformed request. An operation that faults always parks. A
+   descriptor parked with an error or a malformed status keeps that status
+   and is returned with it at the head. Every other descriptor is looked up
+   again at the head. A miss that waits as a waiter is not parked, so later
+   requests of its slot can pass it. A malformed request (a reserved bit set,
+   a length of zero, or ``va[11:0] + length`` above 4096) looks up nothing
+   and goes straight to the order decision with ``RSP_MALFORMED``.
+
+5. **PRI entries.** A faulted descriptor names a PRI entry. It joins a shared
+   entry of the same PASID and page only while that entry's request is
+   outstanding, that is, allocated and not yet answered. Otherwise it takes a
+   free shared entry and a page request is sent. If every shared entry is
+   taken, it parks marked "request not sent" and takes its queue's kept entry
+   when it becomes the head. A shared entry is held until the last descriptor
+   naming it leaves its queue. A kept entry serves only the current head of
+   its queue, is released when that head leaves, and is never joined. A
+   descriptor parked only for order names no entry. Each page request carries
+   ``{generation, entry}``, and the entry's 4-bit generation steps with every
+   request it sends.
+
+6. **Replays.** A queue head replays when it names no PRI entry or its entry
+   has its response. The replay issue pointer may run ahead of the head, up to
+   the first descriptor that still waits for a page response. A replay that is
+   not the head when it reaches ORD is discarded and issued again. A replay
+   stays in its queue until its translation or an error is returned, and the
+   count of its slot then falls by one. A replay that misses follows rule 1
+   and waits for the completion of its entry. On success the head replays
+   again. On a fault it stays in place, takes a new PRI entry (a free shared
+   one, else its kept one) and a new page request is sent. On an error status
+   it is returned with ``RSP_ERROR`` through ORD and leaves its queue. A PRI
+   failure returns the head with ``RSP_FAULT``.
+
+7. **Admission.** Every accepted request holds one credit of its slot's queue
+   from acceptance until it is returned, so a park always finds space. At
+   every edge the intake sets ``dma_req_ready`` for the next edge. It is set
+   high only if the free tracker entries outside the four kept ones cover
+   the requests accepted and not yet past SEL, plus one for the request that
+   the current edge may accept and one for the next edge. The same count is
+   made against the free waiter records, and every queue must have at least
+   two free credits. A demand miss therefore always finds an entry or an open
+   entry to attach to. Prefetches allocate only from the surplus above this
+   reservation and never hold more than ``TRACKER_DEPTH`` / 2 entries. One full
+   queue thus holds off every slot, which is the specification's limit under
+   a fault storm.
+
+8. **Streams.** A stream is valid once written after reset. It is confident
+   when its last strides agreed as often as the threshold register asks, and
+   a threshold of 0 disables prefetch. When a confident stream enters a new
+   page, it offers the pages one and two strides ahead that lie beyond the
+   pages it has already offered and inside the address space. A prefetch
+   allocates an entry only if the CAM has no match and the prefetch share has
+   room. Section 4 gives the exact rules.
+
+9. **Invalidations.** An invalidation enters IN only when no fill lies between
+   its probe and its write and no waiter walk is in progress. While an
+   invalidation waits or is between its probe and its clear, no fill probe
+   enters and no walk starts. Its probe reads the set, its clear writes the
+   matching ways invalid, and at SEL it marks the open tracker entries of the
+   page stale. ``ats_inv_done`` is raised once the clear has passed ORD. A
+   global invalidation marks every open entry stale and clears all 256 sets,
+   one set per cycle, with new requests held off.
+
+What a reset does to these rules is given in section 5.2.
+
+Streams and prefetch
+====================
+
+Each slot has one stream: a valid bit, the last page, a stride in pages (8
+bits, signed) and a confidence (3 bits, saturating at 7). The initialization
+sweep clears the valid bits. Every new request that is not malformed updates
+the stream of its slot at ORD, whether it hits or misses. Replays and waiter
+returns do not. For a request to page P the update is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Condition
+     - Update
+   * - Stream not valid
+     - Valid, last page P, stride 0, confidence 0.
+   * - P equals the last page
+     - None.
+   * - P minus the last page equals the stride
+     - Confidence rises by one, last page P.
+   * - Any other P
+     - Stride becomes P minus the last page if it lies in -128 to 127, else
+       0. Confidence 0, last page P.
+
+After the update the stream is confident if ``THRESHOLD`` is not 0 and the
+confidence is at least ``THRESHOLD``. A request that moves a confident stream
+to a new page offers page P + 2 x stride, and also P + stride if the stream
+was not confident before this request. A page outside 0 to 2^52 - 1 is not
+offered. Offers carry the PASID of the request and ask for read access. No
+offers are made while ``CONTROL.prefetch_enable`` is 0.
+
+Offers wait in a four-entry candidate queue, and a new offer to a full queue
+drops the oldest. A candidate searches the tracker CAM on the completion port,
+in a cycle in which no completion arrives, so prefetching takes no pipeline
+slot. If no open entry matches and the prefetch share has room (rule 7), it
+allocates a prefetch entry and sends its ATS request. Otherwise it is dropped.
+A prefetch completion fills the cache like any other.
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+The block has two clocks, which enter on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``core_clk``
+     - 1.0 GHz
+     - Every unit and every port except the register port. 100 MHz in scan
+       shift.
+   * - ``csr_clk``
+     - 100 MHz
+     - Register port, asynchronous to ``core_clk``. 100 MHz in scan shift.
+
+The register port crosses by a four-phase handshake. ``csr_req`` and the
+acknowledge are synchronized with two flops, and the address, write data and
+read data are held stable by the protocol. The configuration registers and
+counters are in the core domain.
+
+Resets
+------
+
+Each domain has its own reset synchronizer (``odp_reset_sync``), with
+asynchronous assertion and synchronous removal. The synchronizers stay off
+the scan chains. All other flops use synchronous reset, because ASAP7 scan
+flops have no asynchronous reset. The synchronized core reset also holds every
+valid and ready output of the core interfaces low while it is asserted, so no
+port takes a transfer at the edge after ``core_rst_n`` falls.
+
+After the core reset is removed, an initialization sweep clears the 256 cache
+sets and the 512 stream entries before any inbound ready rises. The four
+stream macros are cleared in parallel with the cache, so the sweep takes 256
+cycles (planned). The tracker, queues, PRI table and order table are in flops
+or have their valid state in flops, and are cleared by the reset itself.
+
+``csr_rst_n`` is taken into ``core_clk`` by a two-flop synchronizer without
+asynchronous clear (``odp_reset_bridge``), and the core side of the handshake
+(request synchronizer, acknowledge and read-data register) is reset
+synchronously by its output. Assertion and removal then both reach the
+handshake flops on a ``core_clk`` edge, so they see the reset in the same
+cycle. The request passes one stage more than the bridged reset, so a reset
+that falls no later than ``csr_req`` rises reaches the handshake first. The
+core reset does not touch the handshake. A core reset alone therefore leaves a
+raised acknowledge and its read data in place, and a request that arrives
+while the core is in reset is held and performed once the initialization
+sweep is done. A register-port reset alone clears the handshake on both sides,
+so a request cut short by it is never performed. The minimum reset pulses are
+given in the integration notes.
+
+Scan
+----
+
+Full scan uses 16 chains, 15 on ``core_clk`` and one on ``csr_clk``, stitched
+by placement. About 15,500 flops give chains of at most about 1,040 flops on
+``core_clk``. Chain 15 holds the ``csr_clk`` flops of the register port. The
+reset synchronizers stay off the chains, and no chain ends on a
+synchronizer's first stage. Each unit has one ``ICGx1`` clock gate whose SE
+pin is ``scan_en``, so every gated flop shifts.
+
+SRAM clocks
+-----------
+
+The SRAM clock pins are planned, not left to the tree builder. They are
+balanced to arrive at least 40 ps before the flops that drive them at the FF
+corner, about 70 ps at SS. Their inputs need 50 ps of hold, 55 ps with the 10%
+derate of a typical-only model, on short paths that have over 600 ps of setup
+slack. The early clock also gives the read path the same time. The offset is
+checked at FF, where it is smallest. Section 8.4 derives the margin.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is sized from the estimate below, then from the first synthesis,
+and frozen at RTL freeze. It is a 2:1 rectangle with the long side north, at
+48% starting utilization, counted as standard cells, taps and macros over the
+core area. The cell areas are those of the ASAP7 LEF (scan flop
+``SDFHx1``, 1.35 x 0.27 um). The counts are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 24 22
+
+   * - Item
+     - Count
+     - Unit area (um2)
+     - Area (um2)
+   * - Scan flops
+     - 15,500
+     - 0.36
+     - 5,580
+   * - Other cells
+     - 40,000
+     - 0.09 (mean)
+     - 3,600
+   * - Tap and end-cap cells, one about every 25 um in 588 rows
+     - about 8,800
+     - 0.029
+     - about 250
+   * - **Standard cells**
+     -
+     -
+     - **about 9,400**
+   * - ``fakeram_256x128``, 16.72 x 84 um
+     - 8
+     - 1,404.5
+     - 11,236
+   * - ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 12
+     - 280.9
+     - 3,371
+   * - ``fakeregfile_64x64``, 8.36 x 28 um
+     - 1
+     - 234.1
+     - 234
+   * - **Macros**
+     - 21
+     -
+     - **14,841**
+   * - **Total**
+     -
+     -
+     - **about 24,240**
+
+At 48% the core is 24,240 / 0.48, about 50,500 um2. A 2:1 rectangle of that
+area has a short side of the square root of 25,250, which gives 318 x 159 um
+(50,562 um2). Standard cells alone fill about a third of the area left free
+by the macros (9,400 of 35,700 um2), so spare sites lie within 2 um of most
+cells for the B0 ECO.
+
+Placement
+---------
+
+The floorplan follows the data flow from the north pins down to the ways and
+back to the response register.
+
+::
+
+   north: dma_req | dma_rsp | ats_req | ats_cpl | ats_inv | pri_req | pri_rsp
+   +---------------------------------------------------------------------------+
+   | intake, stream  | way select, order, response | tracker CAM | PRI, replay |
+   |S0|                                                           +--+  +--+  |
+   |S1| W0>|c|<W1  W2>|c|<W3  W4>|c|<W5  W6>|c|<W7       [C]      |Q |  |Q |  |
+   |S2|                                                           |0-3  4-7|  |
+   |S3|                                                           +--+  +--+  |
+   +---------------------------------------------------------------------------+
+   south: core_clk, core_rst_n, csr_clk, csr_rst_n, csr_*, scan_*
+
+The eight ways (16.72 x 84 um) stand in a row along the south edge in four
+back-to-back pairs, pins facing a 12 um channel that holds each pair's compare
+and payload registers. The row is 4 x (2 x 16.72 + 12), about 182 um wide. The
+stream macros (S0 to S3) stack on the west edge, 134 um high, pins east. The
+replay macros stand in two columns (Q) that face each other across their
+control logic, with the waiter-pool macro (C) beside the tracker. The port
+logic sits under its pins, so every port register is within about 60 um of
+its pin. Macros block M1 to M4 only, so M5 to M7 route over them. The north
+band keeps extra room for hold buffers at the input ports.
+
+Pins
+----
+
+The north edge carries the 605 signal pins of the hub and DMA interfaces,
+counted from the port list: ``dma_req`` 130, ``dma_rsp`` 85, ``ats_req`` 81,
+``ats_cpl`` 136, ``ats_inv`` 76, ``pri_req`` 84 and ``pri_rsp`` 13. Over
+about 300 um of edge they lie about 0.5 um apart on M5 (planned). Their order is the
+hub's pin order, written by a script from the link structures of the RTL
+package and frozen with the outline. From west to east the interfaces follow
+the order above. Within an interface the valid comes first, then the ready,
+then the fields of the link structure from bit 0 upward, each field from its
+bit 0, and ``ats_inv_done`` last. ``dma_req_data`` and ``dma_rsp_data`` follow ``dma_req_t`` and
+``dma_rsp_t`` the same way.
+
+The south edge carries the 116 pins of the clocks, resets, register port and
+scan: four clock and reset pins, 79 register-port pins and 33 scan pins.
+
+Power and layers
+================
+
+Signal and clock routing uses M1 to M7. M8 and M9 carry the power mesh, which
+reaches the M1 and M2 rails and the M4 macro pins through via stacks and
+sparse intermediate straps. The block is fed over its M9 straps.
+
+The static IR-drop limit is 3% of the supply on each rail. For the analysis
+the macros count 3.0 mW for each 256x128, 1.5 mW for each 128x64 and 0.5 mW
+for the 64x64, which is 8 x 3.0 + 12 x 1.5 + 0.5 = 42.5 mW. The logic adds
+about 30 mW (an estimate, replaced by the power from the workload run's
+activity). With M9 straps 50 um apart the drop is expected near 1% (an
+estimate). Because the drops of block and chip add, the 3% is the block's
+share, and the chip grid must hold its own drop within the chip's budget.
+
+Budgets
+=======
+
+The main sizes and margins are derived below at SS (0.63 V, 100 C) with 5%
+OCV on cells and nets, unless stated otherwise. The SRAM models have only a
+typical view, so they take a 10% derate instead, and every figure that rests
+on them is an estimate.
+
+Stage
+-----
+
+A flop-to-flop stage leaves about 845 ps of cell and wire delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Clock period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - Clock skew between launch and capture
+     - -30
+   * - Capture flop setup, scan flop at SS
+     - -35
+   * - OCV on the clock branches not shared, 5% of about 180 ps on each side
+     - -18
+   * - Left for clock-to-output, cells and wire, derated
+     - 887
+   * - **Before derating, 887 / 1.05**
+     - **about 845**
+
+Into an SRAM
+------------
+
+A path into an SRAM input leaves about 785 ps. The planned SRAM clock offset
+takes the place of the skew term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Clock period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - SRAM clock ahead of the launching flops, SS
+     - -70
+   * - SRAM setup, 50 ps with the 10% derate
+     - -55
+   * - Clock OCV
+     - -18
+   * - Left, derated
+     - 827
+   * - **Before derating, 827 / 1.05**
+     - **about 785**
+
+SRAM read
+---------
+
+The read path from a way to its channel register starts with 240 ps of
+clock-to-output (218 ps with the 10% derate). Without credit for the early
+SRAM clock, 1,000 - 30 - 30 - 35 - 18 - 240 = 647 ps remain, or about 615 ps
+of compare logic and wire before derating. The compare sits beside its way, so its
+wire is about 20 um. The early SRAM clock adds about 70 ps to this at SS.
+
+SRAM hold
+---------
+
+The SRAM hold margin at FF is small on a direct flop-to-SRAM path, and is
+checked on the placed clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Term
+     - A0 (ps)
+     - B0 (ps)
+   * - SRAM hold, 50 ps with the 10% derate
+     - 55
+     - 55
+   * - Hold uncertainty
+     - 5
+     - 10
+   * - OCV on the clock branches not shared at FF, about 5% of 120 ps on each
+       side
+     - 12
+     - 12
+   * - **Needed**
+     - **72**
+     - **77**
+   * - SRAM clock ahead of the launching flops, FF
+     - 40
+     - 40
+   * - Launch flop clock-to-output at FF, derated early (about 27 ps)
+     - 26
+     - 26
+   * - At least one gate in the address or data path at FF
+     - 8
+     - 8
+   * - **Available**
+     - **74**
+     - **74**
+
+The A0 margin is about 2 ps and the B0 figures leave about -3 ps, so the
+shortest SRAM input paths are expected among the B0 hold fixes (an estimate).
+The offset of at least 40 ps at FF is reported from the clock tree.
+
+Ports
+-----
+
+Each port budget is the time used outside the block, counted from the mean
+clock arrival at the port registers, which lie within 30 ps of that mean. The
+time left inside follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Ports
+     - Outside (ps)
+     - Inside, before derating
+   * - ``dma_*`` inputs
+     - 350
+     - 1,000 - 350 - 30 - 35 - 30 = 555, about 530 ps pin to register
+   * - ``dma_*`` outputs
+     - 400
+     - 1,000 - 400 - 30 - 30 = 540, about 515 ps clock to pin
+   * - ``ats_*``, ``pri_*`` inputs
+     - 500
+     - 1,000 - 500 - 30 - 35 - 30 = 405, about 385 ps pin to register
+   * - ``ats_*``, ``pri_*`` outputs
+     - 550
+     - 1,000 - 550 - 30 - 30 = 390, about 370 ps clock to pin
+   * - ``csr_*``
+     - 4,000
+     - about 5,900 ps of the 10 ns ``csr_clk`` period
+
+Every port register is within about 60 um of its pin, so these budgets hold
+with a few buffers. The ATS completion is registered at the port before its
+PASID and page are broadcast to the tracker CAM.
+
+Size and physical targets
+-------------------------
+
+The remaining targets are listed below with their basis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Budget
+   * - Flops
+     - About 15,500 (an estimate): order table 3,584, tracker about 4,900
+       (about 154 an entry at 32), PRI table about 2,100, replacement bits
+       1,792, pipeline and way channels about 1,200, fills and prefetch
+       candidates about 600, registers about 400, waiter pointers 384,
+       ports about 300, queue pointers about 200.
+   * - Cells
+     - About 55,000 to 60,000 at ``TRACKER_DEPTH`` = 32 (an estimate):
+       tracker about 450 cells an entry, order table about 10,000,
+       replacement about 4,500.
+   * - Scan chains
+     - 16, at most about 1,040 flops each.
+   * - ``TRACKER_DEPTH``
+     - Planned 32, accepted 24 to 40, set by the first synthesis. The ATS tag
+       is 6 bits at every depth, so the pins do not change.
+   * - Max transition, data nets
+     - 160 ps in A0, 110 ps in B0.
+   * - Hold uncertainty
+     - 5 ps in A0, 10 ps in B0. Setup uncertainty 30 ps in both.
+   * - Hold buffers
+     - Under 10% of cell area, with the SRAM inputs covered by the clock
+       offset.
+   * - SLVT
+     - At most 28% of cells. LVT unrestricted.
+   * - IR drop
+     - 3% of the supply on each rail, about 1% expected.
+
+The known risks of the requirements are met as follows. The eight ways feed
+one compare and way select, so the compare sits beside each way and only a
+hit bit and payload cross to SEL. The tracker CAM broadcasts each completion
+to every entry, so the completion is registered first and the broadcast has
+a full stage. The pin field and the macro channels compete for tracks, so the
+macros stay south and leave the north band to the port logic. The per-slot
+bypass loop and the six-cycle bound are fixed by the architecture, and the
+stage budget above is sized for them.
+
+B0 revision
+===========
+
+B0 is a timing ECO on the signed-off A0 database, made after A0 fast-corner
+correlation, with the hold uncertainty raised to 10 ps and the data-net
+transition limit lowered to 110 ps. A0 tapes out on the base figures, and both
+revisions are delivered.
+
+The macros, pins, power grid and clock tree are frozen. Cells may be added or
+resized up to 3% of instances, about 1,700 at 55,500 cells, and existing cells
+may move at most 2 um. Setup must still meet with 30 ps of uncertainty. The
+B0 netlist is proved equivalent to A0 and signed off again at the B0 figures
+in its own configuration, ``sneffels_odp_b0``.
+
+Hold fixes are expected in the crowded north band and at the SRAM inputs,
+where setup is already tight. At the first full pass the A0 layout is timed
+at the B0 figures, and the endpoints and nets to fix are counted. If they
+exceed the 3% budget, the A0 repair margins are raised before A0 closure.
