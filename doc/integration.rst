@@ -1,0 +1,236 @@
+===============================
+Sneffels-ODP integration notes
+===============================
+
+.. sectnum::
+
+Sneffels-ODP sits between the DMA engines of the NIC and the PCIe hub. It
+takes translation requests from the DMA side on ``dma_req``, answers them on
+``dma_rsp``, and talks to the hub over the ATS request, completion and
+invalidation ports and the PRI page request and response ports. A register
+port on its own clock serves software. The block is one flat macro,
+``sneffels_odp``, with its wide ports on the north edge facing the hub and its
+clocks, resets, register port and scan on the south edge. The ports and
+registers are defined in the Sneffels-ODP interface document, and the design
+in the Sneffels-ODP specification. The notes below cover what the chip must
+provide and what it can expect.
+
+Clocks
+======
+
+The block takes two clocks, both on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Functional
+     - Notes
+   * - ``core_clk``
+     - 1.0 GHz
+     - Times every port except the register port. 100 MHz in scan shift.
+   * - ``csr_clk``
+     - 100 MHz
+     - Times the register port. Asynchronous to ``core_clk``, with no phase
+       relation needed. 100 MHz in scan shift.
+
+The crossing between the two clocks is inside the block, through two-flop
+synchronizers on the register handshake. The chip needs no constraint between
+the clocks beyond declaring them asynchronous.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and removed
+synchronously inside the block. No order between them is required. At power-up
+both are asserted with the clocks running, and either may be released first.
+The translation ports become ready within 300 ``core_clk`` cycles after
+``core_rst_n`` rises, once the initialization sweep is done.
+
+Each reset must be held low for at least the pulse below, with both clocks
+running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - One ``core_clk`` period.
+   * - ``csr_rst_n``
+     - Three ``csr_clk`` periods and four ``core_clk`` periods, because it is
+       taken into ``core_clk`` by a synchronizer without asynchronous clear.
+
+The hub's ATS and PRI state must be reset with ``core_rst_n``, by the same
+reset or one that covers it. A core reset discards every request in flight
+inside the block, so no answer to an ATS or page request made before a core
+reset may arrive after it. An answer that still arrives names nothing
+outstanding and is dropped and counted in ``PROTOCOL_ERRORS``. It can also
+land on a new request that reused its tag or index, so the hub reset is a
+rule, not a recommendation. Likewise the DMA side gets no response for a
+request accepted before a core reset, and must abandon such requests.
+
+A reset of one domain alone has the following effect. The interface document,
+section 7, gives the port-level detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``core_rst_n`` alone
+     - ``csr_rst_n`` alone
+   * - Translation ports
+     - Every valid and ready low at once. Requests in flight discarded.
+       Ready again after the initialization sweep.
+     - Not affected.
+   * - Configuration registers and counters
+     - Back to reset values. A write made before the reset is undone.
+     - Not affected.
+   * - Register handshake
+     - Not reset. A raised ``csr_ack`` and its read data stay. A request
+       that arrives meanwhile is performed after the sweep.
+     - Cleared on both sides. A request cut short is never performed.
+       ``csr_req`` must be low while ``csr_rst_n`` is low.
+   * - Hub
+     - Must be reset with it.
+     - Not affected.
+
+Software that resets the core alone must write ``CONTROL`` and ``THRESHOLD``
+again afterwards if it wants values other than the reset values.
+
+Pins
+====
+
+The north edge carries the 605 signal pins of ``dma_req``, ``dma_rsp``,
+``ats_req``, ``ats_cpl``, ``ats_inv``, ``pri_req`` and ``pri_rsp``, from west
+to east in that order. Within each interface the pins follow the hub's pin
+order, which is generated from the link structures of the RTL package and
+frozen with the outline (specification, section 6.3). The hub should be placed
+north of the block, with its own pins in the same order, so that the links
+route straight across without crossing.
+
+The south edge carries ``core_clk``, ``core_rst_n``, ``csr_clk``,
+``csr_rst_n``, the register port and ``scan_en``, ``scan_in[15:0]`` and
+``scan_out[15:0]``, 116 pins in all. Signal routing inside the block uses M1
+to M7, and M8 and M9 carry its power mesh.
+
+Port timing
+===========
+
+Each port budget is the delay that the outside may use, counted from the mean
+clock arrival at the block's port registers, which lie within 30 ps of that
+mean. An input budget is the latest arrival of the input after the launching
+edge. An output budget is the time that the outside needs before the
+capturing edge. The block is signed off with these budgets, a ``BUFx4`` driver
+on every input and a 10 fF load on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 16 36
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Clock
+   * - ``dma_req_*``, ``dma_rsp_*``
+     - 350
+     - 400
+     - ``core_clk``, 1.0 ns
+   * - ``ats_*``, ``pri_*``
+     - 500
+     - 550
+     - ``core_clk``, 1.0 ns
+   * - ``csr_*``
+     - 4,000
+     - 4,000
+     - ``csr_clk``, 10 ns
+   * - Every port in scan shift
+     - 4,000
+     - 4,000
+     - both clocks, 10 ns
+
+The minimum input delay is 0, so an input may change at the clock edge, and
+the outside's hold requirement on outputs is 0. ``csr_rdata`` is launched in
+the core domain and held stable by the handshake. It may be sampled only while
+``csr_ack`` is high.
+
+``dma_rsp`` has no ready. The DMA side must accept a response in every cycle,
+up to one per cycle at full rate.
+
+Power
+=====
+
+The block is fed over its M9 straps, which the chip grid must reach. The
+static IR-drop limit of 3% on each rail is the block's share of the chip's
+budget, because the drops of block and chip add, and the chip grid must keep
+its own drop within what remains. For the chip's analysis the macros count
+42.5 mW, and the logic about 30 mW (an estimate) until the power from the
+workload run's activity replaces it.
+
+Scan
+====
+
+The block has full scan with 16 chains. Chains 0 to 14 shift on ``core_clk``
+and chain 15 on ``csr_clk``, both at 100 MHz in shift mode. ``scan_in[i]``
+feeds chain i and ``scan_out[i]`` ends it. ``scan_en`` selects shift on every
+scan flop and opens every unit clock gate (SE pin), so it must be low in
+functional operation and distributed as a buffered net. Chains hold at most
+about 1,040 flops each (planned). The order of each chain follows placement
+and is delivered with the netlist.
+
+The reset synchronizers are off the chains. Both resets must be held inactive
+during scan test, so that the synchronizer outputs stay constant through
+shift and capture.
+
+Throughput and stalls
+=====================
+
+With no internal work, the block accepts one request per cycle and returns
+one hit per cycle, five cycles after acceptance. Fills, waiter returns,
+replays and invalidations each take one input slot, during which
+``dma_req_ready`` is low. Misses, faults and prefetches otherwise run beside
+the lookups. ``STALL_CYCLES`` counts the cycles in which ``dma_req_ready`` is
+low after the initialization sweep.
+
+Under a fault storm the replay queues limit intake. Each of the eight queues
+serves the slots with equal ``slot`` modulo 8 and has 64 credits, one held by
+every request of those slots from acceptance to response. Two credits of every
+queue are kept free, so one queue with 63 requests in flight holds
+``dma_req_ready`` low for every slot. Intake then waits until the host answers
+page requests and the queue drains. This is the specification's stated limit.
+``STATUS.queue_full`` shows the condition. Spreading the faulting slots over
+the queues delays the stall but does not remove it, because the ready is
+shared by all slots. The tracker and the waiter pool hold ``dma_req_ready``
+low in the same way when misses outrun the hub.
+
+Hand-off views
+==============
+
+Both revisions, A0 and B0, are delivered with the views below. The Makefile
+builds them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - Merged layout of the block with its macros.
+   * - LEF
+     - Abstract with the outline, pins, power straps on M8 and M9, and
+       obstructions.
+   * - Liberty
+     - Timing views of the block at the slow, fast and typical corners, from
+       the routed database. Paths through the SRAMs rest on their
+       typical-only models with a 10% derate, so those figures are estimates.
+   * - Netlist
+     - Verilog netlist of the routed block, with scan chains stitched.
+   * - SPEF
+     - Extracted parasitics of the routed block at each corner.
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes, arranged by clock and
+       interface, with the port budgets above.
