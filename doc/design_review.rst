@@ -1,0 +1,325 @@
+==========================
+Sneffels-ODP design review
+==========================
+
+.. sectnum::
+
+The architecture plan was reviewed against the requirements before any design
+work, by working concrete cases through it. Each finding below came with a
+failing case, and the plan was fixed before the RTL was started. A second plan
+review then worked the miss, fault and replay rules and the register-port
+reset through further cases. Its fixes are the settled rules S1 to S6, which
+the specification states as part of its rules 1, 5, 6 and 7 and its reset
+section.
+
+Rules and sections in the tables are those of the Sneffels-ODP
+specification. Every finding names the testbench run (``+test=NAME``), model
+or flow report that covers it. The Protocol models document describes the models. The status
+column reads "planned" until the run has been seen to pass on the design.
+
+Plan review
+===========
+
+The plan review reported the following findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 27 8 25 23 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - O1, L3
+     - A fill probe of page P passes SEL, then an invalidation of P reads the
+       set before the fill is written. It finds nothing and reports done,
+       and the fill then writes P, so P is translated after its
+       invalidation.
+     - serious
+     - Rule 9. Fills and invalidations are interlocked where they enter the
+       pipeline, and no invalidation enters while a fill is open or a walk
+       runs.
+     - ``invalidate``, with invalidations 0 to 4 cycles after a completion
+       of the same page. Pipeline model.
+     - planned
+   * - O2
+     - A demand miss attaches to an open prefetch of the next page. The
+       prefetch completion faults and is dropped, so the demand request is
+       never answered.
+     - serious
+     - Rules 1 and 3. An entry with a waiter is a demand entry, and only a
+       prefetch without waiters is dropped.
+     - ``prefetch``, with a demand miss attached to a prefetch whose
+       completion faults. Message model.
+     - planned
+   * - O3
+     - A miss matches entry E at SEL and would write its waiter at ORD, in
+       the cycle in which E's fill closes the list at SEL. The waiter is never
+       walked, or is answered with the page of a reused entry.
+     - serious
+     - Section 2 and rule 1. Allocate, attach and close all happen at SEL.
+     - ``miss_merge``, with a miss of P one cycle before P's fill. Pipeline
+       model.
+     - planned
+   * - O4
+     - A replay misses after a successful page response, and its completion
+       faults again. The head parks a second copy that names an answered PRI
+       entry, repeats its ATS request and can overflow the queue.
+     - serious
+     - Rule 6. The head stays in place, takes a new PRI entry and sends a new
+       page request.
+     - ``fault_replay``, with a host that takes the page back after
+       answering success. Message model.
+     - planned
+   * - O5, B1
+     - A hit accepted while a fill or a walk holds the first stage waits in a
+       skid buffer and is answered after seven or more cycles.
+     - serious
+     - Section 2. ``dma_req_ready`` is planned one cycle ahead, so an
+       accepted request enters at once, and the ORD register drives
+       ``dma_rsp``, so a hit takes five cycles.
+     - Latency assertion on every hit in every run, with fills, walks and
+       replays interleaved. ``workload`` goal
+       ``bench_max_hit_latency_cycles``.
+     - planned
+   * - L1
+     - A fault on page P joins PRI entry e after e was answered. The
+       descriptor replays at once, faults again and loops without a new page
+       request.
+     - serious
+     - Rule 5. A fault joins only an entry whose request is not yet
+       answered.
+     - ``fault_replay``, with a second fault on an answered page. Message
+       model.
+     - planned
+   * - L2
+     - The head of queue 0 is parked for order only, and the 16 shared PRI
+       entries are held by descriptors behind it. The head replays and
+       faults, finds no entry, and nothing moves.
+     - serious
+     - Rule 5. 24 entries, 16 shared and one kept for each queue head. A
+       fault with no shared entry free parks as "request not sent".
+     - ``resources_full``, filling every shared entry behind an
+       order-parked head whose replay faults. Message model with a kept
+       entry.
+     - planned
+   * - L4
+     - A core reset while the acknowledge crosses to ``csr_clk`` makes it
+       pulse with cleared read data. A short request cut by ``csr_rst_n`` is
+       still performed by the core.
+     - serious
+     - Section 5.2. The core side of the handshake is reset by the
+       synchronized ``csr_rst_n`` only, and a request is held while the core
+       is in reset.
+     - ``core_reset``, with a core reset in each of the four handshake
+       phases. ``csr_reset``, with a request in flight. Both with an access
+       in the first cycle after the reset ends.
+     - planned
+   * - L5
+     - After a core reset alone, a page response for an index used before the
+       reset lands on a new fault that reused the index, and an invalidation
+       accepted before the reset is never completed.
+     - serious
+     - The hub's ATS and PRI state is reset with ``core_rst_n``, an
+       integration rule. Answers that name nothing outstanding are dropped
+       and counted.
+     - ``core_reset`` in mid-traffic with a hub model that resets with the
+       core. ``protocol_errors``, with injected stray answers that must be
+       dropped and counted.
+     - planned
+   * - B2
+     - Storage alone gives about 14,000 flops, and with pipeline and register
+       flops about 15,500, so 55,000 to 60,000 cells. At 48% the outline is
+       about 318 x 159 um, not 304 x 152 um.
+     - serious
+     - Sections 6.1 and 8.6. The completion is held in its
+       tracker entry, and the first synthesis sets ``TRACKER_DEPTH`` and the
+       outline.
+     - First synthesis cell and area count in the run records, with the
+       depth chosen. Outline frozen at RTL freeze.
+     - planned
+   * - B3
+     - A0 repaired exactly to 5 ps hold and 160 ps transition leaves about
+       1,000 endpoints under 10 ps and many nets over 110 ps, well over 3% of
+       instances for B0.
+     - serious
+     - Section 9. The A0 layout is timed at the B0 figures at
+       the first full pass and the fixes are counted. The A0 repair margins
+       are raised if the count exceeds the budget.
+     - B0 timing and transition report on the A0 layout at the first full
+       pass, with the count against 3%.
+     - planned
+   * - B4
+     - Prefetch candidates have no CAM port, so each page crossing takes a
+       pipeline slot, giving 0.73 to 0.80 lookups/ns on 512-byte streams.
+     - serious
+     - Section 4. Candidates queue and search the CAM on the completion port
+       in cycles without a completion.
+     - ``workload`` with prefetching streams, goal
+       ``bench_lookups_per_ns``.
+     - planned
+   * - O-m1
+     - Only the head replays, one every five cycles, so a slot that keeps
+       sending after a fault fills its queue.
+     - minor
+     - Rule 6. The replay issue pointer runs ahead of the head, and a replay
+       that is not the head at ORD is discarded.
+     - ``fault_replay`` reports the replay rate.
+     - planned
+   * - O-m2
+     - Back-to-back fills share one forwarding register, so a lookup misses
+       and sends a duplicate ATS request.
+     - minor
+     - Section 2. One forwarding entry for each open fill, up to three.
+     - ``miss_merge``, with back-to-back completions and lookups and no
+       duplicate ATS request.
+     - planned
+   * - O-m3, L-m6
+     - An error response to a slot with parked work passes that work.
+     - minor
+     - Rule 4 covers every response.
+     - ``order``, with an ATS error on a later miss of a slot with parked
+       work.
+     - planned
+   * - L-m1
+     - Duplicate completions can overflow an always-ready completion queue.
+     - minor
+     - Rule 2. Completions are matched at the port and duplicates dropped
+       before they are queued.
+     - ``protocol_errors``, with duplicate and unmatched completions.
+     - planned
+   * - L-m3
+     - One full queue holds ``dma_req_ready`` low for every slot.
+     - minor
+     - None. The per-slot order rule needs the space. It is stated as the
+       limit under a fault storm.
+     - ``resources_full`` shows the stall under a fault storm and its
+       recovery.
+     - planned
+   * - L-m4
+     - Depths above 32 would need a sixth ATS tag bit after the pins are
+       frozen.
+     - minor
+     - The ATS tag is 6 bits at every depth.
+     - Trial synthesis at depths 24 and 40.
+     - planned
+   * - L-m5
+     - A threshold of 0 makes every first access confident and can prefetch
+       past the top of the address space.
+     - minor
+     - Rule 8 and section 4. Streams have a valid bit, a threshold of 0
+       disables prefetch, and no page past the top is offered.
+     - ``prefetch``, with a threshold of 0 and a stream at the top of the
+       address space.
+     - planned
+   * - B-m5
+     - The 880 ps stage budget leaves out OCV on the clock and the SRAM
+       setup.
+     - minor
+     - Sections 8.1 and 8.2. 845 ps a stage, 785 ps into an
+       SRAM.
+     - Placed timing at SS.
+     - planned
+   * - B-m6
+     - The SRAM clock offset had no corner, and at FF it shrinks to about
+       38 ps.
+     - minor
+     - Section 5.4. At least 40 ps at FF, checked there.
+     - Clock-tree report of the SRAM clock offsets at FF.
+     - planned
+
+Second plan review
+==================
+
+The second plan review reported the following cases. Each held for the plan,
+and each fix is now a rule of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 25 21 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - A read caches page P read-only, then a write of slot 5 hits P. Taken
+       as a fault, it parks and sends a page request with write. The host
+       grants it, but a page response does not change the cache, so the
+       replay hits the same read-only entry and faults again. The write never
+       finishes, its queue fills, and intake stops for every slot.
+     - serious
+     - S1, in rule 1. A hit without the needed permission is a miss, for
+       replays too. It fetches the page with write access, and the fill
+       refreshes the cached way in place.
+     - ``review_cases``, a write to a page cached read-only, as a new request
+       and as a replay.
+     - planned
+   * - 2
+     - At depth 32, sixteen prefetches and twelve demand misses are open, so
+       only the four replay entries are free. The demand share still shows
+       room and ready stays high. The next miss to a new page finds no entry
+       at SEL and is lost or takes a replay entry. A prefetch can also take
+       the last entry between admission and SEL.
+     - serious
+     - S2, in rule 7. Admission counts the free entries outside the kept
+       four against every request not yet past SEL and the two that the
+       registered ready may still admit. Prefetches use only the surplus.
+     - ``resources_full``, with that mix of prefetches and misses followed by
+       misses to new pages. An assertion that every miss at SEL finds an
+       entry or an open entry.
+     - planned
+   * - 3
+     - Queue 0 holds head H on page A in its kept entry, then N on page B
+       marked "request not sent". D faults on A and joins the kept entry.
+       When A is granted and H leaves, N needs the kept entry that D still
+       names. Holding it hangs the queue, and reusing it can hand D the
+       failure of B.
+     - serious
+     - S3, in rule 5. Faults join only shared entries, each held until its
+       last descriptor leaves. A kept entry serves the current head alone and
+       is never joined. The message model holds a queue of three.
+     - ``review_cases``, with that queue and a host that grants A and
+       refuses B. Message model.
+     - planned
+   * - 4
+     - Slots 0 and 1 in queues 0 and 1 are parked on page P and share one PRI
+       entry. Both replay after the response and miss. The second finds the
+       first's tracker entry open. Attaching a waiter answers it twice, and
+       taking another kept entry leaves two open entries for P.
+     - serious
+     - S4, in rules 1 and 6. A replay miss on an open entry sets its queue's
+       bit in the entry's wake mask and attaches no waiter. The completion
+       wakes every marked head.
+     - ``review_cases``, with that pair of slots. ``fault_replay``. Pipeline
+       model.
+     - planned
+   * - 5
+     - A head replays after a successful page response, misses, and its
+       completion has an error status. It is not a waiter, so no error is
+       returned, and it replays and gets the same error forever. The queue
+       fills and intake stops, while messages keep moving.
+     - serious
+     - S5, in rule 6. An error on a completion that wakes a head returns
+       that head with ``RSP_ERROR`` and removes it from its queue.
+     - ``review_cases``, with an error completion for a replay miss. The
+       head is answered once and the queue drains.
+     - planned
+   * - 6
+     - A register write has been performed, and the synchronized request and
+       the acknowledge are both high. ``csr_rst_n`` falls just before a
+       ``core_clk`` edge and, asserted asynchronously, clears the acknowledge
+       but not the request flop, so the core performs the access again. A
+       flop can also go metastable into a configuration write enable.
+     - serious
+     - S6, in section 5.2. ``csr_rst_n`` reaches the core side of the
+       handshake through a two-flop synchronizer without asynchronous clear.
+       It must be low for at least 3 ``csr_clk`` and 4 ``core_clk``
+       periods.
+     - ``csr_reset``, with ``csr_rst_n`` falling at every offset of a
+       ``core_clk`` cycle after a performed write. No access may repeat.
+     - planned

@@ -1,0 +1,33 @@
+======================
+Sneffels-ODP documents
+======================
+
+Sneffels-ODP is the translation prefetch and page-fault replay engine of a
+400G RDMA NIC. Its documents are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Document
+     - File
+     - Contents
+   * - Sneffels-ODP specification
+     - `specification.rst <specification.rst>`_
+     - Design, pipeline, miss, fault and order rules, floorplan, clocking,
+       budgets and the B0 revision.
+   * - Sneffels-ODP interface
+     - `interface.rst <interface.rst>`_
+     - Ports, transfers, registers, the outcome where requests meet, and
+       resets at the ports.
+   * - Sneffels-ODP integration notes
+     - `integration.rst <integration.rst>`_
+     - Clocks, resets, pins, port budgets, power, scan, stalls and hand-off
+       views.
+   * - Protocol models
+     - `models.rst <models.rst>`_
+     - The models of the messages and of the pipeline, and what they check.
+   * - Sneffels-ODP design review
+     - `design_review.rst <design_review.rst>`_
+     - Findings of the plan reviews, their fixes and the runs that cover
+       them.
