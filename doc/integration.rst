@@ -45,7 +45,7 @@ Resets
 Both resets are active low, asserted asynchronously and removed
 synchronously inside the block. No order between them is required. At power-up
 both are asserted with the clocks running, and either may be released first.
-The translation ports become ready within 300 ``core_clk`` cycles after
+The translation ports become ready within 600 ``core_clk`` cycles after
 ``core_rst_n`` rises, once the initialization sweep is done.
 
 Each reset must be held low for at least the pulse below, with both clocks

@@ -1186,9 +1186,9 @@ After each reset
 
 After ``core_rst_n`` rises, the core clears the 256 cache sets and the 512
 stream entries. ``dma_req_ready``, ``ats_cpl_ready``, ``ats_inv_ready`` and
-``pri_rsp_ready`` then rise together, at most 300 ``core_clk`` cycles after
-``core_rst_n`` rises. A transfer at the first edge at which they are high is
-taken. The cache is empty at that point, so a request accepted there misses
+``pri_rsp_ready`` then rise, each at most 600 ``core_clk`` cycles after
+``core_rst_n`` rises. A transfer at the first edge at which its ready is high
+is taken. The cache is empty at that point, so a request accepted there misses
 and is sent to the hub like any other. A register request held during the
 reset is performed once the sweep is done.
 

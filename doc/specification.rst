@@ -160,8 +160,9 @@ accepted at edge t is sampled by the receiver at edge t + 5.
        Drives ``dma_rsp``.
 
 The arbiter plans the IN slot one cycle ahead. Internal work goes before new
-requests, in this order: fill write, invalidation probe or clear, fill probe,
-waiter return, replay. ``dma_req_ready`` is a register that is low for exactly
+requests, in this order: a fill write or an invalidation clear, which each
+follow their probe by four slots, an initialization step, a waiter return, an
+invalidation probe, a fill probe and a replay. ``dma_req_ready`` is a register that is low for exactly
 the edges that this work or the admission count takes, so an accepted request
 enters IN at its acceptance edge and never waits.
 
@@ -177,7 +178,8 @@ A fill takes two pipeline slots, a probe and a write, because the ways are
 single-ported. The probe compares the page with all ways, so a page already
 present is refreshed in its own way and never written twice. Otherwise the
 victim is the lowest-numbered invalid way, or else the way that the
-replacement bits point to. Each fill holds a forwarding entry from its probe
+replacement bits point to. A way already claimed by another open fill of the
+set is never chosen, and the lowest-numbered unclaimed way is taken instead. Each fill holds a forwarding entry from its probe
 until its SRAM write is visible, at most three at a time, and a lookup of that
 page hits on it.
 
@@ -378,9 +380,9 @@ valid and ready output of the core interfaces low while it is asserted, so no
 port takes a transfer at the edge after ``core_rst_n`` falls.
 
 After the core reset is removed, an initialization sweep clears the 256 cache
-sets and the 512 stream entries before any inbound ready rises. The four
-stream macros are cleared in parallel with the cache, so the sweep takes 256
-cycles (planned). The tracker, queues, PRI table and order table are in flops
+sets and the 512 stream entries before any inbound ready rises. It passes
+the pipeline as 512 operations, one a cycle, each clearing one stream entry
+and the cache set given by its low eight bits, so it takes 512 cycles. The tracker, queues, PRI table and order table are in flops
 or have their valid state in flops, and are cleared by the reset itself.
 
 ``csr_rst_n`` is taken into ``core_clk`` by a two-flop synchronizer without
@@ -513,14 +515,15 @@ Pins
 
 The north edge carries the 605 signal pins of the hub and DMA interfaces,
 counted from the port list: ``dma_req`` 130, ``dma_rsp`` 85, ``ats_req`` 81,
-``ats_cpl`` 136, ``ats_inv`` 76, ``pri_req`` 84 and ``pri_rsp`` 13. Over
-about 300 um of edge they lie about 0.5 um apart on M5 (planned). Their order is the
-hub's pin order, written by a script from the link structures of the RTL
+``ats_cpl`` 136, ``ats_inv`` 76, ``pri_req`` 84 and ``pri_rsp`` 13. They lie
+0.384 um apart, alternately on M5 and M7, with a gap of four places between
+interfaces, and take about 240 um in the middle of the edge. Their order is
+the hub's pin order, written by a script from the link structures of the RTL
 package and frozen with the outline. From west to east the interfaces follow
-the order above. Within an interface the valid comes first, then the ready,
-then the fields of the link structure from bit 0 upward, each field from its
-bit 0, and ``ats_inv_done`` last. ``dma_req_data`` and ``dma_rsp_data`` follow ``dma_req_t`` and
-``dma_rsp_t`` the same way.
+the order above. Within an interface the handshake pins come first (valid,
+ready, done), then the fields of the link structure from bit 0 upward, each
+field from its bit 0. ``dma_req_data`` and ``dma_rsp_data`` follow
+``dma_req_t`` and ``dma_rsp_t`` the same way.
 
 The south edge carries the 116 pins of the clocks, resets, register port and
 scan: four clock and reset pins, 79 register-port pins and 33 scan pins.
@@ -530,14 +533,15 @@ Power and layers
 
 Signal and clock routing uses M1 to M7. M8 and M9 carry the power mesh, which
 reaches the M1 and M2 rails and the M4 macro pins through via stacks and
-sparse intermediate straps. The block is fed over its M9 straps.
+sparse intermediate straps on M5. The planned pitches are 43.2 um for the M9
+straps, 21.6 um for M8 and 10.8 um for M5. The block is fed over its M9
+straps.
 
 The static IR-drop limit is 3% of the supply on each rail. For the analysis
 the macros count 3.0 mW for each 256x128, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x64, which is 8 x 3.0 + 12 x 1.5 + 0.5 = 42.5 mW. The logic adds
 about 30 mW (an estimate, replaced by the power from the workload run's
-activity). With M9 straps 50 um apart the drop is expected near 1% (an
-estimate). Because the drops of block and chip add, the 3% is the block's
+activity). With this mesh the drop is expected near 1% (an estimate). Because the drops of block and chip add, the 3% is the block's
 share, and the chip grid must hold its own drop within the chip's budget.
 
 Budgets
