@@ -651,8 +651,8 @@ reset and initialization. It is used only if the entry named by its tag has an
 ATS request outstanding, taken by the hub at an earlier edge, and that request
 named the same PASID and page. Every other completion is dropped and counted in
 ``PROTOCOL_ERRORS``. Dropping covers a completion that matches no outstanding
-request, a second completion for one request, and a tag that names another
-entry than the PASID and page. A dropped completion changes nothing else.
+request, a second completion for one request, and a tag that names an entry
+holding another PASID or page. A dropped completion changes nothing else.
 
 An entry whose page is invalidated while its request is outstanding becomes
 stale. Its completion is used but neither fills the cache nor answers anybody.
@@ -678,9 +678,10 @@ from edge d + 1.
 A page invalidation removes the translation of that PASID and page. A global
 invalidation (``ats_inv_all_pages`` = 1) removes every translation, and
 ``dma_req_ready`` is low while it sweeps the 256 cache sets. Both mark the
-matching open tracker entries stale (section 2.3). No response given at or after edge d carries a translation that
-the invalidation removed, whether it came from the cache or from a completion
-of a request that was outstanding when the invalidation was accepted.
+matching open tracker entries stale (section 2.3). No response given at or
+after edge d carries a translation that the invalidation removed, whether it
+came from the cache or from a completion of a request that was outstanding
+when the invalidation was accepted.
 Responses given before edge d may carry it. Parked requests, page requests and
 stream state are not affected.
 

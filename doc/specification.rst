@@ -260,8 +260,9 @@ the testbench runs listed in the design review.
 
 6. **Replays.** A queue head replays when it names no PRI entry or its entry
    has its response. The replay issue pointer may run ahead of the head, up to
-   the first descriptor that still waits for a page response. A replay that is
-   not the head when it reaches ORD is discarded and issued again. A replay
+   the first descriptor that still waits for a page response, and a queue
+   whose head waits for a completion issues nothing. A replay that is not the
+   head when it reaches ORD is discarded and issued again. A replay
    stays in its queue until its translation or an error is returned, and the
    count of its slot then falls by one. A replay that misses follows rule 1
    and waits for the completion of its entry. On success the head replays
@@ -382,8 +383,9 @@ port takes a transfer at the edge after ``core_rst_n`` falls.
 After the core reset is removed, an initialization sweep clears the 256 cache
 sets and the 512 stream entries before any inbound ready rises. It passes
 the pipeline as 512 operations, one a cycle, each clearing one stream entry
-and the cache set given by its low eight bits, so it takes 512 cycles. The tracker, queues, PRI table and order table are in flops
-or have their valid state in flops, and are cleared by the reset itself.
+and the cache set given by its low eight bits, so it takes 512 cycles. The
+tracker, queues, PRI table and order table are in flops or keep their valid
+state in flops, and are cleared by the reset itself.
 
 ``csr_rst_n`` is taken into ``core_clk`` by a two-flop synchronizer without
 asynchronous clear (``odp_reset_bridge``), and the core side of the handshake
