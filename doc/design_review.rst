@@ -12,9 +12,9 @@ reset through further cases. Its fixes are the settled rules S1 to S6, which
 the specification states as part of its rules 1, 5, 6 and 7 and its reset
 section.
 
-Rules and sections in the tables are those of the Sneffels-ODP
-specification. Every finding names the testbench run (``+test=NAME``), model
-or flow report that covers it. The Protocol models document describes the models. The status
+Rules and sections in the tables are those of the Sneffels-ODP specification.
+Every finding names the testbench run (``+test=NAME``), model or flow report
+that covers it. The Protocol models document describes the models. The status
 column reads "planned" until the run has been seen to pass on the design.
 
 Plan review

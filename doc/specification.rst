@@ -162,9 +162,9 @@ accepted at edge t is sampled by the receiver at edge t + 5.
 The arbiter plans the IN slot one cycle ahead. Internal work goes before new
 requests, in this order: a fill write or an invalidation clear, which each
 follow their probe by four slots, an initialization step, a waiter return, an
-invalidation probe, a fill probe and a replay. ``dma_req_ready`` is a register that is low for exactly
-the edges that this work or the admission count takes, so an accepted request
-enters IN at its acceptance edge and never waits.
+invalidation probe, a fill probe and a replay. ``dma_req_ready`` is a register
+that is low for exactly the edges that this work or the admission count takes,
+so an accepted request enters IN at its acceptance edge and never waits.
 
 Order is the order in which operations pass ORD. The order table, the queue
 tails, the replacement bits and the stream state are written only at ORD, and
@@ -179,9 +179,9 @@ single-ported. The probe compares the page with all ways, so a page already
 present is refreshed in its own way and never written twice. Otherwise the
 victim is the lowest-numbered invalid way, or else the way that the
 replacement bits point to. A way already claimed by another open fill of the
-set is never chosen, and the lowest-numbered unclaimed way is taken instead. Each fill holds a forwarding entry from its probe
-until its SRAM write is visible, at most three at a time, and a lookup of that
-page hits on it.
+set is never chosen, and the lowest-numbered unclaimed way is taken instead.
+Each fill holds a forwarding entry from its probe until its SRAM write is
+visible, at most three at a time, and a lookup of that page hits on it.
 
 Replacement uses seven bits per set. Bit 0 chooses between ways 0 to 3 and 4
 to 7, bits 1 and 2 choose a pair inside each half, and bits 3 to 6 choose a
@@ -543,8 +543,9 @@ The static IR-drop limit is 3% of the supply on each rail. For the analysis
 the macros count 3.0 mW for each 256x128, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x64, which is 8 x 3.0 + 12 x 1.5 + 0.5 = 42.5 mW. The logic adds
 about 30 mW (an estimate, replaced by the power from the workload run's
-activity). With this mesh the drop is expected near 1% (an estimate). Because the drops of block and chip add, the 3% is the block's
-share, and the chip grid must hold its own drop within the chip's budget.
+activity). With this mesh the drop is expected near 1% (an estimate). Because
+the drops of block and chip add, the 3% is the block's share, and the chip
+grid must hold its own drop within the chip's budget.
 
 Budgets
 =======
