@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : the landing checks, one after another
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build
+passed=0
+failed=0
+names=()
+
+# Step runner
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    names+=("${name}")
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Sign-off groups that need only the sources
+checks=lock,design,bench
+step signoff-sources signoff run signoff/sneffels_odp.toml --only "${checks}" --out build/signoff-ci
+
+# Flow through global placement, equivalence, early sign-off, floorplan check
+step flow make ci-flow
+
+if [ "${failed}" -ne 0 ]; then
+  echo "failed steps: ${names[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
