@@ -1,0 +1,843 @@
+// ============================================================================
+// odp_replay.sv : replay queues, PRI table and page request ports
+// ============================================================================
+
+module odp_replay
+  import sneffels_odp_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     gated_clk,
+  input  logic                     reset_n,
+  input  logic                     init_done,
+
+  // PRI page request port
+  output logic                     pri_req_valid,
+  input  logic                     pri_req_ready,
+  output logic [PRG_INDEX_W-1:0]   pri_req_index,
+  output logic [PASID_W-1:0]       pri_req_pasid,
+  output logic [PAGE_W-1:0]        pri_req_page,
+  output logic                     pri_req_write,
+
+  // PRI page response port
+  input  logic                     pri_rsp_valid,
+  output logic                     pri_rsp_ready,
+  input  logic [PRG_INDEX_W-1:0]   pri_rsp_index,
+  input  logic [1:0]               pri_rsp_status,
+
+  // Head check at SEL
+  input  logic [2:0]               sel_queue,
+  input  logic [5:0]               sel_index,
+  output logic                     sel_is_head,
+
+  // Head miss at SEL, from the tracker
+  input  logic                     head_wait,
+  input  logic [2:0]               head_wait_queue,
+  input  logic                     head_wait_write,
+
+  // Wake of waiting heads, from the tracker
+  input  logic                     wake_valid,
+  input  logic [QUEUES-1:0]        wake_mask,
+  input  logic                     wake_error,
+  input  perm_t                    wake_perm,
+
+  // ORD stage
+  input  logic [PASID_W-1:0]       ord_pasid,
+  input  logic [PAGE_W-1:0]        ord_page,
+  input  logic                     ord_head_return,
+  input  logic [2:0]               ord_queue,
+  input  logic                     ord_replay,
+  input  logic                     ord_replay_head,
+  input  logic [5:0]               ord_index,
+  input  logic                     ord_pri_valid,
+  input  logic [PRI_ENTRY_W-1:0]   ord_pri_entry,
+
+  // Park from ORD
+  input  logic                     park_valid,
+  input  logic [1:0]               park_kind,
+  input  logic [SLOT_W-1:0]        park_slot,
+  input  logic [PASID_W-1:0]       park_pasid,
+  input  logic [PAGE_W-1:0]        park_page,
+  input  logic [PAGE_OFFSET_W-1:0] park_offset,
+  input  logic [TAG_W-1:0]         park_tag,
+  input  logic                     park_write,
+
+  // Replay candidates
+  input  logic                     replay_taken,
+  output logic [1:0]               replay_count,
+  output logic [SLOT_W-1:0]        replay_slot,
+  output logic [PASID_W-1:0]       replay_pasid,
+  output logic [PAGE_W-1:0]        replay_page,
+  output logic [PAGE_OFFSET_W-1:0] replay_offset,
+  output logic [TAG_W-1:0]         replay_tag,
+  output logic                     replay_write,
+  output logic [1:0]               replay_status,
+  output logic [2:0]               replay_queue,
+  output logic [5:0]               replay_index,
+  output logic                     replay_pri_valid,
+  output logic [PRI_ENTRY_W-1:0]   replay_pri_entry,
+
+  // Counter events
+  output logic                     event_page_request,
+  output logic                     event_protocol_error,
+
+  output logic                     busy
+);
+
+  localparam logic [1:0] PARK_ORDER     = 2'd0;
+  localparam logic [1:0] PARK_FAULT     = 2'd1;
+  localparam logic [1:0] PARK_ERROR     = 2'd2;
+  localparam logic [1:0] PARK_MALFORMED = 2'd3;
+
+  localparam logic [1:0] PRI_IDLE     = 2'd0;
+  localparam logic [1:0] PRI_PENDING  = 2'd1;
+  localparam logic [1:0] PRI_SENT     = 2'd2;
+  localparam logic [1:0] PRI_ANSWERED = 2'd3;
+
+  localparam int REFS_W = 10;
+
+  // --------------------------------------------------------------------------
+  // Descriptor layout
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [8:0]               spare;
+    logic                     not_sent;
+    logic [PRI_ENTRY_W-1:0]   pri_entry;
+    logic                     pri_valid;
+    logic [1:0]               kind;
+    logic                     write;
+    logic [TAG_W-1:0]         tag;
+    logic [PAGE_OFFSET_W-1:0] offset;
+    logic [PAGE_W-1:0]        page;
+    logic [PASID_W-1:0]       pasid;
+    logic [SLOT_W-1:0]        slot;
+  } descriptor_t;
+
+  // --------------------------------------------------------------------------
+  // PRI response port registers
+  // --------------------------------------------------------------------------
+
+  logic                   response_valid;
+  logic                   port_valid;
+  logic                   port_ready_seen;
+  logic [PRG_INDEX_W-1:0] response_index;
+  logic [1:0]             response_status;
+  logic                   response_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid      <= 1'b0;
+      port_ready_seen <= 1'b0;
+      response_ready  <= 1'b0;
+    end else begin
+      port_valid      <= pri_rsp_valid;
+      port_ready_seen <= response_ready;
+      response_ready  <= init_done;
+    end
+  end
+
+  assign response_valid = port_valid & port_ready_seen;
+
+  always_ff @(posedge clk) begin
+    response_index  <= pri_rsp_index;
+    response_status <= pri_rsp_status;
+  end
+
+  assign pri_rsp_ready = response_ready;
+
+  // --------------------------------------------------------------------------
+  // Queue state
+  // --------------------------------------------------------------------------
+
+  logic [5:0]              head       [QUEUES];
+  logic [5:0]              tail       [QUEUES];
+  logic [6:0]              fill_count [QUEUES];
+  logic [5:0]              issue      [QUEUES];
+  logic [QUEUES-1:0]       wait_wake;
+  logic [QUEUES-1:0]       wait_write;
+  logic [QUEUES-1:0]       head_pri_valid;
+  logic [PRI_ENTRY_W-1:0]  head_pri   [QUEUES];
+  logic [QUEUES-1:0]       head_needs_pri;
+  logic [QUEUES-1:0]       head_error;
+  logic [QUEUES-1:0]       blocked;
+
+  // Head seen at ORD: the ORD operation may return the head in this edge
+  logic [5:0] sel_head;
+
+  assign sel_head    = head[sel_queue] + 6'(ord_head_return && (ord_queue == sel_queue));
+  assign sel_is_head = (sel_index == sel_head);
+
+  // --------------------------------------------------------------------------
+  // PRI table
+  // --------------------------------------------------------------------------
+
+  logic [1:0]             pri_state [PRI_ENTRIES];
+  logic [PRI_ENTRIES-1:0] pri_ok;
+  logic [PRI_GEN_W-1:0]   pri_gen   [PRI_ENTRIES];
+  logic [PASID_W-1:0]     pri_pasid [PRI_ENTRIES];
+  logic [PAGE_W-1:0]      pri_page  [PRI_ENTRIES];
+  logic [PRI_ENTRIES-1:0] pri_write;
+  logic [REFS_W-1:0]      pri_refs  [PRI_SHARED];
+
+  logic [PRI_SHARED-1:0]  shared_idle;
+  logic [PRI_SHARED-1:0]  shared_outstanding;
+  logic [PRI_ENTRIES-1:0] pending;
+
+  always_comb begin
+    for (int i = 0; i < PRI_SHARED; i++) begin
+      shared_idle[i]        = (pri_state[i] == PRI_IDLE);
+      shared_outstanding[i] = (pri_state[i] == PRI_PENDING) | (pri_state[i] == PRI_SENT);
+    end
+    for (int i = 0; i < PRI_ENTRIES; i++) begin
+      pending[i] = (pri_state[i] == PRI_PENDING);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Join compare at ORD
+  // --------------------------------------------------------------------------
+
+  logic [PRI_SHARED-1:0] ord_match;
+  logic                  ord_same_as_park;
+
+  always_comb begin
+    for (int i = 0; i < PRI_SHARED; i++) begin
+      ord_match[i] = (pri_pasid[i] == ord_pasid) & (pri_page[i] == ord_page);
+    end
+  end
+
+  assign ord_same_as_park = (park_pasid == ord_pasid) & (park_page == ord_page);
+
+  logic [PRI_SHARED-1:0] park_match;
+  logic                  park_same_as_last;
+
+  always_ff @(posedge gated_clk) begin
+    park_match        <= ord_match;
+    park_same_as_last <= ord_same_as_park & park_valid;
+  end
+
+  // --------------------------------------------------------------------------
+  // Park: PRI join or allocation, descriptor write
+  // --------------------------------------------------------------------------
+
+  // A faulted descriptor joins a shared entry of its page whose request is
+  // outstanding, and only with the access it needs. The match registered at
+  // ORD misses the allocation made by the park just before, which is
+  // patched here.
+  logic [2:0]              park_queue;
+  logic                    park_fault;
+  logic [PRI_SHARED-1:0]   join_vector;
+  logic                    join_found;
+  logic [3:0]              join_entry;
+  logic                    last_alloc_valid;
+  logic [3:0]              last_alloc_entry;
+  logic                    last_alloc_write;
+  logic                    alloc_any;
+  logic [3:0]              alloc_entry;
+  logic                    park_join;
+  logic                    park_alloc;
+  logic [3:0]              park_entry;
+  descriptor_t             park_descriptor;
+
+  assign park_queue = park_slot[2:0];
+  assign park_fault = park_valid & (park_kind == PARK_FAULT);
+
+  always_comb begin
+    for (int i = 0; i < PRI_SHARED; i++) begin
+      join_vector[i] = park_match[i] & shared_outstanding[i] & (pri_write[i] | ~park_write);
+    end
+  end
+
+  always_comb begin
+    join_found   = |join_vector;
+    join_entry = '0;
+    for (int i = PRI_SHARED - 1; i >= 0; i--) begin
+      if (join_vector[i]) begin
+        join_entry = 4'(i);
+      end
+    end
+    if (park_same_as_last && last_alloc_valid && (last_alloc_write || !park_write)) begin
+      join_found   = 1'b1;
+      join_entry = last_alloc_entry;
+    end
+  end
+
+  always_comb begin
+    alloc_any   = |shared_idle;
+    alloc_entry = '0;
+    for (int i = PRI_SHARED - 1; i >= 0; i--) begin
+      if (shared_idle[i]) begin
+        alloc_entry = 4'(i);
+      end
+    end
+  end
+
+  assign park_join  = park_fault & join_found;
+  assign park_alloc = park_fault & ~join_found & alloc_any;
+  assign park_entry = join_found ? join_entry : alloc_entry;
+
+  always_comb begin
+    park_descriptor           = '0;
+    park_descriptor.slot      = park_slot;
+    park_descriptor.pasid     = park_pasid;
+    park_descriptor.page      = park_page;
+    park_descriptor.offset    = park_offset;
+    park_descriptor.tag       = park_tag;
+    park_descriptor.write     = park_write;
+    park_descriptor.kind      = park_kind;
+    park_descriptor.pri_valid = park_join | park_alloc;
+    park_descriptor.pri_entry = {1'b0, park_entry};
+    park_descriptor.not_sent  = park_fault & ~join_found & ~alloc_any;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      last_alloc_valid <= 1'b0;
+    end else begin
+      last_alloc_valid <= park_alloc;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    last_alloc_entry <= alloc_entry;
+    last_alloc_write <= park_write;
+  end
+
+  // --------------------------------------------------------------------------
+  // Descriptor SRAMs
+  // --------------------------------------------------------------------------
+
+  logic [3:0]             pair_read;
+  logic [6:0]             read_address;
+  logic [63:0]            read_low  [4];
+  logic [63:0]            read_high [4];
+  logic [3:0]             pair_write;
+  logic [6:0]             write_address;
+  logic [127:0]           write_word;
+
+  always_comb begin
+    pair_write = '0;
+    pair_write[park_queue[2:1]] = park_valid;
+  end
+
+  assign write_address = {park_queue[0], tail[park_queue]};
+  assign write_word    = park_descriptor;
+
+  for (genvar p = 0; p < 4; p++) begin : gen_pair
+    odp_regfile_128x64 u_low (
+      .clk           (gated_clk),
+      .read_enable   (pair_read[p]),
+      .read_address  (read_address),
+      .read_data     (read_low[p]),
+      .write_enable  (pair_write[p]),
+      .write_address (write_address),
+      .write_data    (write_word[63:0])
+    );
+
+    odp_regfile_128x64 u_high (
+      .clk           (gated_clk),
+      .read_enable   (pair_read[p]),
+      .read_address  (read_address),
+      .read_data     (read_high[p]),
+      .write_enable  (pair_write[p]),
+      .write_address (write_address),
+      .write_data    (write_word[127:64])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Replay issue: read
+  // --------------------------------------------------------------------------
+
+  // One read a cycle, never two for one queue in flight. The issue pointer
+  // runs ahead of the head; a replay that is not the head at ORD is dropped
+  // there and the pointer is wound back.
+  logic                  fifo_room;
+  logic [QUEUES-1:0]     eligible;
+  logic [2:0]            pick_queue;
+  logic                  pick_valid;
+  logic [2:0]            last_pick;
+  logic                  read_valid;
+  logic [2:0]            read_queue;
+  logic [5:0]            read_index;
+  logic [1:0]            fifo_used;
+
+  assign fifo_room = (2'(fifo_used) + 2'(read_valid)) < 2'd2;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      eligible[q] = (issue[q] != tail[q]) & ~wait_wake[q] & ~blocked[q] &
+                    ~(read_valid && (read_queue == 3'(q)));
+    end
+  end
+
+  // Round robin, starting after the last queue read
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_queue = '0;
+    for (int step = QUEUES; step >= 1; step--) begin
+      if (eligible[3'(last_pick + 3'(step))]) begin
+        pick_valid = 1'b1;
+        pick_queue = 3'(last_pick + 3'(step));
+      end
+    end
+  end
+
+  logic start_read;
+  assign start_read = pick_valid & fifo_room;
+
+  always_comb begin
+    pair_read = '0;
+    pair_read[pick_queue[2:1]] = start_read;
+  end
+
+  assign read_address = {pick_queue[0], issue[pick_queue]};
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+      last_pick  <= '0;
+    end else begin
+      read_valid <= start_read;
+      if (start_read) begin
+        last_pick <= pick_queue;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    read_queue <= pick_queue;
+    read_index <= issue[pick_queue];
+  end
+
+  // --------------------------------------------------------------------------
+  // Replay issue: evaluate
+  // --------------------------------------------------------------------------
+
+  descriptor_t             read_descriptor;
+  logic                    read_is_head;
+  logic                    read_pri_valid;
+  logic [PRI_ENTRY_W-1:0]  read_pri_entry;
+  logic [1:0]              read_pri_state;
+  logic                    candidate;
+  logic [1:0]              candidate_status;
+  logic                    block;
+  logic                    head_alloc;        // head takes a new PRI entry
+  logic                    head_alloc_shared;
+  logic [3:0]              head_alloc_entry;
+  logic                    head_release;      // head drops its shared entry
+  logic [3:0]              head_release_entry;
+  logic                    kept_request;
+  logic [2:0]              kept_queue;
+
+  assign read_descriptor = {read_high[read_queue[2:1]], read_low[read_queue[2:1]]};
+  assign read_is_head    = (read_index == head[read_queue]);
+  assign read_pri_valid  = (read_is_head && head_pri_valid[read_queue]) ? 1'b1 : read_descriptor.pri_valid;
+  assign read_pri_entry  = (read_is_head && head_pri_valid[read_queue]) ? head_pri[read_queue]
+                                                                         : read_descriptor.pri_entry;
+  assign read_pri_state  = pri_state[read_pri_entry];
+
+  // The highest idle shared entry, so a park in the same cycle can take the
+  // lowest.
+  logic       high_idle_any;
+  logic [3:0] high_idle_entry;
+
+  always_comb begin
+    high_idle_any   = |shared_idle;
+    high_idle_entry = '0;
+    for (int i = 0; i < PRI_SHARED; i++) begin
+      if (shared_idle[i]) begin
+        high_idle_entry = 4'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    candidate          = 1'b0;
+    candidate_status   = RSP_OK;
+    block              = 1'b0;
+    head_alloc         = 1'b0;
+    head_alloc_shared  = 1'b0;
+    head_alloc_entry   = high_idle_entry;
+    head_release       = 1'b0;
+    head_release_entry = read_pri_entry[3:0];
+    kept_request       = 1'b0;
+    kept_queue         = read_queue;
+    if (read_valid) begin
+      if (read_is_head && head_error[read_queue]) begin
+        candidate        = 1'b1;
+        candidate_status = RSP_ERROR;
+      end else if (read_is_head && (head_needs_pri[read_queue] ||
+                   (read_descriptor.not_sent && !head_pri_valid[read_queue]))) begin
+        // A head that faulted again takes a free shared entry, else its
+        // kept one; a head parked without a request takes its kept entry.
+        block      = 1'b1;
+        head_alloc = 1'b1;
+        if (head_needs_pri[read_queue] && high_idle_any &&
+            !(park_alloc && (alloc_entry == high_idle_entry))) begin
+          head_alloc_shared = 1'b1;
+        end else begin
+          kept_request = 1'b1;
+        end
+        head_release = read_pri_valid && !read_pri_entry[4];
+      end else if (read_descriptor.not_sent && !read_is_head) begin
+        block = 1'b1;
+      end else if (read_pri_valid) begin
+        if (read_pri_state == PRI_ANSWERED) begin
+          candidate        = 1'b1;
+          candidate_status = pri_ok[read_pri_entry] ? RSP_OK : RSP_FAULT;
+        end else begin
+          block = 1'b1;
+        end
+      end else begin
+        candidate = 1'b1;
+        unique case (read_descriptor.kind)
+          PARK_ERROR:     candidate_status = RSP_ERROR;
+          PARK_MALFORMED: candidate_status = RSP_MALFORMED;
+          default:        candidate_status = RSP_OK;
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Candidate FIFO
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [SLOT_W-1:0]        slot;
+    logic [PASID_W-1:0]       pasid;
+    logic [PAGE_W-1:0]        page;
+    logic [PAGE_OFFSET_W-1:0] offset;
+    logic [TAG_W-1:0]         tag;
+    logic                     write;
+    logic [1:0]               status;
+    logic [2:0]               queue_number;
+    logic [5:0]               index;
+    logic                     pri_valid;
+    logic [PRI_ENTRY_W-1:0]   pri_entry;
+  } candidate_t;
+
+  candidate_t fifo [2];
+  candidate_t candidate_word;
+
+  always_comb begin
+    candidate_word.slot      = read_descriptor.slot;
+    candidate_word.pasid     = read_descriptor.pasid;
+    candidate_word.page      = read_descriptor.page;
+    candidate_word.offset    = read_descriptor.offset;
+    candidate_word.tag       = read_descriptor.tag;
+    candidate_word.write     = read_descriptor.write;
+    candidate_word.status    = candidate_status;
+    candidate_word.queue_number = read_queue;
+    candidate_word.index     = read_index;
+    candidate_word.pri_valid = read_pri_valid;
+    candidate_word.pri_entry = read_pri_entry;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      fifo_used <= '0;
+    end else begin
+      fifo_used <= fifo_used + 2'(candidate) - 2'(replay_taken);
+    end
+  end
+
+  // Entry 0 is the head; a push lands behind what stays
+  always_ff @(posedge gated_clk) begin
+    if (replay_taken) begin
+      fifo[0] <= fifo[1];
+    end
+    if (candidate) begin
+      if (replay_taken ? (fifo_used == 2'd1) : (fifo_used == 2'd0)) begin
+        fifo[0] <= candidate_word;
+      end else begin
+        fifo[1] <= candidate_word;
+      end
+    end
+  end
+
+  assign replay_count     = fifo_used;
+  assign replay_slot      = fifo[0].slot;
+  assign replay_pasid     = fifo[0].pasid;
+  assign replay_page      = fifo[0].page;
+  assign replay_offset    = fifo[0].offset;
+  assign replay_tag       = fifo[0].tag;
+  assign replay_write     = fifo[0].write;
+  assign replay_status    = fifo[0].status;
+  assign replay_queue     = fifo[0].queue_number;
+  assign replay_index     = fifo[0].index;
+  assign replay_pri_valid = fifo[0].pri_valid;
+  assign replay_pri_entry = fifo[0].pri_entry;
+
+  // --------------------------------------------------------------------------
+  // Queue updates
+  // --------------------------------------------------------------------------
+
+  logic [5:0] ord_offset_from_head;
+  logic       ord_ahead;
+  logic       rewind;
+
+  assign ord_offset_from_head = ord_index - head[ord_queue];
+  assign ord_ahead            = {1'b0, ord_offset_from_head} < fill_count[ord_queue];
+  assign rewind               = (ord_replay & ~ord_replay_head & ord_ahead) |
+                                (ord_replay_head & ~ord_head_return);
+
+  logic response_any;
+  assign response_any = response_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      wait_wake      <= '0;
+      wait_write     <= '0;
+      head_pri_valid <= '0;
+      head_needs_pri <= '0;
+      head_error     <= '0;
+      blocked        <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        head[q]       <= '0;
+        tail[q]       <= '0;
+        fill_count[q] <= '0;
+        issue[q]      <= '0;
+        head_pri[q]   <= '0;
+      end
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        // Occupancy
+        fill_count[q] <= fill_count[q] + 7'(park_valid && (park_queue == 3'(q))) -
+                         7'(ord_head_return && (ord_queue == 3'(q)));
+        if (park_valid && (park_queue == 3'(q))) begin
+          tail[q] <= tail[q] + 6'd1;
+        end
+
+        // Issue pointer
+        if (candidate && (read_queue == 3'(q))) begin
+          issue[q] <= read_index + 6'd1;
+        end
+        if (rewind && (ord_queue == 3'(q))) begin
+          issue[q] <= head[q];
+        end
+        if (ord_head_return && (ord_queue == 3'(q))) begin
+          head[q]           <= head[q] + 6'd1;
+          head_pri_valid[q] <= 1'b0;
+          head_needs_pri[q] <= 1'b0;
+          head_error[q]     <= 1'b0;
+          if (issue[q] == head[q]) begin
+            issue[q] <= head[q] + 6'd1;
+          end
+        end
+
+        // Blocking, cleared by any page response or a new head
+        if (block && (read_queue == 3'(q))) begin
+          blocked[q] <= 1'b1;
+        end
+        if (response_any || (ord_head_return && (ord_queue == 3'(q)))) begin
+          blocked[q] <= 1'b0;
+        end
+
+        // Wait for the completion of a replay miss
+        if (head_wait && (head_wait_queue == 3'(q))) begin
+          wait_wake[q]  <= 1'b1;
+          wait_write[q] <= head_wait_write;
+        end
+        if (wake_valid && wake_mask[q] && wait_wake[q]) begin
+          wait_wake[q] <= 1'b0;
+          if (wake_error) begin
+            head_error[q] <= 1'b1;
+          end else if (!wake_perm.read || (wait_write[q] && !wake_perm.write)) begin
+            head_needs_pri[q] <= 1'b1;
+          end
+        end
+
+        // New PRI entry of the head
+        if (head_alloc && (read_queue == 3'(q))) begin
+          head_needs_pri[q] <= 1'b0;
+          head_pri_valid[q] <= 1'b1;
+          head_pri[q]       <= head_alloc_shared ? {1'b0, head_alloc_entry}
+                                                 : 5'(PRI_SHARED + q);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // PRI table updates
+  // --------------------------------------------------------------------------
+
+  // Shared entries count the descriptors that name them and are freed when
+  // the last one leaves its queue. A kept entry is freed when its head
+  // leaves. The generation counts the requests sent by the entry, so a
+  // response that names an earlier one is stray.
+  logic                   send_load;
+  logic [PRI_ENTRY_W-1:0] send_entry;
+  logic                   response_match;
+  logic [PRI_ENTRY_W-1:0] response_entry;
+  logic                   return_release;
+
+  assign response_entry = response_index[PRI_ENTRY_W-1:0];
+  assign response_match = response_valid &&
+                          (response_entry < 5'(PRI_ENTRIES)) &&
+                          (pri_state[response_entry] == PRI_SENT) &&
+                          (pri_gen[response_entry] == response_index[PRG_INDEX_W-1:PRI_ENTRY_W] + 1'b1);
+
+  assign return_release = ord_head_return & ord_pri_valid;
+
+  logic [REFS_W-1:0] refs_next [PRI_SHARED];
+
+  always_comb begin
+    for (int i = 0; i < PRI_SHARED; i++) begin
+      refs_next[i] = pri_refs[i]
+                     + REFS_W'(park_join && (park_entry == 4'(i)))
+                     - REFS_W'(return_release && (ord_pri_entry == 5'(i)))
+                     - REFS_W'(head_release && (head_release_entry == 4'(i)));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      for (int i = 0; i < PRI_ENTRIES; i++) begin
+        pri_state[i] <= PRI_IDLE;
+        pri_gen[i]   <= '0;
+      end
+      for (int i = 0; i < PRI_SHARED; i++) begin
+        pri_refs[i] <= '0;
+      end
+    end else begin
+      // Shared entries
+      for (int i = 0; i < PRI_SHARED; i++) begin
+        pri_refs[i] <= refs_next[i];
+        if ((pri_state[i] != PRI_IDLE) && (refs_next[i] == '0)) begin
+          pri_state[i] <= PRI_IDLE;
+        end
+        if (park_alloc && (alloc_entry == 4'(i))) begin
+          pri_state[i] <= PRI_PENDING;
+          pri_refs[i]  <= REFS_W'(1);
+        end
+        if (head_alloc && head_alloc_shared && (head_alloc_entry == 4'(i))) begin
+          pri_state[i] <= PRI_PENDING;
+          pri_refs[i]  <= REFS_W'(1);
+        end
+      end
+
+      // Kept entries
+      for (int q = 0; q < QUEUES; q++) begin
+        if (ord_head_return && ord_pri_valid && (ord_pri_entry == 5'(PRI_SHARED + q))) begin
+          pri_state[PRI_SHARED + q] <= PRI_IDLE;
+        end
+        if (kept_request && (kept_queue == 3'(q))) begin
+          pri_state[PRI_SHARED + q] <= PRI_PENDING;
+        end
+      end
+
+      // Request sent and response taken
+      if (send_load) begin
+        pri_state[send_entry] <= PRI_SENT;
+        pri_gen[send_entry]   <= pri_gen[send_entry] + 1'b1;
+      end
+      if (response_match) begin
+        pri_state[response_entry] <= PRI_ANSWERED;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (response_match) begin
+      pri_ok[response_entry] <= (response_status == PRI_SUCCESS);
+    end
+    if (park_alloc) begin
+      pri_pasid[5'(alloc_entry)] <= park_pasid;
+      pri_page[5'(alloc_entry)]  <= park_page;
+      pri_write[5'(alloc_entry)] <= park_write;
+    end
+    if (head_alloc) begin
+      if (head_alloc_shared) begin
+        pri_pasid[5'(head_alloc_entry)] <= read_descriptor.pasid;
+        pri_page[5'(head_alloc_entry)]  <= read_descriptor.page;
+        pri_write[5'(head_alloc_entry)] <= read_descriptor.write;
+      end else begin
+        pri_pasid[5'(PRI_SHARED) + 5'(kept_queue)] <= read_descriptor.pasid;
+        pri_page[5'(PRI_SHARED) + 5'(kept_queue)]  <= read_descriptor.page;
+        pri_write[5'(PRI_SHARED) + 5'(kept_queue)] <= read_descriptor.write;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // PRI request port
+  // --------------------------------------------------------------------------
+
+  // valid falls in the edge of its transfer, which takes one gate from
+  // pri_req_ready; a registered copy would send the request twice. The data
+  // registers load only while valid is low.
+  logic request_valid;
+
+  always_comb begin
+    send_load  = 1'b0;
+    send_entry = '0;
+    for (int i = PRI_ENTRIES - 1; i >= 0; i--) begin
+      if (pending[i]) begin
+        send_entry = 5'(i);
+      end
+    end
+    send_load = (|pending) & ~request_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid      <= 1'b0;
+      event_page_request <= 1'b0;
+    end else begin
+      request_valid      <= send_load | (request_valid & ~pri_req_ready);
+      event_page_request <= request_valid & pri_req_ready;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (send_load) begin
+      pri_req_index <= {pri_gen[send_entry], send_entry};
+      pri_req_pasid <= pri_pasid[send_entry];
+      pri_req_page  <= pri_page[send_entry];
+      pri_req_write <= pri_write[send_entry];
+    end
+  end
+
+  assign pri_req_valid = request_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_protocol_error <= 1'b0;
+    end else begin
+      event_protocol_error <= response_valid & ~response_match;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock enable
+  // --------------------------------------------------------------------------
+
+  logic [QUEUES-1:0] queue_busy;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_busy[q] = (fill_count[q] != '0);
+    end
+  end
+
+  assign busy = ~reset_n | (|queue_busy) | park_valid | read_valid | (|fifo_used) |
+                (|pending) | request_valid | response_valid | head_wait | wake_valid |
+                ord_replay | last_alloc_valid;
+
+  logic unused_inputs;
+  assign unused_inputs = ^{PARK_ORDER, read_descriptor.spare, kept_queue, head_release_entry};
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  logic park_queue_full;
+  assign park_queue_full = (fill_count[park_queue] == 7'(QUEUE_DEPTH));
+
+  queue_bound : assert property (@(posedge gated_clk) disable iff (!reset_n)
+    !(park_valid && park_queue_full));
+
+endmodule
