@@ -37,9 +37,7 @@ module odp_order
   input  perm_t                    cache_perm,
   input  logic                     replay_is_head,
 
-  // ORD stage operation, for the replay unit
-  output logic [PASID_W-1:0]       ord_pasid,
-  output logic [PAGE_W-1:0]        ord_page,
+  // ORD register, for the replay unit
   output logic                     ord_head_return,
   output logic [2:0]               ord_queue,
   output logic                     ord_replay,
@@ -48,7 +46,7 @@ module odp_order
   output logic                     ord_pri_valid,
   output logic [PRI_ENTRY_W-1:0]   ord_pri_entry,
 
-  // Park, registered at the end of ORD
+  // Park, in the ORD register
   output logic                     park_valid,
   output logic [1:0]               park_kind,
   output logic [SLOT_W-1:0]        park_slot,
@@ -62,7 +60,7 @@ module odp_order
   output logic                     dma_rsp_valid,
   output logic [83:0]              dma_rsp_data,
 
-  // Credit of a returned response
+  // Credit of a response returned at the end of ORD
   output logic                     credit_release,
   output logic [2:0]               credit_queue,
 
@@ -134,112 +132,28 @@ module odp_order
   end
 
   // --------------------------------------------------------------------------
-  // ORD stage register
-  // --------------------------------------------------------------------------
-
-  logic                     ord_response;
-  logic                     ord_fault;
-  logic                     ord_init;
-  logic                     ord_hit;
-  logic [1:0]               ord_status;
-  logic [PPN_W-1:0]         ord_ppn;
-  perm_t                    ord_perm;
-  logic [SLOT_W-1:0]        ord_slot;
-  logic [PAGE_OFFSET_W-1:0] ord_offset;
-  logic [TAG_W-1:0]         ord_tag;
-  logic                     ord_write;
-  logic [6:0]               ord_count;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      ord_response    <= 1'b0;
-      ord_fault       <= 1'b0;
-      ord_init        <= 1'b0;
-      ord_hit         <= 1'b0;
-      ord_replay      <= 1'b0;
-      ord_replay_head <= 1'b0;
-    end else begin
-      ord_response    <= response;
-      ord_fault       <= fault;
-      ord_init        <= sel_kind[KIND_INIT];
-      ord_hit         <= lookup_hit & (sel_request | sel_replay);
-      ord_replay      <= sel_replay;
-      ord_replay_head <= sel_replay & replay_is_head;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ord_status    <= response_status;
-    ord_ppn       <= response_ppn;
-    ord_perm      <= response_perm;
-    ord_slot      <= sel_slot;
-    ord_pasid     <= sel_pasid;
-    ord_page      <= sel_page;
-    ord_offset    <= sel_offset;
-    ord_tag       <= sel_tag;
-    ord_write     <= sel_write;
-    ord_queue     <= sel_queue;
-    ord_index     <= sel_index;
-    ord_pri_valid <= sel_pri_valid;
-    ord_pri_entry <= sel_pri_entry;
-  end
-
-  // --------------------------------------------------------------------------
-  // Order decision at ORD
-  // --------------------------------------------------------------------------
-
-  // The head of a queue always returns. Any other response returns only
-  // while its slot has nothing parked, else it parks behind that work.
-  logic       returned;
-  logic       parked;
-  logic [1:0] parked_kind;
-  logic       count_write;
-  logic [6:0] count_value;
-
-  assign returned = ord_response & (ord_replay_head | (ord_count == 7'd0));
-  assign parked   = ord_fault | (ord_response & ~returned);
-
-  always_comb begin
-    if (ord_fault) begin
-      parked_kind = PARK_FAULT;
-    end else if (ord_status == RSP_MALFORMED) begin
-      parked_kind = PARK_MALFORMED;
-    end else if (ord_status == RSP_ERROR) begin
-      parked_kind = PARK_ERROR;
-    end else begin
-      parked_kind = PARK_ORDER;
-    end
-  end
-
-  assign ord_head_return = ord_replay_head & ord_response;
-
-  assign count_write = ord_init | parked | ord_head_return;
-
-  always_comb begin
-    if (ord_init) begin
-      count_value = 7'd0;
-    end else if (parked) begin
-      count_value = ord_count + 7'd1;
-    end else begin
-      count_value = ord_count - 7'd1;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Parked counts and their forwarding
   // --------------------------------------------------------------------------
 
   // The table has no reset; the initialization sweep writes every slot.
   // The read is split over IN and RD: IN selects a group of eight counts,
-  // RD selects the count and applies the write of the edge in between.
+  // RD selects the count. Each count in flight takes the decision made at
+  // SEL for its slot in the same edge, and the read also takes the table
+  // write of that edge, so the count at SEL is exact.
   logic [6:0]   count_table [SLOTS];
+  logic [55:0]  in_group;
   logic [55:0]  rd_group;
   logic         rd_forward;
   logic [6:0]   rd_forward_value;
   logic [6:0]   rd_count;
   logic [6:0]   cmp_count;
   logic [6:0]   sel_count;
-  logic [55:0]  in_group;
+
+  logic         count_write;
+  logic [6:0]   count_value;
+  logic         ord_count_write;
+  logic [6:0]   ord_count_value;
+  logic [SLOT_W-1:0] ord_slot;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -248,71 +162,133 @@ module odp_order
   end
 
   always_ff @(posedge clk) begin
-    if (count_write) begin
-      count_table[ord_slot] <= count_value;
+    if (ord_count_write) begin
+      count_table[ord_slot] <= ord_count_value;
     end
   end
 
   assign rd_count = rd_forward ? rd_forward_value : rd_group[rd_slot[2:0]*7 +: 7];
 
   always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rd_forward <= 1'b0;
+    end else begin
+      rd_forward <= (count_write && (sel_slot == in_slot)) ||
+                    (ord_count_write && (ord_slot == in_slot));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     rd_group         <= in_group;
-    rd_forward       <= count_write && (ord_slot == in_slot);
-    rd_forward_value <= count_value;
-    cmp_count        <= (count_write && (ord_slot == rd_slot))  ? count_value : rd_count;
-    sel_count        <= (count_write && (ord_slot == cmp_slot)) ? count_value : cmp_count;
-    ord_count        <= (count_write && (ord_slot == sel_slot)) ? count_value : sel_count;
+    rd_forward_value <= (count_write && (sel_slot == in_slot)) ? count_value : ord_count_value;
+    cmp_count        <= (count_write && (sel_slot == rd_slot)) ? count_value : rd_count;
+    sel_count        <= (count_write && (sel_slot == cmp_slot)) ? count_value : cmp_count;
   end
 
   // --------------------------------------------------------------------------
-  // Response and park registers
+  // Order decision at SEL
+  // --------------------------------------------------------------------------
+
+  // The head of a queue always returns. Any other response returns only
+  // while its slot has nothing parked, else it parks behind that work.
+  logic       head_replay;
+  logic       returned;
+  logic       parked;
+  logic       head_return;
+  logic [1:0] parked_kind;
+
+  assign head_replay = sel_replay & replay_is_head;
+  assign returned    = response & (head_replay | (sel_count == 7'd0));
+  assign parked      = fault | (response & ~returned);
+  assign head_return = head_replay & response;
+
+  always_comb begin
+    if (fault) begin
+      parked_kind = PARK_FAULT;
+    end else if (response_status == RSP_MALFORMED) begin
+      parked_kind = PARK_MALFORMED;
+    end else if (response_status == RSP_ERROR) begin
+      parked_kind = PARK_ERROR;
+    end else begin
+      parked_kind = PARK_ORDER;
+    end
+  end
+
+  assign count_write = sel_kind[KIND_INIT] | parked | head_return;
+
+  always_comb begin
+    if (sel_kind[KIND_INIT]) begin
+      count_value = 7'd0;
+    end else if (parked) begin
+      count_value = sel_count + 7'd1;
+    end else begin
+      count_value = sel_count - 7'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // ORD register, which drives the response port
   // --------------------------------------------------------------------------
 
   dma_rsp_t response_data;
 
   always_comb begin
     response_data        = '0;
-    response_data.tag    = ord_tag;
-    response_data.status = ord_status;
-    if (ord_status == RSP_OK) begin
-      response_data.pa   = {ord_ppn, ord_offset};
-      response_data.perm = ord_perm;
+    response_data.tag    = sel_tag;
+    response_data.status = response_status;
+    if (response_status == RSP_OK) begin
+      response_data.pa   = {response_ppn, sel_offset};
+      response_data.perm = response_perm;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      dma_rsp_valid  <= 1'b0;
-      dma_rsp_data   <= '0;
-      park_valid     <= 1'b0;
-      credit_release <= 1'b0;
-      event_hit      <= 1'b0;
-      event_error    <= 1'b0;
-      event_replay   <= 1'b0;
-      event_fault    <= 1'b0;
+      dma_rsp_valid   <= 1'b0;
+      dma_rsp_data    <= '0;
+      park_valid      <= 1'b0;
+      ord_count_write <= 1'b0;
+      ord_head_return <= 1'b0;
+      ord_replay      <= 1'b0;
+      ord_replay_head <= 1'b0;
+      event_hit       <= 1'b0;
+      event_error     <= 1'b0;
+      event_replay    <= 1'b0;
+      event_fault     <= 1'b0;
+      credit_release  <= 1'b0;
     end else begin
-      dma_rsp_valid  <= returned;
+      dma_rsp_valid   <= returned;
       if (returned) begin
         dma_rsp_data <= response_data;
       end
-      park_valid     <= parked;
-      credit_release <= returned;
-      event_hit      <= returned & ord_hit;
-      event_error    <= returned & (ord_status != RSP_OK);
-      event_replay   <= ord_replay_head;
-      event_fault    <= ord_fault;
+      park_valid      <= parked;
+      ord_count_write <= count_write;
+      ord_head_return <= head_return;
+      ord_replay      <= sel_replay;
+      ord_replay_head <= head_replay;
+      event_hit       <= returned & lookup_hit & (sel_request | sel_replay);
+      event_error     <= returned & (response_status != RSP_OK);
+      event_replay    <= head_replay;
+      event_fault     <= fault;
+      credit_release  <= returned;
     end
   end
 
   always_ff @(posedge clk) begin
-    credit_queue <= ord_slot[2:0];
-    park_kind    <= parked_kind;
-    park_slot    <= ord_slot;
-    park_pasid   <= ord_pasid;
-    park_page    <= ord_page;
-    park_offset  <= ord_offset;
-    park_tag     <= ord_tag;
-    park_write   <= ord_write;
+    ord_count_value <= count_value;
+    ord_slot        <= sel_slot;
+    ord_queue       <= sel_queue;
+    ord_index       <= sel_index;
+    ord_pri_valid   <= sel_pri_valid;
+    ord_pri_entry   <= sel_pri_entry;
+    credit_queue    <= sel_slot[2:0];
+    park_kind       <= parked_kind;
+    park_slot       <= sel_slot;
+    park_pasid      <= sel_pasid;
+    park_page       <= sel_page;
+    park_offset     <= sel_offset;
+    park_tag        <= sel_tag;
+    park_write      <= sel_write;
   end
 
   // --------------------------------------------------------------------------
@@ -332,9 +308,9 @@ module odp_order
     end
   end
 
-  assign busy = ~reset_n | (|in_kind) | rd_busy | cmp_busy | (|sel_kind) | ord_response | ord_fault | ord_init |
-                ord_replay | dma_rsp_valid | park_valid | credit_release | event_replay |
-                event_fault | rd_forward | count_write;
+  assign busy = ~reset_n | (|in_kind) | rd_busy | cmp_busy | (|sel_kind) | ord_count_write |
+                ord_replay | dma_rsp_valid | park_valid | credit_release | event_hit | event_error |
+                event_replay | event_fault;
 
   logic unused_inputs;
   assign unused_inputs = ^{GROUPS};
@@ -344,6 +320,6 @@ module odp_order
   // --------------------------------------------------------------------------
 
   count_range : assert property (@(posedge clk) disable iff (!reset_n)
-    !(parked && ord_count == 7'd127) && !(ord_head_return && ord_count == 7'd0));
+    !(parked && sel_count == 7'd127) && !(head_return && sel_count == 7'd0));
 
 endmodule

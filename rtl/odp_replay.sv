@@ -40,9 +40,12 @@ module odp_replay
   input  logic                     wake_error,
   input  perm_t                    wake_perm,
 
-  // ORD stage
-  input  logic [PASID_W-1:0]       ord_pasid,
-  input  logic [PAGE_W-1:0]        ord_page,
+  // SEL stage page, for the join compare
+  input  logic                     sel_valid,
+  input  logic [PASID_W-1:0]       sel_pasid,
+  input  logic [PAGE_W-1:0]        sel_page,
+
+  // ORD register
   input  logic                     ord_head_return,
   input  logic [2:0]               ord_queue,
   input  logic                     ord_replay,
@@ -51,7 +54,7 @@ module odp_replay
   input  logic                     ord_pri_valid,
   input  logic [PRI_ENTRY_W-1:0]   ord_pri_entry,
 
-  // Park from ORD
+  // Park, from the ORD register
   input  logic                     park_valid,
   input  logic [1:0]               park_kind,
   input  logic [SLOT_W-1:0]        park_slot,
@@ -194,26 +197,26 @@ module odp_replay
   end
 
   // --------------------------------------------------------------------------
-  // Join compare at ORD
+  // Join compare at SEL
   // --------------------------------------------------------------------------
 
-  logic [PRI_SHARED-1:0] ord_match;
-  logic                  ord_same_as_park;
+  logic [PRI_SHARED-1:0] sel_match;
+  logic                  sel_same_as_park;
 
   always_comb begin
     for (int i = 0; i < PRI_SHARED; i++) begin
-      ord_match[i] = (pri_pasid[i] == ord_pasid) & (pri_page[i] == ord_page);
+      sel_match[i] = (pri_pasid[i] == sel_pasid) & (pri_page[i] == sel_page);
     end
   end
 
-  assign ord_same_as_park = (park_pasid == ord_pasid) & (park_page == ord_page);
+  assign sel_same_as_park = (park_pasid == sel_pasid) & (park_page == sel_page);
 
   logic [PRI_SHARED-1:0] park_match;
   logic                  park_same_as_last;
 
   always_ff @(posedge gated_clk) begin
-    park_match        <= ord_match;
-    park_same_as_last <= ord_same_as_park & park_valid;
+    park_match        <= sel_match;
+    park_same_as_last <= sel_same_as_park & park_valid;
   end
 
   // --------------------------------------------------------------------------
@@ -222,7 +225,7 @@ module odp_replay
 
   // A faulted descriptor joins a shared entry of its page whose request is
   // outstanding, and only with the access it needs. The match registered at
-  // ORD misses the allocation made by the park just before, which is
+  // SEL misses the allocation made by the park just before, which is
   // patched here.
   logic [2:0]              park_queue;
   logic                    park_fault;
@@ -823,7 +826,7 @@ module odp_replay
     end
   end
 
-  assign busy = ~reset_n | (|queue_busy) | park_valid | read_valid | (|fifo_used) |
+  assign busy = ~reset_n | (|queue_busy) | sel_valid | park_valid | read_valid | (|fifo_used) |
                 (|pending) | request_valid | response_valid | head_wait | wake_valid |
                 ord_replay | last_alloc_valid;
 

@@ -289,9 +289,7 @@ module sneffels_odp
   logic                     clear_global;
   logic [SET_W-1:0]         clear_set;
 
-  // ORD stage
-  logic [PASID_W-1:0]       ord_pasid;
-  logic [PAGE_W-1:0]        ord_page;
+  // ORD register
   logic                     ord_head_return;
   logic [2:0]               ord_queue;
   logic                     ord_replay;
@@ -642,8 +640,6 @@ module sneffels_odp
     .cache_ppn       (cache_ppn),
     .cache_perm      (cache_perm),
     .replay_is_head  (sel_is_head),
-    .ord_pasid       (ord_pasid),
-    .ord_page        (ord_page),
     .ord_head_return (ord_head_return),
     .ord_queue       (ord_queue),
     .ord_replay      (ord_replay),
@@ -699,8 +695,9 @@ module sneffels_odp
     .wake_mask            (wake_mask),
     .wake_error           (wake_error),
     .wake_perm            (wake_perm),
-    .ord_pasid            (ord_pasid),
-    .ord_page             (ord_page),
+    .sel_valid            (|sel_kind),
+    .sel_pasid            (sel_pasid),
+    .sel_page             (sel_page),
     .ord_head_return      (ord_head_return),
     .ord_queue            (ord_queue),
     .ord_replay           (ord_replay),
