@@ -796,7 +796,12 @@ module odp_replay
   end
 
   always_ff @(posedge gated_clk) begin
-    if (send_load) begin
+    if (!reset_n) begin
+      pri_req_index <= '0;
+      pri_req_pasid <= '0;
+      pri_req_page  <= '0;
+      pri_req_write <= 1'b0;
+    end else if (send_load) begin
       pri_req_index <= {pri_gen[send_entry], send_entry};
       pri_req_pasid <= pri_pasid[send_entry];
       pri_req_page  <= pri_page[send_entry];

@@ -600,7 +600,13 @@ module odp_tracker
   end
 
   always_ff @(posedge gated_clk) begin
-    if (read_send) begin
+    if (!reset_n) begin
+      ats_req_tag      <= '0;
+      ats_req_pasid    <= '0;
+      ats_req_page     <= '0;
+      ats_req_write    <= 1'b0;
+      request_prefetch <= 1'b0;
+    end else if (read_send) begin
       ats_req_tag      <= ATS_TAG_W'(send_entry);
       ats_req_pasid    <= read_pasid;
       ats_req_page     <= read_page;
