@@ -259,19 +259,36 @@ module odp_stream
   end
 
   // Pages outside the address space wrap past either end and are not offered
-  logic [PAGE_W:0] step_one;
-  logic [PAGE_W:0] step_two;
-  logic [PAGE_W:0] page_one;
-  logic [PAGE_W:0] page_two;
-  logic            push_one;
-  logic            push_two;
+  logic [PAGE_W:0]    step_one;
+  logic [PAGE_W:0]    step_two;
+  logic [PAGE_W:0]    sum_one;
+  logic [PAGE_W:0]    sum_two;
+  logic               push_one;
+  logic               push_two;
+  logic [PASID_W-1:0] push_pasid;
+  logic [PAGE_W-1:0]  page_one;
+  logic [PAGE_W-1:0]  page_two;
 
   assign step_one = {{(PAGE_W - 7){offer_stride[7]}}, offer_stride};
   assign step_two = {step_one[PAGE_W-1:0], 1'b0};
-  assign page_one = {1'b0, offer_page} + step_one;
-  assign page_two = {1'b0, offer_page} + step_two;
-  assign push_one = offer_valid & offer_from & ~page_one[PAGE_W];
-  assign push_two = offer_valid & ~page_two[PAGE_W];
+  assign sum_one  = {1'b0, offer_page} + step_one;
+  assign sum_two  = {1'b0, offer_page} + step_two;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      push_one <= 1'b0;
+      push_two <= 1'b0;
+    end else begin
+      push_one <= offer_valid & offer_from & ~sum_one[PAGE_W];
+      push_two <= offer_valid & ~sum_two[PAGE_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_pasid <= offer_pasid;
+    page_one   <= sum_one[PAGE_W-1:0];
+    page_two   <= sum_two[PAGE_W-1:0];
+  end
 
   // --------------------------------------------------------------------------
   // Candidate queue, oldest dropped when full
@@ -288,8 +305,8 @@ module odp_stream
 
   always_comb begin
     for (int i = 0; i < CANDIDATES + 2; i++) begin
-      merged_pasid[i] = offer_pasid;
-      merged_page[i]  = page_two[PAGE_W-1:0];
+      merged_pasid[i] = push_pasid;
+      merged_page[i]  = page_two;
     end
     merged_count = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
@@ -300,13 +317,13 @@ module odp_stream
       end
     end
     if (push_one) begin
-      merged_pasid[merged_count] = offer_pasid;
-      merged_page[merged_count]  = page_one[PAGE_W-1:0];
+      merged_pasid[merged_count] = push_pasid;
+      merged_page[merged_count]  = page_one;
       merged_count               = merged_count + 3'd1;
     end
     if (push_two) begin
-      merged_pasid[merged_count] = offer_pasid;
-      merged_page[merged_count]  = page_two[PAGE_W-1:0];
+      merged_pasid[merged_count] = push_pasid;
+      merged_page[merged_count]  = page_two;
       merged_count               = merged_count + 3'd1;
     end
     merged_drop = (merged_count > 3'(CANDIDATES)) ? merged_count - 3'(CANDIDATES) : 3'd0;
@@ -337,7 +354,7 @@ module odp_stream
 
   assign busy = ~reset_n | in_train | in_init | rd_train | cmp_train | sel_train | ord_train |
                 rd_init | cmp_init | sel_init | ord_init | write_valid | offer_valid |
-                candidate_valid;
+                push_one | push_two | candidate_valid;
 
   logic unused_bits;
   assign unused_bits = ^{confident_after};

@@ -169,20 +169,11 @@ module odp_tracker
   // Counts for admission
   // --------------------------------------------------------------------------
 
+  // Kept as counters of the allocations and frees, so that admission and
+  // the prefetch share read a register rather than a population count.
   logic [6:0] free_total;
   logic [6:0] kept_used;
   logic [6:0] prefetch_used;
-
-  always_comb begin
-    free_total    = '0;
-    kept_used     = '0;
-    prefetch_used = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      free_total    = free_total + 7'(entry_free[e]);
-      kept_used     = kept_used + 7'(entry_kept[e] && !entry_free[e]);
-      prefetch_used = prefetch_used + 7'(entry_prefetch[e] && !entry_free[e]);
-    end
-  end
 
   // Four entries stay back for replay misses
   logic [6:0] reserve_open;
@@ -358,20 +349,32 @@ module odp_tracker
   logic [WAITERS-1:0] record_free_next;
   logic [RECORD_W-1:0] record_pick_next;
 
+  // Both next picks are found from early signals; the late decision to
+  // take a record at SEL only selects between them.
+  logic [WAITERS-1:0]  record_free_kept;
+  logic [WAITERS-1:0]  record_free_taken;
+  logic [RECORD_W-1:0] pick_kept;
+  logic [RECORD_W-1:0] pick_taken;
+
   always_comb begin
-    record_free_next = record_free;
-    if (record_take) begin
-      record_free_next[record_pick] = 1'b0;
-    end
+    record_free_kept = record_free;
     if (walk_read) begin
-      record_free_next[walk_record] = 1'b1;
+      record_free_kept[walk_record] = 1'b1;
     end
-    record_pick_next = '0;
+    record_free_taken              = record_free_kept;
+    record_free_taken[record_pick] = 1'b0;
+    pick_kept  = '0;
+    pick_taken = '0;
     for (int r = WAITERS - 1; r >= 0; r--) begin
-      if (record_free_next[r]) begin
-        record_pick_next = RECORD_W'(r);
+      if (record_free_kept[r]) begin
+        pick_kept = RECORD_W'(r);
+      end
+      if (record_free_taken[r]) begin
+        pick_taken = RECORD_W'(r);
       end
     end
+    record_free_next = record_take ? record_free_taken : record_free_kept;
+    record_pick_next = record_take ? pick_taken : pick_kept;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -735,6 +738,33 @@ module odp_tracker
                                (sel_page == prefetch_stage_page));
 
   // --------------------------------------------------------------------------
+  // Entry counters
+  // --------------------------------------------------------------------------
+
+  logic probe_free;
+  logic prefetch_clear;
+
+  assign probe_free     = probe_at_sel & (probe_stale ? ~probe_keeps : ~probe_listed);
+  assign prefetch_clear = (attach | wake_attach) & entry_prefetch[match_entry];
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      free_total    <= 7'(DEPTH);
+      kept_used     <= '0;
+      prefetch_used <= '0;
+    end else begin
+      free_total    <= free_total - 7'(allocate | kept_allocate) - 7'(prefetch_allocate) +
+                       7'(probe_free) + 7'(walk_done);
+      kept_used     <= kept_used + 7'(kept_allocate) -
+                       7'(probe_free && entry_kept[probe_index]) -
+                       7'(walk_done && entry_kept[walk_entry]);
+      prefetch_used <= prefetch_used + 7'(prefetch_allocate) - 7'(prefetch_clear) -
+                       7'(probe_free && entry_prefetch[probe_index]) -
+                       7'(walk_done && entry_prefetch[walk_entry]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Entry updates
   // --------------------------------------------------------------------------
 
@@ -888,6 +918,25 @@ module odp_tracker
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+
+  logic [6:0] free_counted;
+  logic [6:0] kept_counted;
+  logic [6:0] prefetch_counted;
+
+  always_comb begin
+    free_counted     = '0;
+    kept_counted     = '0;
+    prefetch_counted = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      free_counted     = free_counted + 7'(entry_free[e]);
+      kept_counted     = kept_counted + 7'(entry_kept[e] && !entry_free[e]);
+      prefetch_counted = prefetch_counted + 7'(entry_prefetch[e] && !entry_free[e]);
+    end
+  end
+
+  entry_counts : assert property (@(posedge gated_clk) disable iff (!reset_n)
+    (free_total == free_counted) && (kept_used == kept_counted) &&
+    (prefetch_used == prefetch_counted));
 
   single_match : assert property (@(posedge gated_clk) disable iff (!reset_n)
     ((match_vector & (match_vector - 1'b1)) == '0));

@@ -90,11 +90,20 @@ module sneffels_odp
   // --------------------------------------------------------------------------
 
   logic core_reset_n;
+  logic port_reset_n;
 
   odp_reset_sync u_core_reset (
     .clk         (core_clk),
     .reset_in_n  (core_rst_n),
     .reset_out_n (core_reset_n)
+  );
+
+  // A second synchronizer holds the handshake outputs low in reset, so its
+  // output drives eight gates rather than the whole reset tree.
+  odp_reset_sync u_port_reset (
+    .clk         (core_clk),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (port_reset_n)
   );
 
   // --------------------------------------------------------------------------
@@ -779,14 +788,14 @@ module sneffels_odp
 
   // Each valid and ready output comes from a register and is also held low
   // by the synchronized core reset, which asserts without a clock edge.
-  assign dma_req_ready = request_ready & core_reset_n;
-  assign dma_rsp_valid = response_valid & core_reset_n;
-  assign ats_req_valid = ats_request_valid & core_reset_n;
-  assign ats_cpl_ready = completion_ready & core_reset_n;
-  assign ats_inv_ready = invalidation_ready & core_reset_n;
-  assign ats_inv_done  = invalidation_done & core_reset_n;
-  assign pri_req_valid = page_request_valid & core_reset_n;
-  assign pri_rsp_ready = page_response_ready & core_reset_n;
+  assign dma_req_ready = request_ready & port_reset_n;
+  assign dma_rsp_valid = response_valid & port_reset_n;
+  assign ats_req_valid = ats_request_valid & port_reset_n;
+  assign ats_cpl_ready = completion_ready & port_reset_n;
+  assign ats_inv_ready = invalidation_ready & port_reset_n;
+  assign ats_inv_done  = invalidation_done & port_reset_n;
+  assign pri_req_valid = page_request_valid & port_reset_n;
+  assign pri_rsp_ready = page_response_ready & port_reset_n;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
