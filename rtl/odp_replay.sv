@@ -186,9 +186,20 @@ module odp_replay
   logic [PRI_SHARED-1:0]  shared_outstanding;
   logic [PRI_ENTRIES-1:0] pending;
 
+  // An entry taken by a head is written a cycle later and is kept out of
+  // the idle set meanwhile.
+  logic                   table_pending;
+  logic                   table_shared;
+  logic [3:0]             table_entry;
+  logic [2:0]             table_queue;
+  logic [PASID_W-1:0]     table_pasid;
+  logic [PAGE_W-1:0]      table_page;
+  logic                   table_write;
+
   always_comb begin
     for (int i = 0; i < PRI_SHARED; i++) begin
-      shared_idle[i]        = (pri_state[i] == PRI_IDLE);
+      shared_idle[i]        = (pri_state[i] == PRI_IDLE) &
+                              ~(table_pending && table_shared && (table_entry == 4'(i)));
       shared_outstanding[i] = (pri_state[i] == PRI_PENDING) | (pri_state[i] == PRI_SENT);
     end
     for (int i = 0; i < PRI_ENTRIES; i++) begin
@@ -251,17 +262,24 @@ module odp_replay
     end
   end
 
+  // The joined entry is kept one-hot, so the count update needs no decode
+  logic [PRI_SHARED-1:0] join_onehot;
+  logic                  join_patch;
+
+  assign join_patch = park_same_as_last & last_alloc_valid & (last_alloc_write | ~park_write);
+
   always_comb begin
-    join_found   = |join_vector;
-    join_entry = '0;
+    join_found  = (|join_vector) | join_patch;
+    join_onehot = join_vector & ~(join_vector - 1'b1);
+    join_entry  = '0;
     for (int i = PRI_SHARED - 1; i >= 0; i--) begin
       if (join_vector[i]) begin
         join_entry = 4'(i);
       end
     end
-    if (park_same_as_last && last_alloc_valid && (last_alloc_write || !park_write)) begin
-      join_found   = 1'b1;
-      join_entry = last_alloc_entry;
+    if (join_patch) begin
+      join_onehot = PRI_SHARED'(1) << last_alloc_entry;
+      join_entry  = last_alloc_entry;
     end
   end
 
@@ -363,14 +381,19 @@ module odp_replay
   logic                  read_valid;
   logic [2:0]            read_queue;
   logic [5:0]            read_index;
+  logic                  fetch_valid;
+  logic [2:0]            fetch_queue;
+  logic [5:0]            fetch_index;
+  descriptor_t           fetch_descriptor;
   logic [1:0]            fifo_used;
 
-  assign fifo_room = (2'(fifo_used) + 2'(read_valid)) < 2'd2;
+  assign fifo_room = (3'(fifo_used) + 3'(read_valid) + 3'(fetch_valid)) < 3'd2;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       eligible[q] = (issue[q] != tail[q]) & ~wait_wake[q] & ~blocked[q] &
-                    ~(read_valid && (read_queue == 3'(q)));
+                    ~(read_valid && (read_queue == 3'(q))) &
+                    ~(fetch_valid && (fetch_queue == 3'(q)));
     end
   end
 
@@ -414,14 +437,34 @@ module odp_replay
   end
 
   // --------------------------------------------------------------------------
+  // Replay issue: fetch
+  // --------------------------------------------------------------------------
+
+  // The descriptor is registered before it is judged, so the macro's read
+  // time and the PRI table lookup fall in different cycles.
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    fetch_queue      <= read_queue;
+    fetch_index      <= read_index;
+    fetch_descriptor <= {read_high[read_queue[2:1]], read_low[read_queue[2:1]]};
+  end
+
+  // --------------------------------------------------------------------------
   // Replay issue: evaluate
   // --------------------------------------------------------------------------
 
-  descriptor_t             read_descriptor;
-  logic                    read_is_head;
-  logic                    read_pri_valid;
-  logic [PRI_ENTRY_W-1:0]  read_pri_entry;
-  logic [1:0]              read_pri_state;
+  logic                    fetch_is_head;
+  logic                    fetch_pri_valid;
+  logic [PRI_ENTRY_W-1:0]  fetch_pri_entry;
+  logic [1:0]              fetch_pri_state;
   logic                    candidate;
   logic [1:0]              candidate_status;
   logic                    block;
@@ -433,12 +476,11 @@ module odp_replay
   logic                    kept_request;
   logic [2:0]              kept_queue;
 
-  assign read_descriptor = {read_high[read_queue[2:1]], read_low[read_queue[2:1]]};
-  assign read_is_head    = (read_index == head[read_queue]);
-  assign read_pri_valid  = (read_is_head && head_pri_valid[read_queue]) ? 1'b1 : read_descriptor.pri_valid;
-  assign read_pri_entry  = (read_is_head && head_pri_valid[read_queue]) ? head_pri[read_queue]
-                                                                         : read_descriptor.pri_entry;
-  assign read_pri_state  = pri_state[read_pri_entry];
+  assign fetch_is_head    = (fetch_index == head[fetch_queue]);
+  assign fetch_pri_valid  = (fetch_is_head && head_pri_valid[fetch_queue]) ? 1'b1 : fetch_descriptor.pri_valid;
+  assign fetch_pri_entry  = (fetch_is_head && head_pri_valid[fetch_queue]) ? head_pri[fetch_queue]
+                                                                         : fetch_descriptor.pri_entry;
+  assign fetch_pri_state  = pri_state[fetch_pri_entry];
 
   // The highest idle shared entry, so a park in the same cycle can take the
   // lowest.
@@ -463,44 +505,63 @@ module odp_replay
     head_alloc_shared  = 1'b0;
     head_alloc_entry   = high_idle_entry;
     head_release       = 1'b0;
-    head_release_entry = read_pri_entry[3:0];
+    head_release_entry = fetch_pri_entry[3:0];
     kept_request       = 1'b0;
-    kept_queue         = read_queue;
-    if (read_valid) begin
-      if (read_is_head && head_error[read_queue]) begin
+    kept_queue         = fetch_queue;
+    if (fetch_valid) begin
+      if (fetch_is_head && head_error[fetch_queue]) begin
         candidate        = 1'b1;
         candidate_status = RSP_ERROR;
-      end else if (read_is_head && (head_needs_pri[read_queue] ||
-                   (read_descriptor.not_sent && !head_pri_valid[read_queue]))) begin
+      end else if (fetch_is_head && (head_needs_pri[fetch_queue] ||
+                   (fetch_descriptor.not_sent && !head_pri_valid[fetch_queue]))) begin
         // A head that faulted again takes a free shared entry, else its
         // kept one; a head parked without a request takes its kept entry.
         block      = 1'b1;
         head_alloc = 1'b1;
-        if (head_needs_pri[read_queue] && high_idle_any &&
+        if (head_needs_pri[fetch_queue] && high_idle_any &&
             !(park_alloc && (alloc_entry == high_idle_entry))) begin
           head_alloc_shared = 1'b1;
         end else begin
           kept_request = 1'b1;
         end
-        head_release = read_pri_valid && !read_pri_entry[4];
-      end else if (read_descriptor.not_sent && !read_is_head) begin
+        head_release = fetch_pri_valid && !fetch_pri_entry[4];
+      end else if (fetch_descriptor.not_sent && !fetch_is_head) begin
         block = 1'b1;
-      end else if (read_pri_valid) begin
-        if (read_pri_state == PRI_ANSWERED) begin
+      end else if (fetch_pri_valid) begin
+        if (fetch_pri_state == PRI_ANSWERED) begin
           candidate        = 1'b1;
-          candidate_status = pri_ok[read_pri_entry] ? RSP_OK : RSP_FAULT;
+          candidate_status = pri_ok[fetch_pri_entry] ? RSP_OK : RSP_FAULT;
         end else begin
           block = 1'b1;
         end
       end else begin
         candidate = 1'b1;
-        unique case (read_descriptor.kind)
+        unique case (fetch_descriptor.kind)
           PARK_ERROR:     candidate_status = RSP_ERROR;
           PARK_MALFORMED: candidate_status = RSP_MALFORMED;
           default:        candidate_status = RSP_OK;
         endcase
       end
     end
+  end
+
+  // The PRI table takes a head's new entry one cycle after the judgement,
+  // which keeps the judgement off the table's write enables.
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      table_pending <= 1'b0;
+    end else begin
+      table_pending <= head_alloc;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    table_shared <= head_alloc_shared;
+    table_entry  <= head_alloc_entry;
+    table_queue  <= kept_queue;
+    table_pasid  <= fetch_descriptor.pasid;
+    table_page   <= fetch_descriptor.page;
+    table_write  <= fetch_descriptor.write;
   end
 
   // --------------------------------------------------------------------------
@@ -525,17 +586,17 @@ module odp_replay
   candidate_t candidate_word;
 
   always_comb begin
-    candidate_word.slot      = read_descriptor.slot;
-    candidate_word.pasid     = read_descriptor.pasid;
-    candidate_word.page      = read_descriptor.page;
-    candidate_word.offset    = read_descriptor.offset;
-    candidate_word.tag       = read_descriptor.tag;
-    candidate_word.write     = read_descriptor.write;
+    candidate_word.slot      = fetch_descriptor.slot;
+    candidate_word.pasid     = fetch_descriptor.pasid;
+    candidate_word.page      = fetch_descriptor.page;
+    candidate_word.offset    = fetch_descriptor.offset;
+    candidate_word.tag       = fetch_descriptor.tag;
+    candidate_word.write     = fetch_descriptor.write;
     candidate_word.status    = candidate_status;
-    candidate_word.queue_number = read_queue;
-    candidate_word.index     = read_index;
-    candidate_word.pri_valid = read_pri_valid;
-    candidate_word.pri_entry = read_pri_entry;
+    candidate_word.queue_number = fetch_queue;
+    candidate_word.index     = fetch_index;
+    candidate_word.pri_valid = fetch_pri_valid;
+    candidate_word.pri_entry = fetch_pri_entry;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -546,15 +607,17 @@ module odp_replay
     end
   end
 
-  // Entry 0 is the head; a push lands behind what stays
+  // Entry 0 is the head. Every judged descriptor is written behind what
+  // stays, and only a candidate counts, so the late judgement does not
+  // reach the write enables.
   always_ff @(posedge gated_clk) begin
     if (replay_taken) begin
       fifo[0] <= fifo[1];
     end
-    if (candidate) begin
+    if (fetch_valid) begin
       if (replay_taken ? (fifo_used == 2'd1) : (fifo_used == 2'd0)) begin
         fifo[0] <= candidate_word;
-      end else begin
+      end else if (replay_taken ? (fifo_used == 2'd2) : (fifo_used == 2'd1)) begin
         fifo[1] <= candidate_word;
       end
     end
@@ -614,8 +677,8 @@ module odp_replay
         end
 
         // Issue pointer
-        if (candidate && (read_queue == 3'(q))) begin
-          issue[q] <= read_index + 6'd1;
+        if (candidate && (fetch_queue == 3'(q))) begin
+          issue[q] <= fetch_index + 6'd1;
         end
         if (rewind && (ord_queue == 3'(q))) begin
           issue[q] <= head[q];
@@ -631,7 +694,7 @@ module odp_replay
         end
 
         // Blocking, cleared by any page response or a new head
-        if (block && (read_queue == 3'(q))) begin
+        if (block && (fetch_queue == 3'(q))) begin
           blocked[q] <= 1'b1;
         end
         if (response_any || (ord_head_return && (ord_queue == 3'(q)))) begin
@@ -653,7 +716,7 @@ module odp_replay
         end
 
         // New PRI entry of the head
-        if (head_alloc && (read_queue == 3'(q))) begin
+        if (head_alloc && (fetch_queue == 3'(q))) begin
           head_needs_pri[q] <= 1'b0;
           head_pri_valid[q] <= 1'b1;
           head_pri[q]       <= head_alloc_shared ? {1'b0, head_alloc_entry}
@@ -685,14 +748,50 @@ module odp_replay
 
   assign return_release = ord_head_return & ord_pri_valid;
 
-  logic [REFS_W-1:0] refs_next [PRI_SHARED];
+  // A head that takes a new entry drops its shared one a cycle later. The
+  // dropped entry was answered, so no park can join it meanwhile.
+  logic       release_pending;
+  logic [3:0] release_entry;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= head_release;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    release_entry <= head_release_entry;
+  end
+
+  // The count steps by +1, -1 or -2 in a cycle. The stepped values and
+  // their zero tests come from the register, and the events only select.
+  logic [REFS_W-1:0]     refs_next  [PRI_SHARED];
+  logic [PRI_SHARED-1:0] refs_zero;
+  logic [PRI_SHARED-1:0] join_here;
+  logic [1:0]            leave_here [PRI_SHARED];
 
   always_comb begin
     for (int i = 0; i < PRI_SHARED; i++) begin
-      refs_next[i] = pri_refs[i]
-                     + REFS_W'(park_join && (park_entry == 4'(i)))
-                     - REFS_W'(return_release && (ord_pri_entry == 5'(i)))
-                     - REFS_W'(head_release && (head_release_entry == 4'(i)));
+      join_here[i]  = park_fault & join_onehot[i];
+      leave_here[i] = 2'(return_release && (ord_pri_entry == 5'(i))) +
+                      2'(release_pending && (release_entry == 4'(i)));
+      refs_next[i] = pri_refs[i];
+      refs_zero[i] = (pri_refs[i] == '0);
+      if (join_here[i] && (leave_here[i] == 2'd2)) begin
+        refs_next[i] = pri_refs[i] - 1'b1;
+        refs_zero[i] = (pri_refs[i] == REFS_W'(1));
+      end else if (!join_here[i] && (leave_here[i] == 2'd1)) begin
+        refs_next[i] = pri_refs[i] - 1'b1;
+        refs_zero[i] = (pri_refs[i] == REFS_W'(1));
+      end else if (!join_here[i] && (leave_here[i] == 2'd2)) begin
+        refs_next[i] = pri_refs[i] - REFS_W'(2);
+        refs_zero[i] = (pri_refs[i] == REFS_W'(2));
+      end else if (join_here[i] && (leave_here[i] == 2'd0)) begin
+        refs_next[i] = pri_refs[i] + 1'b1;
+        refs_zero[i] = 1'b0;
+      end
     end
   end
 
@@ -709,14 +808,14 @@ module odp_replay
       // Shared entries
       for (int i = 0; i < PRI_SHARED; i++) begin
         pri_refs[i] <= refs_next[i];
-        if ((pri_state[i] != PRI_IDLE) && (refs_next[i] == '0)) begin
+        if ((pri_state[i] != PRI_IDLE) && refs_zero[i]) begin
           pri_state[i] <= PRI_IDLE;
         end
         if (park_alloc && (alloc_entry == 4'(i))) begin
           pri_state[i] <= PRI_PENDING;
           pri_refs[i]  <= REFS_W'(1);
         end
-        if (head_alloc && head_alloc_shared && (head_alloc_entry == 4'(i))) begin
+        if (table_pending && table_shared && (table_entry == 4'(i))) begin
           pri_state[i] <= PRI_PENDING;
           pri_refs[i]  <= REFS_W'(1);
         end
@@ -727,7 +826,7 @@ module odp_replay
         if (ord_head_return && ord_pri_valid && (ord_pri_entry == 5'(PRI_SHARED + q))) begin
           pri_state[PRI_SHARED + q] <= PRI_IDLE;
         end
-        if (kept_request && (kept_queue == 3'(q))) begin
+        if (table_pending && !table_shared && (table_queue == 3'(q))) begin
           pri_state[PRI_SHARED + q] <= PRI_PENDING;
         end
       end
@@ -747,20 +846,22 @@ module odp_replay
     if (response_match) begin
       pri_ok[response_entry] <= (response_status == PRI_SUCCESS);
     end
-    if (park_alloc) begin
+    // A faulted park writes the lowest idle entry whether or not it takes
+    // it; the head's own write, which may pick the same entry, comes last.
+    if (park_fault) begin
       pri_pasid[5'(alloc_entry)] <= park_pasid;
       pri_page[5'(alloc_entry)]  <= park_page;
       pri_write[5'(alloc_entry)] <= park_write;
     end
-    if (head_alloc) begin
-      if (head_alloc_shared) begin
-        pri_pasid[5'(head_alloc_entry)] <= read_descriptor.pasid;
-        pri_page[5'(head_alloc_entry)]  <= read_descriptor.page;
-        pri_write[5'(head_alloc_entry)] <= read_descriptor.write;
+    if (table_pending) begin
+      if (table_shared) begin
+        pri_pasid[5'(table_entry)] <= table_pasid;
+        pri_page[5'(table_entry)]  <= table_page;
+        pri_write[5'(table_entry)] <= table_write;
       end else begin
-        pri_pasid[5'(PRI_SHARED) + 5'(kept_queue)] <= read_descriptor.pasid;
-        pri_page[5'(PRI_SHARED) + 5'(kept_queue)]  <= read_descriptor.page;
-        pri_write[5'(PRI_SHARED) + 5'(kept_queue)] <= read_descriptor.write;
+        pri_pasid[5'(PRI_SHARED) + 5'(table_queue)] <= table_pasid;
+        pri_page[5'(PRI_SHARED) + 5'(table_queue)]  <= table_page;
+        pri_write[5'(PRI_SHARED) + 5'(table_queue)] <= table_write;
       end
     end
   end
@@ -831,12 +932,12 @@ module odp_replay
     end
   end
 
-  assign busy = ~reset_n | (|queue_busy) | sel_valid | park_valid | read_valid | (|fifo_used) |
+  assign busy = ~reset_n | (|queue_busy) | sel_valid | park_valid | fetch_valid | (|fifo_used) |
                 (|pending) | request_valid | response_valid | head_wait | wake_valid |
-                ord_replay | last_alloc_valid;
+                ord_replay | last_alloc_valid | release_pending | table_pending;
 
   logic unused_inputs;
-  assign unused_inputs = ^{PARK_ORDER, read_descriptor.spare, kept_queue, head_release_entry};
+  assign unused_inputs = ^{PARK_ORDER, fetch_descriptor.spare, kept_request};
 
   // --------------------------------------------------------------------------
   // Assertions

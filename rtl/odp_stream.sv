@@ -294,59 +294,57 @@ module odp_stream
   // Candidate queue, oldest dropped when full
   // --------------------------------------------------------------------------
 
+  // A ring of four. Pushes land after the entries that stay, and an
+  // overflow moves the head past the oldest entries it overwrote.
   logic [PASID_W-1:0] queue_pasid [CANDIDATES];
   logic [PAGE_W-1:0]  queue_page  [CANDIDATES];
+  logic [1:0]         queue_head;
   logic [2:0]         queue_count;
 
-  logic [PASID_W-1:0] merged_pasid [CANDIDATES + 2];
-  logic [PAGE_W-1:0]  merged_page  [CANDIDATES + 2];
-  logic [2:0]         merged_count;
-  logic [2:0]         merged_drop;
+  logic [2:0]         stay_count;
+  logic [1:0]         stay_head;
+  logic [1:0]         push_count;
+  logic [3:0]         total_count;
+  logic [1:0]         first_slot;
+  logic [1:0]         second_slot;
+  logic [1:0]         drop_count;
+  logic [PAGE_W-1:0]  first_page;
 
-  always_comb begin
-    for (int i = 0; i < CANDIDATES + 2; i++) begin
-      merged_pasid[i] = push_pasid;
-      merged_page[i]  = page_two;
-    end
-    merged_count = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
-      if ((3'(i) + 3'(candidate_taken)) < queue_count) begin
-        merged_pasid[i] = queue_pasid[i + 32'(candidate_taken)];
-        merged_page[i]  = queue_page[i + 32'(candidate_taken)];
-        merged_count    = merged_count + 3'd1;
-      end
-    end
-    if (push_one) begin
-      merged_pasid[merged_count] = push_pasid;
-      merged_page[merged_count]  = page_one;
-      merged_count               = merged_count + 3'd1;
-    end
-    if (push_two) begin
-      merged_pasid[merged_count] = push_pasid;
-      merged_page[merged_count]  = page_two;
-      merged_count               = merged_count + 3'd1;
-    end
-    merged_drop = (merged_count > 3'(CANDIDATES)) ? merged_count - 3'(CANDIDATES) : 3'd0;
-  end
+  assign stay_count  = queue_count - 3'(candidate_taken);
+  assign stay_head   = queue_head + 2'(candidate_taken);
+  assign push_count  = 2'(push_one) + 2'(push_two);
+  assign total_count = 4'(stay_count) + 4'(push_count);
+  assign drop_count  = (total_count > 4'(CANDIDATES)) ? 2'(total_count - 4'(CANDIDATES)) : 2'd0;
+  assign first_slot  = stay_head + stay_count[1:0];
+  assign second_slot = first_slot + 2'd1;
+  assign first_page  = push_one ? page_one : page_two;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      queue_head  <= '0;
       queue_count <= '0;
     end else begin
-      queue_count <= merged_count - merged_drop;
+      queue_head  <= stay_head + drop_count;
+      queue_count <= (total_count > 4'(CANDIDATES)) ? 3'(CANDIDATES) : total_count[2:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      queue_pasid[i] <= merged_pasid[i + 32'(merged_drop)];
-      queue_page[i]  <= merged_page[i + 32'(merged_drop)];
+      if ((push_count != 2'd0) && (first_slot == 2'(i))) begin
+        queue_pasid[i] <= push_pasid;
+        queue_page[i]  <= first_page;
+      end
+      if ((push_count == 2'd2) && (second_slot == 2'(i))) begin
+        queue_pasid[i] <= push_pasid;
+        queue_page[i]  <= page_two;
+      end
     end
   end
 
   assign candidate_valid = (queue_count != '0);
-  assign candidate_pasid = queue_pasid[0];
-  assign candidate_page  = queue_page[0];
+  assign candidate_pasid = queue_pasid[queue_head];
+  assign candidate_page  = queue_page[queue_head];
 
   // --------------------------------------------------------------------------
   // Clock enable

@@ -737,6 +737,11 @@ module odp_tracker
                              ~(sel_lookup && (sel_pasid == prefetch_stage_pasid) &&
                                (sel_page == prefetch_stage_page));
 
+  logic                link_pending;
+  logic [ENTRY_W-1:0]  link_entry;
+  logic [RECORD_W-1:0] link_record;
+  logic                link_listed;
+
   // --------------------------------------------------------------------------
   // Entry counters
   // --------------------------------------------------------------------------
@@ -809,10 +814,6 @@ module odp_tracker
       if (attach) begin
         entry_prefetch[match_entry] <= 1'b0;
         entry_listed[match_entry]   <= 1'b1;
-        if (!entry_listed[match_entry]) begin
-          entry_first[match_entry] <= record_pick;
-        end
-        entry_last[match_entry] <= record_pick;
       end
       if (wake_attach) begin
         entry_prefetch[match_entry]              <= 1'b0;
@@ -827,8 +828,6 @@ module odp_tracker
         entry_prefetch[low_free] <= 1'b0;
         entry_kept[low_free]     <= kept_allocate;
         entry_listed[low_free]   <= allocate;
-        entry_first[low_free]    <= record_pick;
-        entry_last[low_free]     <= record_pick;
         entry_wake[low_free]     <= kept_allocate ? (QUEUES'(1) << sel_queue) : '0;
       end
 
@@ -876,12 +875,23 @@ module odp_tracker
     end
   end
 
+  // A lookup at SEL writes its page into the lowest free entry whether or
+  // not it allocates, which keeps the late miss decision off these enables.
+  // A free entry is never read.
   always_ff @(posedge gated_clk) begin
-    if (allocate || kept_allocate) begin
-      last_sel_entry          <= low_free;
-      entry_pasid[low_free]   <= sel_pasid;
-      entry_page[low_free]    <= sel_page;
-      entry_write[low_free]   <= sel_write;
+    last_sel_entry <= low_free;
+    if (sel_lookup) begin
+      entry_pasid[low_free] <= sel_pasid;
+      entry_page[low_free]  <= sel_page;
+      entry_write[low_free] <= sel_write;
+      entry_first[low_free] <= record_pick;
+      entry_last[low_free]  <= record_pick;
+    end
+    if (link_pending) begin
+      entry_last[link_entry] <= link_record;
+      if (!link_listed) begin
+        entry_first[link_entry] <= link_record;
+      end
     end
     if (prefetch_allocate) begin
       last_prefetch_entry      <= high_free;
@@ -896,10 +906,37 @@ module odp_tracker
     end
   end
 
-  // Next pointers of the waiter lists
+  // --------------------------------------------------------------------------
+  // Waiter list links
+  // --------------------------------------------------------------------------
+
+  // An attach is linked into its list one cycle after SEL. An attach to the
+  // same entry in that cycle links behind the pending record, and a list is
+  // walked no earlier than two cycles after its last attach.
+  logic [RECORD_W-1:0] link_from;
+  logic [RECORD_W-1:0] attach_from;
+
+  assign attach_from = (link_pending && (link_entry == match_entry)) ? link_record
+                                                                     : entry_last[match_entry];
+
   always_ff @(posedge gated_clk) begin
-    if (attach && entry_listed[match_entry]) begin
-      record_next[entry_last[match_entry]] <= record_pick;
+    if (!reset_n) begin
+      link_pending <= 1'b0;
+    end else begin
+      link_pending <= attach;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    link_entry  <= match_entry;
+    link_record <= record_pick;
+    link_listed <= entry_listed[match_entry];
+    link_from   <= attach_from;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (link_pending && link_listed) begin
+      record_next[link_from] <= link_record;
     end
   end
 
