@@ -875,11 +875,18 @@ module odp_tracker
     end
   end
 
-  // A lookup at SEL writes its page into the lowest free entry whether or
-  // not it allocates, which keeps the late miss decision off these enables.
-  // A free entry is never read.
+  // A lookup at SEL writes its page into the lowest free entry, and a
+  // prefetch candidate into the highest, whether or not they allocate, which
+  // keeps the late decisions off these enables. A free entry is never read,
+  // and with one free entry the lookup's write comes last.
   always_ff @(posedge gated_clk) begin
-    last_sel_entry <= low_free;
+    last_sel_entry      <= low_free;
+    last_prefetch_entry <= high_free;
+    if (prefetch_stage_valid) begin
+      entry_pasid[high_free] <= prefetch_stage_pasid;
+      entry_page[high_free]  <= prefetch_stage_page;
+      entry_write[high_free] <= 1'b0;
+    end
     if (sel_lookup) begin
       entry_pasid[low_free] <= sel_pasid;
       entry_page[low_free]  <= sel_page;
@@ -892,12 +899,6 @@ module odp_tracker
       if (!link_listed) begin
         entry_first[link_entry] <= link_record;
       end
-    end
-    if (prefetch_allocate) begin
-      last_prefetch_entry      <= high_free;
-      entry_pasid[high_free]   <= prefetch_stage_pasid;
-      entry_page[high_free]    <= prefetch_stage_page;
-      entry_write[high_free]   <= 1'b0;
     end
     if (stage_valid) begin
       entry_ppn[stage_entry]     <= stage_ppn;
