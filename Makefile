@@ -11,17 +11,17 @@ include tools/tools.mk
 
 FLOW_DIR      ?= build/flow
 TRACKER_DEPTH ?= 32
-RTL_FILES     ?= rtl/sneffels_odp_pkg.sv $(filter-out rtl/sneffels_odp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC      := constraints/func.sdc
 SDC_FILES     := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 COMMON_FLOW   := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
 export FLOW_DIR
 
-.PHONY: help synth trial-synthesis floorplan pins pdn global-place place \
+.PHONY: help synth trial-synthesis floorplan pins pdn global-place place pictures \
         ci-flow check-floorplan check-floorplan-bad equivalence signoff-early FORCE
 
 help:
-	@echo "stages:  synth floorplan pins pdn global-place place"
+	@echo "stages:  synth floorplan pins pdn global-place place pictures"
 	@echo "checks:  ci-flow check-floorplan check-floorplan-bad equivalence signoff-early"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
@@ -78,7 +78,7 @@ $(FLOW_DIR)/pins.hash: FORCE
 	$(call hash_inputs,flow/pins.tcl flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv $(COMMON_FLOW))
 
 $(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/pins.hash
-	python3 flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv flow/settings.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/pin_order.tcl
+	python3 flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv flow/settings.tcl $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/pin_order.tcl
 	$(call layout,flow/pins.tcl,$(FLOW_DIR)/3_pins.log)
 
 pins: $(FLOW_DIR)/3_pins.odb
@@ -114,3 +114,44 @@ $(FLOW_DIR)/5_2_place.odb: $(FLOW_DIR)/5_1_global.odb $(FLOW_DIR)/place.hash
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/5_2_place.log)
 
 place: $(FLOW_DIR)/5_2_place.odb
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+pictures: $(FLOW_DIR)/5_2_place.odb
+	for stage in 2_floorplan 4_pdn 5_2_place; do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$$stage.def PICTURE_PNG=$(FLOW_DIR)/$$stage.png \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/$$stage.picture.log 2>&1 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The floorplan stage writes the starting outline, the first placement the
+# stitched chains.
+check-floorplan: $(FLOW_DIR)/5_1_global.odb
+	python3 scripts/check_floorplan.py --placed $(FLOW_DIR)/5_1_global.def --floorplan $(FLOW_DIR)/2_floorplan.def
+
+# The check must fail on a layout with dma_req_valid moved to the south edge.
+check-floorplan-bad: $(FLOW_DIR)/5_1_global.odb
+	perl -0pe 's/(- dma_req_valid \+.*?\+ (?:FIXED|PLACED) \( -?\d+ )-?\d+( \) )\w+/$${1}192$${2}N/s' \
+	  $(FLOW_DIR)/5_1_global.def > $(FLOW_DIR)/bad_pin.def
+	! python3 scripts/check_floorplan.py --placed $(FLOW_DIR)/bad_pin.def --floorplan $(FLOW_DIR)/2_floorplan.def \
+	  > $(FLOW_DIR)/bad_pin.log
+	grep -q "^FAIL  every port on the edge of its prefix.*dma_req_valid on south, wants north" $(FLOW_DIR)/bad_pin.log
+	@echo "check_floorplan.py fails on the moved pin, as it must"
+
+equivalence: $(FLOW_DIR)/5_1_global.odb
+	$(call prove_equal,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_1_global.v,$(TRACKER_DEPTH),$(FLOW_DIR)/rtl_files.txt,$(FLOW_DIR)/synth_stages,$(FLOW_DIR)/equivalence.log)
+
+signoff-early: $(FLOW_DIR)/5_1_global.odb
+	signoff run signoff/sneffels_odp.toml --early $(FLOW_DIR)/5_1_global.def --out build/signoff-early
+
+# Continuous integration: the flow through global placement and its checks
+ci-flow:
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory signoff-early

@@ -24,8 +24,8 @@ set aspect_ratio     2.0
 set core_margin      4.32
 set macro_grid_x     0.432
 set macro_grid_y     2.16
-set pin_halo         1.08
-set back_halo        0.54
+set macro_halo_x     1.08
+set macro_halo_y     0.54
 set way_channel      12.0
 set stream_channel   16.0
 set replay_channel   30.24
@@ -55,8 +55,8 @@ set mesh_m9_width    1.6
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set signal_layers    M1-M7
-set clock_layers     M1-M7
+set signal_layers    M2-M7
+set clock_layers     M2-M7
 set power_layers     {M8 M9}
 
 # ----------------------------------------------------------------------------
@@ -67,3 +67,5 @@ set scan_chains      16
 set core_chains      15
 set place_density    0.60
 set sram_clock_lead  70
+set setup_margin     10
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICGx*DC*}

@@ -1,0 +1,56 @@
+# ============================================================================
+# pdn.tcl : rails, straps and the M8 and M9 mesh
+# ============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/checks.tcl
+
+read_db $flow_dir/3_pins.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The block is fed over its M9 straps. M5 straps carry the mesh down to the
+# rails and across the macros' M4 supply pins. M6 and M7 stay free for
+# signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing 2.0 -pitch $mesh_m8_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing 2.0 -pitch $mesh_m9_pitch -offset 10.8
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# Wider V8 cut pitch, as the GDS rules for the mesh vias need
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The SRAMs' supply pins are M4 stripes, reached from the M5 straps above.
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} \
+  -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+check_supplies
+
+write_db  $flow_dir/4_pdn.odb
+write_def $flow_dir/4_pdn.def
