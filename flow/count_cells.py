@@ -27,6 +27,9 @@ def main():
             kinds["macros"] += 1
             area["macros"] += width * height
             continue
+        if master.startswith("TAPCELL"):
+            kinds["taps"] += 1
+            continue
         kinds["cells"] += 1
         area["cells"] += width * height
         flavors[master.rsplit("_", 1)[1]] += 1
@@ -46,6 +49,7 @@ def main():
         ("clock gates", f"{kinds['clock gates']}"),
         ("buffers and inverters", f"{kinds['buffers and inverters']}"),
         ("ties", f"{kinds['ties']}"),
+        ("taps and end caps", f"{kinds['taps']}"),
         ("macros", f"{kinds['macros']}"),
         ("standard cell area", f"{area['cells']:.1f} um2"),
         ("macro area", f"{area['macros']:.1f} um2"),

@@ -15,15 +15,5 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-if {[info exists ::env(PICTURE_LAYERS)]} {
-  gui::set_display_controls "Layers/*" visible false
-  foreach layer $::env(PICTURE_LAYERS) {
-    gui::set_display_controls "Layers/$layer" visible true
-  }
-}
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Cells and macros only; the grid covers them otherwise.
+save_image -resolution 0.25 -display_option {Layers/* false} $::env(PICTURE_PNG)

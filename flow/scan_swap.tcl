@@ -6,6 +6,15 @@
 # function. SE joins scan_en. SI loops back to the flop's own QN until the
 # chains are stitched after global placement.
 
+proc reset_from_port {inst} {
+  set reset [$inst findITerm RESETN]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  foreach bterm [[$reset getNet] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -16,8 +25,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFF|^SDF|^DHL|^DLL} $master]} continue
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
-    # The reset synchronizers clear asynchronously and have no scan twin.
-    if {[string match *reset_sync* [$inst getName]]} {
+    # The reset synchronizers clear asynchronously from a reset port and have
+    # no scan twin.
+    if {[reset_from_port $inst]} {
       lappend kept [$inst getName]
       continue
     }

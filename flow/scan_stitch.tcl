@@ -1,0 +1,143 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ============================================================================
+
+# Chains 0 to 14 take the core_clk flops and chain 15 the csr_clk flops. Each
+# domain's flops are cut into vertical stripes of equal count, one a chain, and
+# each stripe is walked in bands that turn at its edges. A synchronizer's
+# second stage always follows its first, so that the first stage feeds only
+# its own second stage and never ends a chain.
+
+set block [ord::get_db_block]
+
+# Source port of a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set input ""
+    foreach name {CLK A} {
+      set pin [$inst findITerm $name]
+      if {$pin ne "NULL"} { set input $pin; break }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  error "no clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A synchronizer's first and second stage form one unit, placed at the first.
+proc scan_units {flops} {
+  set by_name {}
+  foreach inst $flops { dict set by_name [$inst getName] $inst }
+  set seconds {}
+  dict for {name inst} $by_name {
+    if {![regexp {^(.*)\.stage_1(\$.*)?$} $name -> prefix]} continue
+    foreach other [dict keys $by_name] {
+      if {[string first "$prefix.stage_2" $other] == 0} { dict set seconds $inst [dict get $by_name $other] }
+    }
+  }
+  set followers [dict values $seconds]
+  set units {}
+  foreach inst $flops {
+    if {$inst in $followers} continue
+    lappend units [expr {[dict exists $seconds $inst] ? [list $inst [dict get $seconds $inst]] : [list $inst]}]
+  }
+  return $units
+}
+
+# Flops in walking order: stripes west to east, bands of about 5 um up each
+# stripe, alternately east and west along a band
+proc walk_order {flops chains} {
+  set units [lmap unit [scan_units $flops] { list $unit {*}[center [lindex $unit 0]] }]
+  set by_x [lsort -integer -index 1 $units]
+  set per_chain [expr {int(ceil(double([llength $by_x]) / $chains))}]
+  set band [ord::microns_to_dbu 5.0]
+  set result {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set stripe [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set keyed {}
+    foreach item $stripe {
+      lassign $item unit x y
+      set row [expr {$y / $band}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set order [concat {*}[lmap item $keyed { lindex $item 2 }]]
+    if {[regexp {\.stage_1(\$.*)?$} [[lindex $order end] getName]]} {
+      error "chain $chain would end on a synchronizer first stage"
+    }
+    lappend result $order
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Flops by clock
+# ----------------------------------------------------------------------------
+
+set domains [dict create core_clk {} csr_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match "${scan_cell_prefix}x*" [[$inst getMaster] getName]]} continue
+  dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+}
+if {[dict size $domains] != 2} {
+  error "scan flops on clocks [dict keys $domains], not core_clk and csr_clk alone"
+}
+
+set chains [walk_order [dict get $domains core_clk] $core_chains]
+lappend chains {*}[walk_order [dict get $domains csr_clk] [expr {$scan_chains - $core_chains}]]
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+set index 0
+foreach chain $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+
+  foreach inst $chain {
+    set pin [$inst findITerm SI]
+    $pin disconnect
+    $pin connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # The tie that held the output low until now goes.
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+  }
+
+  puts [format "chain %2d: %5d flops on %s" $index [llength $chain] \
+        [expr {$index < $core_chains ? "core_clk" : "csr_clk"}]]
+  incr index
+}
