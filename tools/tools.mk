@@ -16,8 +16,8 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 \
 layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
          || { tail -40 $(2); exit 1; }
 
-# $(call prove_equal,WORK_DIR,NETLIST,TRACKER_DEPTH,FILE_LIST,LOG)
-prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(THREADS) > $(5) 2>&1 \
-              || { tail -40 $(5); exit 1; }
+# $(call prove_equal,WORK_DIR,NETLIST,TRACKER_DEPTH,FILE_LIST,STAGES_DIR,LOG)
+prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(6) 2>&1 \
+              || { tail -40 $(6); exit 1; }
 
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version
