@@ -10,7 +10,7 @@
 BENCH_DIR   := build/tb
 OBJ_DIR     := $(BENCH_DIR)/verilator
 BENCH_BIN   := $(OBJ_DIR)/sneffels_odp_tb
-JOBS        ?= 4
+JOBS        ?= 12
 
 RTL_FILES   := rtl/sneffels_odp_pkg.sv $(filter-out rtl/sneffels_odp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_FILES := $(sort $(wildcard macros/*.sv))

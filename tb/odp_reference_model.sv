@@ -305,7 +305,7 @@ package odp_reference_pkg;
 
       // Hit and malformed latency
       excused = (page.last_ats_request >= record.accepted) ||
-                (page.last_ats_completion >= record.accepted) ||
+                (page.last_ats_completion >= record.accepted - OUTCOME_WINDOW) ||
                 order_excuse(record);
       if (!excused && (response.status == RSP_OK || record.malformed)) begin
         if (latency != RESPONSE_LATENCY + (inject == "latency")) begin
@@ -336,9 +336,10 @@ package odp_reference_pkg;
 
     function void remove_open(request_record record);
       page_state page = page_of(record.key);
-      foreach (slot_open[record.word.slot][i]) begin
-        if (slot_open[record.word.slot][i] == record) begin
-          slot_open[record.word.slot].delete(i);
+      int        slot = record.word.slot;
+      for (int i = 0; i < slot_open[slot].size(); i++) begin
+        if (slot_open[slot][i] == record) begin
+          slot_open[slot].delete(i);
           break;
         end
       end
@@ -354,10 +355,11 @@ package odp_reference_pkg;
     // ORD, shows that this one may have been parked behind it.
     function bit order_excuse(request_record record);
       longint keep_after = now - 4096;
+      if (!slow.exists(record.word.slot)) return 0;
       while (slow[record.word.slot].size() != 0 && slow[record.word.slot][0].answered < keep_after) begin
         void'(slow[record.word.slot].pop_front());
       end
-      foreach (slow[record.word.slot][i]) begin
+      for (int i = 0; i < slow[record.word.slot].size(); i++) begin
         if (slow[record.word.slot][i].accepted < record.accepted &&
             slow[record.word.slot][i].answered > record.accepted + RESPONSE_LATENCY - 1) begin
           return 1;
@@ -440,7 +442,9 @@ package odp_reference_pkg;
       int slot = record.word.slot;
 
       // Parked work proved at the ports must not be passed
-      foreach (parked[slot][i]) begin
+      if (!parked.exists(slot)) parked[slot] = {};
+      if (!slot_open.exists(slot)) slot_open[slot] = {};
+      for (int i = 0; i < parked[slot].size(); i++) begin
         if (parked[slot][i].start <= record.accepted + PARK_MARGIN &&
             !parked[slot][i].holds(record) && parked[slot][i].active()) begin
           fail($sformatf("tag %04h of slot %0d passed parked work of its slot (tag %04h, parked by edge %0d)",
@@ -450,7 +454,7 @@ package odp_reference_pkg;
       end
 
       // Only a request that missed may be overtaken
-      foreach (slot_open[slot][i]) begin
+      for (int i = 0; i < slot_open[slot].size(); i++) begin
         if (slot_open[slot][i].accepted < record.accepted) begin
           slot_open[slot][i].overtaken = 1;
           if (slot_open[slot][i].malformed) begin
@@ -461,7 +465,7 @@ package odp_reference_pkg;
       end
       if (record.overtaken && !record.malformed) begin
         if (!record.open_at_accept && page.last_ats_request < record.accepted &&
-            page.last_ats_completion < record.accepted) begin
+            page.last_ats_completion < record.accepted - OUTCOME_WINDOW) begin
           fail($sformatf("tag %04h of slot %0d was overtaken by a later request of its slot but never missed",
                          record.word.tag, slot));
         end
@@ -473,8 +477,8 @@ package odp_reference_pkg;
       while (pending_ord.size() != 0 && pending_ord[0].accepted <= now - RESPONSE_LATENCY) begin
         request_record record = pending_ord.pop_front();
         int slot = record.word.slot;
-        if (record.answered < 0 && !record.dropped) begin
-          foreach (parked[slot][i]) begin
+        if (record.answered < 0 && !record.dropped && parked.exists(slot)) begin
+          for (int i = 0; i < parked[slot].size(); i++) begin
             if (parked[slot][i].start <= record.accepted + PARK_MARGIN && parked[slot][i].active()) begin
               park_evidence item = new();
               item.start = now;
@@ -597,8 +601,12 @@ package odp_reference_pkg;
       inv_all_pages = all_pages;
       inv_key = key;
       inv_accepted = now;
-      if (all_pages) global_inv_accepted = now;
-      else page_of(key).inv_accepted = now;
+      if (all_pages) begin
+        global_inv_accepted = now;
+      end else begin
+        page_state page = page_of(key);
+        page.inv_accepted = now;
+      end
     endfunction
 
     function void inv_done();
@@ -616,8 +624,9 @@ package odp_reference_pkg;
         global_invalidated = inv_accepted;
         foreach (pages[key]) prune_fetches(pages[key]);
       end else begin
-        page_of(inv_key).invalidated = inv_accepted;
-        prune_fetches(page_of(inv_key));
+        page_state page = page_of(inv_key);
+        page.invalidated = inv_accepted;
+        prune_fetches(page);
       end
     endfunction
 

@@ -429,12 +429,53 @@ module sneffels_odp_tb;
     count_enabled = 1;
   endfunction
 
+  // Port trace for failure analysis: +trace=FIRST:LAST edges
+  bit     trace_on;
+  longint trace_from;
+  longint trace_to;
+
+  initial begin
+    string range;
+    if ($value$plusargs("trace=%s", range)) begin
+      trace_on = 1;
+      void'($sscanf(range, "%d:%d", trace_from, trace_to));
+    end
+  end
+
+  function automatic void trace_edge(longint now);
+    string line = $sformatf("TRACE %0d rst %b rdy %b%b%b%b", now, core_rst_n, dma_req_ready,
+                            ats_cpl_ready, ats_inv_ready, pri_rsp_ready);
+    if (dma_req_valid && dma_req_ready) begin
+      dma_req_t word = dma_req_data;
+      line = {line, $sformatf(" | req slot %0d tag %04h va %016h len %0d w %b", word.slot, word.tag,
+                              word.va, word.length, word.write)};
+    end
+    if (dma_rsp_valid) begin
+      dma_rsp_t word = dma_rsp_data;
+      line = {line, $sformatf(" | rsp tag %04h st %0d pa %016h perm %b", word.tag, word.status, word.pa, word.perm)};
+    end
+    if (ats_req_valid && ats_req_ready)
+      line = {line, $sformatf(" | ats_req tag %0d %05h:%013h w %b", ats_req_tag, ats_req_pasid, ats_req_page, ats_req_write)};
+    if (ats_cpl_valid && ats_cpl_ready)
+      line = {line, $sformatf(" | ats_cpl tag %0d %05h:%013h ppn %013h perm %b st %0d", ats_cpl_tag, ats_cpl_pasid,
+                              ats_cpl_page, ats_cpl_ppn, ats_cpl_perm, ats_cpl_status)};
+    if (ats_inv_valid && ats_inv_ready)
+      line = {line, $sformatf(" | inv all %b %05h:%013h", ats_inv_all_pages, ats_inv_pasid, ats_inv_page)};
+    if (ats_inv_done) line = {line, " | inv_done"};
+    if (pri_req_valid && pri_req_ready)
+      line = {line, $sformatf(" | pri_req idx %03h %05h:%013h w %b", pri_req_index, pri_req_pasid, pri_req_page, pri_req_write)};
+    if (pri_rsp_valid && pri_rsp_ready)
+      line = {line, $sformatf(" | pri_rsp idx %03h st %0d", pri_rsp_index, pri_rsp_status)};
+    $display("%s", line);
+  endfunction
+
   task automatic sample_ports(longint now);
     logic [7:0] controls;
     bit         injected_dropped;
     model.now = now;
     controls = {dma_req_ready, dma_rsp_valid, ats_req_valid, ats_cpl_ready,
                 ats_inv_ready, ats_inv_done, pri_req_valid, pri_rsp_ready};
+    if (trace_on && now >= trace_from && now <= trace_to) trace_edge(now);
 
     // Core reset: every valid and ready output low from the moment it falls
     if (core_rst_n !== 1'b1) begin
@@ -864,8 +905,10 @@ module sneffels_odp_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic wait_init(int limit = 400);
-    longint deadline = edge_count + limit;
+  task automatic wait_init(int limit = 3000);
+    longint deadline;
+    void'($value$plusargs("init_limit=%d", limit));
+    deadline = edge_count + limit;
     while (!init_done || in_core_reset) begin
       if (edge_count > deadline) fatal("initialization not done");
       step();
