@@ -186,6 +186,8 @@ module odp_tracker
 
   // The match vector is registered here and patched at SEL with the entry
   // that the older operation at SEL, or a prefetch, allocates in this cycle.
+  // Both ends mask it with the entry state, as a free entry keeps the page of
+  // its last use and may be taken for another page in between.
   logic             cmp_same_as_sel;
   logic             cmp_same_as_prefetch;
   logic             cmp_compare;
@@ -200,7 +202,7 @@ module odp_tracker
 
   always_ff @(posedge gated_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      sel_match_raw[e] <= (entry_pasid[e] == cmp_pasid) & (entry_page[e] == cmp_page);
+      sel_match_raw[e] <= matchable[e] & (entry_pasid[e] == cmp_pasid) & (entry_page[e] == cmp_page);
     end
     cmp_same_as_sel      <= (sel_pasid == cmp_pasid) & (sel_page == cmp_page);
     cmp_same_as_prefetch <= prefetch_stage_valid & (prefetch_stage_pasid == cmp_pasid) &
