@@ -255,6 +255,17 @@ package odp_hub_pkg;
       last_inv_done = now;
     endfunction
 
+    // A released request is answered at the next cycle, whatever its delay
+    function void release_ats(page_key_t key, longint now);
+      hold_ats.delete(key);
+      foreach (ats_open[i]) if (ats_open[i].key == key && ats_open[i].due > now) ats_open[i].due = now;
+    endfunction
+
+    function void release_pri(page_key_t key, longint now);
+      hold_pri.delete(key);
+      foreach (pri_open[i]) if (pri_open[i].key == key && pri_open[i].due > now) pri_open[i].due = now;
+    endfunction
+
     function bit pri_open_for(page_key_t key);
       foreach (pri_open[i]) if (pri_open[i].key == key) return 1;
       return 0;

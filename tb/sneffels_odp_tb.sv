@@ -646,327 +646,369 @@ module sneffels_odp_tb;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Waiting
-  // --------------------------------------------------------------------------
+  // Requests accepted up to each edge
+  longint accepted_at[longint];
 
-  task automatic step(int cycles = 1);
-    repeat (cycles) @(cycle_done);
-  endtask
+  always @(cycle_done) accepted_at[edge_count + 1] = accepted_total;
 
-  task automatic wait_answered(request_record record, int limit = 5000, string what = "");
-    longint deadline = edge_count + limit;
-    while (record.answered < 0) begin
-      if (edge_count > deadline) fatal($sformatf("tag %04h %s not answered within %0d cycles", record.word.tag, what, limit));
-      step();
-    end
-  endtask
-
-  task automatic wait_accepted(request_record record, int limit = 5000);
-    longint deadline = edge_count + limit;
-    while (record.accepted < 0) begin
-      if (edge_count > deadline) fatal($sformatf("tag %04h not accepted within %0d cycles", record.word.tag, limit));
-      step();
-    end
-  endtask
-
-  task automatic wait_ats_request(page_key_t key, longint since, int limit = 2000, string what = "");
-    longint deadline = edge_count + limit;
-    while (model.page_of(key).last_ats_request < since) begin
-      if (edge_count > deadline) fatal($sformatf("no ATS request for %s within %0d cycles %s", model.key_text(key), limit, what));
-      step();
-    end
-  endtask
-
-  task automatic wait_ats_completion(page_key_t key, longint since, int limit = 2000);
-    longint deadline = edge_count + limit;
-    while (model.page_of(key).last_ats_completion < since) begin
-      if (edge_count > deadline) fatal($sformatf("no ATS completion for %s within %0d cycles", model.key_text(key), limit));
-      step();
-    end
-  endtask
-
-  task automatic wait_pri_request(page_key_t key, longint since, int limit = 2000, string what = "");
-    longint deadline = edge_count + limit;
-    while (model.page_of(key).last_pri_request < since) begin
-      if (edge_count > deadline) fatal($sformatf("no page request for %s within %0d cycles %s", model.key_text(key), limit, what));
-      step();
-    end
-  endtask
-
-  task automatic wait_pri_response(page_key_t key, longint since, int limit = 2000);
-    longint deadline = edge_count + limit;
-    while (model.page_of(key).last_pri_response < since) begin
-      if (edge_count > deadline) fatal($sformatf("no page response for %s within %0d cycles", model.key_text(key), limit));
-      step();
-    end
-  endtask
-
-  task automatic wait_page_requests(longint count, int limit = 3000);
-    longint deadline = edge_count + limit;
-    while (hub.pri_taken < count) begin
-      if (edge_count > deadline) fatal($sformatf("%0d page requests taken, %0d expected within %0d cycles", hub.pri_taken, count, limit));
-      step();
-    end
-  endtask
-
-  task automatic wait_inv_idle(int limit = 2000);
-    longint deadline = edge_count + limit;
-    while (hub.inv_queue.size() != 0 || hub.inv_now != null || hub.inv_busy) begin
-      if (edge_count > deadline) fatal("invalidations not done in time");
-      step();
-    end
-  endtask
-
-  // Every request answered and the hub idle
-  task automatic drain(int limit = 20000, string where = "");
-    longint deadline = edge_count + limit;
-    int quiet = 0;
-    traffic_on = 0;
-    while (quiet < 20) begin
-      if (drive_queue.size() == 0 && model.outstanding() == 0 && hub.idle() && !ats_req_valid && !pri_req_valid)
-        quiet++;
-      else
-        quiet = 0;
-      if (edge_count > deadline) begin
-        fatal($sformatf("not drained within %0d cycles %s: %0d queued, %0d outstanding, %0d ATS and %0d page requests open",
-                        limit, where, drive_queue.size(), model.outstanding(), hub.ats_open.size(), hub.pri_open.size()));
-      end
-      step();
-    end
-  endtask
-
-  task automatic run_traffic(longint requests, int limit = 60000, string where = "");
-    longint deadline = edge_count + limit;
-    traffic_limit = requests;
-    traffic_on = 1;
-    while (traffic_limit != 0) begin
-      if (edge_count > deadline) fatal($sformatf("traffic %s not offered within %0d cycles", where, limit));
-      step();
-    end
-    drain(limit, where);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Register port master
-  // --------------------------------------------------------------------------
-
-  int csr_worst_rise;
-  int csr_worst_fall;
-
-  task automatic csr_raise(bit write, logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data);
-    @(posedge csr_clk);
-    csr_write <= write;
-    csr_addr <= address;
-    csr_wdata <= data;
-    csr_req <= 1'b1;
-  endtask
-
-  // Returns the number of csr_clk cycles until csr_ack was seen at level
-  task automatic csr_wait_ack(logic level, int limit, output int cycles);
-    cycles = 0;
-    do begin
-      @(negedge csr_clk);
-      cycles++;
-      if (cycles > limit) fatal($sformatf("csr_ack not %0d within %0d csr_clk cycles", level, limit));
-    end while (csr_ack !== level);
-  endtask
-
-  task automatic csr_access(bit write, logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data,
-                            output logic [CSR_DATA_W-1:0] read_data);
-    int  cycles;
-    bit  settled = init_done && core_rst_n;
-    logic [CSR_DATA_W-1:0] held;
-
-    csr_raise(write, address, data);
-    csr_wait_ack(1'b1, 400, cycles);
-    read_data = csr_rdata;
-    held = csr_rdata;
-    if ($isunknown(read_data) && !write) model.fail($sformatf("register %03h read unknown", address));
-    settled = settled && init_done && core_rst_n;
-    if (settled) begin
-      if (cycles > csr_worst_rise) csr_worst_rise = cycles;
-      if (cycles > 3) model.fail($sformatf("csr_ack rose %0d csr_clk cycles after csr_req, more than 3", cycles));
-    end
-
-    @(posedge csr_clk);
-    csr_req <= 1'b0;
-    cycles = 0;
-    do begin
-      @(negedge csr_clk);
-      cycles++;
-      if (csr_ack === 1'b1 && !write && csr_rdata !== held) begin
-        model.fail($sformatf("csr_rdata changed while csr_ack was high (register %03h)", address));
-      end
-      if (cycles > 400) fatal("csr_ack did not fall");
-    end while (csr_ack !== 1'b0);
-    if (settled) begin
-      if (cycles > csr_worst_fall) csr_worst_fall = cycles;
-      if (cycles > 3) model.fail($sformatf("csr_ack fell %0d csr_clk cycles after csr_req, more than 3", cycles));
-    end
-  endtask
-
-  task automatic csr_read(logic [CSR_ADDR_W-1:0] address, output logic [CSR_DATA_W-1:0] data);
-    csr_access(1'b0, address, '0, data);
-  endtask
-
-  task automatic csr_write_register(logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data);
-    logic [CSR_DATA_W-1:0] unused;
-    csr_access(1'b1, address, data, unused);
-    if (address == CSR_CONTROL) count_enabled = data[CONTROL_COUNT_ENABLE];
-  endtask
-
-  task automatic csr_expect(logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] expected, string what = "");
-    logic [CSR_DATA_W-1:0] value;
-    csr_read(address, value);
-    if (value !== expected) begin
-      model.fail($sformatf("register %03h %s reads %08h, expected %08h", address, what, value, expected));
-    end
-  endtask
-
-  task automatic set_prefetch(bit enable, int threshold);
-    csr_write_register(CSR_CONTROL, {30'd0, count_enabled, enable});
-    csr_write_register(CSR_THRESHOLD, threshold);
-    model.prefetch_allowed = enable && threshold != 0;
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Counters against what the bench saw, with the block quiet
-  // --------------------------------------------------------------------------
-
-  task automatic clear_counters();
-    csr_write_register(CSR_COUNTER_CLEAR, $urandom);
-    model.expect_count.clear();
-  endtask
-
-  task automatic read_counters(output logic [31:0] value[COUNTERS]);
-    for (int i = 0; i < COUNTERS; i++) begin
-      csr_read(CSR_REQUESTS + 4 * i, value[i]);
-    end
-  endtask
-
-  task automatic check_counters(string where);
-    logic [31:0] value[COUNTERS];
-    counter_expectation e = model.expect_count;
-    longint stall_bench;
-    read_counters(value);
-    stall_bench = e.stall_cycles;
-
-    $display("COUNTERS %s: requests %0d hits %0d misses %0d prefetches %0d faults %0d page_requests %0d replays %0d errors %0d protocol_errors %0d invalidations %0d stall_cycles %0d",
-             where, value[EVENT_REQUEST], value[EVENT_HIT], value[EVENT_MISS], value[EVENT_PREFETCH],
-             value[EVENT_FAULT], value[EVENT_PAGE_REQUEST], value[EVENT_REPLAY], value[EVENT_ERROR],
-             value[EVENT_PROTOCOL_ERROR], value[EVENT_INVALIDATION], value[EVENT_STALL]);
-
-    if (inject == "counter") e.requests++;
-    if (value[EVENT_REQUEST] != e.requests)
-      model.fail($sformatf("%s: REQUESTS %0d, bench accepted %0d", where, value[EVENT_REQUEST], e.requests));
-    if (value[EVENT_HIT] < e.clean_hits || value[EVENT_HIT] > e.ok)
-      model.fail($sformatf("%s: HITS %0d, bench saw %0d hits and %0d OK responses", where, value[EVENT_HIT], e.clean_hits, e.ok));
-    if (value[EVENT_MISS] + value[EVENT_PREFETCH] != e.ats_requests)
-      model.fail($sformatf("%s: MISSES %0d + PREFETCHES %0d, bench saw %0d ATS requests", where,
-                           value[EVENT_MISS], value[EVENT_PREFETCH], e.ats_requests));
-    if (value[EVENT_PREFETCH] < e.sure_prefetches)
-      model.fail($sformatf("%s: PREFETCHES %0d, bench saw %0d ATS requests that no request waited on", where,
-                           value[EVENT_PREFETCH], e.sure_prefetches));
-    if (value[EVENT_FAULT] < e.page_requests || value[EVENT_FAULT] < e.fault_responses)
-      model.fail($sformatf("%s: FAULTS %0d, bench saw %0d page requests and %0d RSP_FAULT", where,
-                           value[EVENT_FAULT], e.page_requests, e.fault_responses));
-    if (e.fault_completions == 0 && value[EVENT_FAULT] != 0)
-      model.fail($sformatf("%s: FAULTS %0d without any faulting completion", where, value[EVENT_FAULT]));
-    if (value[EVENT_PAGE_REQUEST] != e.page_requests)
-      model.fail($sformatf("%s: PAGE_REQUESTS %0d, bench saw %0d", where, value[EVENT_PAGE_REQUEST], e.page_requests));
-    if (value[EVENT_REPLAY] < e.fault_responses + e.parked_answers || value[EVENT_REPLAY] < e.pri_successes)
-      model.fail($sformatf("%s: REPLAYS %0d, bench saw %0d parked answers and %0d granted page requests", where,
-                           value[EVENT_REPLAY], e.fault_responses + e.parked_answers, e.pri_successes));
-    if (value[EVENT_ERROR] != e.non_ok)
-      model.fail($sformatf("%s: ERRORS %0d, bench saw %0d", where, value[EVENT_ERROR], e.non_ok));
-    if (value[EVENT_PROTOCOL_ERROR] != e.protocol_errors)
-      model.fail($sformatf("%s: PROTOCOL_ERRORS %0d, bench injected %0d", where, value[EVENT_PROTOCOL_ERROR], e.protocol_errors));
-    if (value[EVENT_INVALIDATION] != e.invalidations)
-      model.fail($sformatf("%s: INVALIDATIONS %0d, bench saw %0d", where, value[EVENT_INVALIDATION], e.invalidations));
-    if (value[EVENT_STALL] < stall_bench || value[EVENT_STALL] > stall_bench + 2)
-      model.fail($sformatf("%s: STALL_CYCLES %0d, bench saw %0d", where, value[EVENT_STALL], stall_bench));
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Resets
-  // --------------------------------------------------------------------------
-
-  // Asserted a fifth of a cycle after an edge, so a sample sees it at once
-  task automatic assert_core_reset();
-    @(posedge core_clk);
-    #(core_period * 0.2);
-    core_rst_n = 1'b0;
-  endtask
-
-  task automatic release_core_reset();
-    @(posedge core_clk);
-    #(core_period * 0.2);
-    core_rst_n = 1'b1;
-  endtask
-
-  task automatic wait_init(int limit = 3000);
-    longint deadline;
-    void'($value$plusargs("init_limit=%d", limit));
-    deadline = edge_count + limit;
-    while (!init_done || in_core_reset) begin
-      if (edge_count > deadline) fatal("initialization not done");
-      step();
-    end
-  endtask
-
-  task automatic power_on_reset();
-    core_rst_n = 1'b0;
-    csr_rst_n = 1'b0;
-    repeat (4) @(posedge csr_clk);
-    #(1.3);
-    csr_rst_n = 1'b1;
-    repeat (3) @(posedge core_clk);
-    release_core_reset();
-    wait_init();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Shared set-ups
-  // --------------------------------------------------------------------------
-
-  // Reads every page once, so later requests to them hit
-  task automatic warm(logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] first, int count, int slot_base = 0,
-                      int slots = 64);
-    for (int i = 0; i < count; i++) begin
-      void'(send_page(slot_base + (i % slots), pasid, first + i, 0, RSP_OK));
-    end
-    drain(40000, "after warming");
-  endtask
-
-  function automatic void use_hot_pages(logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] first, int count);
-    hot_pasid = pasid;
-    hot_pages.delete();
-    for (int i = 0; i < count; i++) hot_pages.push_back(first + i);
+  function automatic longint accepted_between(longint first, longint last);
+    if (!accepted_at.exists(first) || !accepted_at.exists(last)) return -1;
+    return accepted_at[last] - accepted_at[first];
   endfunction
 
-  // Responses of one slot in the order they were given
-  function automatic void expect_answer_order(request_record sent[$], string what);
-    int position = 0;
-    foreach (answer_log[i]) begin
-      if (position < sent.size() && answer_log[i] == sent[position]) position++;
-      else begin
-        foreach (sent[j]) begin
-          if (answer_log[i] == sent[j] && j > position) begin
-            model.fail($sformatf("%s: tag %04h answered before tag %04h", what, sent[j].word.tag,
-                                 sent[position].word.tag));
-            return;
+  // --------------------------------------------------------------------------
+  // Runs and the tasks they share
+  // --------------------------------------------------------------------------
+
+  // A class keeps every run a function of its own in the simulator's code,
+  // where tasks of the module would be merged into one process.
+  class bench_runner;
+
+    // --------------------------------------------------------------------------
+    // Waiting
+    // --------------------------------------------------------------------------
+
+    task automatic step(int cycles = 1);
+      repeat (cycles) @(cycle_done);
+    endtask
+
+    task automatic wait_answered(request_record record, int limit = 5000, string what = "");
+      longint deadline = edge_count + limit;
+      while (record.answered < 0) begin
+        if (edge_count > deadline) fatal($sformatf("tag %04h %s not answered within %0d cycles", record.word.tag, what, limit));
+        step();
+      end
+    endtask
+
+    task automatic wait_accepted(request_record record, int limit = 5000);
+      longint deadline = edge_count + limit;
+      while (record.accepted < 0) begin
+        if (edge_count > deadline) fatal($sformatf("tag %04h not accepted within %0d cycles", record.word.tag, limit));
+        step();
+      end
+    endtask
+
+    task automatic wait_ats_request(page_key_t key, longint since, int limit = 2000, string what = "");
+      longint deadline = edge_count + limit;
+      while (model.page_of(key).last_ats_request < since) begin
+        if (edge_count > deadline) fatal($sformatf("no ATS request for %s within %0d cycles %s", model.key_text(key), limit, what));
+        step();
+      end
+    endtask
+
+    task automatic wait_ats_completion(page_key_t key, longint since, int limit = 2000);
+      longint deadline = edge_count + limit;
+      while (model.page_of(key).last_ats_completion < since) begin
+        if (edge_count > deadline) fatal($sformatf("no ATS completion for %s within %0d cycles", model.key_text(key), limit));
+        step();
+      end
+    endtask
+
+    task automatic wait_pri_request(page_key_t key, longint since, int limit = 2000, string what = "");
+      longint deadline = edge_count + limit;
+      while (model.page_of(key).last_pri_request < since) begin
+        if (edge_count > deadline) fatal($sformatf("no page request for %s within %0d cycles %s", model.key_text(key), limit, what));
+        step();
+      end
+    endtask
+
+    task automatic wait_pri_response(page_key_t key, longint since, int limit = 2000);
+      longint deadline = edge_count + limit;
+      while (model.page_of(key).last_pri_response < since) begin
+        if (edge_count > deadline) fatal($sformatf("no page response for %s within %0d cycles", model.key_text(key), limit));
+        step();
+      end
+    endtask
+
+    task automatic wait_page_requests(longint count, int limit = 3000);
+      longint deadline = edge_count + limit;
+      while (hub.pri_taken < count) begin
+        if (edge_count > deadline) fatal($sformatf("%0d page requests taken, %0d expected within %0d cycles", hub.pri_taken, count, limit));
+        step();
+      end
+    endtask
+
+    task automatic wait_inv_idle(int limit = 2000);
+      longint deadline = edge_count + limit;
+      while (hub.inv_queue.size() != 0 || hub.inv_now != null || hub.inv_busy) begin
+        if (edge_count > deadline) fatal("invalidations not done in time");
+        step();
+      end
+    endtask
+
+    // Every request answered and the hub idle
+    task automatic drain(int limit = 20000, string where = "");
+      longint deadline = edge_count + limit;
+      int quiet = 0;
+      traffic_on = 0;
+      while (quiet < 20) begin
+        if (drive_queue.size() == 0 && model.outstanding() == 0 && hub.idle() && !ats_req_valid && !pri_req_valid)
+          quiet++;
+        else
+          quiet = 0;
+        if (edge_count > deadline) begin
+          fatal($sformatf("not drained within %0d cycles %s: %0d queued, %0d outstanding, %0d ATS and %0d page requests open",
+                          limit, where, drive_queue.size(), model.outstanding(), hub.ats_open.size(), hub.pri_open.size()));
+        end
+        step();
+      end
+    endtask
+
+    task automatic run_traffic(longint requests, int limit = 60000, string where = "");
+      longint deadline = edge_count + limit;
+      traffic_limit = requests;
+      traffic_on = 1;
+      while (traffic_limit != 0) begin
+        if (edge_count > deadline) fatal($sformatf("traffic %s not offered within %0d cycles", where, limit));
+        step();
+      end
+      drain(limit, where);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Register port master
+    // --------------------------------------------------------------------------
+
+    int csr_worst_rise;
+    int csr_worst_fall;
+
+    task automatic csr_raise(bit write, logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data);
+      @(posedge csr_clk);
+      csr_write <= write;
+      csr_addr <= address;
+      csr_wdata <= data;
+      csr_req <= 1'b1;
+    endtask
+
+    // Returns the number of csr_clk cycles until csr_ack was seen at level
+    task automatic csr_wait_ack(logic level, int limit, output int cycles);
+      cycles = 0;
+      do begin
+        @(negedge csr_clk);
+        cycles++;
+        if (cycles > limit) fatal($sformatf("csr_ack not %0d within %0d csr_clk cycles", level, limit));
+      end while (csr_ack !== level);
+    endtask
+
+    task automatic csr_access(bit write, logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data,
+                              output logic [CSR_DATA_W-1:0] read_data);
+      int  cycles;
+      bit  settled = init_done && core_rst_n;
+      logic [CSR_DATA_W-1:0] held;
+
+      csr_raise(write, address, data);
+      csr_wait_ack(1'b1, 400, cycles);
+      read_data = csr_rdata;
+      held = csr_rdata;
+      if ($isunknown(read_data) && !write) model.fail($sformatf("register %03h read unknown", address));
+      settled = settled && init_done && core_rst_n;
+      if (settled) begin
+        if (cycles > csr_worst_rise) csr_worst_rise = cycles;
+        if (cycles > 3) model.fail($sformatf("csr_ack rose %0d csr_clk cycles after csr_req, more than 3", cycles));
+      end
+
+      @(posedge csr_clk);
+      csr_req <= 1'b0;
+      cycles = 0;
+      do begin
+        @(negedge csr_clk);
+        cycles++;
+        if (csr_ack === 1'b1 && !write && csr_rdata !== held) begin
+          model.fail($sformatf("csr_rdata changed while csr_ack was high (register %03h)", address));
+        end
+        if (cycles > 400) fatal("csr_ack did not fall");
+      end while (csr_ack !== 1'b0);
+      if (settled) begin
+        if (cycles > csr_worst_fall) csr_worst_fall = cycles;
+        if (cycles > 3) model.fail($sformatf("csr_ack fell %0d csr_clk cycles after csr_req, more than 3", cycles));
+      end
+    endtask
+
+    task automatic csr_read(logic [CSR_ADDR_W-1:0] address, output logic [CSR_DATA_W-1:0] data);
+      csr_access(1'b0, address, '0, data);
+    endtask
+
+    task automatic csr_write_register(logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data);
+      logic [CSR_DATA_W-1:0] unused;
+      csr_access(1'b1, address, data, unused);
+      if (address == CSR_CONTROL) count_enabled = data[CONTROL_COUNT_ENABLE];
+    endtask
+
+    task automatic csr_expect(logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] expected, string what = "");
+      logic [CSR_DATA_W-1:0] value;
+      csr_read(address, value);
+      if (value !== expected) begin
+        model.fail($sformatf("register %03h %s reads %08h, expected %08h", address, what, value, expected));
+      end
+    endtask
+
+    task automatic set_prefetch(bit enable, int threshold);
+      csr_write_register(CSR_CONTROL, {30'd0, count_enabled, enable});
+      csr_write_register(CSR_THRESHOLD, threshold);
+      model.prefetch_allowed = enable && threshold != 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Counters against what the bench saw, with the block quiet
+    // --------------------------------------------------------------------------
+
+    task automatic clear_counters();
+      csr_write_register(CSR_COUNTER_CLEAR, $urandom);
+      model.expect_count.clear();
+    endtask
+
+    task automatic read_counters(output logic [31:0] value[COUNTERS]);
+      for (int i = 0; i < COUNTERS; i++) begin
+        csr_read(CSR_REQUESTS + 4 * i, value[i]);
+      end
+    endtask
+
+    task automatic check_counters(string where);
+      logic [31:0] value[COUNTERS];
+      counter_expectation e = model.expect_count;
+      longint stall_bench;
+      read_counters(value);
+      stall_bench = e.stall_cycles;
+
+      $display("COUNTERS %s: requests %0d hits %0d misses %0d prefetches %0d faults %0d page_requests %0d replays %0d errors %0d protocol_errors %0d invalidations %0d stall_cycles %0d",
+               where, value[EVENT_REQUEST], value[EVENT_HIT], value[EVENT_MISS], value[EVENT_PREFETCH],
+               value[EVENT_FAULT], value[EVENT_PAGE_REQUEST], value[EVENT_REPLAY], value[EVENT_ERROR],
+               value[EVENT_PROTOCOL_ERROR], value[EVENT_INVALIDATION], value[EVENT_STALL]);
+
+      if (inject == "counter") e.requests++;
+      if (value[EVENT_REQUEST] != e.requests)
+        model.fail($sformatf("%s: REQUESTS %0d, bench accepted %0d", where, value[EVENT_REQUEST], e.requests));
+      if (value[EVENT_HIT] < e.clean_hits || value[EVENT_HIT] > e.ok)
+        model.fail($sformatf("%s: HITS %0d, bench saw %0d hits and %0d OK responses", where, value[EVENT_HIT], e.clean_hits, e.ok));
+      if (value[EVENT_MISS] + value[EVENT_PREFETCH] != e.ats_requests)
+        model.fail($sformatf("%s: MISSES %0d + PREFETCHES %0d, bench saw %0d ATS requests", where,
+                             value[EVENT_MISS], value[EVENT_PREFETCH], e.ats_requests));
+      if (value[EVENT_PREFETCH] < e.sure_prefetches)
+        model.fail($sformatf("%s: PREFETCHES %0d, bench saw %0d ATS requests that no request waited on", where,
+                             value[EVENT_PREFETCH], e.sure_prefetches));
+      if (value[EVENT_FAULT] < e.page_requests || value[EVENT_FAULT] < e.fault_responses)
+        model.fail($sformatf("%s: FAULTS %0d, bench saw %0d page requests and %0d RSP_FAULT", where,
+                             value[EVENT_FAULT], e.page_requests, e.fault_responses));
+      if (e.fault_completions == 0 && value[EVENT_FAULT] != 0)
+        model.fail($sformatf("%s: FAULTS %0d without any faulting completion", where, value[EVENT_FAULT]));
+      if (value[EVENT_PAGE_REQUEST] != e.page_requests)
+        model.fail($sformatf("%s: PAGE_REQUESTS %0d, bench saw %0d", where, value[EVENT_PAGE_REQUEST], e.page_requests));
+      if (value[EVENT_REPLAY] < e.fault_responses + e.parked_answers || value[EVENT_REPLAY] < e.pri_successes)
+        model.fail($sformatf("%s: REPLAYS %0d, bench saw %0d parked answers and %0d granted page requests", where,
+                             value[EVENT_REPLAY], e.fault_responses + e.parked_answers, e.pri_successes));
+      if (value[EVENT_ERROR] != e.non_ok)
+        model.fail($sformatf("%s: ERRORS %0d, bench saw %0d", where, value[EVENT_ERROR], e.non_ok));
+      if (value[EVENT_PROTOCOL_ERROR] != e.protocol_errors)
+        model.fail($sformatf("%s: PROTOCOL_ERRORS %0d, bench injected %0d", where, value[EVENT_PROTOCOL_ERROR], e.protocol_errors));
+      if (value[EVENT_INVALIDATION] != e.invalidations)
+        model.fail($sformatf("%s: INVALIDATIONS %0d, bench saw %0d", where, value[EVENT_INVALIDATION], e.invalidations));
+      if (value[EVENT_STALL] < stall_bench || value[EVENT_STALL] > stall_bench + 2)
+        model.fail($sformatf("%s: STALL_CYCLES %0d, bench saw %0d", where, value[EVENT_STALL], stall_bench));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets
+    // --------------------------------------------------------------------------
+
+    // Asserted a fifth of a cycle after an edge, so a sample sees it at once
+    task automatic assert_core_reset();
+      @(posedge core_clk);
+      #(core_period * 0.2);
+      core_rst_n = 1'b0;
+    endtask
+
+    task automatic release_core_reset();
+      @(posedge core_clk);
+      #(core_period * 0.2);
+      core_rst_n = 1'b1;
+    endtask
+
+    task automatic wait_init(int limit = 3000);
+      longint deadline;
+      void'($value$plusargs("init_limit=%d", limit));
+      deadline = edge_count + limit;
+      while (!init_done || in_core_reset) begin
+        if (edge_count > deadline) fatal("initialization not done");
+        step();
+      end
+    endtask
+
+    task automatic power_on_reset();
+      core_rst_n = 1'b0;
+      csr_rst_n = 1'b0;
+      repeat (4) @(posedge csr_clk);
+      #(1.3);
+      csr_rst_n = 1'b1;
+      repeat (3) @(posedge core_clk);
+      release_core_reset();
+      wait_init();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Shared set-ups
+    // --------------------------------------------------------------------------
+
+    // Reads every page once, so later requests to them hit
+    task automatic warm(logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] first, int count, int slot_base = 0,
+                        int slots = 64);
+      for (int i = 0; i < count; i++) begin
+        void'(send_page(slot_base + (i % slots), pasid, first + i, 0, RSP_OK));
+      end
+      drain(40000, "after warming");
+    endtask
+
+    function automatic void use_hot_pages(logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] first, int count);
+      hot_pasid = pasid;
+      hot_pages.delete();
+      for (int i = 0; i < count; i++) hot_pages.push_back(first + i);
+    endfunction
+
+    // Responses of one slot in the order they were given
+    function automatic void expect_answer_order(request_record sent[$], string what);
+      int position = 0;
+      foreach (answer_log[i]) begin
+        if (position < sent.size() && answer_log[i] == sent[position]) position++;
+        else begin
+          foreach (sent[j]) begin
+            if (answer_log[i] == sent[j] && j > position) begin
+              model.fail($sformatf("%s: tag %04h answered before tag %04h", what, sent[j].word.tag,
+                                   sent[position].word.tag));
+              return;
+            end
           end
         end
       end
-    end
-  endfunction
+    endfunction
 
-  `include "sneffels_odp_tb_tests.svh"
+    `include "sneffels_odp_tb_tests.svh"
+
+    task automatic start(string test);
+      power_on_reset();
+      case (test)
+        "workload":        test_workload();
+        "miss_merge":      test_miss_merge();
+        "prefetch":        test_prefetch();
+        "fault_replay":    test_fault_replay();
+        "order":           test_order();
+        "invalidate":      test_invalidate();
+        "protocol_errors": test_protocol_errors();
+        "resources_full":  test_resources_full();
+        "core_reset":      test_core_reset();
+        "csr_reset":       test_csr_reset();
+        "registers":       test_registers();
+        "review_cases":    test_review_cases();
+        default:           model.fail($sformatf("unknown test %s", test));
+      endcase
+      drain(20000, "at the end");
+    endtask
+
+  endclass
 
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
+
+  bench_runner runner;
 
   initial begin : run
     int seed;
@@ -980,23 +1022,8 @@ module sneffels_odp_tb;
     clear_mix();
     models_ready = 1;
 
-    power_on_reset();
-    case (test_name)
-      "workload":        test_workload();
-      "miss_merge":      test_miss_merge();
-      "prefetch":        test_prefetch();
-      "fault_replay":    test_fault_replay();
-      "order":           test_order();
-      "invalidate":      test_invalidate();
-      "protocol_errors": test_protocol_errors();
-      "resources_full":  test_resources_full();
-      "core_reset":      test_core_reset();
-      "csr_reset":       test_csr_reset();
-      "registers":       test_registers();
-      "review_cases":    test_review_cases();
-      default:           model.fail($sformatf("unknown test %s", test_name));
-    endcase
-    drain(20000, "at the end");
+    runner = new();
+    runner.start(test_name);
     finish_run();
   end
 

@@ -2,1415 +2,1406 @@
 // sneffels_odp_tb_tests.svh : the runs of the top-level testbench
 // ============================================================================
 
-  // --------------------------------------------------------------------------
-  // Helpers shared by the runs
-  // --------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
+    // Helpers shared by the runs
+    // --------------------------------------------------------------------------
 
-  longint accepted_at[longint];
+    task automatic global_invalidate();
+      hub.invalidate(1, '0, 0);
+      wait_inv_idle();
+    endtask
 
-  always @(cycle_done) accepted_at[edge_count + 1] = accepted_total;
-
-  function automatic longint accepted_between(longint first, longint last);
-    if (!accepted_at.exists(first) || !accepted_at.exists(last)) return -1;
-    return accepted_at[last] - accepted_at[first];
-  endfunction
-
-  task automatic global_invalidate();
-    hub.invalidate(1, '0, 0);
-    wait_inv_idle();
-  endtask
-
-  function automatic int pri_entry_for(page_key_t key);
-    foreach (hub.pri_open[i]) begin
-      if (hub.pri_open[i].key == key) return hub.pri_open[i].index;
-    end
-    return -1;
-  endfunction
-
-  function automatic int ats_tag_for(page_key_t key);
-    foreach (hub.ats_open[i]) begin
-      if (hub.ats_open[i].key == key) return hub.ats_open[i].tag;
-    end
-    return -1;
-  endfunction
-
-  task automatic wait_all_answered(request_record records[$], int limit, string what);
-    foreach (records[i]) wait_answered(records[i], limit, what);
-  endtask
-
-  function automatic void set_page(page_key_t key, bit present, bit writable, page_class_e kind);
-    page_entry entry = hub.entry_of(key);
-    entry.present = present;
-    entry.writable = writable;
-    entry.kind = kind;
-  endfunction
-
-  // Sixteen faults from queues 1 to 7 whose page responses the hub holds
-  task automatic take_shared_pri_entries(logic [PASID_W-1:0] pasid, int first_page,
-                                         output request_record held[$]);
-    longint taken = hub.pri_taken;
-    for (int i = 0; i < PRI_SHARED; i++) begin
-      int slot = (i / 7) * 8 + 1 + (i % 7);
-      page_key_t key = key_of(pasid, page_in(PAGE_ON_DEMAND, first_page + i));
-      hub.hold_pri[key] = 1;
-      held.push_back(send_page(slot, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-    end
-    wait_page_requests(taken + PRI_SHARED, 4000);
-    foreach (hub.pri_open[i]) begin
-      if (hub.pri_open[i].index[PRI_ENTRY_W-1:0] >= PRI_SHARED) begin
-        model.fail("a kept PRI entry used while shared entries were free");
+    function automatic int pri_entry_for(page_key_t key);
+      foreach (hub.pri_open[i]) begin
+        if (hub.pri_open[i].key == key) return hub.pri_open[i].index;
       end
-    end
-  endtask
+      return -1;
+    endfunction
 
-  // --------------------------------------------------------------------------
-  // workload: sustained traffic, throughput and hit latency
-  // --------------------------------------------------------------------------
-
-  task automatic test_workload();
-    longint window = 30000;
-    longint start_edge;
-    longint accepted_start;
-    longint fills_start;
-    longint slow_start;
-    longint stall_start;
-    longint fills;
-    longint slow_answers;
-    longint accepted;
-    longint stalls;
-    longint taken;
-    real    lookups;
-
-    void'($value$plusargs("workload_cycles=%d", window));
-
-    // Working set of 1,024 pages, four in each set
-    use_hot_pages(20'h00100, page_in(PAGE_READ_WRITE, 48'h10_0000), 1024);
-    hub.ats_delay_min = 10;
-    hub.ats_delay_max = 40;
-    warm(hot_pasid, hot_pages[0], 1024, 0, 256);
-    clear_counters();
-
-    // Sixteen streams of 512-byte steps, eight requests a page
-    for (int s = 0; s < 16; s++) begin
-      add_stream(320 + s, 20'h00200, {page_in(PAGE_READ_WRITE, 48'h20_0000 + s * 48'h1000), 12'h000}, 512, -1);
-    end
-    clear_mix();
-    mix_weight[MIX_HIT] = 85;
-    mix_weight[MIX_STREAM] = 12;
-    mix_weight[MIX_FRESH] = 3;
-    slot_low = 0;
-    slot_high = 255;
-    write_pct = 30;
-    traffic_pasid = 20'h00300;
-    hub.ats_delay_min = 20;
-    hub.ats_delay_max = 60;
-    offer_pct = 100;
-    traffic_limit = -1;
-    traffic_on = 1;
-    step(500);
-
-    start_edge = edge_count;
-    accepted_start = accepted_total;
-    fills_start = model.fills;
-    slow_start = model.slow_responses;
-    stall_start = stall_total;
-    step(window);
-    accepted = accepted_total - accepted_start;
-    fills = model.fills - fills_start;
-    slow_answers = model.slow_responses - slow_start;
-    stalls = stall_total - stall_start;
-
-    // A fill takes a probe and a write, and every answer that was not a hit
-    // took one pipeline slot as a waiter return or a replay.
-    taken = 2 * fills + slow_answers;
-    lookups = real'(accepted) / (real'(window - taken) * core_period);
-    $display("WORKLOAD window %0d cycles: %0d requests accepted, %0d stall cycles, %0d fills (2 cycles each), %0d answers after more than 5 cycles (1 cycle each), %0d cycles taken out, %0d available",
-             window, accepted, stalls, fills, slow_answers, taken, window - taken);
-    $display("FIGURE lookups_per_ns %.3f", lookups);
-    if (lookups < 1.0) model.fail($sformatf("lookups_per_ns %.3f below the specification's 1.0", lookups));
-
-    drain(40000, "after the workload");
-    check_counters("workload");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // miss_merge: merges, a miss beside its page's fill, back-to-back fills
-  // --------------------------------------------------------------------------
-
-  task automatic test_miss_merge();
-    logic [PASID_W-1:0] pasid = 20'h01000;
-    request_record      sent[$];
-    page_key_t          keys[$];
-
-    set_prefetch(0, 2);
-
-    // Eight slots miss on each of four pages while their requests are held
-    global_invalidate();
-    model.refill_check = 1;
-    for (int p = 0; p < 4; p++) begin
-      keys.push_back(key_of(pasid, page_in(PAGE_READ_WRITE, 16'h100 + p)));
-      hub.hold_ats[keys[p]] = 1;
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int p = 0; p < 4; p++) begin
-        sent.push_back(send_page(10 + i, pasid, keys[p][PAGE_W-1:0], (i % 3) == 0, RSP_OK));
+    function automatic int ats_tag_for(page_key_t key);
+      foreach (hub.ats_open[i]) begin
+        if (hub.ats_open[i].key == key) return hub.ats_open[i].tag;
       end
-    end
-    foreach (keys[p]) wait_ats_request(keys[p], 0);
-    step(30);
-    foreach (keys[p]) begin
-      if (model.page_of(keys[p]).ats_count != 1) begin
-        model.fail($sformatf("%0d ATS requests for %s, merged misses need one",
-                             model.page_of(keys[p]).ats_count, model.key_text(keys[p])));
+      return -1;
+    endfunction
+
+    task automatic wait_all_answered(request_record records[$], int limit, string what);
+      foreach (records[i]) wait_answered(records[i], limit, what);
+    endtask
+
+    function automatic void set_page(page_key_t key, bit present, bit writable, page_class_e kind);
+      page_entry entry = hub.entry_of(key);
+      entry.present = present;
+      entry.writable = writable;
+      entry.kind = kind;
+    endfunction
+
+    // Sixteen faults from queues 1 to 7 whose page responses the hub holds
+    task automatic take_shared_pri_entries(logic [PASID_W-1:0] pasid, int first_page,
+                                           output request_record held[$]);
+      longint taken = hub.pri_taken;
+      for (int i = 0; i < PRI_SHARED; i++) begin
+        int slot = (i / 7) * 8 + 1 + (i % 7);
+        page_key_t key = key_of(pasid, page_in(PAGE_ON_DEMAND, first_page + i));
+        hub.hold_pri[key] = 1;
+        held.push_back(send_page(slot, pasid, key[PAGE_W-1:0], 0, RSP_OK));
       end
-      hub.hold_ats.delete(keys[p]);
-      step(3);
-    end
-
-    // A read miss and a write miss of a read-only page share one request
-    begin
-      page_key_t key = key_of(pasid, page_in(PAGE_READ_ONLY, 16'h100));
-      hub.hold_ats[key] = 1;
-      sent.push_back(send_page(20, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-      sent.push_back(send_page(21, pasid, key[PAGE_W-1:0], 1, RSP_OK));
-      wait_ats_request(key, 0);
-      step(20);
-      hub.hold_ats.delete(key);
-    end
-    wait_all_answered(sent, 4000, "(merged miss)");
-    drain(4000, "after merges");
-    model.refill_check = 0;
-
-    // A second miss of page P from three cycles before to six after P's completion
-    for (int d = -3; d <= 6; d++) begin
-      page_key_t     key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h200 + d + 3));
-      request_record first;
-      request_record second;
-      hub.hold_ats[key] = 1;
-      first = send_page(30, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-      wait_ats_request(key, 0);
-      step(5);
-      if (d < 0) begin
-        second = send_page(31, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-        step(-d);
-        hub.hold_ats.delete(key);
-      end else begin
-        hub.hold_ats.delete(key);
-        step(d);
-        second = send_page(31, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-      end
-      wait_answered(first, 2000, "(miss before fill)");
-      wait_answered(second, 2000, "(miss beside fill)");
-      if (model.page_of(key).ats_count != 1) begin
-        model.fail($sformatf("miss %0d cycles from the completion of %s sent %0d ATS requests",
-                             d, model.key_text(key), model.page_of(key).ats_count));
-      end
-    end
-    drain(4000, "after misses beside fills");
-
-    // Six completions at consecutive edges, with a lookup of them every cycle
-    global_invalidate();
-    model.refill_check = 1;
-    keys.delete();
-    sent.delete();
-    for (int p = 0; p < 6; p++) begin
-      keys.push_back(key_of(pasid, page_in(PAGE_READ_WRITE, 16'h300 + p)));
-      hub.hold_ats[keys[p]] = 1;
-      sent.push_back(send_page(40 + p, pasid, keys[p][PAGE_W-1:0], 0, RSP_OK));
-    end
-    foreach (keys[p]) wait_ats_request(keys[p], 0);
-    step(10);
-    hub.in_order = 1;
-    foreach (keys[p]) hub.hold_ats.delete(keys[p]);
-    for (int i = 0; i < 48; i++) begin
-      sent.push_back(send_page(48 + (i % 8), pasid, keys[i % 6][PAGE_W-1:0], i % 2, RSP_OK));
-      step(1);
-    end
-    wait_all_answered(sent, 4000, "(lookup beside back-to-back fills)");
-    foreach (keys[p]) begin
-      if (model.page_of(keys[p]).ats_count != 1) begin
-        model.fail($sformatf("%s fetched %0d times around back-to-back fills",
-                             model.key_text(keys[p]), model.page_of(keys[p]).ats_count));
-      end
-    end
-    hub.in_order = 0;
-    drain(4000, "after back-to-back fills");
-    model.refill_check = 0;
-
-    // Random misses and merges on a pool of 64 pages
-    for (int p = 0; p < 64; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
-    traffic_pasid = 20'h01001;
-    clear_mix();
-    mix_weight[MIX_POOL] = 1;
-    slot_low = 0;
-    slot_high = 63;
-    write_pct = 30;
-    offer_pct = 70;
-    hub.ats_delay_min = 2;
-    hub.ats_delay_max = 60;
-    hub.ats_ready_pct = 80;
-    run_traffic(1200, 40000, "(random merges)");
-    global_invalidate();
-    run_traffic(1200, 40000, "(random merges after invalidation)");
-    hub.ats_ready_pct = 100;
-    check_counters("miss_merge");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // prefetch: enables, the address-space ends, a demand on a faulting prefetch
-  // --------------------------------------------------------------------------
-
-  task automatic run_streams(logic [PASID_W-1:0] pasid, int first_slot, int streams, int pages,
-                             int per_page, logic [PAGE_W-1:0] base, longint step_pages = 1);
-    stream_count = 0;
-    for (int s = 0; s < streams; s++) begin
-      logic [PAGE_W-1:0] start = base + s * 48'h1000;
-      add_stream(first_slot + s, pasid, {start, 12'h000}, step_pages * 4096 / per_page, pages * per_page);
-    end
-    clear_mix();
-    mix_weight[MIX_STREAM] = 1;
-    offer_pct = 100;
-    run_traffic(streams * pages * per_page, 40000, "(streams)");
-  endtask
-
-  task automatic test_prefetch();
-    longint            prefetches_before;
-    int                page_hits;
-    page_key_t         key;
-    request_record     demand;
-    logic [PASID_W-1:0] pasid;
-    logic [PAGE_W-1:0] base;
-
-    // Threshold 0 disables prefetch
-    set_prefetch(1, 0);
-    run_streams(20'h02000, 100, 4, 12, 4, page_in(PAGE_READ_WRITE, 48'h10_0000));
-
-    // So does prefetch_enable
-    set_prefetch(0, 2);
-    run_streams(20'h02001, 100, 4, 12, 4, page_in(PAGE_READ_WRITE, 48'h20_0000));
-
-    // Enabled: streams run ahead of their demands
-    set_prefetch(1, 2);
-    prefetches_before = model.expect_count.sure_prefetches;
-    answer_log.delete();
-    answer_log_on = 1;
-    run_streams(20'h02002, 100, 4, 16, 4, page_in(PAGE_READ_WRITE, 48'h30_0000));
-    answer_log_on = 0;
-    foreach (answer_log[i]) begin
-      if (answer_log[i].word.va[11:0] == 0 && answer_log[i].hit) page_hits++;
-    end
-    $display("PREFETCH %0d prefetch requests, %0d of 64 first requests to a page hit",
-             model.expect_count.sure_prefetches - prefetches_before, page_hits);
-    if (model.expect_count.sure_prefetches == prefetches_before) model.fail("confident streams sent no prefetch");
-    if (page_hits == 0) model.fail("no stream request that entered a new page hit a prefetched page");
-
-    // A rising stream at the top of the address space stops at its end
-    watch_on = 1;
-    watch_pasid = 20'h02003;
-    watch_low = 52'hF_FFFF_FFFF_FFF0;
-    watch_high = 52'hF_FFFF_FFFF_FFFF;
-    run_streams(20'h02003, 110, 1, 16, 4, 52'hF_FFFF_FFFF_FFF0);
-
-    // A falling stream at the bottom stops at page 0
-    watch_pasid = 20'h02004;
-    watch_low = 52'h0;
-    watch_high = 52'hF;
-    stream_count = 0;
-    add_stream(111, 20'h02004, {52'hF, 12'hC00}, -1024, 64);
-    clear_mix();
-    mix_weight[MIX_STREAM] = 1;
-    run_traffic(64, 20000, "(falling stream)");
-    watch_on = 0;
-
-    // A demand miss attached to a prefetch whose completion faults
-    pasid = 20'h02005;
-    base = page_in(PAGE_READ_WRITE, 48'h40_0000);
-    key = key_of(pasid, base + 8);
-    set_page(key, 0, 0, PAGE_ON_DEMAND);
-    hub.hold_ats[key] = 1;
-    for (int p = 0; p < 8; p++) begin
-      void'(send(120, pasid, {base + p, 12'h000}, 64, 0, RSP_OK));
-      void'(send(120, pasid, {base + p, 12'h800}, 64, 0, RSP_OK));
-      step(20);
-    end
-    wait_ats_request(key, 0, 2000, "(prefetch of the page ahead)");
-    demand = send(120, pasid, {base + 8, 12'h000}, 64, 0, RSP_OK);
-    wait_accepted(demand);
-    step(20);
-    hub.hold_ats.delete(key);
-    wait_pri_request(key, demand.accepted, 2000, "(demand attached to a faulting prefetch)");
-    wait_answered(demand, 4000, "(demand attached to a faulting prefetch)");
-    drain(4000, "after prefetch");
-    check_counters("prefetch");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // fault_replay: faults, page requests and replays
-  // --------------------------------------------------------------------------
-
-  task automatic test_fault_replay();
-    logic [PASID_W-1:0] pasid = 20'h03000;
-    logic [PASID_W-1:0] hot = 20'h03001;
-    logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h1000);
-    page_key_t          key;
-    request_record      first;
-    request_record      sent[$];
-    page_entry          entry;
-    longint             first_answer;
-    longint             last_answer;
-    real                rate;
-
-    hub.pri_delay_min = 30;
-    hub.pri_delay_max = 60;
-    warm(hot, hot_first, 48);
-
-    // A second fault on a page whose page request was answered
-    key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h10));
-    entry = hub.entry_of(key);
-    entry.grant_without_map = 1;
-    first = send_page(1, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_pri_request(key, 0);
-    sent.delete();
-    for (int i = 0; i < 40; i++) begin
-      sent.push_back(send_page(2, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-      step(4);
-    end
-    wait_answered(first, 5000, "(fault after an answered page request)");
-    wait_all_answered(sent, 5000, "(fault after an answered page request)");
-    if (model.page_of(key).pri_count < 2) begin
-      model.fail($sformatf("%0d page requests for a page that stayed unmapped after its first answer",
-                           model.page_of(key).pri_count));
-    end
-
-    // The host takes the page back after answering success
-    key = key_of(pasid, page_in(PAGE_TAKEN_BACK, 16'h10));
-    first = send_page(3, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_answered(first, 5000, "(page taken back)");
-    if (model.page_of(key).pri_count < 2) begin
-      model.fail("no new page request after the host took the page back");
-    end
-
-    // Recovery of a slot that kept sending after a fault
-    key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h20));
-    hub.hold_pri[key] = 1;
-    answer_log.delete();
-    answer_log_on = 1;
-    sent.delete();
-    sent.push_back(send_page(9, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-    wait_pri_request(key, 0);
-    for (int i = 0; i < 40; i++) sent.push_back(send_page(9, hot, hot_first + i, (i % 4) == 0, RSP_OK));
-    wait_accepted(sent[$]);
-    step(60);
-    hub.hold_pri.delete(key);
-    wait_all_answered(sent, 5000, "(replay after a fault)");
-    first_answer = sent[0].answered;
-    last_answer = sent[0].answered;
-    foreach (sent[i]) begin
-      if (sent[i].answered < first_answer) first_answer = sent[i].answered;
-      if (sent[i].answered > last_answer) last_answer = sent[i].answered;
-    end
-    rate = real'(sent.size()) / real'(last_answer - first_answer + 1);
-    $display("REPLAY rate %.2f responses per cycle: %0d parked requests of slot 9 answered in %0d cycles",
-             rate, sent.size(), last_answer - first_answer + 1);
-    if (rate <= 0.2) model.fail($sformatf("replay rate %.2f, no better than one replay every five cycles", rate));
-    expect_answer_order(sent, "slot 9 behind its fault");
-    answer_log_on = 0;
-
-    // An error and a malformed request behind parked work of the slot
-    key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h30));
-    hub.hold_pri[key] = 1;
-    answer_log.delete();
-    answer_log_on = 1;
-    sent.delete();
-    sent.push_back(send_page(17, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-    wait_pri_request(key, 0);
-    sent.push_back(send_page(17, pasid, page_in(PAGE_BROKEN, 3), 0, RSP_ERROR));
-    sent.push_back(send(17, pasid, {page_in(PAGE_READ_WRITE, 9), 12'hF00}, 512, 0, RSP_MALFORMED));
-    sent.push_back(send_page(17, hot, hot_first + 1, 0, RSP_OK));
-    wait_accepted(sent[$]);
-    step(80);
-    hub.hold_pri.delete(key);
-    wait_all_answered(sent, 5000, "(error behind parked work)");
-    expect_answer_order(sent, "slot 17 behind its fault");
-    answer_log_on = 0;
-    drain(5000, "after directed faults");
-
-    // Random faults, refusals, errors and replays
-    use_hot_pages(hot, hot_first, 48);
-    clear_mix();
-    mix_weight[MIX_HIT] = 40;
-    mix_weight[MIX_FRESH] = 15;
-    mix_weight[MIX_FAULT] = 12;
-    mix_weight[MIX_REFUSED] = 5;
-    mix_weight[MIX_BROKEN] = 5;
-    mix_weight[MIX_READ_ONLY] = 8;
-    mix_weight[MIX_MALFORMED] = 3;
-    mix_weight[MIX_TAKEN_BACK] = 4;
-    mix_weight[MIX_FLAKY] = 5;
-    slot_low = 0;
-    slot_high = 47;
-    write_pct = 30;
-    offer_pct = 80;
-    traffic_pasid = pasid;
-    hub.pri_delay_min = 10;
-    hub.pri_delay_max = 150;
-    hub.ats_delay_min = 4;
-    hub.ats_delay_max = 50;
-    hub.ats_ready_pct = 85;
-    hub.pri_ready_pct = 85;
-    run_traffic(1500, 100000, "(random faults)");
-    hub.ats_ready_pct = 100;
-    hub.pri_ready_pct = 100;
-    check_counters("fault_replay");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // order: per-slot order behind parked work
-  // --------------------------------------------------------------------------
-
-  task automatic test_order();
-    logic [PASID_W-1:0] pasid = 20'h04000;
-    logic [PASID_W-1:0] hot = 20'h04001;
-    logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h2000);
-    page_key_t          key;
-    request_record      slot3[$];
-    request_record      others[$];
-
-    warm(hot, hot_first, 32);
-
-    // Slot 3 parks on a fault, and everything after it waits
-    key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h40));
-    hub.hold_pri[key] = 1;
-    answer_log.delete();
-    answer_log_on = 1;
-    slot3.push_back(send_page(3, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-    wait_pri_request(key, 0);
-    slot3.push_back(send_page(3, hot, hot_first, 0, RSP_OK));
-    others.push_back(send_page(11, hot, hot_first + 2, 0, RSP_OK));
-    slot3.push_back(send_page(3, pasid, page_in(PAGE_READ_WRITE, 16'h41), 0, RSP_OK));
-    slot3.push_back(send_page(3, pasid, page_in(PAGE_BROKEN, 5), 0, RSP_ERROR));
-    others.push_back(send_page(11, hot, hot_first + 3, 1, RSP_OK));
-    slot3.push_back(send(3, pasid, {page_in(PAGE_READ_WRITE, 16'h41), 12'h000}, 0, 0, RSP_MALFORMED));
-    slot3.push_back(send_page(3, pasid, page_in(PAGE_REFUSED, 16'h42), 0, RSP_FAULT));
-    slot3.push_back(send_page(3, hot, hot_first + 1, 1, RSP_OK));
-    others.push_back(send_page(19, hot, hot_first + 4, 0, RSP_OK));
-    slot3.push_back(send_page(3, pasid, page_in(PAGE_READ_ONLY, 16'h43), 1, RSP_OK));
-    slot3.push_back(send_page(3, pasid, page_in(PAGE_ON_DEMAND, 16'h44), 0, RSP_OK));
-    slot3.push_back(send_page(3, hot, hot_first + 5, 0, RSP_OK));
-    wait_accepted(slot3[$]);
-    step(100);
-    foreach (others[i]) begin
-      if (others[i].answered < 0) model.fail("a slot of the same queue without parked work waited behind slot 3");
-    end
-    hub.hold_pri.delete(key);
-    wait_all_answered(slot3, 8000, "(slot 3 behind its fault)");
-    expect_answer_order(slot3, "slot 3 behind its fault");
-    answer_log_on = 0;
-    drain(5000, "after directed order");
-
-    // Random traffic whose fault pages belong to one slot each
-    use_hot_pages(hot, hot_first, 32);
-    slot_owned_faults = 1;
-    clear_mix();
-    mix_weight[MIX_HIT] = 45;
-    mix_weight[MIX_FRESH] = 15;
-    mix_weight[MIX_FAULT] = 15;
-    mix_weight[MIX_REFUSED] = 5;
-    mix_weight[MIX_BROKEN] = 5;
-    mix_weight[MIX_MALFORMED] = 5;
-    mix_weight[MIX_READ_ONLY] = 5;
-    mix_weight[MIX_FLAKY] = 5;
-    slot_low = 0;
-    slot_high = 15;
-    write_pct = 30;
-    offer_pct = 90;
-    traffic_pasid = pasid;
-    hub.pri_delay_min = 50;
-    hub.pri_delay_max = 300;
-    run_traffic(2500, 100000, "(random order)");
-    slot_owned_faults = 0;
-    check_counters("order");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // invalidate: invalidations beside completions, global sweeps
-  // --------------------------------------------------------------------------
-
-  task automatic test_invalidate();
-    logic [PASID_W-1:0] pasid = 20'h05000;
-    logic [PASID_W-1:0] hot = 20'h05001;
-    logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h3000);
-    longint             stall_before;
-    longint             accepted_edge;
-
-    set_prefetch(0, 2);
-
-    // An invalidation 0 to 4 cycles after a completion of the same page
-    for (int variant = 0; variant < 2; variant++) begin
-      for (int k = variant; k <= 4; k++) begin
-        page_key_t     key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h100 + variant * 16 + k));
-        request_record first;
-        longint        released;
-        hub.hold_ats[key] = 1;
-        first = send_page(60, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-        wait_ats_request(key, 0);
-        for (int i = 0; i < 4; i++) void'(send_page(61 + i, pasid, key[PAGE_W-1:0], i % 2, RSP_OK));
-        step(8);
-
-        // The completion is taken two edges after this release
-        released = edge_count;
-        hub.hold_ats.delete(key);
-        if (variant == 0) begin
-          hub.invalidate(0, key, released + 2 + k);
-        end else begin
-          step(1);
-          begin
-            page_entry entry = hub.entry_of(key);
-            entry.version++;
-          end
-          hub.invalidate(0, key, released + 2 + k);
+      wait_page_requests(taken + PRI_SHARED, 4000);
+      foreach (hub.pri_open[i]) begin
+        if (hub.pri_open[i].index[PRI_ENTRY_W-1:0] >= PRI_SHARED) begin
+          model.fail("a kept PRI entry used while shared entries were free");
         end
-        for (int i = 0; i < 40; i++) begin
-          void'(send_page(61 + (i % 8), pasid, key[PAGE_W-1:0], i % 3 == 0, RSP_OK));
-          step(1);
-        end
-        wait_inv_idle();
-        drain(4000, "(invalidation beside a completion)");
       end
-    end
+    endtask
 
-    // Global invalidation with six pages remapped and traffic on all
-    warm(hot, hot_first, 24);
-    use_hot_pages(hot, hot_first, 24);
-    for (int p = 0; p < 6; p++) begin
-      page_entry entry = hub.entry_of(key_of(hot, hot_first + 4 * p));
-      entry.version++;
-    end
-    clear_mix();
-    mix_weight[MIX_HIT] = 1;
-    slot_low = 0;
-    slot_high = 31;
-    write_pct = 20;
-    offer_pct = 100;
-    traffic_limit = -1;
-    traffic_on = 1;
-    step(50);
-    stall_before = stall_total;
-    hub.invalidate(1, '0, 0);
-    wait_inv_idle(1000);
-    $display("INVALIDATE global sweep: %0d cycles with dma_req_ready low", stall_total - stall_before);
-    step(200);
-    drain(5000, "after global invalidation");
+    // --------------------------------------------------------------------------
+    // workload: sustained traffic, throughput and hit latency
+    // --------------------------------------------------------------------------
 
-    // Random invalidations, remaps and global sweeps under traffic
-    pool_pages.delete();
-    for (int p = 0; p < 48; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
-    traffic_pasid = 20'h05002;
-    clear_mix();
-    mix_weight[MIX_POOL] = 90;
-    mix_weight[MIX_FRESH] = 10;
-    slot_low = 0;
-    slot_high = 63;
-    offer_pct = 80;
-    traffic_limit = -1;
-    traffic_on = 1;
-    for (int t = 0; t < 100; t++) begin
-      page_key_t key = key_of(traffic_pasid, pool_pages[$urandom_range(pool_pages.size() - 1)]);
-      step($urandom_range(40, 10));
-      if (t % 40 == 39) hub.invalidate(1, '0, 0);
-      else if ($urandom_range(1)) hub.remap(key);
-      else hub.invalidate(0, key, 0);
-    end
-    drain(10000, "after random invalidations");
-    wait_inv_idle();
-    check_counters("invalidate");
-  endtask
+    task automatic test_workload();
+      longint window = 30000;
+      longint start_edge;
+      longint accepted_start;
+      longint fills_start;
+      longint slow_start;
+      longint stall_start;
+      longint fills;
+      longint slow_answers;
+      longint accepted;
+      longint stalls;
+      longint taken;
+      real    lookups;
 
-  // --------------------------------------------------------------------------
-  // protocol_errors: stray and malformed inputs, dropped and counted
-  // --------------------------------------------------------------------------
+      void'($value$plusargs("workload_cycles=%d", window));
 
-  task automatic test_protocol_errors();
-    logic [PASID_W-1:0] pasid = 20'h06000;
-    page_key_t          key;
-    page_key_t          other;
-    request_record      first;
-    request_record      second;
-    int                 tag;
-    int                 other_tag;
-    int                 index;
-    logic [PAGE_W-1:0]  page;
+      // Working set of 1,024 pages, four in each set
+      use_hot_pages(20'h00100, page_in(PAGE_READ_WRITE, 48'h10_0000), 1024);
+      hub.ats_delay_min = 10;
+      hub.ats_delay_max = 40;
+      warm(hot_pasid, hot_pages[0], 1024, 0, 256);
+      clear_counters();
 
-    set_prefetch(0, 2);
-
-    // A second completion for one request, at once and later
-    key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h10));
-    hub.hold_ats[key] = 1;
-    first = send_page(1, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_ats_request(key, 0);
-    tag = ats_tag_for(key);
-    hub.hold_ats.delete(key);
-    wait_ats_completion(key, 0);
-    hub.inject_completion(tag, key);
-    step(30);
-    hub.inject_completion(tag, key);
-    wait_answered(first, 2000, "(beside a second completion)");
-    step(10);
-
-    // A completion that matches nothing
-    hub.inject_completion(5, key_of(20'hABCDE, 52'h123));
-    step(10);
-
-    // A tag that names another entry, and a tag that names an idle entry
-    key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h20));
-    other = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h21));
-    hub.hold_ats[key] = 1;
-    hub.hold_ats[other] = 1;
-    first = send_page(2, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-    second = send_page(3, pasid, other[PAGE_W-1:0], 1, RSP_OK);
-    wait_ats_request(key, 0);
-    wait_ats_request(other, 0);
-    tag = ats_tag_for(key);
-    other_tag = ats_tag_for(other);
-    hub.inject_completion(other_tag, key);
-    step(5);
-    for (int t = 0; t < 32; t++) begin
-      if (t != tag && t != other_tag) begin
-        hub.inject_completion(t, key);
-        break;
+      // Sixteen streams of 512-byte steps, eight requests a page
+      for (int s = 0; s < 16; s++) begin
+        add_stream(320 + s, 20'h00200, {page_in(PAGE_READ_WRITE, 48'h20_0000 + s * 48'h1000), 12'h000}, 512, -1);
       end
-    end
-    step(5);
-    hub.hold_ats.delete(key);
-    hub.hold_ats.delete(other);
-    wait_answered(first, 2000, "(after a completion with another tag)");
-    wait_answered(second, 2000, "(after a completion with another tag)");
-
-    // A completion at the edge at which its request is taken
-    key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h30));
-    hub.ats_ready_pct = 0;
-    first = send_page(4, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-    begin
-      longint deadline = edge_count + 200;
-      while (!(ats_req_valid === 1'b1 && ats_req_page == key[PAGE_W-1:0])) begin
-        if (edge_count > deadline) fatal("ATS request not raised");
-        step();
-      end
-    end
-    hub.inject_completion(ats_req_tag, key);
-    hub.ats_ready_pct = 100;
-    wait_answered(first, 2000, "(completion at the edge of its request)");
-    step(10);
-
-    // Page responses for entries 24 and 31 and for an idle entry
-    hub.inject_pri_response({4'd0, 5'd24});
-    step(4);
-    hub.inject_pri_response({4'd7, 5'd31});
-    step(4);
-    hub.inject_pri_response({4'd0, 5'd3});
-    step(4);
-
-    // A stale generation, then a second response to one page request
-    key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h50));
-    hub.hold_pri[key] = 1;
-    first = send_page(5, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_pri_request(key, 0);
-    index = pri_entry_for(key);
-    hub.inject_pri_response({4'(index[8:5] + 1), index[4:0]});
-    step(6);
-    hub.hold_pri.delete(key);
-    wait_pri_response(key, 0);
-    step(2);
-    hub.inject_pri_response(index);
-    wait_answered(first, 3000, "(beside stray page responses)");
-    step(6);
-
-    // A page response at the edge at which its request is taken
-    key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h60));
-    hub.pri_ready_pct = 0;
-    first = send_page(6, pasid, key[PAGE_W-1:0], 0, RSP_OK);
-    begin
-      longint deadline = edge_count + 400;
-      while (!(pri_req_valid === 1'b1 && pri_req_page == key[PAGE_W-1:0])) begin
-        if (edge_count > deadline) fatal("page request not raised");
-        step();
-      end
-    end
-    hub.inject_pri_response(pri_req_index);
-    hub.pri_ready_pct = 100;
-    wait_answered(first, 3000, "(page response at the edge of its request)");
-
-    // Malformed requests, and legal ones at the limits
-    page = page_in(PAGE_READ_WRITE, 16'h70);
-    void'(send_page(7, pasid, page, 0, RSP_OK));
-    drain(2000, "before malformed requests");
-    for (int b = 0; b < 5; b++) void'(send(7, pasid, {page, 12'h040}, 64, b % 2, RSP_MALFORMED, 5'(1 << b)));
-    void'(send(7, pasid, {page, 12'h040}, 0, 0, RSP_MALFORMED));
-    void'(send(7, pasid, {page, 12'hF01}, 256, 1, RSP_MALFORMED));
-    void'(send(7, pasid, {page, 12'h000}, 4096, 0, RSP_OK));
-    void'(send(7, pasid, {page, 12'h001}, 4096, 0, RSP_MALFORMED));
-    void'(send(7, pasid, {page, 12'hFFF}, 1, 1, RSP_OK));
-    void'(send(7, pasid, {page, 12'h000}, 4097, 0, RSP_MALFORMED));
-    void'(send(7, pasid, {page, 12'h800}, 2048, 0, RSP_OK));
-    void'(send(7, pasid, {page, 12'h801}, 2048, 0, RSP_MALFORMED));
-    void'(send(7, pasid, {page, 12'h000}, 8191, 0, RSP_MALFORMED));
-    drain(4000, "after malformed requests");
-    $display("PROTOCOL %0d drops injected", model.expect_count.protocol_errors);
-    check_counters("protocol_errors");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // resources_full: every shared resource taken
-  // --------------------------------------------------------------------------
-
-  task automatic test_resources_full();
-    logic [PASID_W-1:0] pasid = 20'h07000;
-    logic [PASID_W-1:0] hot = 20'h07001;
-    logic [PASID_W-1:0] demand_pasid = 20'h07002;
-    logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h4000);
-    page_key_t          key_b;
-    page_key_t          key_f;
-    request_record      shared[$];
-    request_record      head;
-    request_record      fault;
-    request_record      sent[$];
-    longint             stall_before;
-    int                 index;
-    int                 most_open;
-
-    warm(hot, hot_first, 64);
-    key_b = key_of(hot, hot_first);
-
-    // Every shared PRI entry held by faults of queues 1 to 7
-    take_shared_pri_entries(pasid, 16'h100, shared);
-
-    // Slot 0 faults with no shared entry free: its head uses kept entry 16
-    key_f = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h200));
-    hub.hold_pri[key_f] = 1;
-    fault = send_page(0, pasid, key_f[PAGE_W-1:0], 0, RSP_OK);
-    wait_pri_request(key_f, 0, 3000, "(head of queue 0 on its kept entry)");
-    index = pri_entry_for(key_f);
-    if (index[PRI_ENTRY_W-1:0] != PRI_SHARED) begin
-      model.fail($sformatf("head of queue 0 sent its page request from entry %0d, not kept entry 16",
-                           index[PRI_ENTRY_W-1:0]));
-    end
-
-    // A hit of slot 0 parks for order only
-    head = send_page(0, hot, hot_first, 0, RSP_OK);
-    wait_accepted(head);
-
-    // Tracker demand share and waiter pool taken by held misses
-    for (int j = 0; j < 40; j++) hub.hold_ats[key_of(demand_pasid, page_in(PAGE_READ_WRITE, 16'h300 + j))] = 1;
-    for (int j = 0; j < 100; j++) begin
-      sent.push_back(send_page(200 + (j % 40), demand_pasid, page_in(PAGE_READ_WRITE, 16'h300 + (j % 40)), 0, RSP_OK));
-    end
-    step(100);
-    stall_before = stall_total;
-    step(200);
-    $display("RESOURCES %0d ATS requests open, %0d requests outstanding, dma_req_ready low %0d of 200 cycles",
-             hub.ats_open.size(), model.outstanding(), stall_total - stall_before);
-    if (stall_total - stall_before < 200) model.fail("dma_req_ready not held low with the tracker's demand share taken");
-
-    // The host takes B back, so the order-parked head faults on its replay
-    hub.unmap(key_b);
-    wait_inv_idle();
-    hub.hold_pri.delete(key_f);
-    wait_answered(fault, 4000, "(fault on kept entry)");
-    wait_answered(head, 6000, "(order-parked head whose replay faults)");
-    if (model.page_of(key_b).pri_count < 1) model.fail("the head's replay fault sent no page request");
-
-    hub.hold_ats.delete();
-    hub.hold_pri.delete();
-    wait_all_answered(sent, 8000, "(held demand misses)");
-    wait_all_answered(shared, 8000, "(faults on shared entries)");
-    drain(8000, "after the tracker was full");
-
-    // Prefetch share: streams whose requests the hub holds
-    set_prefetch(1, 1);
-    hub.hold_pasid[20'h07003] = 1;
-    stream_count = 0;
-    for (int s = 0; s < 10; s++) add_stream(300 + s, 20'h07003, {page_in(PAGE_READ_WRITE, 48'h50_0000 + s * 48'h1000), 12'h000}, 2048, 16);
-    clear_mix();
-    mix_weight[MIX_STREAM] = 1;
-    traffic_limit = 160;
-    traffic_on = 1;
-    for (int i = 0; i < 400; i++) begin
-      if (model.prefetches_open > most_open) most_open = model.prefetches_open;
-      step();
-    end
-    $display("RESOURCES %0d prefetch requests open at most, share is %0d", most_open, model.tracker_depth / 2);
-    hub.hold_pasid.delete();
-    drain(8000, "after the prefetch share");
-    set_prefetch(1, 2);
-
-    // One full queue holds every slot off, and recovers
-    key_f = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h400));
-    hub.hold_pri[key_f] = 1;
-    sent.delete();
-    sent.push_back(send_page(5, pasid, key_f[PAGE_W-1:0], 0, RSP_OK));
-    wait_pri_request(key_f, 0);
-    for (int i = 0; i < 70; i++) sent.push_back(send_page(5, hot, hot_first + 1 + (i % 63), 0, RSP_OK));
-    sent.push_back(send_page(6, hot, hot_first + 1, 0, RSP_OK));
-    begin
-      longint deadline = edge_count + 2000;
-      while (model.queue_load[5] < 62) begin
-        if (edge_count > deadline) fatal($sformatf("queue 5 holds only %0d requests", model.queue_load[5]));
-        step();
-      end
-    end
-    step(20);
-    stall_before = stall_total;
-    step(300);
-    $display("RESOURCES queue 5 holds %0d requests, dma_req_ready low %0d of 300 cycles",
-             model.queue_load[5], stall_total - stall_before);
-    if (stall_total - stall_before != 300) model.fail("dma_req_ready not held low while a queue was full");
-    csr_expect(CSR_STATUS, 32'h3, "with queue 5 full");
-    hub.hold_pri.delete(key_f);
-    wait_all_answered(sent, 8000, "(full queue)");
-    drain(8000, "after the full queue");
-    csr_expect(CSR_STATUS, 32'h1, "after queue 5 drained");
-    check_counters("resources_full");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // core_reset: core reset in each phase of a register access
-  // --------------------------------------------------------------------------
-
-  task automatic inject_strays(ats_job old_ats[$], pri_job old_pri[$]);
-    int count;
-    foreach (old_ats[i]) begin
-      if (count < 4) begin
-        hub.inject_completion(old_ats[i].tag, old_ats[i].key);
-        step(3);
-        count++;
-      end
-    end
-    if (count == 0) begin
-      hub.inject_completion(1, key_of(20'h08000, page_in(PAGE_READ_WRITE, 16'h77)));
-      step(3);
-    end
-    count = 0;
-    foreach (old_pri[i]) begin
-      if (count < 4) begin
-        hub.inject_pri_response(old_pri[i].index);
-        step(3);
-        count++;
-      end
-    end
-    if (count == 0) begin
-      hub.inject_pri_response({4'd0, 5'd2});
-      step(3);
-    end
-    step(10);
-  endtask
-
-  task automatic test_core_reset();
-    logic [PASID_W-1:0]    hot = 20'h08001;
-    logic [PAGE_W-1:0]     hot_first = page_in(PAGE_READ_WRITE, 48'h5000);
-    logic [CSR_DATA_W-1:0] value;
-    logic [CSR_DATA_W-1:0] held;
-    request_record         first_after;
-    ats_job                old_ats[$];
-    pri_job                old_pri[$];
-    int                    cycles;
-
-    for (int phase = 1; phase <= 4; phase++) begin
-      warm(hot, hot_first, 32);
-      use_hot_pages(hot, hot_first, 32);
-      traffic_pasid = 20'h08000;
       clear_mix();
-      mix_weight[MIX_HIT] = 50;
-      mix_weight[MIX_FRESH] = 20;
+      mix_weight[MIX_HIT] = 85;
+      mix_weight[MIX_STREAM] = 12;
+      mix_weight[MIX_FRESH] = 3;
+      slot_low = 0;
+      slot_high = 255;
+      write_pct = 30;
+      traffic_pasid = 20'h00300;
+      hub.ats_delay_min = 20;
+      hub.ats_delay_max = 60;
+      offer_pct = 100;
+      traffic_limit = -1;
+      traffic_on = 1;
+      step(500);
+
+      start_edge = edge_count;
+      accepted_start = accepted_total;
+      fills_start = model.fills;
+      slow_start = model.slow_responses;
+      stall_start = stall_total;
+      step(window);
+      accepted = accepted_total - accepted_start;
+      fills = model.fills - fills_start;
+      slow_answers = model.slow_responses - slow_start;
+      stalls = stall_total - stall_start;
+
+      // A fill takes a probe and a write, and every answer that was not a hit
+      // took one pipeline slot as a waiter return or a replay.
+      taken = 2 * fills + slow_answers;
+      lookups = real'(accepted) / (real'(window - taken) * core_period);
+      $display("WORKLOAD window %0d cycles: %0d requests accepted, %0d stall cycles, %0d fills (2 cycles each), %0d answers after more than 5 cycles (1 cycle each), %0d cycles taken out, %0d available",
+               window, accepted, stalls, fills, slow_answers, taken, window - taken);
+      $display("FIGURE lookups_per_ns %.3f", lookups);
+      if (lookups < 1.0) model.fail($sformatf("lookups_per_ns %.3f below the specification's 1.0", lookups));
+
+      drain(40000, "after the workload");
+      check_counters("workload");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // miss_merge: merges, a miss beside its page's fill, back-to-back fills
+    // --------------------------------------------------------------------------
+
+    task automatic test_miss_merge();
+      logic [PASID_W-1:0] pasid = 20'h01000;
+      request_record      sent[$];
+      page_key_t          keys[$];
+
+      set_prefetch(0, 2);
+
+      // Eight slots miss on each of four pages while their requests are held
+      global_invalidate();
+      model.refill_check = 1;
+      for (int p = 0; p < 4; p++) begin
+        keys.push_back(key_of(pasid, page_in(PAGE_READ_WRITE, 16'h100 + p)));
+        hub.hold_ats[keys[p]] = 1;
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          sent.push_back(send_page(10 + i, pasid, keys[p][PAGE_W-1:0], (i % 3) == 0, RSP_OK));
+        end
+      end
+      foreach (keys[p]) wait_ats_request(keys[p], 0);
+      step(30);
+      foreach (keys[p]) begin
+        if (model.page_of(keys[p]).ats_count != 1) begin
+          model.fail($sformatf("%0d ATS requests for %s, merged misses need one",
+                               model.page_of(keys[p]).ats_count, model.key_text(keys[p])));
+        end
+        hub.release_ats(keys[p], edge_count);
+        step(3);
+      end
+
+      // A read miss and a write miss of a read-only page share one request
+      begin
+        page_key_t key = key_of(pasid, page_in(PAGE_READ_ONLY, 16'h100));
+        hub.hold_ats[key] = 1;
+        sent.push_back(send_page(20, pasid, key[PAGE_W-1:0], 0, RSP_OK));
+        sent.push_back(send_page(21, pasid, key[PAGE_W-1:0], 1, RSP_OK));
+        wait_ats_request(key, 0);
+        step(20);
+        hub.release_ats(key, edge_count);
+      end
+      wait_all_answered(sent, 4000, "(merged miss)");
+      drain(4000, "after merges");
+      model.refill_check = 0;
+
+      // A second miss of page P from three cycles before to six after P's completion
+      for (int d = -3; d <= 6; d++) begin
+        page_key_t     key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h200 + d + 3));
+        request_record first;
+        request_record second;
+        hub.hold_ats[key] = 1;
+        first = send_page(30, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+        wait_ats_request(key, 0);
+        step(5);
+        if (d < 0) begin
+          second = send_page(31, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+          step(-d);
+          hub.release_ats(key, edge_count);
+        end else begin
+          hub.release_ats(key, edge_count);
+          step(d);
+          second = send_page(31, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+        end
+        wait_answered(first, 2000, "(miss before fill)");
+        wait_answered(second, 2000, "(miss beside fill)");
+        if (model.page_of(key).ats_count != 1) begin
+          model.fail($sformatf("miss %0d cycles from the completion of %s sent %0d ATS requests",
+                               d, model.key_text(key), model.page_of(key).ats_count));
+        end
+      end
+      drain(4000, "after misses beside fills");
+
+      // Six completions at consecutive edges, with a lookup of them every cycle
+      global_invalidate();
+      model.refill_check = 1;
+      keys.delete();
+      sent.delete();
+      for (int p = 0; p < 6; p++) begin
+        keys.push_back(key_of(pasid, page_in(PAGE_READ_WRITE, 16'h300 + p)));
+        hub.hold_ats[keys[p]] = 1;
+        sent.push_back(send_page(40 + p, pasid, keys[p][PAGE_W-1:0], 0, RSP_OK));
+      end
+      foreach (keys[p]) wait_ats_request(keys[p], 0);
+      step(10);
+      hub.in_order = 1;
+      foreach (keys[p]) hub.release_ats(keys[p], edge_count);
+      for (int i = 0; i < 48; i++) begin
+        sent.push_back(send_page(48 + (i % 8), pasid, keys[i % 6][PAGE_W-1:0], i % 2, RSP_OK));
+        step(1);
+      end
+      wait_all_answered(sent, 4000, "(lookup beside back-to-back fills)");
+      foreach (keys[p]) begin
+        if (model.page_of(keys[p]).ats_count != 1) begin
+          model.fail($sformatf("%s fetched %0d times around back-to-back fills",
+                               model.key_text(keys[p]), model.page_of(keys[p]).ats_count));
+        end
+      end
+      hub.in_order = 0;
+      drain(4000, "after back-to-back fills");
+      model.refill_check = 0;
+
+      // Random misses and merges on a pool of 64 pages
+      for (int p = 0; p < 64; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
+      traffic_pasid = 20'h01001;
+      clear_mix();
+      mix_weight[MIX_POOL] = 1;
+      slot_low = 0;
+      slot_high = 63;
+      write_pct = 30;
+      offer_pct = 70;
+      hub.ats_delay_min = 2;
+      hub.ats_delay_max = 60;
+      hub.ats_ready_pct = 80;
+      run_traffic(1200, 40000, "(random merges)");
+      global_invalidate();
+      run_traffic(1200, 40000, "(random merges after invalidation)");
+      hub.ats_ready_pct = 100;
+      check_counters("miss_merge");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // prefetch: enables, the address-space ends, a demand on a faulting prefetch
+    // --------------------------------------------------------------------------
+
+    task automatic run_streams(logic [PASID_W-1:0] pasid, int first_slot, int streams, int pages,
+                               int per_page, logic [PAGE_W-1:0] base, longint step_pages = 1);
+      stream_count = 0;
+      for (int s = 0; s < streams; s++) begin
+        logic [PAGE_W-1:0] start = base + s * 48'h1000;
+        add_stream(first_slot + s, pasid, {start, 12'h000}, step_pages * 4096 / per_page, pages * per_page);
+      end
+      clear_mix();
+      mix_weight[MIX_STREAM] = 1;
+      offer_pct = 100;
+      run_traffic(streams * pages * per_page, 40000, "(streams)");
+    endtask
+
+    task automatic test_prefetch();
+      longint            prefetches_before;
+      int                page_hits;
+      page_key_t         key;
+      request_record     demand;
+      logic [PASID_W-1:0] pasid;
+      logic [PAGE_W-1:0] base;
+
+      // Threshold 0 disables prefetch
+      set_prefetch(1, 0);
+      run_streams(20'h02000, 100, 4, 12, 4, page_in(PAGE_READ_WRITE, 48'h10_0000));
+
+      // So does prefetch_enable
+      set_prefetch(0, 2);
+      run_streams(20'h02001, 100, 4, 12, 4, page_in(PAGE_READ_WRITE, 48'h20_0000));
+
+      // Enabled: streams run ahead of their demands
+      set_prefetch(1, 2);
+      prefetches_before = model.expect_count.sure_prefetches;
+      answer_log.delete();
+      answer_log_on = 1;
+      run_streams(20'h02002, 100, 4, 16, 4, page_in(PAGE_READ_WRITE, 48'h30_0000));
+      answer_log_on = 0;
+      foreach (answer_log[i]) begin
+        if (answer_log[i].word.va[11:0] == 0 && answer_log[i].hit) page_hits++;
+      end
+      $display("PREFETCH %0d prefetch requests, %0d of 64 first requests to a page hit",
+               model.expect_count.sure_prefetches - prefetches_before, page_hits);
+      if (model.expect_count.sure_prefetches == prefetches_before) model.fail("confident streams sent no prefetch");
+      if (page_hits == 0) model.fail("no stream request that entered a new page hit a prefetched page");
+
+      // A rising stream at the top of the address space stops at its end
+      watch_on = 1;
+      watch_pasid = 20'h02003;
+      watch_low = 52'hF_FFFF_FFFF_FFF0;
+      watch_high = 52'hF_FFFF_FFFF_FFFF;
+      run_streams(20'h02003, 110, 1, 16, 4, 52'hF_FFFF_FFFF_FFF0);
+
+      // A falling stream at the bottom stops at page 0
+      watch_pasid = 20'h02004;
+      watch_low = 52'h0;
+      watch_high = 52'hF;
+      stream_count = 0;
+      add_stream(111, 20'h02004, {52'hF, 12'hC00}, -1024, 64);
+      clear_mix();
+      mix_weight[MIX_STREAM] = 1;
+      run_traffic(64, 20000, "(falling stream)");
+      watch_on = 0;
+
+      // A demand miss attached to a prefetch whose completion faults
+      pasid = 20'h02005;
+      base = page_in(PAGE_READ_WRITE, 48'h40_0000);
+      key = key_of(pasid, base + 8);
+      set_page(key, 0, 0, PAGE_ON_DEMAND);
+      hub.hold_ats[key] = 1;
+      for (int p = 0; p < 8; p++) begin
+        void'(send(120, pasid, {base + p, 12'h000}, 64, 0, RSP_OK));
+        void'(send(120, pasid, {base + p, 12'h800}, 64, 0, RSP_OK));
+        step(20);
+      end
+      wait_ats_request(key, 0, 2000, "(prefetch of the page ahead)");
+      demand = send(120, pasid, {base + 8, 12'h000}, 64, 0, RSP_OK);
+      wait_accepted(demand);
+      step(20);
+      hub.release_ats(key, edge_count);
+      wait_pri_request(key, demand.accepted, 2000, "(demand attached to a faulting prefetch)");
+      wait_answered(demand, 4000, "(demand attached to a faulting prefetch)");
+      drain(4000, "after prefetch");
+      check_counters("prefetch");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // fault_replay: faults, page requests and replays
+    // --------------------------------------------------------------------------
+
+    task automatic test_fault_replay();
+      logic [PASID_W-1:0] pasid = 20'h03000;
+      logic [PASID_W-1:0] hot = 20'h03001;
+      logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h1000);
+      page_key_t          key;
+      request_record      first;
+      request_record      sent[$];
+      page_entry          entry;
+      longint             first_answer;
+      longint             last_answer;
+      real                rate;
+
+      hub.pri_delay_min = 30;
+      hub.pri_delay_max = 60;
+      warm(hot, hot_first, 48);
+
+      // A second fault on a page whose page request was answered
+      key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h10));
+      entry = hub.entry_of(key);
+      entry.grant_without_map = 1;
+      first = send_page(1, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_pri_request(key, 0);
+      sent.delete();
+      for (int i = 0; i < 40; i++) begin
+        sent.push_back(send_page(2, pasid, key[PAGE_W-1:0], 0, RSP_OK));
+        step(4);
+      end
+      wait_answered(first, 5000, "(fault after an answered page request)");
+      wait_all_answered(sent, 5000, "(fault after an answered page request)");
+      if (model.page_of(key).pri_count < 2) begin
+        model.fail($sformatf("%0d page requests for a page that stayed unmapped after its first answer",
+                             model.page_of(key).pri_count));
+      end
+
+      // The host takes the page back after answering success
+      key = key_of(pasid, page_in(PAGE_TAKEN_BACK, 16'h10));
+      first = send_page(3, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_answered(first, 5000, "(page taken back)");
+      if (model.page_of(key).pri_count < 2) begin
+        model.fail("no new page request after the host took the page back");
+      end
+
+      // Recovery of a slot that kept sending after a fault
+      key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h20));
+      hub.hold_pri[key] = 1;
+      answer_log.delete();
+      answer_log_on = 1;
+      sent.delete();
+      sent.push_back(send_page(9, pasid, key[PAGE_W-1:0], 0, RSP_OK));
+      wait_pri_request(key, 0);
+      for (int i = 0; i < 40; i++) sent.push_back(send_page(9, hot, hot_first + i, (i % 4) == 0, RSP_OK));
+      wait_accepted(sent[$]);
+      step(60);
+      hub.release_pri(key, edge_count);
+      wait_all_answered(sent, 5000, "(replay after a fault)");
+      first_answer = sent[0].answered;
+      last_answer = sent[0].answered;
+      foreach (sent[i]) begin
+        if (sent[i].answered < first_answer) first_answer = sent[i].answered;
+        if (sent[i].answered > last_answer) last_answer = sent[i].answered;
+      end
+      rate = real'(sent.size()) / real'(last_answer - first_answer + 1);
+      $display("REPLAY rate %.2f responses per cycle: %0d parked requests of slot 9 answered in %0d cycles",
+               rate, sent.size(), last_answer - first_answer + 1);
+      if (rate <= 0.2) model.fail($sformatf("replay rate %.2f, no better than one replay every five cycles", rate));
+      expect_answer_order(sent, "slot 9 behind its fault");
+      answer_log_on = 0;
+
+      // An error and a malformed request behind parked work of the slot
+      key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h30));
+      hub.hold_pri[key] = 1;
+      answer_log.delete();
+      answer_log_on = 1;
+      sent.delete();
+      sent.push_back(send_page(17, pasid, key[PAGE_W-1:0], 0, RSP_OK));
+      wait_pri_request(key, 0);
+      sent.push_back(send_page(17, pasid, page_in(PAGE_BROKEN, 3), 0, RSP_ERROR));
+      sent.push_back(send(17, pasid, {page_in(PAGE_READ_WRITE, 9), 12'hF00}, 512, 0, RSP_MALFORMED));
+      sent.push_back(send_page(17, hot, hot_first + 1, 0, RSP_OK));
+      wait_accepted(sent[$]);
+      step(80);
+      hub.release_pri(key, edge_count);
+      wait_all_answered(sent, 5000, "(error behind parked work)");
+      expect_answer_order(sent, "slot 17 behind its fault");
+      answer_log_on = 0;
+      drain(5000, "after directed faults");
+
+      // Random faults, refusals, errors and replays
+      use_hot_pages(hot, hot_first, 48);
+      clear_mix();
+      mix_weight[MIX_HIT] = 40;
+      mix_weight[MIX_FRESH] = 15;
+      mix_weight[MIX_FAULT] = 12;
+      mix_weight[MIX_REFUSED] = 5;
+      mix_weight[MIX_BROKEN] = 5;
+      mix_weight[MIX_READ_ONLY] = 8;
+      mix_weight[MIX_MALFORMED] = 3;
+      mix_weight[MIX_TAKEN_BACK] = 4;
+      mix_weight[MIX_FLAKY] = 5;
+      slot_low = 0;
+      slot_high = 47;
+      write_pct = 30;
+      offer_pct = 80;
+      traffic_pasid = pasid;
+      hub.pri_delay_min = 10;
+      hub.pri_delay_max = 150;
+      hub.ats_delay_min = 4;
+      hub.ats_delay_max = 50;
+      hub.ats_ready_pct = 85;
+      hub.pri_ready_pct = 85;
+      run_traffic(1500, 100000, "(random faults)");
+      hub.ats_ready_pct = 100;
+      hub.pri_ready_pct = 100;
+      check_counters("fault_replay");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // order: per-slot order behind parked work
+    // --------------------------------------------------------------------------
+
+    task automatic test_order();
+      logic [PASID_W-1:0] pasid = 20'h04000;
+      logic [PASID_W-1:0] hot = 20'h04001;
+      logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h2000);
+      page_key_t          key;
+      request_record      slot3[$];
+      request_record      others[$];
+
+      warm(hot, hot_first, 32);
+
+      // Slot 3 parks on a fault, and everything after it waits
+      key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h40));
+      hub.hold_pri[key] = 1;
+      answer_log.delete();
+      answer_log_on = 1;
+      slot3.push_back(send_page(3, pasid, key[PAGE_W-1:0], 0, RSP_OK));
+      wait_pri_request(key, 0);
+      slot3.push_back(send_page(3, hot, hot_first, 0, RSP_OK));
+      others.push_back(send_page(11, hot, hot_first + 2, 0, RSP_OK));
+      slot3.push_back(send_page(3, pasid, page_in(PAGE_READ_WRITE, 16'h41), 0, RSP_OK));
+      slot3.push_back(send_page(3, pasid, page_in(PAGE_BROKEN, 5), 0, RSP_ERROR));
+      others.push_back(send_page(11, hot, hot_first + 3, 1, RSP_OK));
+      slot3.push_back(send(3, pasid, {page_in(PAGE_READ_WRITE, 16'h41), 12'h000}, 0, 0, RSP_MALFORMED));
+      slot3.push_back(send_page(3, pasid, page_in(PAGE_REFUSED, 16'h42), 0, RSP_FAULT));
+      slot3.push_back(send_page(3, hot, hot_first + 1, 1, RSP_OK));
+      others.push_back(send_page(19, hot, hot_first + 4, 0, RSP_OK));
+      slot3.push_back(send_page(3, pasid, page_in(PAGE_READ_ONLY, 16'h43), 1, RSP_OK));
+      slot3.push_back(send_page(3, pasid, page_in(PAGE_ON_DEMAND, 16'h44), 0, RSP_OK));
+      slot3.push_back(send_page(3, hot, hot_first + 5, 0, RSP_OK));
+      wait_accepted(slot3[$]);
+      step(100);
+      foreach (others[i]) begin
+        if (others[i].answered < 0) model.fail("a slot of the same queue without parked work waited behind slot 3");
+      end
+      hub.release_pri(key, edge_count);
+      wait_all_answered(slot3, 8000, "(slot 3 behind its fault)");
+      expect_answer_order(slot3, "slot 3 behind its fault");
+      answer_log_on = 0;
+      drain(5000, "after directed order");
+
+      // Random traffic whose fault pages belong to one slot each
+      use_hot_pages(hot, hot_first, 32);
+      slot_owned_faults = 1;
+      clear_mix();
+      mix_weight[MIX_HIT] = 45;
+      mix_weight[MIX_FRESH] = 15;
       mix_weight[MIX_FAULT] = 15;
+      mix_weight[MIX_REFUSED] = 5;
       mix_weight[MIX_BROKEN] = 5;
       mix_weight[MIX_MALFORMED] = 5;
-      mix_weight[MIX_REFUSED] = 5;
+      mix_weight[MIX_READ_ONLY] = 5;
+      mix_weight[MIX_FLAKY] = 5;
+      slot_low = 0;
+      slot_high = 15;
+      write_pct = 30;
+      offer_pct = 90;
+      traffic_pasid = pasid;
+      hub.pri_delay_min = 50;
+      hub.pri_delay_max = 300;
+      run_traffic(2500, 100000, "(random order)");
+      slot_owned_faults = 0;
+      check_counters("order");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // invalidate: invalidations beside completions, global sweeps
+    // --------------------------------------------------------------------------
+
+    task automatic test_invalidate();
+      logic [PASID_W-1:0] pasid = 20'h05000;
+      logic [PASID_W-1:0] hot = 20'h05001;
+      logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h3000);
+      longint             stall_before;
+      longint             accepted_edge;
+
+      set_prefetch(0, 2);
+
+      // An invalidation 0 to 4 cycles after a completion of the same page
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int k = variant; k <= 4; k++) begin
+          page_key_t     key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h100 + variant * 16 + k));
+          request_record first;
+          longint        released;
+          hub.hold_ats[key] = 1;
+          first = send_page(60, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+          wait_ats_request(key, 0);
+          for (int i = 0; i < 4; i++) void'(send_page(61 + i, pasid, key[PAGE_W-1:0], i % 2, RSP_OK));
+          step(8);
+
+          // The completion is taken two edges after this release
+          released = edge_count;
+          hub.release_ats(key, edge_count);
+          if (variant == 0) begin
+            hub.invalidate(0, key, released + 2 + k);
+          end else begin
+            step(1);
+            begin
+              page_entry entry = hub.entry_of(key);
+              entry.version++;
+            end
+            hub.invalidate(0, key, released + 2 + k);
+          end
+          for (int i = 0; i < 40; i++) begin
+            void'(send_page(61 + (i % 8), pasid, key[PAGE_W-1:0], i % 3 == 0, RSP_OK));
+            step(1);
+          end
+          wait_inv_idle();
+          drain(4000, "(invalidation beside a completion)");
+        end
+      end
+
+      // Global invalidation with six pages remapped and traffic on all
+      warm(hot, hot_first, 24);
+      use_hot_pages(hot, hot_first, 24);
+      for (int p = 0; p < 6; p++) begin
+        page_entry entry = hub.entry_of(key_of(hot, hot_first + 4 * p));
+        entry.version++;
+      end
+      clear_mix();
+      mix_weight[MIX_HIT] = 1;
+      slot_low = 0;
+      slot_high = 31;
+      write_pct = 20;
+      offer_pct = 100;
+      traffic_limit = -1;
+      traffic_on = 1;
+      step(50);
+      stall_before = stall_total;
+      hub.invalidate(1, '0, 0);
+      wait_inv_idle(1000);
+      $display("INVALIDATE global sweep: %0d cycles with dma_req_ready low", stall_total - stall_before);
+      step(200);
+      drain(5000, "after global invalidation");
+
+      // Random invalidations, remaps and global sweeps under traffic
+      pool_pages.delete();
+      for (int p = 0; p < 48; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
+      traffic_pasid = 20'h05002;
+      clear_mix();
+      mix_weight[MIX_POOL] = 90;
+      mix_weight[MIX_FRESH] = 10;
+      slot_low = 0;
+      slot_high = 63;
+      offer_pct = 80;
+      traffic_limit = -1;
+      traffic_on = 1;
+      for (int t = 0; t < 100; t++) begin
+        page_key_t key = key_of(traffic_pasid, pool_pages[$urandom_range(pool_pages.size() - 1)]);
+        step($urandom_range(40, 10));
+        if (t % 40 == 39) hub.invalidate(1, '0, 0);
+        else if ($urandom_range(1)) hub.remap(key);
+        else hub.invalidate(0, key, 0);
+      end
+      drain(10000, "after random invalidations");
+      wait_inv_idle();
+      check_counters("invalidate");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // protocol_errors: stray and malformed inputs, dropped and counted
+    // --------------------------------------------------------------------------
+
+    task automatic test_protocol_errors();
+      logic [PASID_W-1:0] pasid = 20'h06000;
+      page_key_t          key;
+      page_key_t          other;
+      request_record      first;
+      request_record      second;
+      int                 tag;
+      int                 other_tag;
+      int                 index;
+      logic [PAGE_W-1:0]  page;
+
+      set_prefetch(0, 2);
+
+      // A second completion for one request, at once and later
+      key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h10));
+      hub.hold_ats[key] = 1;
+      first = send_page(1, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_ats_request(key, 0);
+      tag = ats_tag_for(key);
+      hub.release_ats(key, edge_count);
+      wait_ats_completion(key, 0);
+      hub.inject_completion(tag, key);
+      step(30);
+      hub.inject_completion(tag, key);
+      wait_answered(first, 2000, "(beside a second completion)");
+      step(10);
+
+      // A completion that matches nothing
+      hub.inject_completion(5, key_of(20'hABCDE, 52'h123));
+      step(10);
+
+      // A tag that names another entry, and a tag that names an idle entry
+      key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h20));
+      other = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h21));
+      hub.hold_ats[key] = 1;
+      hub.hold_ats[other] = 1;
+      first = send_page(2, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      second = send_page(3, pasid, other[PAGE_W-1:0], 1, RSP_OK);
+      wait_ats_request(key, 0);
+      wait_ats_request(other, 0);
+      tag = ats_tag_for(key);
+      other_tag = ats_tag_for(other);
+      hub.inject_completion(other_tag, key);
+      step(5);
+      for (int t = 0; t < 32; t++) begin
+        if (t != tag && t != other_tag) begin
+          hub.inject_completion(t, key);
+          break;
+        end
+      end
+      step(5);
+      hub.release_ats(key, edge_count);
+      hub.release_ats(other, edge_count);
+      wait_answered(first, 2000, "(after a completion with another tag)");
+      wait_answered(second, 2000, "(after a completion with another tag)");
+
+      // A completion at the edge at which its request is taken
+      key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h30));
+      hub.ats_ready_pct = 0;
+      first = send_page(4, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      begin
+        longint deadline = edge_count + 200;
+        while (!(ats_req_valid === 1'b1 && ats_req_page == key[PAGE_W-1:0])) begin
+          if (edge_count > deadline) fatal("ATS request not raised");
+          step();
+        end
+      end
+      hub.inject_completion(ats_req_tag, key);
+      hub.ats_ready_pct = 100;
+      wait_answered(first, 2000, "(completion at the edge of its request)");
+      step(10);
+
+      // Page responses for entries 24 and 31 and for an idle entry
+      hub.inject_pri_response({4'd0, 5'd24});
+      step(4);
+      hub.inject_pri_response({4'd7, 5'd31});
+      step(4);
+      hub.inject_pri_response({4'd0, 5'd3});
+      step(4);
+
+      // A stale generation, then a second response to one page request
+      key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h50));
+      hub.hold_pri[key] = 1;
+      first = send_page(5, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_pri_request(key, 0);
+      index = pri_entry_for(key);
+      hub.inject_pri_response({4'(index[8:5] + 1), index[4:0]});
+      step(6);
+      hub.release_pri(key, edge_count);
+      wait_pri_response(key, 0);
+      step(2);
+      hub.inject_pri_response(index);
+      wait_answered(first, 3000, "(beside stray page responses)");
+      step(6);
+
+      // A page response at the edge at which its request is taken
+      key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h60));
+      hub.pri_ready_pct = 0;
+      first = send_page(6, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      begin
+        longint deadline = edge_count + 400;
+        while (!(pri_req_valid === 1'b1 && pri_req_page == key[PAGE_W-1:0])) begin
+          if (edge_count > deadline) fatal("page request not raised");
+          step();
+        end
+      end
+      hub.inject_pri_response(pri_req_index);
+      hub.pri_ready_pct = 100;
+      wait_answered(first, 3000, "(page response at the edge of its request)");
+
+      // Malformed requests, and legal ones at the limits
+      page = page_in(PAGE_READ_WRITE, 16'h70);
+      void'(send_page(7, pasid, page, 0, RSP_OK));
+      drain(2000, "before malformed requests");
+      for (int b = 0; b < 5; b++) void'(send(7, pasid, {page, 12'h040}, 64, b % 2, RSP_MALFORMED, 5'(1 << b)));
+      void'(send(7, pasid, {page, 12'h040}, 0, 0, RSP_MALFORMED));
+      void'(send(7, pasid, {page, 12'hF01}, 256, 1, RSP_MALFORMED));
+      void'(send(7, pasid, {page, 12'h000}, 4096, 0, RSP_OK));
+      void'(send(7, pasid, {page, 12'h001}, 4096, 0, RSP_MALFORMED));
+      void'(send(7, pasid, {page, 12'hFFF}, 1, 1, RSP_OK));
+      void'(send(7, pasid, {page, 12'h000}, 4097, 0, RSP_MALFORMED));
+      void'(send(7, pasid, {page, 12'h800}, 2048, 0, RSP_OK));
+      void'(send(7, pasid, {page, 12'h801}, 2048, 0, RSP_MALFORMED));
+      void'(send(7, pasid, {page, 12'h000}, 8191, 0, RSP_MALFORMED));
+      drain(4000, "after malformed requests");
+      $display("PROTOCOL %0d drops injected", model.expect_count.protocol_errors);
+      check_counters("protocol_errors");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // resources_full: every shared resource taken
+    // --------------------------------------------------------------------------
+
+    task automatic test_resources_full();
+      logic [PASID_W-1:0] pasid = 20'h07000;
+      logic [PASID_W-1:0] hot = 20'h07001;
+      logic [PASID_W-1:0] demand_pasid = 20'h07002;
+      logic [PAGE_W-1:0]  hot_first = page_in(PAGE_READ_WRITE, 48'h4000);
+      page_key_t          key_b;
+      page_key_t          key_f;
+      request_record      shared[$];
+      request_record      head;
+      request_record      fault;
+      request_record      sent[$];
+      longint             stall_before;
+      int                 index;
+      int                 most_open;
+
+      warm(hot, hot_first, 64);
+      key_b = key_of(hot, hot_first);
+
+      // Every shared PRI entry held by faults of queues 1 to 7
+      take_shared_pri_entries(pasid, 16'h100, shared);
+
+      // Slot 0 faults with no shared entry free: its head uses kept entry 16
+      key_f = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h200));
+      hub.hold_pri[key_f] = 1;
+      fault = send_page(0, pasid, key_f[PAGE_W-1:0], 0, RSP_OK);
+      wait_pri_request(key_f, 0, 3000, "(head of queue 0 on its kept entry)");
+      index = pri_entry_for(key_f);
+      if (index[PRI_ENTRY_W-1:0] != PRI_SHARED) begin
+        model.fail($sformatf("head of queue 0 sent its page request from entry %0d, not kept entry 16",
+                             index[PRI_ENTRY_W-1:0]));
+      end
+
+      // A hit of slot 0 parks for order only
+      head = send_page(0, hot, hot_first, 0, RSP_OK);
+      wait_accepted(head);
+
+      // Tracker demand share and waiter pool taken by held misses
+      for (int j = 0; j < 40; j++) hub.hold_ats[key_of(demand_pasid, page_in(PAGE_READ_WRITE, 16'h300 + j))] = 1;
+      for (int j = 0; j < 100; j++) begin
+        sent.push_back(send_page(200 + (j % 40), demand_pasid, page_in(PAGE_READ_WRITE, 16'h300 + (j % 40)), 0, RSP_OK));
+      end
+      step(100);
+      stall_before = stall_total;
+      step(200);
+      $display("RESOURCES %0d ATS requests open, %0d requests outstanding, dma_req_ready low %0d of 200 cycles",
+               hub.ats_open.size(), model.outstanding(), stall_total - stall_before);
+      if (stall_total - stall_before < 200) model.fail("dma_req_ready not held low with the tracker's demand share taken");
+
+      // The host takes B back, so the order-parked head faults on its replay
+      hub.unmap(key_b);
+      wait_inv_idle();
+      hub.release_pri(key_f, edge_count);
+      wait_answered(fault, 4000, "(fault on kept entry)");
+      wait_answered(head, 6000, "(order-parked head whose replay faults)");
+      if (model.page_of(key_b).pri_count < 1) model.fail("the head's replay fault sent no page request");
+
+      hub.hold_ats.delete();
+      hub.hold_pri.delete();
+      wait_all_answered(sent, 8000, "(held demand misses)");
+      wait_all_answered(shared, 8000, "(faults on shared entries)");
+      drain(8000, "after the tracker was full");
+
+      // Prefetch share: streams whose requests the hub holds
+      set_prefetch(1, 1);
+      hub.hold_pasid[20'h07003] = 1;
+      stream_count = 0;
+      for (int s = 0; s < 10; s++) add_stream(300 + s, 20'h07003, {page_in(PAGE_READ_WRITE, 48'h50_0000 + s * 48'h1000), 12'h000}, 2048, 16);
+      clear_mix();
+      mix_weight[MIX_STREAM] = 1;
+      traffic_limit = 160;
+      traffic_on = 1;
+      for (int i = 0; i < 400; i++) begin
+        if (model.prefetches_open > most_open) most_open = model.prefetches_open;
+        step();
+      end
+      $display("RESOURCES %0d prefetch requests open at most, share is %0d", most_open, model.tracker_depth / 2);
+      hub.hold_pasid.delete();
+      drain(8000, "after the prefetch share");
+      set_prefetch(1, 2);
+
+      // One full queue holds every slot off, and recovers
+      key_f = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h400));
+      hub.hold_pri[key_f] = 1;
+      sent.delete();
+      sent.push_back(send_page(5, pasid, key_f[PAGE_W-1:0], 0, RSP_OK));
+      wait_pri_request(key_f, 0);
+      for (int i = 0; i < 70; i++) sent.push_back(send_page(5, hot, hot_first + 1 + (i % 63), 0, RSP_OK));
+      sent.push_back(send_page(6, hot, hot_first + 1, 0, RSP_OK));
+      begin
+        longint deadline = edge_count + 2000;
+        while (model.queue_load[5] < 62) begin
+          if (edge_count > deadline) fatal($sformatf("queue 5 holds only %0d requests", model.queue_load[5]));
+          step();
+        end
+      end
+      step(20);
+      stall_before = stall_total;
+      step(300);
+      $display("RESOURCES queue 5 holds %0d requests, dma_req_ready low %0d of 300 cycles",
+               model.queue_load[5], stall_total - stall_before);
+      if (stall_total - stall_before != 300) model.fail("dma_req_ready not held low while a queue was full");
+      csr_expect(CSR_STATUS, 32'h3, "with queue 5 full");
+      hub.release_pri(key_f, edge_count);
+      wait_all_answered(sent, 8000, "(full queue)");
+      drain(8000, "after the full queue");
+      csr_expect(CSR_STATUS, 32'h1, "after queue 5 drained");
+      check_counters("resources_full");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // core_reset: core reset in each phase of a register access
+    // --------------------------------------------------------------------------
+
+    task automatic inject_strays(ats_job old_ats[$], pri_job old_pri[$]);
+      int count;
+      foreach (old_ats[i]) begin
+        if (count < 4) begin
+          hub.inject_completion(old_ats[i].tag, old_ats[i].key);
+          step(3);
+          count++;
+        end
+      end
+      if (count == 0) begin
+        hub.inject_completion(1, key_of(20'h08000, page_in(PAGE_READ_WRITE, 16'h77)));
+        step(3);
+      end
+      count = 0;
+      foreach (old_pri[i]) begin
+        if (count < 4) begin
+          hub.inject_pri_response(old_pri[i].index);
+          step(3);
+          count++;
+        end
+      end
+      if (count == 0) begin
+        hub.inject_pri_response({4'd0, 5'd2});
+        step(3);
+      end
+      step(10);
+    endtask
+
+    task automatic test_core_reset();
+      logic [PASID_W-1:0]    hot = 20'h08001;
+      logic [PAGE_W-1:0]     hot_first = page_in(PAGE_READ_WRITE, 48'h5000);
+      logic [CSR_DATA_W-1:0] value;
+      logic [CSR_DATA_W-1:0] held;
+      request_record         first_after;
+      ats_job                old_ats[$];
+      pri_job                old_pri[$];
+      int                    cycles;
+
+      for (int phase = 1; phase <= 4; phase++) begin
+        warm(hot, hot_first, 32);
+        use_hot_pages(hot, hot_first, 32);
+        traffic_pasid = 20'h08000;
+        clear_mix();
+        mix_weight[MIX_HIT] = 50;
+        mix_weight[MIX_FRESH] = 20;
+        mix_weight[MIX_FAULT] = 15;
+        mix_weight[MIX_BROKEN] = 5;
+        mix_weight[MIX_MALFORMED] = 5;
+        mix_weight[MIX_REFUSED] = 5;
+        slot_low = 0;
+        slot_high = 31;
+        offer_pct = 90;
+        hub.pri_delay_min = 20;
+        hub.pri_delay_max = 200;
+        traffic_limit = -1;
+        traffic_on = 1;
+        if (phase == 2) csr_write_register(CSR_THRESHOLD, 6);
+        step(300);
+        hub.invalidate(0, key_of(hot, hot_first + 3), 0);
+        step(2);
+        old_ats = hub.ats_open;
+        old_pri = hub.pri_open;
+
+        case (phase)
+          // Request raised, and the core reset before the core can see it
+          1: begin
+            csr_raise(1'b1, CSR_THRESHOLD, 5);
+            #(0.2);
+            core_rst_n = 1'b0;
+            repeat (60) @(posedge core_clk);
+            traffic_on = 0;
+            first_after = send_page(40, hot, hot_first, 0, RSP_OK);
+            release_core_reset();
+            csr_wait_ack(1'b1, 400, cycles);
+            if (!init_done || in_core_reset) model.fail("register access performed before the initialization sweep was done");
+            @(posedge csr_clk);
+            csr_req <= 1'b0;
+            csr_wait_ack(1'b0, 10, cycles);
+            csr_expect(CSR_THRESHOLD, 5, "written by a request held through core reset");
+            csr_expect(CSR_CONTROL, 3, "after core reset");
+          end
+
+          // Request and acknowledge high
+          2: begin
+            csr_raise(1'b0, CSR_THRESHOLD, 0);
+            csr_wait_ack(1'b1, 10, cycles);
+            held = csr_rdata;
+            if (held !== 6) model.fail($sformatf("THRESHOLD read %08h before core reset, expected 6", held));
+            assert_core_reset();
+            repeat (3) begin
+              @(negedge csr_clk);
+              if (csr_ack !== 1'b1 || csr_rdata !== held) model.fail("acknowledge or read data lost in core reset");
+            end
+            @(posedge csr_clk);
+            csr_req <= 1'b0;
+            cycles = 0;
+            do begin
+              @(negedge csr_clk);
+              cycles++;
+              if (csr_ack === 1'b1 && csr_rdata !== held) model.fail("read data changed under acknowledge in core reset");
+              if (cycles > 3) model.fail("csr_ack did not fall within 3 cycles in core reset");
+            end while (csr_ack !== 1'b0 && cycles < 10);
+            repeat (20) @(posedge core_clk);
+            traffic_on = 0;
+            first_after = send_page(40, hot, hot_first, 0, RSP_OK);
+            release_core_reset();
+            wait_init();
+            csr_expect(CSR_THRESHOLD, 2, "after core reset");
+          end
+
+          // Request low, acknowledge still high
+          3: begin
+            csr_raise(1'b0, CSR_ID, 0);
+            csr_wait_ack(1'b1, 10, cycles);
+            held = csr_rdata;
+            @(posedge csr_clk);
+            csr_req <= 1'b0;
+            #(0.3);
+            core_rst_n = 1'b0;
+            cycles = 0;
+            do begin
+              @(negedge csr_clk);
+              cycles++;
+              if (csr_ack === 1'b1 && csr_rdata !== held) model.fail("read data changed under acknowledge in core reset");
+              if (cycles > 3) model.fail("csr_ack did not fall within 3 cycles in core reset");
+            end while (csr_ack !== 1'b0 && cycles < 10);
+            repeat (20) @(posedge core_clk);
+            traffic_on = 0;
+            first_after = send_page(40, hot, hot_first, 0, RSP_OK);
+            release_core_reset();
+            wait_init();
+            csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "after core reset");
+          end
+
+          // Handshake idle; an access in the first register cycle after the reset
+          default: begin
+            assert_core_reset();
+            repeat (20) @(posedge core_clk);
+            traffic_on = 0;
+            first_after = send_page(40, hot, hot_first, 0, RSP_OK);
+            release_core_reset();
+            csr_raise(1'b0, CSR_STATUS, 0);
+            csr_wait_ack(1'b1, 400, cycles);
+            if (!init_done) model.fail("register access performed before the initialization sweep was done");
+            if (csr_rdata !== 32'h1) model.fail($sformatf("STATUS read %08h after core reset, expected 1", csr_rdata));
+            @(posedge csr_clk);
+            csr_req <= 1'b0;
+            csr_wait_ack(1'b0, 10, cycles);
+          end
+        endcase
+
+        // The request offered since the reset ended is taken once the sweep is done
+        wait_answered(first_after, 2000, "(first request after core reset)");
+        if (first_after.accepted != init_edge) begin
+          model.fail($sformatf("request offered through core reset taken at edge %0d, readies rose at %0d",
+                               first_after.accepted, init_edge));
+        end
+        drain(8000, "after core reset");
+
+        // Answers from before the reset are dropped and counted
+        inject_strays(old_ats, old_pri);
+        drain(4000, "after stray answers");
+        check_counters($sformatf("core reset in handshake phase %0d", phase));
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // csr_reset: register-port reset alone, in mid-traffic
+    // --------------------------------------------------------------------------
+
+    task automatic csr_port_reset(real delay);
+      #(delay);
+      csr_rst_n = 1'b0;
+      csr_req = 1'b0;
+      @(posedge csr_clk);
+      @(negedge csr_clk);
+      if (csr_ack !== 1'b0) model.fail("csr_ack not low at the first csr_clk edge of a register-port reset");
+      repeat (3) @(posedge csr_clk);
+      #(1.3);
+      csr_rst_n = 1'b1;
+    endtask
+
+    task automatic test_csr_reset();
+      real                   delays[$] = '{0.15, 0.6, 1.1, 1.7, 2.3, 3.1, 4.6, 8.0};
+      logic [CSR_DATA_W-1:0] value;
+      longint                reference_raise;
+      longint                reference_ack;
+      longint                cut_raise;
+      longint                cut_fall;
+      longint                read_raise;
+      longint                read_ack;
+      longint                kept_low;
+      longint                kept_high;
+      longint                done_low;
+      longint                done_high;
+      int                    cycles;
+
+      warm(20'h09001, page_in(PAGE_READ_WRITE, 48'h6000), 32);
+      use_hot_pages(20'h09001, page_in(PAGE_READ_WRITE, 48'h6000), 32);
+      traffic_pasid = 20'h09000;
+      clear_mix();
+      mix_weight[MIX_HIT] = 70;
+      mix_weight[MIX_FRESH] = 20;
+      mix_weight[MIX_FAULT] = 10;
       slot_low = 0;
       slot_high = 31;
       offer_pct = 90;
-      hub.pri_delay_min = 20;
-      hub.pri_delay_max = 200;
+      csr_write_register(CSR_THRESHOLD, 3);
       traffic_limit = -1;
       traffic_on = 1;
-      if (phase == 2) csr_write_register(CSR_THRESHOLD, 6);
-      step(300);
-      hub.invalidate(0, key_of(hot, hot_first + 3), 0);
-      step(2);
-      old_ats = hub.ats_open;
-      old_pri = hub.pri_open;
 
-      case (phase)
-        // Request raised, and the core reset before the core can see it
-        1: begin
-          csr_raise(1'b1, CSR_THRESHOLD, 5);
-          #(0.2);
-          core_rst_n = 1'b0;
-          repeat (60) @(posedge core_clk);
-          traffic_on = 0;
-          first_after = send_page(40, hot, hot_first, 0, RSP_OK);
-          release_core_reset();
-          csr_wait_ack(1'b1, 400, cycles);
-          if (!init_done || in_core_reset) model.fail("register access performed before the initialization sweep was done");
-          @(posedge csr_clk);
-          csr_req <= 1'b0;
-          csr_wait_ack(1'b0, 10, cycles);
-          csr_expect(CSR_THRESHOLD, 5, "written by a request held through core reset");
-          csr_expect(CSR_CONTROL, 3, "after core reset");
-        end
+      foreach (delays[d]) begin
+        step(50);
 
-        // Request and acknowledge high
-        2: begin
-          csr_raise(1'b0, CSR_THRESHOLD, 0);
-          csr_wait_ack(1'b1, 10, cycles);
-          held = csr_rdata;
-          if (held !== 6) model.fail($sformatf("THRESHOLD read %08h before core reset, expected 6", held));
-          assert_core_reset();
-          repeat (3) begin
-            @(negedge csr_clk);
-            if (csr_ack !== 1'b1 || csr_rdata !== held) model.fail("acknowledge or read data lost in core reset");
+        // A counter clear performed normally
+        csr_raise(1'b1, CSR_COUNTER_CLEAR, 0);
+        reference_raise = edge_count;
+        csr_wait_ack(1'b1, 10, cycles);
+        reference_ack = edge_count + 1;
+        @(posedge csr_clk);
+        csr_req <= 1'b0;
+        csr_wait_ack(1'b0, 10, cycles);
+        step(100);
+
+        // A counter clear cut short by the register-port reset
+        csr_raise(1'b1, CSR_COUNTER_CLEAR, 0);
+        cut_raise = edge_count;
+        fork
+          begin
+            #(delays[d]);
+            cut_fall = edge_count;
           end
-          @(posedge csr_clk);
-          csr_req <= 1'b0;
-          cycles = 0;
-          do begin
-            @(negedge csr_clk);
-            cycles++;
-            if (csr_ack === 1'b1 && csr_rdata !== held) model.fail("read data changed under acknowledge in core reset");
-            if (cycles > 3) model.fail("csr_ack did not fall within 3 cycles in core reset");
-          end while (csr_ack !== 1'b0 && cycles < 10);
-          repeat (20) @(posedge core_clk);
-          traffic_on = 0;
-          first_after = send_page(40, hot, hot_first, 0, RSP_OK);
-          release_core_reset();
-          wait_init();
-          csr_expect(CSR_THRESHOLD, 2, "after core reset");
-        end
+          csr_port_reset(delays[d]);
+        join
 
-        // Request low, acknowledge still high
-        3: begin
-          csr_raise(1'b0, CSR_ID, 0);
-          csr_wait_ack(1'b1, 10, cycles);
-          held = csr_rdata;
-          @(posedge csr_clk);
-          csr_req <= 1'b0;
-          #(0.3);
-          core_rst_n = 1'b0;
-          cycles = 0;
-          do begin
-            @(negedge csr_clk);
-            cycles++;
-            if (csr_ack === 1'b1 && csr_rdata !== held) model.fail("read data changed under acknowledge in core reset");
-            if (cycles > 3) model.fail("csr_ack did not fall within 3 cycles in core reset");
-          end while (csr_ack !== 1'b0 && cycles < 10);
-          repeat (20) @(posedge core_clk);
-          traffic_on = 0;
-          first_after = send_page(40, hot, hot_first, 0, RSP_OK);
-          release_core_reset();
-          wait_init();
-          csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "after core reset");
-        end
+        // An access at the first edge at which the reset is seen high
+        csr_raise(1'b0, CSR_REQUESTS, 0);
+        read_raise = edge_count;
+        csr_wait_ack(1'b1, 10, cycles);
+        read_ack = edge_count + 1;
+        value = csr_rdata;
+        @(posedge csr_clk);
+        csr_req <= 1'b0;
+        csr_wait_ack(1'b0, 10, cycles);
 
-        // Handshake idle; an access in the first register cycle after the reset
-        default: begin
-          assert_core_reset();
-          repeat (20) @(posedge core_clk);
-          traffic_on = 0;
-          first_after = send_page(40, hot, hot_first, 0, RSP_OK);
-          release_core_reset();
-          csr_raise(1'b0, CSR_STATUS, 0);
-          csr_wait_ack(1'b1, 400, cycles);
-          if (!init_done) model.fail("register access performed before the initialization sweep was done");
-          if (csr_rdata !== 32'h1) model.fail($sformatf("STATUS read %08h after core reset, expected 1", csr_rdata));
-          @(posedge csr_clk);
-          csr_req <= 1'b0;
-          csr_wait_ack(1'b0, 10, cycles);
+        // Either the clear was never performed, or it was performed before
+        // the reset reached the core, four edges after csr_rst_n fell.
+        kept_low = accepted_between(reference_ack, read_raise) - 1;
+        kept_high = accepted_between(reference_raise, read_ack) + 1;
+        done_low = accepted_between(cut_fall + 4, read_raise) - 1;
+        done_high = accepted_between(cut_raise, read_ack) + 1;
+        if (!(value >= kept_low && value <= kept_high) && !(value >= done_low && value <= done_high)) begin
+          model.fail($sformatf("REQUESTS %0d after a clear cut by the register-port reset %.2f ns after csr_req: not kept (%0d to %0d) nor done before the reset (%0d to %0d)",
+                               value, delays[d], kept_low, kept_high, done_low, done_high));
+        end else begin
+          $display("CSR_RESET %.2f ns after csr_req: the cut clear was %s (REQUESTS %0d)", delays[d],
+                   (value >= kept_low && value <= kept_high) ? "not performed" : "performed before the reset", value);
         end
-      endcase
-
-      // The request offered since the reset ended is taken once the sweep is done
-      wait_answered(first_after, 2000, "(first request after core reset)");
-      if (first_after.accepted != init_edge) begin
-        model.fail($sformatf("request offered through core reset taken at edge %0d, readies rose at %0d",
-                             first_after.accepted, init_edge));
       end
-      drain(8000, "after core reset");
 
-      // Answers from before the reset are dropped and counted
-      inject_strays(old_ats, old_pri);
-      drain(4000, "after stray answers");
-      check_counters($sformatf("core reset in handshake phase %0d", phase));
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
-  // csr_reset: register-port reset alone, in mid-traffic
-  // --------------------------------------------------------------------------
-
-  task automatic csr_port_reset(real delay);
-    #(delay);
-    csr_rst_n = 1'b0;
-    csr_req = 1'b0;
-    @(posedge csr_clk);
-    @(negedge csr_clk);
-    if (csr_ack !== 1'b0) model.fail("csr_ack not low at the first csr_clk edge of a register-port reset");
-    repeat (3) @(posedge csr_clk);
-    #(1.3);
-    csr_rst_n = 1'b1;
-  endtask
-
-  task automatic test_csr_reset();
-    real                   delays[$] = '{0.15, 0.6, 1.1, 1.7, 2.3, 3.1, 4.6, 8.0};
-    logic [CSR_DATA_W-1:0] value;
-    longint                reference_raise;
-    longint                reference_ack;
-    longint                cut_raise;
-    longint                cut_fall;
-    longint                read_raise;
-    longint                read_ack;
-    longint                kept_low;
-    longint                kept_high;
-    longint                done_low;
-    longint                done_high;
-    int                    cycles;
-
-    warm(20'h09001, page_in(PAGE_READ_WRITE, 48'h6000), 32);
-    use_hot_pages(20'h09001, page_in(PAGE_READ_WRITE, 48'h6000), 32);
-    traffic_pasid = 20'h09000;
-    clear_mix();
-    mix_weight[MIX_HIT] = 70;
-    mix_weight[MIX_FRESH] = 20;
-    mix_weight[MIX_FAULT] = 10;
-    slot_low = 0;
-    slot_high = 31;
-    offer_pct = 90;
-    csr_write_register(CSR_THRESHOLD, 3);
-    traffic_limit = -1;
-    traffic_on = 1;
-
-    foreach (delays[d]) begin
-      step(50);
-
-      // A counter clear performed normally
-      csr_raise(1'b1, CSR_COUNTER_CLEAR, 0);
-      reference_raise = edge_count;
+      // Reset with the acknowledge high
+      csr_raise(1'b0, CSR_THRESHOLD, 0);
       csr_wait_ack(1'b1, 10, cycles);
-      reference_ack = edge_count + 1;
-      @(posedge csr_clk);
-      csr_req <= 1'b0;
-      csr_wait_ack(1'b0, 10, cycles);
+      csr_port_reset(0.3);
+      csr_expect(CSR_THRESHOLD, 3, "after register-port resets");
+      csr_expect(CSR_CONTROL, 3, "after register-port resets");
+
+      // Configuration and counters were left alone
+      drain(8000, "after register-port resets");
+      clear_counters();
+      clear_mix();
+      mix_weight[MIX_HIT] = 80;
+      mix_weight[MIX_FRESH] = 20;
+      run_traffic(300, 20000, "(after register-port resets)");
+      check_counters("csr_reset");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // registers: every register, counters and clear, unmapped addresses
+    // --------------------------------------------------------------------------
+
+    task automatic test_registers();
+      logic [CSR_ADDR_W-1:0] unmapped[$] = '{12'h014, 12'h018, 12'h0FC, 12'h12C, 12'h130, 12'h200,
+                                             12'h800, 12'hFFC, 12'h001, 12'h002, 12'h003, 12'h005,
+                                             12'h101, 12'h106, 12'h10F, 12'h127};
+      logic [PASID_W-1:0]    pasid = 20'h0A000;
+      logic [PASID_W-1:0]    hot = 20'h0A001;
+      logic [PAGE_W-1:0]     hot_first = page_in(PAGE_READ_WRITE, 48'h7000);
+      logic [31:0]           counted[COUNTERS];
+      logic [31:0]           after[COUNTERS];
+
+      // Reset values
+      csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "ID");
+      csr_expect(CSR_CONTROL, 32'h3, "CONTROL at reset");
+      csr_expect(CSR_THRESHOLD, 32'h2, "THRESHOLD at reset");
+      csr_expect(CSR_STATUS, 32'h1, "STATUS at reset");
+      csr_expect(CSR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+      check_counters("at reset");
+
+      // Unmapped addresses read 0 and ignore writes
+      foreach (unmapped[i]) begin
+        csr_expect(unmapped[i], 0, "unmapped");
+        csr_write_register(unmapped[i], 32'hFFFF_FFFF);
+        csr_expect(unmapped[i], 0, "unmapped, after a write");
+      end
+      csr_expect(CSR_CONTROL, 32'h3, "after writes to unmapped addresses");
+      csr_expect(CSR_THRESHOLD, 32'h2, "after writes to unmapped addresses");
+
+      // Read-write fields
+      csr_write_register(CSR_CONTROL, 32'hFFFF_FFFF);
+      csr_expect(CSR_CONTROL, 32'h3, "written all ones");
+      foreach (counted[i]) begin
+        csr_write_register(CSR_CONTROL, i % 4);
+        csr_expect(CSR_CONTROL, i % 4, "read back");
+      end
+      csr_write_register(CSR_CONTROL, 32'h3);
+      csr_write_register(CSR_THRESHOLD, 32'hFFFF_FFFF);
+      csr_expect(CSR_THRESHOLD, 32'h7, "written all ones");
+      csr_write_register(CSR_THRESHOLD, 32'h5);
+      csr_expect(CSR_THRESHOLD, 32'h5, "read back");
+      csr_write_register(CSR_THRESHOLD, 32'hFFFF_FFF8);
+      csr_expect(CSR_THRESHOLD, 32'h0, "written with bits [2:0] zero");
+      csr_write_register(CSR_THRESHOLD, 32'h2);
+
+      // Read-only registers ignore writes
+      csr_write_register(CSR_ID, 32'hFFFF_FFFF);
+      csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "after a write");
+      csr_write_register(CSR_STATUS, 32'hFFFF_FFFF);
+      csr_expect(CSR_STATUS, 32'h1, "after a write");
+
+      // Counters after a burst of known events
+      warm(hot, hot_first, 16);
+      set_prefetch(0, 2);
+      clear_counters();
+      for (int i = 0; i < 20; i++) void'(send_page(i, hot, hot_first + (i % 16), i % 2, RSP_OK));
+      for (int i = 0; i < 5; i++) void'(send_page(30 + i, pasid, page_in(PAGE_READ_WRITE, 16'h10 + i), 0, RSP_OK));
+      void'(send_page(40, pasid, page_in(PAGE_ON_DEMAND, 16'h20), 0, RSP_OK));
+      void'(send_page(41, pasid, page_in(PAGE_REFUSED, 16'h21), 0, RSP_FAULT));
+      void'(send_page(42, pasid, page_in(PAGE_BROKEN, 16'h22), 0, RSP_ERROR));
+      void'(send(43, pasid, {page_in(PAGE_READ_WRITE, 16'h23), 12'h000}, 0, 0, RSP_MALFORMED));
+      void'(send(44, pasid, {page_in(PAGE_READ_WRITE, 16'h23), 12'h000}, 64, 0, RSP_MALFORMED, 5'h10));
+      void'(send_page(45, pasid, page_in(PAGE_READ_ONLY, 16'h24), 0, RSP_OK));
+      drain(4000, "after a known burst");
+      void'(send_page(46, pasid, page_in(PAGE_READ_ONLY, 16'h24), 1, RSP_OK));
+      hub.invalidate(0, key_of(hot, hot_first), 0);
+      hub.inject_completion(9, key_of(20'hABCDE, 52'h99));
+      step(5);
+      hub.inject_pri_response({4'd1, 5'd25});
+      drain(4000, "after a known burst");
+      check_counters("after a known burst");
+
+      // Counters are read-only
+      read_counters(counted);
+      for (int i = 0; i < COUNTERS; i++) csr_write_register(CSR_REQUESTS + 4 * i, 32'hFFFF_FFFF);
+      read_counters(after);
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (after[i] != counted[i]) model.fail($sformatf("counter %03h changed by a write", CSR_REQUESTS + 4 * i));
+      end
+
+      // Nothing counts while count_enable is 0
+      csr_write_register(CSR_CONTROL, 32'h1);
+      for (int i = 0; i < 20; i++) void'(send_page(i, hot, hot_first + (i % 16), 0, RSP_OK));
+      void'(send_page(47, pasid, page_in(PAGE_ON_DEMAND, 16'h30), 0, RSP_OK));
+      void'(send_page(48, pasid, page_in(PAGE_READ_WRITE, 16'h31), 0, RSP_OK));
+      void'(send(49, pasid, {page_in(PAGE_READ_WRITE, 16'h23), 12'h000}, 0, 0, RSP_MALFORMED));
+      drain(4000, "with counting off");
+      hub.inject_completion(9, key_of(20'hABCDE, 52'h99));
+      step(10);
+      read_counters(after);
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (after[i] != counted[i]) begin
+          model.fail($sformatf("counter %03h moved from %0d to %0d with count_enable 0",
+                               CSR_REQUESTS + 4 * i, counted[i], after[i]));
+        end
+      end
+      csr_write_register(CSR_CONTROL, 32'h3);
+
+      // Any write to COUNTER_CLEAR clears every counter
+      csr_write_register(CSR_COUNTER_CLEAR, 32'h1234_5678);
+      model.expect_count.clear();
+      check_counters("after a clear");
+      csr_expect(CSR_COUNTER_CLEAR, 0, "after a write");
+      $display("REGISTERS csr_ack rose at most %0d and fell at most %0d csr_clk cycles after csr_req",
+               csr_worst_rise, csr_worst_fall);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // review_cases: the six cases of the second plan review
+    // --------------------------------------------------------------------------
+
+    task automatic test_review_cases();
+      logic [PASID_W-1:0]    hot = 20'h0B001;
+      logic [PAGE_W-1:0]     hot_first = page_in(PAGE_READ_WRITE, 48'h8000);
+      page_key_t             key;
+      page_key_t             key_b;
+      request_record         first;
+      request_record         second;
+      request_record         third;
+      request_record         sent[$];
+      request_record         shared[$];
+      page_entry             entry;
+      int                    index;
+      int                    ats_before;
+      longint                stall_before;
+      longint                raise_edge;
+      longint                ack_edge;
+      logic [CSR_DATA_W-1:0] value;
+      int                    cycles;
+
+      warm(hot, hot_first, 16);
+
+      // 1. A write that hits a page cached read-only
+      key = key_of(20'h0B010, page_in(PAGE_READ_ONLY, 16'h10));
+      first = send_page(7, 20'h0B010, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_answered(first, 2000, "(read of a read-only page)");
+      second = send_page(5, 20'h0B010, key[PAGE_W-1:0], 1, RSP_OK);
+      wait_answered(second, 4000, "(write to a page cached read-only)");
+      if (model.page_of(key).pri_count > 2 || model.page_of(key).ats_count > 4) begin
+        model.fail($sformatf("write to a read-only page took %0d page requests and %0d ATS requests",
+                             model.page_of(key).pri_count, model.page_of(key).ats_count));
+      end
+      drain(4000, "after case 1");
+
+      // 2. Admission with the prefetch share and demand misses outstanding
+      set_prefetch(1, 1);
+      hub.hold_pasid[20'h0B020] = 1;
+      hub.hold_pasid[20'h0B021] = 1;
+      stream_count = 0;
+      for (int s = 0; s < 6; s++) add_stream(40 + s, 20'h0B020, {page_in(PAGE_READ_WRITE, 48'h10_0000 + s * 48'h1000), 12'h000}, 2048, 24);
+      clear_mix();
+      mix_weight[MIX_STREAM] = 1;
+      traffic_limit = 144;
+      traffic_on = 1;
+      step(200);
+      for (int j = 0; j < 60; j++) sent.push_back(send_page(50 + j, 20'h0B021, page_in(PAGE_READ_WRITE, 16'h100 + j), 0, RSP_OK));
       step(100);
+      stall_before = stall_total;
+      step(200);
+      $display("REVIEW case 2: %0d ATS requests open, %0d prefetches open, dma_req_ready low %0d of 200 cycles",
+               hub.ats_open.size(), model.prefetches_open, stall_total - stall_before);
+      if (stall_total - stall_before < 200) model.fail("dma_req_ready not held low with the tracker taken");
+      hub.hold_pasid.delete();
+      wait_all_answered(sent, 6000, "(demand miss behind a full tracker)");
+      drain(6000, "after case 2");
+      set_prefetch(1, 2);
 
-      // A counter clear cut short by the register-port reset
+      // 3. A fault on a page whose request is held in a kept entry does not join it
+      take_shared_pri_entries(20'h0B030, 16'h100, shared);
+      key = key_of(20'h0B031, page_in(PAGE_ON_DEMAND, 16'h500));
+      key_b = key_of(20'h0B031, page_in(PAGE_REFUSED, 16'h501));
+      hub.hold_pri[key] = 1;
+      first = send_page(0, 20'h0B031, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_pri_request(key, 0, 3000, "(head on its kept entry)");
+      index = pri_entry_for(key);
+      if (index[PRI_ENTRY_W-1:0] != PRI_SHARED) model.fail($sformatf("head used entry %0d, not kept entry 16", index[PRI_ENTRY_W-1:0]));
+      second = send_page(8, 20'h0B031, key_b[PAGE_W-1:0], 0, RSP_FAULT);
+      wait_accepted(second);
+      wait_ats_completion(key_b, second.accepted);
+      step(20);
+      third = send_page(16, 20'h0B031, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_accepted(third);
+      wait_ats_completion(key, third.accepted);
+      step(20);
+      hub.release_pri(key, edge_count);
+      wait_answered(first, 4000, "(head on kept entry)");
+      wait_answered(second, 4000, "(descriptor behind the head, page refused)");
+      wait_answered(third, 4000, "(fault on the kept entry's page)");
+      hub.hold_pri.delete();
+      wait_all_answered(shared, 6000, "(faults on shared entries)");
+      drain(6000, "after case 3");
+
+      // 4. Two heads whose replays miss on one page
+      key = key_of(20'h0B040, page_in(PAGE_ON_DEMAND, 16'h600));
+      hub.hold_ats[key] = 1;
+      first = send_page(0, 20'h0B040, key[PAGE_W-1:0], 0, RSP_OK);
+      second = send_page(1, 20'h0B040, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_ats_request(key, 0);
+      wait_accepted(second);
+      step(10);
+      hub.hold_pri[key] = 1;
+      hub.release_ats(key, edge_count);
+      wait_pri_request(key, 0);
+      step(40);
+      if (model.page_of(key).pri_count != 1) model.fail("two faults on one page sent two page requests");
+      hub.hold_ats[key] = 1;
+      ats_before = model.page_of(key).ats_count;
+      hub.release_pri(key, edge_count);
+      wait_pri_response(key, 0);
+      step(80);
+      if (model.page_of(key).ats_count != ats_before + 1) begin
+        model.fail($sformatf("two heads replaying on one page sent %0d ATS requests, expected one",
+                             model.page_of(key).ats_count - ats_before));
+      end
+      hub.release_ats(key, edge_count);
+      wait_answered(first, 3000, "(head of queue 0)");
+      wait_answered(second, 3000, "(head of queue 1)");
+      drain(4000, "after case 4");
+
+      // 5. An error status on the completion of a replay miss
+      key = key_of(20'h0B050, page_in(PAGE_ON_DEMAND, 16'h700));
+      first = send_page(2, 20'h0B050, key[PAGE_W-1:0], 0, RSP_ERROR);
+      wait_pri_request(key, 0);
+      entry = hub.entry_of(key);
+      entry.forced_ats = ATS_ABORT;
+      wait_answered(first, 3000, "(replay whose completion has an error)");
+      step(300);
+      if (model.page_of(key).ats_count > 2) begin
+        model.fail($sformatf("%0d ATS requests for a replay answered with an error", model.page_of(key).ats_count));
+      end
+      second = send_page(2, hot, hot_first, 0, RSP_OK);
+      wait_answered(second, 2000, "(slot 2 after its head left with an error)");
+      drain(4000, "after case 5");
+
+      // 6. Register-port reset with a performed write still acknowledged
+      use_hot_pages(hot, hot_first, 16);
+      clear_mix();
+      mix_weight[MIX_HIT] = 1;
+      slot_low = 0;
+      slot_high = 31;
+      offer_pct = 90;
+      traffic_limit = -1;
+      traffic_on = 1;
+      step(100);
       csr_raise(1'b1, CSR_COUNTER_CLEAR, 0);
-      cut_raise = edge_count;
-      fork
-        begin
-          #(delays[d]);
-          cut_fall = edge_count;
-        end
-        csr_port_reset(delays[d]);
-      join
-
-      // An access at the first edge at which the reset is seen high
-      csr_raise(1'b0, CSR_REQUESTS, 0);
-      read_raise = edge_count;
+      raise_edge = edge_count;
       csr_wait_ack(1'b1, 10, cycles);
-      read_ack = edge_count + 1;
-      value = csr_rdata;
-      @(posedge csr_clk);
-      csr_req <= 1'b0;
-      csr_wait_ack(1'b0, 10, cycles);
-
-      // Either the clear was never performed, or it was performed before
-      // the reset reached the core, four edges after csr_rst_n fell.
-      kept_low = accepted_between(reference_ack, read_raise) - 1;
-      kept_high = accepted_between(reference_raise, read_ack) + 1;
-      done_low = accepted_between(cut_fall + 4, read_raise) - 1;
-      done_high = accepted_between(cut_raise, read_ack) + 1;
-      if (!(value >= kept_low && value <= kept_high) && !(value >= done_low && value <= done_high)) begin
-        model.fail($sformatf("REQUESTS %0d after a clear cut by the register-port reset %.2f ns after csr_req: not kept (%0d to %0d) nor done before the reset (%0d to %0d)",
-                             value, delays[d], kept_low, kept_high, done_low, done_high));
-      end else begin
-        $display("CSR_RESET %.2f ns after csr_req: the cut clear was %s (REQUESTS %0d)", delays[d],
-                 (value >= kept_low && value <= kept_high) ? "not performed" : "performed before the reset", value);
+      ack_edge = edge_count + 1;
+      step(40);
+      @(posedge core_clk);
+      csr_port_reset(core_period - 0.02);
+      step(300);
+      drain(4000, "after case 6");
+      csr_read(CSR_REQUESTS, value);
+      if (value < accepted_between(ack_edge, edge_count) - 1 || value > accepted_between(raise_edge, edge_count) + 1) begin
+        model.fail($sformatf("REQUESTS %0d after a register-port reset under an acknowledged clear, expected %0d to %0d",
+                             value, accepted_between(ack_edge, edge_count), accepted_between(raise_edge, edge_count)));
       end
-    end
-
-    // Reset with the acknowledge high
-    csr_raise(1'b0, CSR_THRESHOLD, 0);
-    csr_wait_ack(1'b1, 10, cycles);
-    csr_port_reset(0.3);
-    csr_expect(CSR_THRESHOLD, 3, "after register-port resets");
-    csr_expect(CSR_CONTROL, 3, "after register-port resets");
-
-    // Configuration and counters were left alone
-    drain(8000, "after register-port resets");
-    clear_counters();
-    clear_mix();
-    mix_weight[MIX_HIT] = 80;
-    mix_weight[MIX_FRESH] = 20;
-    run_traffic(300, 20000, "(after register-port resets)");
-    check_counters("csr_reset");
-  endtask
-
-  // --------------------------------------------------------------------------
-  // registers: every register, counters and clear, unmapped addresses
-  // --------------------------------------------------------------------------
-
-  task automatic test_registers();
-    logic [CSR_ADDR_W-1:0] unmapped[$] = '{12'h014, 12'h018, 12'h0FC, 12'h12C, 12'h130, 12'h200,
-                                           12'h800, 12'hFFC, 12'h001, 12'h002, 12'h003, 12'h005,
-                                           12'h101, 12'h106, 12'h10F, 12'h127};
-    logic [PASID_W-1:0]    pasid = 20'h0A000;
-    logic [PASID_W-1:0]    hot = 20'h0A001;
-    logic [PAGE_W-1:0]     hot_first = page_in(PAGE_READ_WRITE, 48'h7000);
-    logic [31:0]           counted[COUNTERS];
-    logic [31:0]           after[COUNTERS];
-
-    // Reset values
-    csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "ID");
-    csr_expect(CSR_CONTROL, 32'h3, "CONTROL at reset");
-    csr_expect(CSR_THRESHOLD, 32'h2, "THRESHOLD at reset");
-    csr_expect(CSR_STATUS, 32'h1, "STATUS at reset");
-    csr_expect(CSR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
-    check_counters("at reset");
-
-    // Unmapped addresses read 0 and ignore writes
-    foreach (unmapped[i]) begin
-      csr_expect(unmapped[i], 0, "unmapped");
-      csr_write_register(unmapped[i], 32'hFFFF_FFFF);
-      csr_expect(unmapped[i], 0, "unmapped, after a write");
-    end
-    csr_expect(CSR_CONTROL, 32'h3, "after writes to unmapped addresses");
-    csr_expect(CSR_THRESHOLD, 32'h2, "after writes to unmapped addresses");
-
-    // Read-write fields
-    csr_write_register(CSR_CONTROL, 32'hFFFF_FFFF);
-    csr_expect(CSR_CONTROL, 32'h3, "written all ones");
-    foreach (counted[i]) begin
-      csr_write_register(CSR_CONTROL, i % 4);
-      csr_expect(CSR_CONTROL, i % 4, "read back");
-    end
-    csr_write_register(CSR_CONTROL, 32'h3);
-    csr_write_register(CSR_THRESHOLD, 32'hFFFF_FFFF);
-    csr_expect(CSR_THRESHOLD, 32'h7, "written all ones");
-    csr_write_register(CSR_THRESHOLD, 32'h5);
-    csr_expect(CSR_THRESHOLD, 32'h5, "read back");
-    csr_write_register(CSR_THRESHOLD, 32'hFFFF_FFF8);
-    csr_expect(CSR_THRESHOLD, 32'h0, "written with bits [2:0] zero");
-    csr_write_register(CSR_THRESHOLD, 32'h2);
-
-    // Read-only registers ignore writes
-    csr_write_register(CSR_ID, 32'hFFFF_FFFF);
-    csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "after a write");
-    csr_write_register(CSR_STATUS, 32'hFFFF_FFFF);
-    csr_expect(CSR_STATUS, 32'h1, "after a write");
-
-    // Counters after a burst of known events
-    warm(hot, hot_first, 16);
-    set_prefetch(0, 2);
-    clear_counters();
-    for (int i = 0; i < 20; i++) void'(send_page(i, hot, hot_first + (i % 16), i % 2, RSP_OK));
-    for (int i = 0; i < 5; i++) void'(send_page(30 + i, pasid, page_in(PAGE_READ_WRITE, 16'h10 + i), 0, RSP_OK));
-    void'(send_page(40, pasid, page_in(PAGE_ON_DEMAND, 16'h20), 0, RSP_OK));
-    void'(send_page(41, pasid, page_in(PAGE_REFUSED, 16'h21), 0, RSP_FAULT));
-    void'(send_page(42, pasid, page_in(PAGE_BROKEN, 16'h22), 0, RSP_ERROR));
-    void'(send(43, pasid, {page_in(PAGE_READ_WRITE, 16'h23), 12'h000}, 0, 0, RSP_MALFORMED));
-    void'(send(44, pasid, {page_in(PAGE_READ_WRITE, 16'h23), 12'h000}, 64, 0, RSP_MALFORMED, 5'h10));
-    void'(send_page(45, pasid, page_in(PAGE_READ_ONLY, 16'h24), 0, RSP_OK));
-    drain(4000, "after a known burst");
-    void'(send_page(46, pasid, page_in(PAGE_READ_ONLY, 16'h24), 1, RSP_OK));
-    hub.invalidate(0, key_of(hot, hot_first), 0);
-    hub.inject_completion(9, key_of(20'hABCDE, 52'h99));
-    step(5);
-    hub.inject_pri_response({4'd1, 5'd25});
-    drain(4000, "after a known burst");
-    check_counters("after a known burst");
-
-    // Counters are read-only
-    read_counters(counted);
-    for (int i = 0; i < COUNTERS; i++) csr_write_register(CSR_REQUESTS + 4 * i, 32'hFFFF_FFFF);
-    read_counters(after);
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (after[i] != counted[i]) model.fail($sformatf("counter %03h changed by a write", CSR_REQUESTS + 4 * i));
-    end
-
-    // Nothing counts while count_enable is 0
-    csr_write_register(CSR_CONTROL, 32'h1);
-    for (int i = 0; i < 20; i++) void'(send_page(i, hot, hot_first + (i % 16), 0, RSP_OK));
-    void'(send_page(47, pasid, page_in(PAGE_ON_DEMAND, 16'h30), 0, RSP_OK));
-    void'(send_page(48, pasid, page_in(PAGE_READ_WRITE, 16'h31), 0, RSP_OK));
-    void'(send(49, pasid, {page_in(PAGE_READ_WRITE, 16'h23), 12'h000}, 0, 0, RSP_MALFORMED));
-    drain(4000, "with counting off");
-    hub.inject_completion(9, key_of(20'hABCDE, 52'h99));
-    step(10);
-    read_counters(after);
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (after[i] != counted[i]) begin
-        model.fail($sformatf("counter %03h moved from %0d to %0d with count_enable 0",
-                             CSR_REQUESTS + 4 * i, counted[i], after[i]));
-      end
-    end
-    csr_write_register(CSR_CONTROL, 32'h3);
-
-    // Any write to COUNTER_CLEAR clears every counter
-    csr_write_register(CSR_COUNTER_CLEAR, 32'h1234_5678);
-    model.expect_count.clear();
-    check_counters("after a clear");
-    csr_expect(CSR_COUNTER_CLEAR, 0, "after a write");
-    $display("REGISTERS csr_ack rose at most %0d and fell at most %0d csr_clk cycles after csr_req",
-             csr_worst_rise, csr_worst_fall);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // review_cases: the six cases of the second plan review
-  // --------------------------------------------------------------------------
-
-  task automatic test_review_cases();
-    logic [PASID_W-1:0]    hot = 20'h0B001;
-    logic [PAGE_W-1:0]     hot_first = page_in(PAGE_READ_WRITE, 48'h8000);
-    page_key_t             key;
-    page_key_t             key_b;
-    request_record         first;
-    request_record         second;
-    request_record         third;
-    request_record         sent[$];
-    request_record         shared[$];
-    page_entry             entry;
-    int                    index;
-    int                    ats_before;
-    longint                stall_before;
-    longint                raise_edge;
-    longint                ack_edge;
-    logic [CSR_DATA_W-1:0] value;
-    int                    cycles;
-
-    warm(hot, hot_first, 16);
-
-    // 1. A write that hits a page cached read-only
-    key = key_of(20'h0B010, page_in(PAGE_READ_ONLY, 16'h10));
-    first = send_page(7, 20'h0B010, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_answered(first, 2000, "(read of a read-only page)");
-    second = send_page(5, 20'h0B010, key[PAGE_W-1:0], 1, RSP_OK);
-    wait_answered(second, 4000, "(write to a page cached read-only)");
-    if (model.page_of(key).pri_count > 2 || model.page_of(key).ats_count > 4) begin
-      model.fail($sformatf("write to a read-only page took %0d page requests and %0d ATS requests",
-                           model.page_of(key).pri_count, model.page_of(key).ats_count));
-    end
-    drain(4000, "after case 1");
-
-    // 2. Admission with the prefetch share and demand misses outstanding
-    set_prefetch(1, 1);
-    hub.hold_pasid[20'h0B020] = 1;
-    hub.hold_pasid[20'h0B021] = 1;
-    stream_count = 0;
-    for (int s = 0; s < 6; s++) add_stream(40 + s, 20'h0B020, {page_in(PAGE_READ_WRITE, 48'h10_0000 + s * 48'h1000), 12'h000}, 2048, 24);
-    clear_mix();
-    mix_weight[MIX_STREAM] = 1;
-    traffic_limit = 144;
-    traffic_on = 1;
-    step(200);
-    for (int j = 0; j < 60; j++) sent.push_back(send_page(50 + j, 20'h0B021, page_in(PAGE_READ_WRITE, 16'h100 + j), 0, RSP_OK));
-    step(100);
-    stall_before = stall_total;
-    step(200);
-    $display("REVIEW case 2: %0d ATS requests open, %0d prefetches open, dma_req_ready low %0d of 200 cycles",
-             hub.ats_open.size(), model.prefetches_open, stall_total - stall_before);
-    if (stall_total - stall_before < 200) model.fail("dma_req_ready not held low with the tracker taken");
-    hub.hold_pasid.delete();
-    wait_all_answered(sent, 6000, "(demand miss behind a full tracker)");
-    drain(6000, "after case 2");
-    set_prefetch(1, 2);
-
-    // 3. A fault on a page whose request is held in a kept entry does not join it
-    take_shared_pri_entries(20'h0B030, 16'h100, shared);
-    key = key_of(20'h0B031, page_in(PAGE_ON_DEMAND, 16'h500));
-    key_b = key_of(20'h0B031, page_in(PAGE_REFUSED, 16'h501));
-    hub.hold_pri[key] = 1;
-    first = send_page(0, 20'h0B031, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_pri_request(key, 0, 3000, "(head on its kept entry)");
-    index = pri_entry_for(key);
-    if (index[PRI_ENTRY_W-1:0] != PRI_SHARED) model.fail($sformatf("head used entry %0d, not kept entry 16", index[PRI_ENTRY_W-1:0]));
-    second = send_page(8, 20'h0B031, key_b[PAGE_W-1:0], 0, RSP_FAULT);
-    wait_accepted(second);
-    wait_ats_completion(key_b, second.accepted);
-    step(20);
-    third = send_page(16, 20'h0B031, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_accepted(third);
-    wait_ats_completion(key, third.accepted);
-    step(20);
-    hub.hold_pri.delete(key);
-    wait_answered(first, 4000, "(head on kept entry)");
-    wait_answered(second, 4000, "(descriptor behind the head, page refused)");
-    wait_answered(third, 4000, "(fault on the kept entry's page)");
-    hub.hold_pri.delete();
-    wait_all_answered(shared, 6000, "(faults on shared entries)");
-    drain(6000, "after case 3");
-
-    // 4. Two heads whose replays miss on one page
-    key = key_of(20'h0B040, page_in(PAGE_ON_DEMAND, 16'h600));
-    hub.hold_ats[key] = 1;
-    first = send_page(0, 20'h0B040, key[PAGE_W-1:0], 0, RSP_OK);
-    second = send_page(1, 20'h0B040, key[PAGE_W-1:0], 0, RSP_OK);
-    wait_ats_request(key, 0);
-    wait_accepted(second);
-    step(10);
-    hub.hold_pri[key] = 1;
-    hub.hold_ats.delete(key);
-    wait_pri_request(key, 0);
-    step(40);
-    if (model.page_of(key).pri_count != 1) model.fail("two faults on one page sent two page requests");
-    hub.hold_ats[key] = 1;
-    ats_before = model.page_of(key).ats_count;
-    hub.hold_pri.delete(key);
-    wait_pri_response(key, 0);
-    step(80);
-    if (model.page_of(key).ats_count != ats_before + 1) begin
-      model.fail($sformatf("two heads replaying on one page sent %0d ATS requests, expected one",
-                           model.page_of(key).ats_count - ats_before));
-    end
-    hub.hold_ats.delete(key);
-    wait_answered(first, 3000, "(head of queue 0)");
-    wait_answered(second, 3000, "(head of queue 1)");
-    drain(4000, "after case 4");
-
-    // 5. An error status on the completion of a replay miss
-    key = key_of(20'h0B050, page_in(PAGE_ON_DEMAND, 16'h700));
-    first = send_page(2, 20'h0B050, key[PAGE_W-1:0], 0, RSP_ERROR);
-    wait_pri_request(key, 0);
-    entry = hub.entry_of(key);
-    entry.forced_ats = ATS_ABORT;
-    wait_answered(first, 3000, "(replay whose completion has an error)");
-    step(300);
-    if (model.page_of(key).ats_count > 2) begin
-      model.fail($sformatf("%0d ATS requests for a replay answered with an error", model.page_of(key).ats_count));
-    end
-    second = send_page(2, hot, hot_first, 0, RSP_OK);
-    wait_answered(second, 2000, "(slot 2 after its head left with an error)");
-    drain(4000, "after case 5");
-
-    // 6. Register-port reset with a performed write still acknowledged
-    use_hot_pages(hot, hot_first, 16);
-    clear_mix();
-    mix_weight[MIX_HIT] = 1;
-    slot_low = 0;
-    slot_high = 31;
-    offer_pct = 90;
-    traffic_limit = -1;
-    traffic_on = 1;
-    step(100);
-    csr_raise(1'b1, CSR_COUNTER_CLEAR, 0);
-    raise_edge = edge_count;
-    csr_wait_ack(1'b1, 10, cycles);
-    ack_edge = edge_count + 1;
-    step(40);
-    @(posedge core_clk);
-    csr_port_reset(core_period - 0.02);
-    step(300);
-    drain(4000, "after case 6");
-    csr_read(CSR_REQUESTS, value);
-    if (value < accepted_between(ack_edge, edge_count) - 1 || value > accepted_between(raise_edge, edge_count) + 1) begin
-      model.fail($sformatf("REQUESTS %0d after a register-port reset under an acknowledged clear, expected %0d to %0d",
-                           value, accepted_between(ack_edge, edge_count), accepted_between(raise_edge, edge_count)));
-    end
-  endtask
+    endtask
