@@ -49,7 +49,7 @@ all: $(BENCH_BIN)
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) +test=$$test +seed=$(SEED) +period_ns=1 > $(BENCH_DIR)/logs/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  last=$$(tail -1 $(BENCH_DIR)/logs/$$test.log); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$test.log | tail -1); \
 	  printf '%-16s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$last"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
