@@ -362,8 +362,11 @@ module sneffels_odp_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Drive, at every rising edge
+  // Drive, a tenth of a cycle after each rising edge
   // --------------------------------------------------------------------------
+
+  // Inputs change after the edge, never at it, so that no simulator lets the
+  // block sample a new value at the edge that produced it.
 
   task automatic drive_inputs();
     if (traffic_on && drive_queue.size() == 0 && traffic_limit != 0 &&
@@ -373,44 +376,44 @@ module sneffels_odp_tb;
     end
 
     if (drive_queue.size() != 0) begin
-      dma_req_valid <= 1'b1;
-      dma_req_data <= drive_queue[0].word;
+      dma_req_valid = 1'b1;
+      dma_req_data = drive_queue[0].word;
     end else begin
-      dma_req_valid <= 1'b0;
-      dma_req_data <= {$urandom, $urandom, $urandom, $urandom};
+      dma_req_valid = 1'b0;
+      dma_req_data = {$urandom, $urandom, $urandom, $urandom};
     end
 
     hub.plan(edge_count);
-    ats_req_ready <= hub.ats_req_ready;
-    pri_req_ready <= hub.pri_req_ready;
+    ats_req_ready = hub.ats_req_ready;
+    pri_req_ready = hub.pri_req_ready;
 
     if (hub.cpl_now != null) begin
-      ats_cpl_valid <= 1'b1;
-      ats_cpl_tag <= hub.cpl_now.tag;
-      ats_cpl_pasid <= hub.cpl_now.key[PASID_W+PAGE_W-1:PAGE_W];
-      ats_cpl_page <= hub.cpl_now.key[PAGE_W-1:0];
-      ats_cpl_ppn <= hub.cpl_now.ppn;
-      ats_cpl_perm <= hub.cpl_now.perm;
-      ats_cpl_status <= hub.cpl_now.status;
+      ats_cpl_valid = 1'b1;
+      ats_cpl_tag = hub.cpl_now.tag;
+      ats_cpl_pasid = hub.cpl_now.key[PASID_W+PAGE_W-1:PAGE_W];
+      ats_cpl_page = hub.cpl_now.key[PAGE_W-1:0];
+      ats_cpl_ppn = hub.cpl_now.ppn;
+      ats_cpl_perm = hub.cpl_now.perm;
+      ats_cpl_status = hub.cpl_now.status;
     end else begin
-      ats_cpl_valid <= 1'b0;
+      ats_cpl_valid = 1'b0;
     end
 
     if (hub.rsp_now != null) begin
-      pri_rsp_valid <= 1'b1;
-      pri_rsp_index <= hub.rsp_now.index;
-      pri_rsp_status <= hub.rsp_now.status;
+      pri_rsp_valid = 1'b1;
+      pri_rsp_index = hub.rsp_now.index;
+      pri_rsp_status = hub.rsp_now.status;
     end else begin
-      pri_rsp_valid <= 1'b0;
+      pri_rsp_valid = 1'b0;
     end
 
     if (hub.inv_now != null) begin
-      ats_inv_valid <= 1'b1;
-      ats_inv_all_pages <= hub.inv_now.all_pages;
-      ats_inv_pasid <= hub.inv_now.key[PASID_W+PAGE_W-1:PAGE_W];
-      ats_inv_page <= hub.inv_now.key[PAGE_W-1:0];
+      ats_inv_valid = 1'b1;
+      ats_inv_all_pages = hub.inv_now.all_pages;
+      ats_inv_pasid = hub.inv_now.key[PASID_W+PAGE_W-1:PAGE_W];
+      ats_inv_page = hub.inv_now.key[PAGE_W-1:0];
     end else begin
-      ats_inv_valid <= 1'b0;
+      ats_inv_valid = 1'b0;
     end
   endtask
 
@@ -639,6 +642,7 @@ module sneffels_odp_tb;
     forever begin
       @(posedge core_clk);
       edge_count++;
+      #(core_period * 0.1);
       drive_inputs();
       @(negedge core_clk);
       sample_ports(edge_count + 1);
@@ -774,10 +778,17 @@ module sneffels_odp_tb;
 
     task automatic csr_raise(bit write, logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data);
       @(posedge csr_clk);
-      csr_write <= write;
-      csr_addr <= address;
-      csr_wdata <= data;
-      csr_req <= 1'b1;
+      #(1.0);
+      csr_write = write;
+      csr_addr = address;
+      csr_wdata = data;
+      csr_req = 1'b1;
+    endtask
+
+    task automatic csr_drop();
+      @(posedge csr_clk);
+      #(1.0);
+      csr_req = 1'b0;
     endtask
 
     // Returns the number of csr_clk cycles until csr_ack was seen at level
@@ -807,8 +818,7 @@ module sneffels_odp_tb;
         if (cycles > 3) model.fail($sformatf("csr_ack rose %0d csr_clk cycles after csr_req, more than 3", cycles));
       end
 
-      @(posedge csr_clk);
-      csr_req <= 1'b0;
+      csr_drop();
       cycles = 0;
       do begin
         @(negedge csr_clk);

@@ -942,8 +942,7 @@
             release_core_reset();
             csr_wait_ack(1'b1, 400, cycles);
             if (!init_done || in_core_reset) model.fail("register access performed before the initialization sweep was done");
-            @(posedge csr_clk);
-            csr_req <= 1'b0;
+            csr_drop();
             csr_wait_ack(1'b0, 10, cycles);
             csr_expect(CSR_THRESHOLD, 5, "written by a request held through core reset");
             csr_expect(CSR_CONTROL, 3, "after core reset");
@@ -960,8 +959,7 @@
               @(negedge csr_clk);
               if (csr_ack !== 1'b1 || csr_rdata !== held) model.fail("acknowledge or read data lost in core reset");
             end
-            @(posedge csr_clk);
-            csr_req <= 1'b0;
+            csr_drop();
             cycles = 0;
             do begin
               @(negedge csr_clk);
@@ -982,8 +980,7 @@
             csr_raise(1'b0, CSR_ID, 0);
             csr_wait_ack(1'b1, 10, cycles);
             held = csr_rdata;
-            @(posedge csr_clk);
-            csr_req <= 1'b0;
+            csr_drop();
             #(0.3);
             core_rst_n = 1'b0;
             cycles = 0;
@@ -1012,8 +1009,7 @@
             csr_wait_ack(1'b1, 400, cycles);
             if (!init_done) model.fail("register access performed before the initialization sweep was done");
             if (csr_rdata !== 32'h1) model.fail($sformatf("STATUS read %08h after core reset, expected 1", csr_rdata));
-            @(posedge csr_clk);
-            csr_req <= 1'b0;
+            csr_drop();
             csr_wait_ack(1'b0, 10, cycles);
           end
         endcase
@@ -1086,8 +1082,7 @@
         reference_raise = edge_count;
         csr_wait_ack(1'b1, 10, cycles);
         reference_ack = edge_count + 1;
-        @(posedge csr_clk);
-        csr_req <= 1'b0;
+        csr_drop();
         csr_wait_ack(1'b0, 10, cycles);
         step(100);
 
@@ -1108,8 +1103,7 @@
         csr_wait_ack(1'b1, 10, cycles);
         read_ack = edge_count + 1;
         value = csr_rdata;
-        @(posedge csr_clk);
-        csr_req <= 1'b0;
+        csr_drop();
         csr_wait_ack(1'b0, 10, cycles);
 
         // Either the clear was never performed, or it was performed before
