@@ -20,6 +20,9 @@ package odp_reference_pkg;
   // than acceptance plus this margin is taken as seen by the operation.
   localparam longint PARK_MARGIN      = 2;
 
+  // Edges within which a miss shows at the ATS port, hub stalls included
+  localparam longint MISS_SETTLE      = 24;
+
   function automatic page_key_t make_key(logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] page);
     return {pasid, page};
   endfunction
@@ -53,6 +56,7 @@ package odp_reference_pkg;
 
   class park_evidence;
     longint        start;
+    bit            inferred;          // one request that found parked work at ORD
     request_record members[$];
 
     function bit active();
@@ -331,7 +335,7 @@ package odp_reference_pkg;
       if (response.status == RSP_OK) expect_count.ok++;
       else expect_count.non_ok++;
       if (response.status == RSP_FAULT) expect_count.fault_responses++;
-      else if (record.parked) expect_count.parked_answers++;
+      else if (record.parked && !missed(record)) expect_count.parked_answers++;
     endfunction
 
     function void remove_open(request_record record);
@@ -349,6 +353,13 @@ package odp_reference_pkg;
           break;
         end
       end
+    endfunction
+
+    // The ports show that a request may have missed
+    function bit missed(request_record record);
+      page_state page = page_of(record.key);
+      return record.open_at_accept || page.last_ats_request >= record.accepted ||
+             page.last_ats_completion >= record.accepted - OUTCOME_WINDOW;
     endfunction
 
     // An earlier request of the slot answered late, after this one passed
@@ -446,7 +457,8 @@ package odp_reference_pkg;
       if (!slot_open.exists(slot)) slot_open[slot] = {};
       for (int i = 0; i < parked[slot].size(); i++) begin
         if (parked[slot][i].start <= record.accepted + PARK_MARGIN &&
-            !parked[slot][i].holds(record) && parked[slot][i].active()) begin
+            !parked[slot][i].holds(record) && parked[slot][i].active() &&
+            !(parked[slot][i].inferred && doubtful(parked[slot][i].members[0]))) begin
           fail($sformatf("tag %04h of slot %0d passed parked work of its slot (tag %04h, parked by edge %0d)",
                          record.word.tag, slot, parked[slot][i].members[0].word.tag, parked[slot][i].start));
           break;
@@ -464,30 +476,33 @@ package odp_reference_pkg;
         end
       end
       if (record.overtaken && !record.malformed) begin
-        if (!record.open_at_accept && page.last_ats_request < record.accepted &&
-            page.last_ats_completion < record.accepted - OUTCOME_WINDOW) begin
+        if (!missed(record)) begin
           fail($sformatf("tag %04h of slot %0d was overtaken by a later request of its slot but never missed",
                          record.word.tag, slot));
         end
       end
     endfunction
 
-    // Once past ORD, a request of a slot with proved parked work is parked too
+    // A miss waits in the tracker and is not parked when it first passes ORD,
+    // so a request counts as parked there only if it shows no miss in the
+    // cycles its ATS request could take to appear.
+    function bit doubtful(request_record record);
+      return missed(record) || now - record.accepted < MISS_SETTLE;
+    endfunction
+
+    // A request that is neither answered five edges after acceptance nor
+    // shown to have missed was parked at ORD.
     function void end_of_edge();
       while (pending_ord.size() != 0 && pending_ord[0].accepted <= now - RESPONSE_LATENCY) begin
         request_record record = pending_ord.pop_front();
-        int slot = record.word.slot;
-        if (record.answered < 0 && !record.dropped && parked.exists(slot)) begin
-          for (int i = 0; i < parked[slot].size(); i++) begin
-            if (parked[slot][i].start <= record.accepted + PARK_MARGIN && parked[slot][i].active()) begin
-              park_evidence item = new();
-              item.start = now;
-              item.members.push_back(record);
-              record.parked = 1;
-              parked[slot].push_back(item);
-              break;
-            end
-          end
+        if (record.answered < 0 && !record.dropped && !missed(record)) begin
+          park_evidence item = new();
+          item.start = now;
+          item.inferred = 1;
+          item.members.push_back(record);
+          record.parked = 1;
+          if (!parked.exists(record.word.slot)) parked[record.word.slot] = {};
+          parked[record.word.slot].push_back(item);
         end
       end
       if (now % 64 == 0) prune_parked();

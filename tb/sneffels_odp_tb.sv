@@ -157,6 +157,7 @@ module sneffels_odp_tb;
   longint             release_edge;
   longint             init_edge;
   bit                 count_enabled = 1;
+  realtime            csr_reset_released;
 
 
   // Request stability on the block's own valid outputs
@@ -676,10 +677,17 @@ module sneffels_odp_tb;
       repeat (cycles) @(cycle_done);
     endtask
 
+    function automatic string state_text();
+      return $sformatf("%0d queued, %0d outstanding, %0d ATS and %0d page requests open at the hub, dma_req_ready %b",
+                       drive_queue.size(), model.outstanding(), hub.ats_open.size(), hub.pri_open.size(), dma_req_ready);
+    endfunction
+
     task automatic wait_answered(request_record record, int limit = 5000, string what = "");
       longint deadline = edge_count + limit;
       while (record.answered < 0) begin
-        if (edge_count > deadline) fatal($sformatf("tag %04h %s not answered within %0d cycles", record.word.tag, what, limit));
+        if (edge_count > deadline) begin
+          fatal($sformatf("tag %04h %s not answered within %0d cycles: %s", record.word.tag, what, limit, state_text()));
+        end
         step();
       end
     endtask
@@ -750,10 +758,7 @@ module sneffels_odp_tb;
           quiet++;
         else
           quiet = 0;
-        if (edge_count > deadline) begin
-          fatal($sformatf("not drained within %0d cycles %s: %0d queued, %0d outstanding, %0d ATS and %0d page requests open",
-                          limit, where, drive_queue.size(), model.outstanding(), hub.ats_open.size(), hub.pri_open.size()));
-        end
+        if (edge_count > deadline) fatal($sformatf("not drained within %0d cycles %s: %s", limit, where, state_text()));
         step();
       end
     endtask
@@ -763,7 +768,7 @@ module sneffels_odp_tb;
       traffic_limit = requests;
       traffic_on = 1;
       while (traffic_limit != 0) begin
-        if (edge_count > deadline) fatal($sformatf("traffic %s not offered within %0d cycles", where, limit));
+        if (edge_count > deadline) fatal($sformatf("traffic %s not offered within %0d cycles: %s", where, limit, state_text()));
         step();
       end
       drain(limit, where);
@@ -804,7 +809,7 @@ module sneffels_odp_tb;
     task automatic csr_access(bit write, logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data,
                               output logic [CSR_DATA_W-1:0] read_data);
       int  cycles;
-      bit  settled = init_done && core_rst_n;
+      bit  settled = init_done && core_rst_n && ($realtime - csr_reset_released > 3 * csr_period);
       logic [CSR_DATA_W-1:0] held;
 
       csr_raise(write, address, data);
@@ -949,6 +954,7 @@ module sneffels_odp_tb;
       repeat (4) @(posedge csr_clk);
       #(1.3);
       csr_rst_n = 1'b1;
+      csr_reset_released = $realtime;
       repeat (3) @(posedge core_clk);
       release_core_reset();
       wait_init();
@@ -973,18 +979,16 @@ module sneffels_odp_tb;
       for (int i = 0; i < count; i++) hot_pages.push_back(first + i);
     endfunction
 
-    // Responses of one slot in the order they were given
+    // Requests of one slot sent behind a parked first request: none passes
+    // it, and only a request that missed may be passed by a later one.
     function automatic void expect_answer_order(request_record sent[$], string what);
-      int position = 0;
-      foreach (answer_log[i]) begin
-        if (position < sent.size() && answer_log[i] == sent[position]) position++;
-        else begin
-          foreach (sent[j]) begin
-            if (answer_log[i] == sent[j] && j > position) begin
-              model.fail($sformatf("%s: tag %04h answered before tag %04h", what, sent[j].word.tag,
-                                   sent[position].word.tag));
-              return;
-            end
+      for (int i = 0; i < sent.size(); i++) begin
+        for (int j = i + 1; j < sent.size(); j++) begin
+          if (sent[j].answered >= 0 && sent[j].answered < sent[i].answered &&
+              (i == 0 || !model.missed(sent[i]))) begin
+            model.fail($sformatf("%s: tag %04h answered before tag %04h", what, sent[j].word.tag,
+                                 sent[i].word.tag));
+            return;
           end
         end
       end

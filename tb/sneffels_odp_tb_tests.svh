@@ -252,7 +252,8 @@
     // --------------------------------------------------------------------------
 
     task automatic run_streams(logic [PASID_W-1:0] pasid, int first_slot, int streams, int pages,
-                               int per_page, logic [PAGE_W-1:0] base, longint step_pages = 1);
+                               int per_page, logic [PAGE_W-1:0] base, longint step_pages = 1,
+                               int offer = 100);
       stream_count = 0;
       for (int s = 0; s < streams; s++) begin
         logic [PAGE_W-1:0] start = base + s * 48'h1000;
@@ -260,8 +261,9 @@
       end
       clear_mix();
       mix_weight[MIX_STREAM] = 1;
-      offer_pct = 100;
+      offer_pct = offer;
       run_traffic(streams * pages * per_page, 40000, "(streams)");
+      offer_pct = 100;
     endtask
 
     task automatic test_prefetch();
@@ -280,12 +282,14 @@
       set_prefetch(0, 2);
       run_streams(20'h02001, 100, 4, 12, 4, page_in(PAGE_READ_WRITE, 48'h20_0000));
 
-      // Enabled: streams run ahead of their demands
+      // Enabled: streams run ahead of their demands, slower than the hub answers
       set_prefetch(1, 2);
       prefetches_before = model.expect_count.sure_prefetches;
       answer_log.delete();
       answer_log_on = 1;
-      run_streams(20'h02002, 100, 4, 16, 4, page_in(PAGE_READ_WRITE, 48'h30_0000));
+      hub.ats_delay_min = 4;
+      hub.ats_delay_max = 16;
+      run_streams(20'h02002, 100, 4, 16, 4, page_in(PAGE_READ_WRITE, 48'h30_0000), 1, 10);
       answer_log_on = 0;
       foreach (answer_log[i]) begin
         if (answer_log[i].word.va[11:0] == 0 && answer_log[i].hit) page_hits++;
@@ -1043,6 +1047,7 @@
       repeat (3) @(posedge csr_clk);
       #(1.3);
       csr_rst_n = 1'b1;
+      csr_reset_released = $realtime;
     endtask
 
     task automatic test_csr_reset();
