@@ -10,7 +10,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow
-TRACKER_DEPTH ?= 32
+TRACKER_DEPTH ?= 24
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC      := constraints/func.sdc
 SDC_FILES     := constraints/func.sdc constraints/shift.sdc constraints/common.sdc

@@ -5,7 +5,7 @@
 module sneffels_odp
   import sneffels_odp_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   // Clocks and resets
   input  logic                     core_clk,

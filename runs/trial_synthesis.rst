@@ -41,9 +41,11 @@ entries of 964 cells), so the estimate is missed by more than the tracker. The t
 the replay unit 2,975 and the cache 2,828. About a quarter of all cells are
 buffers and inverters placed by synthesis for fan-out.
 
-The flow runs at the planned depth of 32 until the depth is settled. The
-outline follows the netlist, so a change of depth changes the die: at depth
-32 the core is 343.9 x 172.0 um.
+``TRACKER_DEPTH`` is set to 24, the depth in the accepted range that comes
+nearest to the estimate. It is the RTL's default and the flow's, and the
+prefetch share follows it (at most 12 prefetch requests outstanding). The
+outline follows the netlist, so the die is sized again from the depth-24
+netlist; at depth 32 the core was 343.9 x 172.0 um.
 
 4. Not checked
 ==============
