@@ -16,7 +16,7 @@ counters. The internal design is described in the Sneffels-ODP specification.
 
 Edges are rising edges of ``core_clk`` unless a port belongs to the register
 port, and "edge t" is the edge at which a transfer is sampled. Directions are
-seen from the block. ``TRACKER_DEPTH`` is the number of tracker entries, 32
+seen from the block. ``TRACKER_DEPTH`` is the number of tracker entries, 24
 unless the top is built with another value (24 to 40).
 
 Ports
@@ -810,9 +810,9 @@ configuration registers and counters are reset by ``core_rst_n`` only.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0D9A2000
+     - 0x0D9A1800
      - ``{ID_CODE, TRACKER_DEPTH[7:0], 8'h00}``. ``ID_CODE`` is 0x0D9A. The
-       reset value shown is for a depth of 32.
+       reset value shown is for a depth of 24.
    * - 0x004
      - ``CONTROL``
      - RW

@@ -41,7 +41,7 @@ following names.
    * - Modes
      - ``func``, ``shift`` (both clocks at 10 ns from the tester)
    * - Sizing parameter
-     - ``TRACKER_DEPTH``, planned 32, accepted 24 to 40
+     - ``TRACKER_DEPTH``, 24 (planned 32, accepted 24 to 40)
    * - Throughput figures
      - ``FIGURE lookups_per_ns`` and ``FIGURE hit_latency_cycles``, printed
        by the workload run
@@ -712,14 +712,16 @@ The remaining targets are listed below with their basis.
        candidates about 600, registers about 400, waiter pointers 384,
        ports about 300, queue pointers about 200.
    * - Cells
-     - About 55,000 to 60,000 at ``TRACKER_DEPTH`` = 32 (an estimate):
-       tracker about 450 cells an entry, order table about 10,000,
-       replacement about 4,500.
+     - The requirements estimate about 50,000. Synthesis gave 76,986 at
+       ``TRACKER_DEPTH`` = 24, 84,894 at 32 and 92,407 at 40, about 960
+       cells an entry, so the block is about 54% over the estimate at the
+       smallest accepted depth. The sign-off ceiling is 100,000.
    * - Scan chains
      - 16, at most about 1,040 flops each.
    * - ``TRACKER_DEPTH``
-     - Planned 32, accepted 24 to 40, set by the first synthesis. The ATS tag
-       is 6 bits at every depth, so the pins do not change.
+     - 24. Planned 32 and accepted 24 to 40, it was set by the first
+       synthesis to the depth nearest the cell estimate. The ATS tag is 6 bits
+       at every depth, so the pins do not change.
    * - Max transition, data nets
      - 160 ps in A0, 110 ps in B0.
    * - Hold uncertainty
