@@ -149,7 +149,9 @@ module odp_invalidate
   end
 
   assign ats_inv_done      = done_pulse;
-  assign inv_probe_request = (state == STATE_WAIT);
+  // The state leaves WAIT one edge after the probe is planned, so the planned
+  // probe must withdraw the request or a second probe and clear follow.
+  assign inv_probe_request = (state == STATE_WAIT) && !next_owner[KIND_INV];
   assign inv_global_active = (state == STATE_GLOBAL);
   assign inv_clear_request = (state == STATE_GLOBAL) && (planned < 9'(CACHE_SETS));
 
