@@ -23,6 +23,7 @@ module odp_intake
 
   // Initialization sweep
   output logic                 init_done,
+  output logic                 ports_open,
   output logic [SLOT_W-1:0]    init_index,
 
   // Internal work
@@ -95,6 +96,10 @@ module odp_intake
 
   assign init_planning = ~init_planned[SLOT_W];
   assign init_index    = init_issued[SLOT_W-1:0];
+
+  // The inbound ready registers load this one edge ahead of init_done, so
+  // they rise at the same edge as dma_req_ready.
+  assign ports_open = init_planned[SLOT_W];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -8,7 +8,7 @@ module odp_invalidate
   input  logic                 clk,
   input  logic                 gated_clk,
   input  logic                 reset_n,
-  input  logic                 init_done,
+  input  logic                 ports_open,
 
   // ATS invalidation port
   input  logic                 ats_inv_valid,
@@ -72,8 +72,8 @@ module odp_invalidate
       port_ready_seen <= ready;
       if (ready && ats_inv_valid) begin
         ready <= 1'b0;
-      end else if (done_pulse || (init_done && !ready && state == STATE_IDLE && !port_accept)) begin
-        ready <= init_done;
+      end else if (done_pulse || (ports_open && !ready && state == STATE_IDLE && !port_accept)) begin
+        ready <= ports_open;
       end
     end
   end

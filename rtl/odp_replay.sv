@@ -8,7 +8,7 @@ module odp_replay
   input  logic                     clk,
   input  logic                     gated_clk,
   input  logic                     reset_n,
-  input  logic                     init_done,
+  input  logic                     ports_open,
 
   // PRI page request port
   output logic                     pri_req_valid,
@@ -135,7 +135,7 @@ module odp_replay
     end else begin
       port_valid      <= pri_rsp_valid;
       port_ready_seen <= response_ready;
-      response_ready  <= init_done;
+      response_ready  <= ports_open;
     end
   end
 

@@ -10,7 +10,7 @@ module odp_tracker
   input  logic                     clk,
   input  logic                     gated_clk,
   input  logic                     reset_n,
-  input  logic                     init_done,
+  input  logic                     ports_open,
 
   // ATS translation request port
   output logic                     ats_req_valid,
@@ -644,7 +644,7 @@ module odp_tracker
     end else begin
       port_valid      <= ats_cpl_valid;
       port_ready_seen <= ready;
-      ready           <= init_done;
+      ready           <= ports_open;
     end
   end
 

@@ -194,6 +194,7 @@ module sneffels_odp
   logic [7:0]               next_owner;
   dma_req_t                 request;
   logic                     init_done;
+  logic                     ports_open;
   logic [SLOT_W-1:0]        init_index;
   logic                     in_lookup;
   logic [SLOT_W-1:0]        in_slot;
@@ -358,6 +359,7 @@ module sneffels_odp
     .next_owner         (next_owner),
     .request            (request),
     .init_done          (init_done),
+    .ports_open         (ports_open),
     .init_index         (init_index),
     .walk_valid         (walk_valid),
     .walk_last          (walk_last),
@@ -383,7 +385,7 @@ module sneffels_odp
     .clk               (core_clk),
     .gated_clk         (invalidate_clk),
     .reset_n           (core_reset_n),
-    .init_done         (init_done),
+    .ports_open        (ports_open),
     .ats_inv_valid     (ats_inv_valid),
     .ats_inv_ready     (invalidation_ready),
     .ats_inv_pasid     (ats_inv_pasid),
@@ -540,7 +542,7 @@ module sneffels_odp
     .clk                  (core_clk),
     .gated_clk            (tracker_clk),
     .reset_n              (core_reset_n),
-    .init_done            (init_done),
+    .ports_open           (ports_open),
     .ats_req_valid        (ats_request_valid),
     .ats_req_ready        (ats_req_ready),
     .ats_req_tag          (ats_req_tag),
@@ -683,7 +685,7 @@ module sneffels_odp
     .clk                  (core_clk),
     .gated_clk            (replay_clk),
     .reset_n              (core_reset_n),
-    .init_done            (init_done),
+    .ports_open           (ports_open),
     .pri_req_valid        (page_request_valid),
     .pri_req_ready        (pri_req_ready),
     .pri_req_index        (pri_req_index),
