@@ -197,9 +197,10 @@ module odp_intake
   assign replay_ready   = (replay_count > replay_claimed) & ~inv_global_active;
 
   // An invalidation probe waits until no fill lies between its probe and its
-  // write and no waiter walk is running. No walk starts while it waits or
-  // lies between its probe and its clear.
-  assign walk_hold = inv_probe_request | (|reserve_clear) | inv_global_active;
+  // write and no list is closed or being walked. Walks of lists closed
+  // before it may still start while it waits, since their waiters must pass
+  // ORD ahead of its clear, but none starts between its probe and its clear.
+  assign walk_hold = (|reserve_clear) | inv_global_active;
 
   assign inv_ready_to_enter = inv_probe_request & ~(|reserve_fill) & walk_idle &
                               ~next_owner[KIND_PROBE] & ~in_owner[KIND_PROBE];

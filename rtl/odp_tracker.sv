@@ -521,7 +521,9 @@ module odp_tracker
   assign walk_read  = next_owner[KIND_WAITER] & (walk_state == WALK_ACTIVE);
   assign walk_valid = (walk_state == WALK_ACTIVE);
   assign walk_last  = (walk_record == walk_end);
-  assign walk_idle  = (walk_state == WALK_IDLE);
+  // A probe at SEL may close a list at this edge, after the fill
+  // reservation that covered it has ended.
+  assign walk_idle  = (walk_state == WALK_IDLE) & ~(|walk_pending) & ~probe_at_sel;
   assign walk_done  = (walk_state == WALK_FINISH);
 
   always_ff @(posedge gated_clk) begin
