@@ -389,9 +389,14 @@ module odp_replay
 
   assign fifo_room = (3'(fifo_used) + 3'(read_valid) + 3'(fetch_valid)) < 3'd2;
 
+  // A full queue has its tail on its head, so the pointers alone cannot
+  // tell whether anything is left to issue.
+  logic [5:0] issued_ahead [QUEUES];
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      eligible[q] = (issue[q] != tail[q]) & ~wait_wake[q] & ~blocked[q] &
+      issued_ahead[q] = issue[q] - head[q];
+      eligible[q] = ({1'b0, issued_ahead[q]} < fill_count[q]) & ~wait_wake[q] & ~blocked[q] &
                     ~(read_valid && (read_queue == 3'(q))) &
                     ~(fetch_valid && (fetch_queue == 3'(q)));
     end
