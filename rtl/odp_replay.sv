@@ -698,11 +698,13 @@ module odp_replay
           end
         end
 
-        // Blocking, cleared by any page response or a new head
+        // Blocking, cleared by any page response, a new head or a wake of
+        // the head, which may leave the head needing a new page request
         if (block && (fetch_queue == 3'(q))) begin
           blocked[q] <= 1'b1;
         end
-        if (response_any || (ord_head_return && (ord_queue == 3'(q)))) begin
+        if (response_any || (ord_head_return && (ord_queue == 3'(q))) ||
+            (wake_valid && wake_mask[q] && wait_wake[q])) begin
           blocked[q] <= 1'b0;
         end
 
