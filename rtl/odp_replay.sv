@@ -81,6 +81,7 @@ module odp_replay
 
   // Counter events
   output logic                     event_page_request,
+  output logic                     event_head_fault,
   output logic                     event_protocol_error,
 
   output logic                     busy
@@ -928,6 +929,27 @@ module odp_replay
   end
 
   // --------------------------------------------------------------------------
+  // Head faults for the FAULTS counter
+  // --------------------------------------------------------------------------
+
+  // A head that faults again is counted when it takes its new PRI entry.
+  // The count waits for a cycle without a faulted park, which the order
+  // unit counts, so that no fault is lost to a shared counter cycle.
+  logic [3:0] faults_owed;
+  logic       head_fault;
+
+  assign head_fault       = head_alloc & head_needs_pri[fetch_queue];
+  assign event_head_fault = (faults_owed != '0) & ~park_fault;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      faults_owed <= '0;
+    end else begin
+      faults_owed <= faults_owed + 4'(head_fault) - 4'(event_head_fault);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Clock enable
   // --------------------------------------------------------------------------
 
@@ -941,7 +963,8 @@ module odp_replay
 
   assign busy = ~reset_n | (|queue_busy) | sel_valid | park_valid | fetch_valid | (|fifo_used) |
                 (|pending) | request_valid | response_valid | head_wait | wake_valid |
-                ord_replay | last_alloc_valid | release_pending | table_pending;
+                ord_replay | last_alloc_valid | release_pending | table_pending |
+                (faults_owed != '0);
 
   logic unused_inputs;
   assign unused_inputs = ^{PARK_ORDER, fetch_descriptor.spare, kept_request};

@@ -330,6 +330,7 @@ module sneffels_odp
   logic                     event_prefetch;
   logic                     event_tracker_protocol;
   logic                     event_page_request;
+  logic                     event_head_fault;
   logic                     event_replay_protocol;
 
   // Registered port outputs before the reset hold
@@ -738,6 +739,7 @@ module sneffels_odp
     .replay_pri_valid     (replay_pri_valid),
     .replay_pri_entry     (replay_pri_entry),
     .event_page_request   (event_page_request),
+    .event_head_fault     (event_head_fault),
     .event_protocol_error (event_replay_protocol),
     .busy                 (replay_busy)
   );
@@ -754,7 +756,7 @@ module sneffels_odp
     events[EVENT_HIT]            = event_hit;
     events[EVENT_MISS]           = event_miss;
     events[EVENT_PREFETCH]       = event_prefetch;
-    events[EVENT_FAULT]          = event_fault;
+    events[EVENT_FAULT]          = event_fault | event_head_fault;
     events[EVENT_PAGE_REQUEST]   = event_page_request;
     events[EVENT_REPLAY]         = event_replay;
     events[EVENT_ERROR]          = event_error;
