@@ -156,12 +156,15 @@ module odp_tracker
   logic [DEPTH-1:0]    entry_free;
   logic [DEPTH-1:0]    matchable;
   logic [DEPTH-1:0]    awaiting;
+  logic [DEPTH-1:0]    not_taken;
 
+  // An entry awaits its completion only from the edge after the hub took
+  // its request, so a completion at the edge of the transfer is dropped.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       entry_free[e] = (entry_state[e] == STATE_FREE);
       matchable[e]  = (entry_state[e] == STATE_OPEN) | (entry_state[e] == STATE_DONE);
-      awaiting[e]   = (entry_state[e] == STATE_OPEN) & ~entry_unsent[e];
+      awaiting[e]   = (entry_state[e] == STATE_OPEN) & ~entry_unsent[e] & ~not_taken[e];
     end
   end
 
@@ -573,8 +576,10 @@ module odp_tracker
   // valid falls in the edge of its transfer, which takes one gate from
   // ats_req_ready; a registered copy would send the request twice. The data
   // registers load only while valid is low.
-  logic request_valid;
-  logic request_prefetch;
+  logic                 request_valid;
+  logic                 request_prefetch;
+  logic                 request_taken;
+  logic [ATS_TAG_W-1:0] taken_tag;
 
   always_comb begin
     send_entry = '0;
@@ -597,12 +602,28 @@ module odp_tracker
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid  <= 1'b0;
+      request_taken  <= 1'b0;
       event_miss     <= 1'b0;
       event_prefetch <= 1'b0;
     end else begin
       request_valid  <= read_send | (request_valid & ~ats_req_ready);
+      request_taken  <= request_valid & ats_req_ready;
       event_miss     <= request_valid & ats_req_ready & ~request_prefetch;
       event_prefetch <= request_valid & ats_req_ready & request_prefetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_tag <= ats_req_tag;
+  end
+
+  always_comb begin
+    not_taken = '0;
+    if (request_valid) begin
+      not_taken[ats_req_tag[ENTRY_W-1:0]] = 1'b1;
+    end
+    if (request_taken) begin
+      not_taken[taken_tag[ENTRY_W-1:0]] = 1'b1;
     end
   end
 
@@ -951,8 +972,8 @@ module odp_tracker
 
   assign busy = ~reset_n | ~(&entry_free) | completion | candidate_valid | stage_valid |
                 prefetch_stage_valid | cmp_compare | sel_compare | (|sel_kind) | request_valid |
-                probe_valid | queue_any | (walk_state != WALK_IDLE) | (|walk_pending) |
-                event_protocol_error;
+                request_taken | probe_valid | queue_any | (walk_state != WALK_IDLE) |
+                (|walk_pending) | event_protocol_error;
 
   logic unused_inputs;
   assign unused_inputs = ^{sel_entry, OUTCOME_FAULT, in_owner};
