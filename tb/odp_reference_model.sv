@@ -155,7 +155,7 @@ package odp_reference_pkg;
     bit     prefetch_allowed = 1;
     int     prefetch_grace;            // prefetches still allowed after disabling
     bit     refill_check;              // no ATS request for a page cached with full access
-    int     tracker_depth = 32;
+    int     tracker_depth;             // from the ID register
     int     livelock_limit = 24;
 
     // Requests
@@ -211,6 +211,29 @@ package odp_reference_pkg;
 
     function int outstanding();
       return by_tag.size();
+    endfunction
+
+    // The oldest requests still open, for a failure report
+    function void show_outstanding(int limit = 12);
+      request_record open[$];
+      foreach (by_tag[tag]) open.push_back(by_tag[tag]);
+      open.sort(record) with (record.accepted);
+      foreach (open[i]) begin
+        if (i < limit) begin
+          $display("OPEN tag %04h slot %0d queue %0d %s %s accepted at %0d%s", open[i].word.tag, open[i].word.slot,
+                   open[i].word.slot % QUEUES, open[i].word.write ? "write" : "read", key_text(open[i].key),
+                   open[i].accepted, open[i].malformed ? ", malformed" : "");
+        end
+      end
+    endfunction
+
+    // Requests that are no longer answered as hits
+    function int slow_pending();
+      int count = 0;
+      foreach (by_tag[tag]) begin
+        if (by_tag[tag].accepted < now - RESPONSE_LATENCY) count++;
+      end
+      return count;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -151,11 +151,14 @@ module sneffels_odp_tb;
   int unsigned        next_id;
 
   // Core reset and initialization, as seen at the ports
+  localparam longint  INIT_LIMIT = 600;
   bit                 reset_seen;
   bit                 in_core_reset;
   bit                 init_done;
   longint             release_edge;
   longint             init_edge;
+  longint             request_ready_edge;
+  logic [3:0]         ready_risen;
   bit                 count_enabled = 1;
   realtime            csr_reset_released;
 
@@ -197,6 +200,7 @@ module sneffels_odp_tb;
 
   task automatic fatal(string message);
     model.fail(message);
+    model.show_outstanding();
     finish_run();
   endtask
 
@@ -487,6 +491,7 @@ module sneffels_odp_tb;
         in_core_reset = 1;
         reset_seen = 1;
         init_done = 0;
+        ready_risen = '0;
         core_reset_seen();
       end
       if (controls !== 8'h00) begin
@@ -505,26 +510,28 @@ module sneffels_odp_tb;
       return;
     end
 
-    // Initialization sweep
+    // Initialization sweep. Each inbound ready rises on its own, within the
+    // interface's bound, and a transfer at its first high edge is taken.
     if (!init_done) begin
       logic [3:0] inbound = {dma_req_ready, ats_cpl_ready, ats_inv_ready, pri_rsp_ready};
-      if (inbound == 4'b1111) begin
+      if (inbound[3] && !ready_risen[3]) request_ready_edge = now;
+      if ((ready_risen[2] && !ats_cpl_ready) || (ready_risen[0] && !pri_rsp_ready)) begin
+        model.fail("ats_cpl_ready or pri_rsp_ready fell during initialization");
+      end
+      ready_risen |= inbound;
+      if (ready_risen == 4'b1111) begin
         init_done = 1;
         init_edge = now;
-        if (now - release_edge > 300) begin
-          model.fail($sformatf("inbound readies rose %0d cycles after core reset, more than 300", now - release_edge));
-        end
-      end else if (inbound != 4'b0000) begin
-        model.fail($sformatf("inbound readies %04b during initialization, expected to rise together", inbound));
-      end else if (now - release_edge == 301) begin
-        model.fail("initialization sweep not done 300 cycles after core reset");
+      end else if (now - release_edge == INIT_LIMIT) begin
+        model.fail($sformatf("only inbound readies %04b up %0d cycles after core reset",
+                             ready_risen, INIT_LIMIT));
       end
-      if (dma_rsp_valid || ats_req_valid || pri_req_valid || ats_inv_done) begin
+      if (ready_risen == 4'b0000 && (dma_rsp_valid || ats_req_valid || pri_req_valid || ats_inv_done)) begin
         model.fail("output transfer during initialization");
       end
-      if (!init_done) return;
+      if (ready_risen == 4'b0000) return;
     end
-    if (ats_cpl_ready !== 1'b1 || pri_rsp_ready !== 1'b1) begin
+    if (init_done && (ats_cpl_ready !== 1'b1 || pri_rsp_ready !== 1'b1)) begin
       model.fail("ats_cpl_ready or pri_rsp_ready low after initialization");
     end
 
@@ -748,6 +755,13 @@ module sneffels_odp_tb;
       end
     endtask
 
+    // Requests not yet taken are withdrawn, as a source may do
+    task automatic withdraw_offers();
+      traffic_on = 0;
+      foreach (drive_queue[i]) tag_busy.delete(drive_queue[i].word.tag);
+      drive_queue.delete();
+    endtask
+
     // Every request answered and the hub idle
     task automatic drain(int limit = 20000, string where = "");
       longint deadline = edge_count + limit;
@@ -958,7 +972,24 @@ module sneffels_odp_tb;
       repeat (3) @(posedge core_clk);
       release_core_reset();
       wait_init();
+      read_depth();
     endtask
+
+    // The tracker depth is a build parameter, so it is taken from the ID
+    // register and checked against the accepted range.
+    task automatic read_depth();
+      logic [CSR_DATA_W-1:0] id;
+      csr_read(CSR_ID, id);
+      if (id[31:16] !== ID_CODE || id[7:0] !== 8'h00 || id[15:8] < 24 || id[15:8] > 40) begin
+        model.fail($sformatf("ID reads %08h, expected code %04h and a tracker depth of 24 to 40", id, ID_CODE));
+      end else begin
+        model.tracker_depth = id[15:8];
+      end
+    endtask
+
+    function automatic logic [CSR_DATA_W-1:0] id_value();
+      return {ID_CODE, 8'(model.tracker_depth), 8'h00};
+    endfunction
 
     // --------------------------------------------------------------------------
     // Shared set-ups

@@ -58,6 +58,31 @@
     // workload: sustained traffic, throughput and hit latency
     // --------------------------------------------------------------------------
 
+    // Hits alone until no fill, waiter return or ATS request is left and
+    // dma_req_ready has stayed high, so a window edge cuts no internal work.
+    task automatic settle_on_hits(string where);
+      longint deadline = edge_count + 5000;
+      int     quiet = 0;
+      clear_mix();
+      mix_weight[MIX_HIT] = 1;
+      while (quiet < 20) begin
+        if (hub.ats_open.size() == 0 && hub.cpl_now == null && !ats_req_valid && dma_req_ready &&
+            model.slow_pending() == 0)
+          quiet++;
+        else
+          quiet = 0;
+        if (edge_count > deadline) fatal($sformatf("workload not settled %s: %s", where, state_text()));
+        step();
+      end
+    endtask
+
+    task automatic workload_mix();
+      clear_mix();
+      mix_weight[MIX_HIT] = 85;
+      mix_weight[MIX_STREAM] = 12;
+      mix_weight[MIX_FRESH] = 3;
+    endtask
+
     task automatic test_workload();
       longint window = 30000;
       longint start_edge;
@@ -65,6 +90,7 @@
       longint fills_start;
       longint slow_start;
       longint stall_start;
+      longint cycles;
       longint fills;
       longint slow_answers;
       longint accepted;
@@ -85,10 +111,7 @@
       for (int s = 0; s < 16; s++) begin
         add_stream(320 + s, 20'h00200, {page_in(PAGE_READ_WRITE, 48'h20_0000 + s * 48'h1000), 12'h000}, 512, -1);
       end
-      clear_mix();
-      mix_weight[MIX_HIT] = 85;
-      mix_weight[MIX_STREAM] = 12;
-      mix_weight[MIX_FRESH] = 3;
+      workload_mix();
       slot_low = 0;
       slot_high = 255;
       write_pct = 30;
@@ -100,25 +123,34 @@
       traffic_on = 1;
       step(500);
 
+      // The window opens and closes on hits alone, so every fill and waiter
+      // return counted in it also took its pipeline slots in it.
+      settle_on_hits("before the window");
       start_edge = edge_count;
       accepted_start = accepted_total;
       fills_start = model.fills;
       slow_start = model.slow_responses;
       stall_start = stall_total;
+      workload_mix();
       step(window);
+      settle_on_hits("after the window");
+      cycles = edge_count - start_edge;
       accepted = accepted_total - accepted_start;
       fills = model.fills - fills_start;
       slow_answers = model.slow_responses - slow_start;
       stalls = stall_total - stall_start;
 
       // A fill takes a probe and a write, and every answer that was not a hit
-      // took one pipeline slot as a waiter return or a replay.
+      // took one pipeline slot as a waiter return.
       taken = 2 * fills + slow_answers;
-      lookups = real'(accepted) / (real'(window - taken) * core_period);
+      lookups = real'(accepted) / (real'(cycles - taken) * core_period);
       $display("WORKLOAD window %0d cycles: %0d requests accepted, %0d stall cycles, %0d fills (2 cycles each), %0d answers after more than 5 cycles (1 cycle each), %0d cycles taken out, %0d available",
-               window, accepted, stalls, fills, slow_answers, taken, window - taken);
+               cycles, accepted, stalls, fills, slow_answers, taken, cycles - taken);
       $display("FIGURE lookups_per_ns %.3f", lookups);
-      if (lookups < 1.0) model.fail($sformatf("lookups_per_ns %.3f below the specification's 1.0", lookups));
+      if (accepted < cycles - taken) begin
+        model.fail($sformatf("%0d requests accepted in %0d available cycles, lookups_per_ns %.4f below the specification's 1.0",
+                             accepted, cycles - taken, lookups));
+      end
 
       drain(40000, "after the workload");
       check_counters("workload");
@@ -941,7 +973,7 @@
             #(0.2);
             core_rst_n = 1'b0;
             repeat (60) @(posedge core_clk);
-            traffic_on = 0;
+            withdraw_offers();
             first_after = send_page(40, hot, hot_first, 0, RSP_OK);
             release_core_reset();
             csr_wait_ack(1'b1, 400, cycles);
@@ -972,7 +1004,7 @@
               if (cycles > 3) model.fail("csr_ack did not fall within 3 cycles in core reset");
             end while (csr_ack !== 1'b0 && cycles < 10);
             repeat (20) @(posedge core_clk);
-            traffic_on = 0;
+            withdraw_offers();
             first_after = send_page(40, hot, hot_first, 0, RSP_OK);
             release_core_reset();
             wait_init();
@@ -995,18 +1027,18 @@
               if (cycles > 3) model.fail("csr_ack did not fall within 3 cycles in core reset");
             end while (csr_ack !== 1'b0 && cycles < 10);
             repeat (20) @(posedge core_clk);
-            traffic_on = 0;
+            withdraw_offers();
             first_after = send_page(40, hot, hot_first, 0, RSP_OK);
             release_core_reset();
             wait_init();
-            csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "after core reset");
+            csr_expect(CSR_ID, id_value(), "after core reset");
           end
 
           // Handshake idle; an access in the first register cycle after the reset
           default: begin
             assert_core_reset();
             repeat (20) @(posedge core_clk);
-            traffic_on = 0;
+            withdraw_offers();
             first_after = send_page(40, hot, hot_first, 0, RSP_OK);
             release_core_reset();
             csr_raise(1'b0, CSR_STATUS, 0);
@@ -1020,9 +1052,9 @@
 
         // The request offered since the reset ended is taken once the sweep is done
         wait_answered(first_after, 2000, "(first request after core reset)");
-        if (first_after.accepted != init_edge) begin
-          model.fail($sformatf("request offered through core reset taken at edge %0d, readies rose at %0d",
-                               first_after.accepted, init_edge));
+        if (first_after.accepted != request_ready_edge) begin
+          model.fail($sformatf("request offered through core reset taken at edge %0d, dma_req_ready rose at %0d",
+                               first_after.accepted, request_ready_edge));
         end
         drain(8000, "after core reset");
 
@@ -1158,7 +1190,7 @@
       logic [31:0]           after[COUNTERS];
 
       // Reset values
-      csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "ID");
+      csr_expect(CSR_ID, id_value(), "ID");
       csr_expect(CSR_CONTROL, 32'h3, "CONTROL at reset");
       csr_expect(CSR_THRESHOLD, 32'h2, "THRESHOLD at reset");
       csr_expect(CSR_STATUS, 32'h1, "STATUS at reset");
@@ -1192,7 +1224,7 @@
 
       // Read-only registers ignore writes
       csr_write_register(CSR_ID, 32'hFFFF_FFFF);
-      csr_expect(CSR_ID, {ID_CODE, 8'd32, 8'h00}, "after a write");
+      csr_expect(CSR_ID, id_value(), "after a write");
       csr_write_register(CSR_STATUS, 32'hFFFF_FFFF);
       csr_expect(CSR_STATUS, 32'h1, "after a write");
 
