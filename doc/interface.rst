@@ -912,7 +912,7 @@ one.
        prefetch.
    * - 0x110
      - ``FAULTS``
-     - An operation is parked by a fault, or a queue head faults again.
+     - An operation is parked by a fault, or a queue head's replay faults.
    * - 0x114
      - ``PAGE_REQUESTS``
      - A page request is taken by the hub.

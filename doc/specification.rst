@@ -293,9 +293,11 @@ the testbench runs listed in the design review.
    room. Section 4 gives the exact rules.
 
 9. **Invalidations.** An invalidation enters IN only when no fill lies between
-   its probe and its write and no waiter walk is in progress. While an
-   invalidation waits or is between its probe and its clear, no fill probe
-   enters and no walk starts. Its probe reads the set, its clear writes the
+   its probe and its write and no waiter list is closed or being walked. A
+   list that a fill closed before the invalidation arrived is walked first,
+   while the invalidation waits, so its waiters are answered before
+   ``ats_inv_done``. While an invalidation is between its probe and its
+   clear, no fill probe enters and no walk starts. Its probe reads the set, its clear writes the
    matching ways invalid, and at SEL it marks the open tracker entries of the
    page stale. ``ats_inv_done`` is raised once the clear has passed ORD. A
    global invalidation marks every open entry stale and clears all 256 sets,
