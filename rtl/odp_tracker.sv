@@ -903,16 +903,18 @@ module odp_tracker
   // A lookup at SEL writes its page into the lowest free entry, and a
   // prefetch candidate into the highest, whether or not they allocate, which
   // keeps the late decisions off these enables. A free entry is never read,
-  // and with one free entry the lookup's write comes last.
+  // and with one free entry the lookup's write comes last. With no free
+  // entry both picks point at entry 0, which is in use, so nothing is
+  // written.
   always_ff @(posedge gated_clk) begin
     last_sel_entry      <= low_free;
     last_prefetch_entry <= high_free;
-    if (prefetch_stage_valid) begin
+    if (prefetch_stage_valid && low_free_any) begin
       entry_pasid[high_free] <= prefetch_stage_pasid;
       entry_page[high_free]  <= prefetch_stage_page;
       entry_write[high_free] <= 1'b0;
     end
-    if (sel_lookup) begin
+    if (sel_lookup && low_free_any) begin
       entry_pasid[low_free] <= sel_pasid;
       entry_page[low_free]  <= sel_page;
       entry_write[low_free] <= sel_write;
