@@ -856,7 +856,8 @@ module odp_replay
     end
     // A faulted park writes the lowest idle entry whether or not it takes
     // it; the head's own write, which may pick the same entry, comes last.
-    if (park_fault) begin
+    // With no idle entry the pick is entry 0, which is in use.
+    if (park_fault && alloc_any) begin
       pri_pasid[5'(alloc_entry)] <= park_pasid;
       pri_page[5'(alloc_entry)]  <= park_page;
       pri_write[5'(alloc_entry)] <= park_write;
