@@ -450,9 +450,11 @@ module odp_tracker
   assign queue_any        = (done_count != '0);
   assign queue_head_entry = done_queue[done_read];
 
+  // The next probe loads at the edge that ends its predecessor's IN cycle,
+  // so a probe can be planned every third cycle.
   logic probe_taken;
   assign probe_taken = in_owner[KIND_PROBE];
-  assign read_probe  = queue_any & ~probe_valid;
+  assign read_probe  = queue_any & (~probe_valid | probe_taken);
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
