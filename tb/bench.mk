@@ -7,10 +7,10 @@
 #   make -f tb/bench.mk run TEST=order SEED=3 [INJECT=latency]
 #   make -f tb/bench.mk all           every run, as the sign-off bench check does
 
-BENCH_DIR   := build/tb
+BENCH_DIR   ?= build/tb
 OBJ_DIR     := $(BENCH_DIR)/verilator
 BENCH_BIN   := $(OBJ_DIR)/sneffels_odp_tb
-JOBS        ?= 12
+JOBS        ?= 4
 
 RTL_FILES   := rtl/sneffels_odp_pkg.sv $(filter-out rtl/sneffels_odp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_FILES := $(sort $(wildcard macros/*.sv))

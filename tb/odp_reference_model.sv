@@ -100,6 +100,7 @@ package odp_reference_pkg;
     longint          full_fill           = NEVER;
     int              faults_unanswered;             // not-present completions since the last page request
     int              ats_count;
+    int              ats_write_count;
     int              pri_count;
     fetch_record     fetches[$];
     ats_record       open_ats[$];
@@ -588,6 +589,7 @@ package odp_reference_pkg;
       page.open_ats.push_back(entry);
       page.last_ats_request = now;
       page.ats_count++;
+      if (write) page.ats_write_count++;
     endfunction
 
     // Returns the edge at which the completion's request was sent

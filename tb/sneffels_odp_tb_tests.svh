@@ -143,12 +143,14 @@
       // A fill takes a probe and a write, and every answer that was not a hit
       // took one pipeline slot as a waiter return.
       taken = 2 * fills + slow_answers;
+      // Rounded down, so a shortfall of one request never prints as 1.0
       lookups = real'(accepted) / (real'(cycles - taken) * core_period);
+      lookups = real'(longint'($floor(lookups * 10000.0))) / 10000.0;
       $display("WORKLOAD window %0d cycles: %0d requests accepted, %0d stall cycles, %0d fills (2 cycles each), %0d answers after more than 5 cycles (1 cycle each), %0d cycles taken out, %0d available",
                cycles, accepted, stalls, fills, slow_answers, taken, cycles - taken);
-      $display("FIGURE lookups_per_ns %.3f", lookups);
+      $display("FIGURE lookups_per_ns %.4f", lookups);
       if (accepted < cycles - taken) begin
-        model.fail($sformatf("%0d requests accepted in %0d available cycles, lookups_per_ns %.4f below the specification's 1.0",
+        model.fail($sformatf("%0d requests accepted in %0d available cycles, lookups_per_ns %.4f, below the specification's 1.0",
                              accepted, cycles - taken, lookups));
       end
 
@@ -1069,15 +1071,22 @@
     // csr_reset: register-port reset alone, in mid-traffic
     // --------------------------------------------------------------------------
 
-    task automatic csr_port_reset(real delay);
+    // A low time of 0 holds the reset over three csr_clk edges and a bit more
+    task automatic csr_port_reset(real delay, real low_time = 0.0);
+      realtime fell;
       #(delay);
       csr_rst_n = 1'b0;
       csr_req = 1'b0;
+      fell = $realtime;
       @(posedge csr_clk);
       @(negedge csr_clk);
       if (csr_ack !== 1'b0) model.fail("csr_ack not low at the first csr_clk edge of a register-port reset");
-      repeat (3) @(posedge csr_clk);
-      #(1.3);
+      if (low_time > 0.0) begin
+        #(low_time - ($realtime - fell));
+      end else begin
+        repeat (3) @(posedge csr_clk);
+        #(1.3);
+      end
       csr_rst_n = 1'b1;
       csr_reset_released = $realtime;
     endtask
@@ -1301,28 +1310,51 @@
       page_entry             entry;
       int                    index;
       int                    ats_before;
+      int                    most_open;
       longint                stall_before;
       longint                raise_edge;
       longint                ack_edge;
       logic [CSR_DATA_W-1:0] value;
+      logic [CSR_DATA_W-1:0] threshold;
+      real                   cuts[$] = '{0.5, 3.0, 9.0, 16.0, 24.0, 33.0, 45.0};
+      bit                    acked;
       int                    cycles;
 
       warm(hot, hot_first, 16);
 
-      // 1. A write that hits a page cached read-only
+      // 1. A write that hits a page cached read-only is a miss, as a new
+      // request and again as the replay after its page request. The second
+      // completion refreshes the way, so later writes hit.
       key = key_of(20'h0B010, page_in(PAGE_READ_ONLY, 16'h10));
       first = send_page(7, 20'h0B010, key[PAGE_W-1:0], 0, RSP_OK);
       wait_answered(first, 2000, "(read of a read-only page)");
       second = send_page(5, 20'h0B010, key[PAGE_W-1:0], 1, RSP_OK);
       wait_answered(second, 4000, "(write to a page cached read-only)");
-      if (model.page_of(key).pri_count > 2 || model.page_of(key).ats_count > 4) begin
-        model.fail($sformatf("write to a read-only page took %0d page requests and %0d ATS requests",
-                             model.page_of(key).pri_count, model.page_of(key).ats_count));
+      if (model.page_of(key).ats_count != 3 || model.page_of(key).ats_write_count != 2 ||
+          model.page_of(key).pri_count != 1) begin
+        model.fail($sformatf("write to a read-only page took %0d ATS requests (%0d for write) and %0d page requests, expected 3, 2 and 1",
+                             model.page_of(key).ats_count, model.page_of(key).ats_write_count,
+                             model.page_of(key).pri_count));
+      end
+      third = send_page(6, 20'h0B010, key[PAGE_W-1:0], 1, RSP_OK);
+      wait_answered(third, 2000, "(write after the refresh)");
+      first = send_page(8, 20'h0B010, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_answered(first, 2000, "(read after the refresh)");
+      if (third.answered - third.accepted != RESPONSE_LATENCY || first.perm != 2'b11 ||
+          model.page_of(key).ats_count != 3) begin
+        model.fail($sformatf("after the refresh a write took %0d cycles and a read got perm %b, with %0d ATS requests",
+                             third.answered - third.accepted, first.perm, model.page_of(key).ats_count));
       end
       drain(4000, "after case 1");
 
-      // 2. Admission with the prefetch share and demand misses outstanding
+      // 2. Admission with the prefetch share and the demand share taken by
+      // held requests, then new-page misses back to back. A head parked
+      // before must still find a kept entry for its replay miss.
       set_prefetch(1, 1);
+      key = key_of(20'h0B022, page_in(PAGE_ON_DEMAND, 16'h100));
+      hub.hold_pri[key] = 1;
+      first = send_page(3, 20'h0B022, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_pri_request(key, 0);
       hub.hold_pasid[20'h0B020] = 1;
       hub.hold_pasid[20'h0B021] = 1;
       stream_count = 0;
@@ -1333,18 +1365,28 @@
       traffic_on = 1;
       step(200);
       for (int j = 0; j < 60; j++) sent.push_back(send_page(50 + j, 20'h0B021, page_in(PAGE_READ_WRITE, 16'h100 + j), 0, RSP_OK));
-      step(100);
-      stall_before = stall_total;
-      step(200);
-      $display("REVIEW case 2: %0d ATS requests open, %0d prefetches open, dma_req_ready low %0d of 200 cycles",
-               hub.ats_open.size(), model.prefetches_open, stall_total - stall_before);
+      for (int i = 0; i < 300; i++) begin
+        if (hub.ats_open.size() > most_open) most_open = hub.ats_open.size();
+        if (i == 100) stall_before = stall_total;
+        step();
+      end
+      $display("REVIEW case 2: %0d ATS requests open at most, %0d prefetches open, dma_req_ready low %0d of 200 cycles",
+               most_open, model.prefetches_open, stall_total - stall_before);
       if (stall_total - stall_before < 200) model.fail("dma_req_ready not held low with the tracker taken");
+      if (most_open > model.tracker_depth - KEPT_TRACKER) begin
+        model.fail($sformatf("%0d ATS requests of new requests and prefetches open, more than %0d entries outside the kept ones",
+                             most_open, model.tracker_depth - KEPT_TRACKER));
+      end
+      hub.release_pri(key, edge_count);
+      wait_answered(first, 1000, "(replay miss with the demand share taken)");
       hub.hold_pasid.delete();
       wait_all_answered(sent, 6000, "(demand miss behind a full tracker)");
       drain(6000, "after case 2");
       set_prefetch(1, 2);
 
-      // 3. A fault on a page whose request is held in a kept entry does not join it
+      // 3. Queue 0 holds H (page A) in kept entry 16, then N (page B,
+      // refused) and D, which faults on A. D must not join the kept entry,
+      // so A gets a second page request once D is the head.
       take_shared_pri_entries(20'h0B030, 16'h100, shared);
       key = key_of(20'h0B031, page_in(PAGE_ON_DEMAND, 16'h500));
       key_b = key_of(20'h0B031, page_in(PAGE_REFUSED, 16'h501));
@@ -1365,11 +1407,16 @@
       wait_answered(first, 4000, "(head on kept entry)");
       wait_answered(second, 4000, "(descriptor behind the head, page refused)");
       wait_answered(third, 4000, "(fault on the kept entry's page)");
+      if (model.page_of(key).pri_count != 2 || model.page_of(key).last_pri_request < first.answered) begin
+        model.fail($sformatf("page A had %0d page requests, the last at edge %0d; the fault behind its kept entry needs its own after edge %0d",
+                             model.page_of(key).pri_count, model.page_of(key).last_pri_request, first.answered));
+      end
       hub.hold_pri.delete();
       wait_all_answered(shared, 6000, "(faults on shared entries)");
       drain(6000, "after case 3");
 
-      // 4. Two heads whose replays miss on one page
+      // 4. Two heads whose replays miss on one page: one ATS request, both
+      // heads woken by its completion, each answered once
       key = key_of(20'h0B040, page_in(PAGE_ON_DEMAND, 16'h600));
       hub.hold_ats[key] = 1;
       first = send_page(0, 20'h0B040, key[PAGE_W-1:0], 0, RSP_OK);
@@ -1396,7 +1443,8 @@
       wait_answered(second, 3000, "(head of queue 1)");
       drain(4000, "after case 4");
 
-      // 5. An error status on the completion of a replay miss
+      // 5. An error status on the completion of a replay miss returns the
+      // head with RSP_ERROR and empties the queue
       key = key_of(20'h0B050, page_in(PAGE_ON_DEMAND, 16'h700));
       first = send_page(2, 20'h0B050, key[PAGE_W-1:0], 0, RSP_ERROR);
       wait_pri_request(key, 0);
@@ -1407,11 +1455,19 @@
       if (model.page_of(key).ats_count > 2) begin
         model.fail($sformatf("%0d ATS requests for a replay answered with an error", model.page_of(key).ats_count));
       end
+      third = send_page(10, hot, hot_first, 0, RSP_OK);
+      wait_answered(third, 2000, "(page cached again)");
       second = send_page(2, hot, hot_first, 0, RSP_OK);
       wait_answered(second, 2000, "(slot 2 after its head left with an error)");
+      if (second.answered - second.accepted != RESPONSE_LATENCY) begin
+        model.fail($sformatf("hit of slot 2 answered after %0d cycles, its queue should be empty",
+                             second.answered - second.accepted));
+      end
       drain(4000, "after case 5");
 
-      // 6. Register-port reset with a performed write still acknowledged
+      // 6. Register-port reset, of the minimum length, while a write is
+      // being performed: the write is done once or not at all, and no other
+      // register changes.
       use_hot_pages(hot, hot_first, 16);
       clear_mix();
       mix_weight[MIX_HIT] = 1;
@@ -1420,6 +1476,24 @@
       offer_pct = 90;
       traffic_limit = -1;
       traffic_on = 1;
+      csr_read(CSR_THRESHOLD, threshold);
+      foreach (cuts[c]) begin
+        logic [CSR_DATA_W-1:0] written = (threshold % 7) + 1;
+        csr_raise(1'b1, CSR_THRESHOLD, written);
+        #(cuts[c]);
+        acked = (csr_ack === 1'b1);
+        csr_port_reset(0.0, 3 * csr_period);
+        repeat (2) @(posedge csr_clk);
+        csr_read(CSR_THRESHOLD, value);
+        if (value != written && (acked || value != threshold)) begin
+          model.fail($sformatf("THRESHOLD %0d after a reset %.1f ns into a write of %0d (old value %0d, %s)",
+                               value, cuts[c], written, threshold, acked ? "acknowledged" : "not yet acknowledged"));
+        end
+        csr_expect(CSR_CONTROL, 32'h3, "after a register-port reset during a write");
+        threshold = value;
+      end
+
+      // A counter clear acknowledged, then the reset: performed exactly once
       step(100);
       csr_raise(1'b1, CSR_COUNTER_CLEAR, 0);
       raise_edge = edge_count;
@@ -1427,7 +1501,7 @@
       ack_edge = edge_count + 1;
       step(40);
       @(posedge core_clk);
-      csr_port_reset(core_period - 0.02);
+      csr_port_reset(core_period - 0.02, 3 * csr_period);
       step(300);
       drain(4000, "after case 6");
       csr_read(CSR_REQUESTS, value);
@@ -1435,4 +1509,5 @@
         model.fail($sformatf("REQUESTS %0d after a register-port reset under an acknowledged clear, expected %0d to %0d",
                              value, accepted_between(ack_edge, edge_count), accepted_between(raise_edge, edge_count)));
       end
+      csr_write_register(CSR_THRESHOLD, THRESHOLD_DEFAULT);
     endtask
