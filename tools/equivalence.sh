@@ -57,7 +57,8 @@ input_paths:
 verilog_design1_top: 'sneffels_odp'
 verilog_design2_top: 'sneffels_odp'
 liberty_files: [${quoted_libs%, }]
-golden_x: free
+mode: replace
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'csr_clk']
 control_rule: off
