@@ -11,9 +11,12 @@ package odp_reference_pkg;
   localparam int     RESPONSE_LATENCY = 5;
   localparam longint NEVER            = -64'sd1000000000;
 
+  localparam longint FOREVER          = 64'sd1000000000000;
+
   // Events of the same page up to this many edges before acceptance can still
   // decide an outcome, because a completion or a page response is queued
-  // inside the block before its waiters are closed.
+  // inside the block before its waiters are closed. A completion is also
+  // taken as still queued until the ports show a lookup that came after it.
   localparam longint OUTCOME_WINDOW   = 128;
 
   // An operation passes ORD four edges after acceptance. Park evidence older
@@ -98,6 +101,7 @@ package odp_reference_pkg;
     longint          invalidated         = NEVER;   // acceptance edge of the last invalidation done
     longint          inv_accepted        = NEVER;   // acceptance edge of the last invalidation taken
     longint          full_fill           = NEVER;
+    longint          settled_after       = NEVER;   // lookups entering IN from here see the last completion
     int              faults_unanswered;             // not-present completions since the last page request
     int              ats_count;
     int              ats_write_count;
@@ -333,7 +337,7 @@ package odp_reference_pkg;
 
       // Hit and malformed latency
       excused = (page.last_ats_request >= record.accepted) ||
-                (page.last_ats_completion >= record.accepted - OUTCOME_WINDOW) ||
+                completion_near(page, record.accepted) ||
                 order_excuse(record);
       if (!excused && (response.status == RSP_OK || record.malformed)) begin
         if (latency != RESPONSE_LATENCY + (inject == "latency")) begin
@@ -354,6 +358,13 @@ package odp_reference_pkg;
         entry.answered = now;
         slow[record.word.slot].push_back(entry);
         slow_responses++;
+      end
+
+      // The operation answered now entered IN five edges ago, after the
+      // page's last completion, so later lookups see that completion.
+      if (!record.malformed && now - RESPONSE_LATENCY > page.last_ats_completion &&
+          page.settled_after > now - RESPONSE_LATENCY) begin
+        page.settled_after = now - RESPONSE_LATENCY;
       end
 
       if (response.status == RSP_OK) expect_count.ok++;
@@ -383,7 +394,13 @@ package odp_reference_pkg;
     function bit missed(request_record record);
       page_state page = page_of(record.key);
       return record.open_at_accept || page.last_ats_request >= record.accepted ||
-             page.last_ats_completion >= record.accepted - OUTCOME_WINDOW;
+             completion_near(page, record.accepted);
+    endfunction
+
+    // A completion of the page arrived shortly before acceptance, or the
+    // ports have not yet shown that it acted
+    function bit completion_near(page_state page, longint accepted);
+      return page.last_ats_completion >= accepted - OUTCOME_WINDOW || accepted < page.settled_after;
     endfunction
 
     // An earlier request of the slot answered late, after this one passed
@@ -433,7 +450,7 @@ package odp_reference_pkg;
           end
         end
         RSP_ERROR: begin
-          if (page.last_error < record.accepted - OUTCOME_WINDOW) begin
+          if (page.last_error < record.accepted - OUTCOME_WINDOW && !(record.accepted < page.settled_after)) begin
             fail($sformatf("%s: RSP_ERROR without an error completion for its page", who));
           end
         end
@@ -599,6 +616,7 @@ package odp_reference_pkg;
       page_state page = page_of(key);
 
       page.last_ats_completion = now;
+      page.settled_after = FOREVER;
       foreach (page.open_ats[i]) begin
         if (page.open_ats[i].tag == tag) begin
           if (page.open_ats[i].prefetch) prefetches_open--;

@@ -326,7 +326,8 @@
       run_streams(20'h02002, 100, 4, 16, 4, page_in(PAGE_READ_WRITE, 48'h30_0000), 1, 10);
       answer_log_on = 0;
       foreach (answer_log[i]) begin
-        if (answer_log[i].word.va[11:0] == 0 && answer_log[i].hit) page_hits++;
+        if (answer_log[i].word.va[11:0] == 0 && answer_log[i].status == RSP_OK &&
+            answer_log[i].answered - answer_log[i].accepted == RESPONSE_LATENCY) page_hits++;
       end
       $display("PREFETCH %0d prefetch requests, %0d of 64 first requests to a page hit",
                model.expect_count.sure_prefetches - prefetches_before, page_hits);
