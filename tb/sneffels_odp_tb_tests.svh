@@ -206,8 +206,9 @@
       drain(4000, "after merges");
       model.refill_check = 0;
 
-      // A second miss of page P from three cycles before to six after P's completion
-      for (int d = -3; d <= 6; d++) begin
+      // A second miss of page P from three cycles before to ten after P's
+      // completion, which covers a miss one cycle ahead of the fill probe
+      for (int d = -3; d <= 10; d++) begin
         page_key_t     key = key_of(pasid, page_in(PAGE_READ_WRITE, 16'h200 + d + 3));
         request_record first;
         request_record second;
