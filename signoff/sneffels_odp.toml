@@ -39,3 +39,41 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# Crossings between csr_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["csr_req"]
+to     = ["u_csr.u_request_sync.stage_1"]
+reason = "register-port request, two flops into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.acknowledge"]
+reason = "acknowledge back to csr_clk, two flops whose second is csr_ack"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["csr_write", "csr_addr", "csr_wdata"]
+reason = "held by the four-phase handshake from before csr_req rises until csr_ack falls, and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_csr.read_data"]
+to     = ["csr_rdata"]
+reason = "read data is written before the acknowledge rises and held until the synchronized request falls, so it is stable while csr_ack is high; the receiver takes it on csr_ack, and the registers run of the testbench checks that it holds"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage_1", "u_core_reset.stage_2", "u_port_reset.stage_1", "u_port_reset.stage_2"]
+modes  = ["func"]
+reason = "core reset synchronizers: asynchronous assertion, removal retimed to core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["csr_rst_n"]
+to     = ["u_csr.u_csr_reset_sync.stage_1", "u_csr.u_csr_reset_sync.stage_2", "u_csr.u_port_reset_bridge.stage_1"]
+modes  = ["func"]
+reason = "register-port reset: a synchronizer in csr_clk and a bridge without asynchronous clear into core_clk"
