@@ -378,7 +378,6 @@ module odp_replay
   logic [QUEUES-1:0]     eligible;
   logic [2:0]            pick_queue;
   logic                  pick_valid;
-  logic [2:0]            last_pick;
   logic                  read_valid;
   logic [2:0]            read_queue;
   logic [5:0]            read_index;
@@ -390,28 +389,45 @@ module odp_replay
 
   assign fifo_room = (3'(fifo_used) + 3'(read_valid) + 3'(fetch_valid)) < 3'd2;
 
-  // A full queue has its tail on its head, so the pointers alone cannot
-  // tell whether anything is left to issue.
-  logic [5:0] issued_ahead [QUEUES];
+  logic [QUEUES-1:0] read_mask;
+  logic [QUEUES-1:0] fetch_mask;
 
+  // A full queue has its tail on its head, so issue == tail does not mean
+  // that all is issued. Far fewer than 64 replays are ever in flight, so a
+  // full queue always has work left.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      issued_ahead[q] = issue[q] - head[q];
-      eligible[q] = ({1'b0, issued_ahead[q]} < fill_count[q]) & ~wait_wake[q] & ~blocked[q] &
-                    ~(read_valid && (read_queue == 3'(q))) &
-                    ~(fetch_valid && (fetch_queue == 3'(q)));
+      eligible[q] = ((issue[q] != tail[q]) | fill_count[q][6]) & ~wait_wake[q] & ~blocked[q] &
+                    ~read_mask[q] & ~fetch_mask[q];
     end
   end
 
-  // Round robin, starting after the last queue read
+  // Round robin, starting after the last queue read: the lowest eligible
+  // queue above the last pick, else the lowest eligible queue. The grant is
+  // one-hot so that the issue pointer is picked by an AND-OR tree, and the
+  // queues above the last pick are kept as a mask.
+  logic [QUEUES-1:0] above_last;
+  logic [QUEUES-1:0] eligible_above;
+  logic [QUEUES-1:0] grant_candidates;
+  logic [QUEUES-1:0] grant;
+  logic [5:0]        pick_issue;
+
+  assign eligible_above   = eligible & above_last;
+  assign grant_candidates = (eligible_above != '0) ? eligible_above : eligible;
+  assign pick_valid       = (eligible != '0);
+
   always_comb begin
-    pick_valid = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      grant[q] = grant_candidates[q] & ~(|(grant_candidates & QUEUES'((1 << q) - 1)));
+    end
+  end
+
+  always_comb begin
     pick_queue = '0;
-    for (int step = QUEUES; step >= 1; step--) begin
-      if (eligible[3'(last_pick + 3'(step))]) begin
-        pick_valid = 1'b1;
-        pick_queue = 3'(last_pick + 3'(step));
-      end
+    pick_issue = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      pick_queue = pick_queue | ({3{grant[q]}} & 3'(q));
+      pick_issue = pick_issue | ({6{grant[q]}} & issue[q]);
     end
   end
 
@@ -423,23 +439,27 @@ module odp_replay
     pair_read[pick_queue[2:1]] = start_read;
   end
 
-  assign read_address = {pick_queue[0], issue[pick_queue]};
+  assign read_address = {pick_queue[0], pick_issue};
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
-      last_pick  <= '0;
+      read_mask  <= '0;
+      fetch_mask <= '0;
+      above_last <= ~QUEUES'(1);
     end else begin
       read_valid <= start_read;
+      read_mask  <= start_read ? grant : '0;
+      fetch_mask <= read_mask;
       if (start_read) begin
-        last_pick <= pick_queue;
+        above_last <= ~(grant | (grant - 1'b1));
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     read_queue <= pick_queue;
-    read_index <= issue[pick_queue];
+    read_index <= pick_issue;
   end
 
   // --------------------------------------------------------------------------
