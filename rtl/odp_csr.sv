@@ -101,8 +101,12 @@ module odp_csr
     end
   end
 
-  // Access strobes
-  assign access       = request_delayed & ~acknowledge & core_ready & port_reset_n;
+  // Access strobes. An access waits out a cycle in which a counter's upper
+  // half has a carry pending, so a read never sees a half-updated count.
+  logic carry_pending;
+
+  assign access       = request_delayed & ~acknowledge & core_ready & port_reset_n &
+                        ~carry_pending;
   assign read_access  = access & ~csr_write;
   assign write_access = access & csr_write;
 
@@ -125,11 +129,12 @@ module odp_csr
   logic gate_enable;
   logic gated_clk;
 
-  // Open in either reset, for an access and for counted events
+  // Open in either reset, for an access, for counted events and carries
   assign gate_enable = ~core_reset_n
                      | ~port_reset_n
                      | (request_delayed & ~acknowledge)
-                     | (count_enable & (|events));
+                     | (count_enable & (|events))
+                     | carry_pending;
 
   odp_clock_gate u_clock_gate (
     .clk       (core_clk),
@@ -172,20 +177,45 @@ module odp_csr
   // Event counters
   // --------------------------------------------------------------------------
 
-  logic [CSR_DATA_W-1:0] counter [COUNTERS];
+  // Each counter is two 16-bit halves. The carry out of the lower half is
+  // registered and added to the upper half one cycle later, which keeps the
+  // carry chain to 16 bits. A clear beats an event in the same cycle.
+  localparam int HALF_W = CSR_DATA_W / 2;
 
-  // A clear beats an event in the same cycle
+  logic [HALF_W-1:0]     counter_low   [COUNTERS];
+  logic [HALF_W-1:0]     counter_high  [COUNTERS];
+  logic [COUNTERS-1:0]   counter_carry;
+  logic [CSR_DATA_W-1:0] counter       [COUNTERS];
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic count;
+
+    assign count = count_enable & events[index];
+
     always_ff @(posedge gated_clk) begin
       if (!core_reset_n) begin
-        counter[index] <= '0;
+        counter_low[index]   <= '0;
+        counter_high[index]  <= '0;
+        counter_carry[index] <= 1'b0;
       end else if (counter_clear) begin
-        counter[index] <= '0;
-      end else if (count_enable && events[index]) begin
-        counter[index] <= counter[index] + 1'b1;
+        counter_low[index]   <= '0;
+        counter_high[index]  <= '0;
+        counter_carry[index] <= 1'b0;
+      end else begin
+        if (count) begin
+          counter_low[index] <= counter_low[index] + 1'b1;
+        end
+        if (counter_carry[index]) begin
+          counter_high[index] <= counter_high[index] + 1'b1;
+        end
+        counter_carry[index] <= count & (&counter_low[index]);
       end
     end
+
+    assign counter[index] = {counter_high[index], counter_low[index]};
   end
+
+  assign carry_pending = |counter_carry;
 
   // --------------------------------------------------------------------------
   // Read data
