@@ -220,8 +220,20 @@ module odp_stream
     end
   end
 
+  // Whether ORD will hold a trained update of the SEL operation's slot is
+  // known a cycle early, which keeps the slot compare off the subtract.
+  logic              sel_follows;
   logic [PAGE_W-1:0] sel_last;
-  assign sel_last = (ord_train && (ord_slot == sel_slot)) ? ord_page : sel_state.last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sel_follows <= 1'b0;
+    end else begin
+      sel_follows <= sel_train & (sel_slot == cmp_slot);
+    end
+  end
+
+  assign sel_last = sel_follows ? ord_page : sel_state.last;
 
   always_ff @(posedge clk) begin
     cmp_state <= (state_write && (ord_slot == rd_slot))  ? new_state : rd_state;
@@ -258,36 +270,73 @@ module odp_stream
     offer_stride <= new_state.stride;
   end
 
-  // Pages outside the address space wrap past either end and are not offered
-  logic [PAGE_W:0]    step_one;
-  logic [PAGE_W:0]    step_two;
-  logic [PAGE_W:0]    sum_one;
-  logic [PAGE_W:0]    sum_two;
+  // A step of one or two strides fits in nine bits, so only the low nine
+  // bits of the page are added. The upper bits step by one at most, which
+  // an incrementer and a decrementer give beside the add, and a page that
+  // would pass either end of the address space is not offered.
+  localparam int LOW_W  = 9;
+  localparam int HIGH_W = PAGE_W - LOW_W;
+
+  logic               step_down;
+  logic [LOW_W-1:0]   step_one;
+  logic [LOW_W-1:0]   step_two;
+  logic [LOW_W:0]     low_one;
+  logic [LOW_W:0]     low_two;
+  logic [HIGH_W-1:0]  high_page;
+  logic [HIGH_W-1:0]  high_up;
+  logic [HIGH_W-1:0]  high_down;
+  logic               high_ones;
+  logic               high_zero;
+  logic [HIGH_W-1:0]  high_one;
+  logic [HIGH_W-1:0]  high_two;
+  logic               outside_one;
+  logic               outside_two;
+
+  assign step_down = offer_stride[7];
+  assign step_one  = {offer_stride[7], offer_stride};
+  assign step_two  = {offer_stride, 1'b0};
+  assign low_one   = {1'b0, offer_page[LOW_W-1:0]} + {1'b0, step_one};
+  assign low_two   = {1'b0, offer_page[LOW_W-1:0]} + {1'b0, step_two};
+  assign high_page = offer_page[PAGE_W-1:LOW_W];
+  assign high_up   = high_page + 1'b1;
+  assign high_down = high_page - 1'b1;
+  assign high_ones = &high_page;
+  assign high_zero = ~(|high_page);
+
+  always_comb begin
+    if (step_down) begin
+      high_one    = low_one[LOW_W] ? high_page : high_down;
+      high_two    = low_two[LOW_W] ? high_page : high_down;
+      outside_one = ~low_one[LOW_W] & high_zero;
+      outside_two = ~low_two[LOW_W] & high_zero;
+    end else begin
+      high_one    = low_one[LOW_W] ? high_up : high_page;
+      high_two    = low_two[LOW_W] ? high_up : high_page;
+      outside_one = low_one[LOW_W] & high_ones;
+      outside_two = low_two[LOW_W] & high_ones;
+    end
+  end
+
   logic               push_one;
   logic               push_two;
   logic [PASID_W-1:0] push_pasid;
   logic [PAGE_W-1:0]  page_one;
   logic [PAGE_W-1:0]  page_two;
 
-  assign step_one = {{(PAGE_W - 7){offer_stride[7]}}, offer_stride};
-  assign step_two = {step_one[PAGE_W-1:0], 1'b0};
-  assign sum_one  = {1'b0, offer_page} + step_one;
-  assign sum_two  = {1'b0, offer_page} + step_two;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       push_one <= 1'b0;
       push_two <= 1'b0;
     end else begin
-      push_one <= offer_valid & offer_from & ~sum_one[PAGE_W];
-      push_two <= offer_valid & ~sum_two[PAGE_W];
+      push_one <= offer_valid & offer_from & ~outside_one;
+      push_two <= offer_valid & ~outside_two;
     end
   end
 
   always_ff @(posedge clk) begin
     push_pasid <= offer_pasid;
-    page_one   <= sum_one[PAGE_W-1:0];
-    page_two   <= sum_two[PAGE_W-1:0];
+    page_one   <= {high_one, low_one[LOW_W-1:0]};
+    page_two   <= {high_two, low_two[LOW_W-1:0]};
   end
 
   // --------------------------------------------------------------------------
