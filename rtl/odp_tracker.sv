@@ -451,10 +451,20 @@ module odp_tracker
   assign queue_head_entry = done_queue[done_read];
 
   // The next probe loads at the edge that ends its predecessor's IN cycle,
-  // so a probe can be planned every third cycle.
+  // so a probe can be planned every third cycle. The IN owner bit is copied
+  // here, since the intake's own copy fans out across the block and this
+  // one selects the shared entry read port.
   logic probe_taken;
-  assign probe_taken = in_owner[KIND_PROBE];
-  assign read_probe  = queue_any & (~probe_valid | probe_taken);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      probe_taken <= 1'b0;
+    end else begin
+      probe_taken <= next_owner[KIND_PROBE];
+    end
+  end
+
+  assign read_probe = queue_any & (~probe_valid | probe_taken);
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
