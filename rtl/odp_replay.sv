@@ -284,6 +284,15 @@ module odp_replay
     end
   end
 
+  // The lowest idle entry, also one-hot for the page writes
+  logic [PRI_SHARED-1:0] lowest_idle;
+
+  always_comb begin
+    for (int i = 0; i < PRI_SHARED; i++) begin
+      lowest_idle[i] = shared_idle[i] & ~(|(shared_idle & PRI_SHARED'((1 << i) - 1)));
+    end
+  end
+
   always_comb begin
     alloc_any   = |shared_idle;
     alloc_entry = '0;
@@ -876,11 +885,13 @@ module odp_replay
     end
     // A faulted park writes the lowest idle entry whether or not it takes
     // it; the head's own write, which may pick the same entry, comes last.
-    // With no idle entry the pick is entry 0, which is in use.
-    if (park_fault && alloc_any) begin
-      pri_pasid[5'(alloc_entry)] <= park_pasid;
-      pri_page[5'(alloc_entry)]  <= park_page;
-      pri_write[5'(alloc_entry)] <= park_write;
+    // With no idle entry nothing is written.
+    for (int i = 0; i < PRI_SHARED; i++) begin
+      if (park_fault && lowest_idle[i]) begin
+        pri_pasid[i] <= park_pasid;
+        pri_page[i]  <= park_page;
+        pri_write[i] <= park_write;
+      end
     end
     if (table_pending) begin
       if (table_shared) begin
