@@ -257,8 +257,10 @@ module odp_order
       event_fault     <= 1'b0;
       credit_release  <= 1'b0;
     end else begin
+      // The data loads for every operation that can answer, which keeps the
+      // late return decision off the enables of its 84 flops.
       dma_rsp_valid   <= returned;
-      if (returned) begin
+      if (sel_request || sel_replay || sel_waiter) begin
         dma_rsp_data <= response_data;
       end
       park_valid      <= parked;
