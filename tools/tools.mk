@@ -7,13 +7,14 @@ LAYOUT_TOOL      ?= laypnr
 EQUIVALENCE_TOOL ?= eqcheck
 SIMULATION_TOOL  ?= poppy
 THREADS          ?= 8
+LAYOUT_HOOKS     ?= tools/layout_hooks.tcl
 
 # $(call synthesize,OUT_DIR,TRACKER_DEPTH,FILE_LIST,SDC,LOG)
 synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 \
              || { tail -30 $(5); exit 1; }
 
 # $(call layout,SCRIPT,LOG)
-layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
          || { tail -40 $(2); exit 1; }
 
 # $(call prove_equal,WORK_DIR,NETLIST,TRACKER_DEPTH,FILE_LIST,STAGES_DIR,LOG)
