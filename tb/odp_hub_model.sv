@@ -111,6 +111,7 @@ package odp_hub_pkg;
     bit  in_order        = 0;
     bit  hold_all_ats    = 0;
     bit  hold_all_pri    = 0;
+    bit  hold_prefetches = 0;       // hold ATS requests that no request waits on
 
     // State
     page_entry     page_table[page_key_t];
@@ -215,6 +216,7 @@ package odp_hub_pkg;
       job.due = now + pick(ats_delay_min, ats_delay_max);
       ats_open.push_back(job);
       void'(entry_of(key));
+      if (hold_prefetches && model.page_of(key).waiting.size() == 0) hold_ats[key] = 1;
       ats_taken++;
     endfunction
 

@@ -856,21 +856,29 @@
       wait_all_answered(shared, 8000, "(faults on shared entries)");
       drain(8000, "after the tracker was full");
 
-      // Prefetch share: streams whose requests the hub holds
+      // Prefetch share: the hub holds every prefetch, and each of 16 streams
+      // stops on the page where it becomes confident, so none of its
+      // requests turns a prefetch into a demand entry
       set_prefetch(1, 1);
-      hub.hold_pasid[20'h07003] = 1;
+      hub.hold_prefetches = 1;
       stream_count = 0;
-      for (int s = 0; s < 10; s++) add_stream(300 + s, 20'h07003, {page_in(PAGE_READ_WRITE, 48'h50_0000 + s * 48'h1000), 12'h000}, 2048, 16);
+      for (int s = 0; s < 16; s++) add_stream(300 + s, 20'h07003, {page_in(PAGE_READ_WRITE, 48'h50_0000 + s * 48'h1000), 12'h000}, 2048, 5);
       clear_mix();
       mix_weight[MIX_STREAM] = 1;
-      traffic_limit = 160;
+      offer_pct = 25;
+      traffic_limit = 80;
       traffic_on = 1;
-      for (int i = 0; i < 400; i++) begin
+      for (int i = 0; i < 600; i++) begin
         if (model.prefetches_open > most_open) most_open = model.prefetches_open;
         step();
       end
       $display("RESOURCES %0d prefetch requests open at most, share is %0d", most_open, model.tracker_depth / 2);
-      hub.hold_pasid.delete();
+      if (most_open < model.tracker_depth / 2) begin
+        model.fail($sformatf("held prefetches reached %0d, not the share of %0d", most_open, model.tracker_depth / 2));
+      end
+      hub.hold_prefetches = 0;
+      hub.hold_ats.delete();
+      offer_pct = 100;
       drain(8000, "after the prefetch share");
       set_prefetch(1, 2);
 
@@ -1164,8 +1172,9 @@
           model.fail($sformatf("REQUESTS %0d after a clear cut by the register-port reset %.2f ns after csr_req: not kept (%0d to %0d) nor done before the reset (%0d to %0d)",
                                value, delays[d], kept_low, kept_high, done_low, done_high));
         end else begin
-          $display("CSR_RESET %.2f ns after csr_req: the cut clear was %s (REQUESTS %0d)", delays[d],
-                   (value >= kept_low && value <= kept_high) ? "not performed" : "performed before the reset", value);
+          string outcome = "performed before the reset";
+          if (value >= kept_low && value <= kept_high) outcome = "not performed";
+          $display("CSR_RESET %.2f ns after csr_req: the cut clear was %s (REQUESTS %0d)", delays[d], outcome, value);
         end
       end
 
