@@ -6,6 +6,7 @@
 #   make -f tb/bench.mk build         build the bench
 #   make -f tb/bench.mk run TEST=order SEED=3 [INJECT=latency]
 #   make -f tb/bench.mk all           every run, as the sign-off bench check does
+#   make -f tb/bench.mk bad           each injected fault must fail its run
 
 BENCH_DIR   ?= build/tb
 OBJ_DIR     := $(BENCH_DIR)/verilator
@@ -29,7 +30,7 @@ VERILATOR_FLAGS := --binary --timing --x-initial unique --x-assign unique -Wno-f
                    -Wno-style --top-module sneffels_odp_tb -Itb -j $(JOBS) --Mdir $(OBJ_DIR) \
                    -o sneffels_odp_tb
 
-.PHONY: build run all files clean
+.PHONY: build run all bad files clean
 
 build: $(BENCH_BIN)
 
@@ -52,6 +53,19 @@ all: $(BENCH_BIN)
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$test.log | tail -1); \
 	  printf '%-16s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$last"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+# Each injection breaks one expected value in the bench, and its run must fail
+BAD_RUNS    := latency:workload counter:registers translation:miss_merge
+
+bad: $(BENCH_BIN)
+	mkdir -p $(BENCH_DIR)/logs
+	@status=0; for pair in $(BAD_RUNS); do \
+	  inject=$${pair%%:*}; test=$${pair##*:}; \
+	  $(BENCH_BIN) +test=$$test +seed=$(SEED) +inject=$$inject +period_ns=1 > $(BENCH_DIR)/logs/$$test.$$inject.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$test.$$inject.log | tail -1); \
+	  case "$$last" in "BENCH FAIL"*) verdict="failed, as it must" ;; *) verdict="NOT CAUGHT"; status=1 ;; esac; \
+	  printf '%-12s %-12s %s\n' $$inject $$test "$$verdict"; \
 	done; exit $$status
 
 files:
