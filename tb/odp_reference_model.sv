@@ -340,10 +340,12 @@ package odp_reference_pkg;
                 completion_near(page, record.accepted) ||
                 order_excuse(record);
       if (!excused && (response.status == RSP_OK || record.malformed)) begin
-        if (latency != RESPONSE_LATENCY + (inject == "latency")) begin
+        longint expected_latency = RESPONSE_LATENCY + (inject == "latency");
+        string  kind = "hit";
+        if (record.malformed) kind = "malformed request";
+        if (latency != expected_latency) begin
           fail($sformatf("%s of slot %0d tag %04h answered %0d cycles after acceptance, not %0d",
-                         record.malformed ? "malformed request" : "hit", record.word.slot,
-                         response.tag, latency, RESPONSE_LATENCY));
+                         kind, record.word.slot, response.tag, latency, expected_latency));
         end
         if (response.status == RSP_OK) begin
           record.hit = 1;
