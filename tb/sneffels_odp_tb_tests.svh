@@ -610,6 +610,41 @@
         end
       end
 
+      // A prefetch whose page is invalidated while its request is
+      // outstanding goes stale. Its completion, which still carries the old
+      // translation, neither fills nor answers, so the next request of the
+      // page sends a new ATS request.
+      begin
+        logic [PAGE_W-1:0] base = page_in(PAGE_READ_WRITE, 48'h60_0000);
+        page_key_t         stale_key = key_of(20'h05003, base + 3);
+        page_entry         entry;
+        request_record     after;
+        set_prefetch(1, 1);
+        hub.hold_prefetches = 1;
+        for (int p = 0; p < 3; p++) begin
+          void'(send(70, 20'h05003, {base + p, 12'h000}, 64, 0, RSP_OK));
+          step(10);
+        end
+        wait_ats_request(stale_key, 0, 500, "(prefetch two pages ahead)");
+        hub.hold_prefetches = 0;
+        hub.invalidate(0, stale_key, 0);
+        wait_inv_idle();
+        hub.release_ats(stale_key, edge_count);
+        wait_ats_completion(stale_key, 0);
+        entry = hub.entry_of(stale_key);
+        entry.version++;
+        step(20);
+        after = send(71, 20'h05003, {base + 3, 12'h040}, 64, 0, RSP_OK);
+        wait_answered(after, 2000, "(request after a stale prefetch)");
+        if (model.page_of(stale_key).ats_count != 2) begin
+          model.fail($sformatf("%0d ATS requests for a page whose prefetch went stale, expected 2",
+                               model.page_of(stale_key).ats_count));
+        end
+        hub.hold_ats.delete();
+        set_prefetch(0, 2);
+        drain(4000, "after a stale prefetch");
+      end
+
       // Global invalidation with six pages remapped and traffic on all
       warm(hot, hot_first, 24);
       use_hot_pages(hot, hot_first, 24);
