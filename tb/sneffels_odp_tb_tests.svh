@@ -159,6 +159,71 @@
     endtask
 
     // --------------------------------------------------------------------------
+    // Replacement bits of one set, as the specification defines them
+    // --------------------------------------------------------------------------
+
+    function automatic int plru_victim(bit [6:0] bits);
+      bit half = bits[0];
+      bit pair = bits[1 + half];
+      bit way = bits[3 + {half, pair}];
+      return {half, pair, way};
+    endfunction
+
+    function automatic bit [6:0] plru_access(bit [6:0] bits, int way);
+      bit [2:0] w = way[2:0];
+      bits[0] = ~w[2];
+      bits[1 + w[2]] = ~w[1];
+      bits[3 + w[2:1]] = ~w[0];
+      return bits;
+    endfunction
+
+    // Eight pages fill an empty set in ways 0 to 7, a random run of hits
+    // moves the replacement bits, and a ninth page must evict exactly the
+    // way they point to.
+    task automatic check_replacement(logic [PASID_W-1:0] pasid, logic [7:0] set, int hits);
+      logic [PAGE_W-1:0] page[9];
+      bit [6:0]          bits;
+      int                order[$];
+      int                victim;
+      request_record     record;
+      request_record     burst[$];
+
+      for (int i = 0; i < 9; i++) page[i] = page_in(PAGE_READ_WRITE, {32'h0007_0000 + i, set});
+      for (int i = 0; i < 8; i++) begin
+        record = send_page(80 + i, pasid, page[i], 0, RSP_OK);
+        wait_answered(record, 2000, "(filling a set)");
+        bits = plru_access(bits, i);
+      end
+      step(10);
+      for (int i = 0; i < hits; i++) begin
+        int way = $urandom_range(7);
+        burst.push_back(send_page(80 + (i % 8), pasid, page[way], i % 2, RSP_OK));
+        bits = plru_access(bits, way);
+      end
+      victim = plru_victim(bits);
+      burst.push_back(send_page(88, pasid, page[8], 0, RSP_OK));
+      wait_all_answered(burst, 2000, "(hits before the ninth page)");
+      step(10);
+
+      // The survivors hit, then the victim misses
+      for (int i = 0; i < 8; i++) if (i != victim) order.push_back(i);
+      order.shuffle();
+      order.push_back(victim);
+      foreach (order[n]) begin
+        int ats_before = model.page_of(key_of(pasid, page[order[n]])).ats_count;
+        record = send_page(90, pasid, page[order[n]], 0, RSP_OK);
+        wait_answered(record, 2000, "(after the ninth page)");
+        if ((model.page_of(key_of(pasid, page[order[n]])).ats_count != ats_before) != (order[n] == victim)) begin
+          string seen = "evicted";
+          if (order[n] == victim) seen = "still cached";
+          model.fail($sformatf("set %02h: way %0d %s after the ninth page, the replacement bits %07b point to way %0d",
+                               set, order[n], seen, bits, victim));
+        end
+      end
+      drain(4000, "after a replacement check");
+    endtask
+
+    // --------------------------------------------------------------------------
     // miss_merge: merges, a miss beside its page's fill, back-to-back fills
     // --------------------------------------------------------------------------
 
@@ -262,6 +327,9 @@
       hub.in_order = 0;
       drain(4000, "after back-to-back fills");
       model.refill_check = 0;
+
+      // Replacement order in four empty sets
+      for (int t = 0; t < 4; t++) check_replacement(pasid, 8'hA0 + t, 4 + 6 * t);
 
       // Random misses and merges on a pool of 64 pages
       for (int p = 0; p < 64; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
