@@ -369,6 +369,41 @@
       offer_pct = 100;
     endtask
 
+    // One stream of a fixed page stride at threshold 2 becomes confident on
+    // its fourth page, offers the next two pages there and one page further
+    // at every later page. Each page from the first to two strides past the
+    // last is fetched exactly once, and no other page of the PASID.
+    function automatic logic [PAGE_W-1:0] page_at(logic [PAGE_W-1:0] base, int step, int stride);
+      longint offset = longint'(step) * longint'(stride);
+      return base + offset[PAGE_W-1:0];
+    endfunction
+
+    task automatic check_offers(int slot, logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] base,
+                                int stride, int pages, int per_page);
+      int            fetched = 0;
+      request_record sent[$];
+      for (int k = 0; k < pages; k++) begin
+        for (int r = 0; r < per_page; r++) begin
+          sent.push_back(send(slot, pasid, {page_at(base, k, stride), 12'(r * 4096 / per_page)}, 64, 0, RSP_OK));
+          step(12);
+        end
+      end
+      wait_all_answered(sent, 4000, "(stream of fixed stride)");
+      drain(4000, "after a stream of fixed stride");
+      foreach (model.pages[key]) begin
+        if (key[PASID_W+PAGE_W-1:PAGE_W] == pasid) fetched += model.pages[key].ats_count;
+      end
+      for (int k = 0; k <= pages + 1; k++) begin
+        int count = model.page_of(key_of(pasid, page_at(base, k, stride))).ats_count;
+        if (count != 1) begin
+          model.fail($sformatf("stride %0d: page %0d of the stream fetched %0d times, expected once", stride, k, count));
+        end
+      end
+      if (fetched != pages + 2) begin
+        model.fail($sformatf("stride %0d: %0d ATS requests for the stream's PASID, expected %0d", stride, fetched, pages + 2));
+      end
+    endtask
+
     task automatic test_prefetch();
       longint            prefetches_before;
       int                page_hits;
@@ -403,12 +438,21 @@
       if (model.expect_count.sure_prefetches == prefetches_before) model.fail("confident streams sent no prefetch");
       if (page_hits == 0) model.fail("no stream request that entered a new page hit a prefetched page");
 
+      // Exact offers of streams with strides 1, -2 and 3
+      hub.ats_delay_min = 4;
+      hub.ats_delay_max = 8;
+      check_offers(112, 20'h02010, page_in(PAGE_READ_WRITE, 48'h50_0000), 1, 10, 4);
+      check_offers(113, 20'h02011, page_in(PAGE_READ_WRITE, 48'h51_0100), -2, 8, 2);
+      check_offers(114, 20'h02012, page_in(PAGE_READ_WRITE, 48'h52_0000), 3, 6, 1);
+
       // A rising stream at the top of the address space stops at its end
       watch_on = 1;
       watch_pasid = 20'h02003;
       watch_low = 52'hF_FFFF_FFFF_FFF0;
       watch_high = 52'hF_FFFF_FFFF_FFFF;
+      prefetches_before = model.expect_count.sure_prefetches;
       run_streams(20'h02003, 110, 1, 16, 4, 52'hF_FFFF_FFFF_FFF0);
+      if (model.expect_count.sure_prefetches == prefetches_before) model.fail("the stream at the top sent no prefetch");
 
       // A falling stream at the bottom stops at page 0
       watch_pasid = 20'h02004;
@@ -418,7 +462,9 @@
       add_stream(111, 20'h02004, {52'hF, 12'hC00}, -1024, 64);
       clear_mix();
       mix_weight[MIX_STREAM] = 1;
+      prefetches_before = model.expect_count.sure_prefetches;
       run_traffic(64, 20000, "(falling stream)");
+      if (model.expect_count.sure_prefetches == prefetches_before) model.fail("the stream at the bottom sent no prefetch");
       watch_on = 0;
 
       // A demand miss attached to a prefetch whose completion faults
