@@ -126,6 +126,7 @@
       // The window opens and closes on hits alone, so every fill and waiter
       // return counted in it also took its pipeline slots in it.
       settle_on_hits("before the window");
+      $display("FIGURE window_start_ns %0d", longint'($realtime));
       start_edge = edge_count;
       accepted_start = accepted_total;
       fills_start = model.fills;
@@ -134,6 +135,7 @@
       workload_mix();
       step(window);
       settle_on_hits("after the window");
+      $display("FIGURE window_end_ns %0d", longint'($realtime));
       cycles = edge_count - start_edge;
       accepted = accepted_total - accepted_start;
       fills = model.fills - fills_start;
