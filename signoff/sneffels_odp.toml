@@ -77,3 +77,9 @@ from   = ["csr_rst_n"]
 to     = ["u_csr.u_csr_reset_sync.stage_1", "u_csr.u_csr_reset_sync.stage_2", "u_csr.u_port_reset_bridge.stage_1"]
 modes  = ["func"]
 reason = "register-port reset: a synchronizer in csr_clk and a bridge without asynchronous clear into core_clk"
+
+# Activity for power: the workload run's measured window
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
