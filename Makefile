@@ -3,7 +3,7 @@
 # ============================================================================
 
 SHELL := /bin/bash
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := gds
 
 -include model/model.mk
 -include tb/bench.mk
@@ -15,15 +15,21 @@ TRACKER_DEPTH ?= 24
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC      := constraints/func.sdc
 SDC_FILES     := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-COMMON_FLOW   := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+COMMON_FLOW   := flow/libraries.tcl flow/checks.tcl
 export FLOW_DIR
 
-.PHONY: help synth trial-synthesis floorplan pins pdn global-place place pictures \
-        ci-flow check-floorplan check-floorplan-bad equivalence signoff-early FORCE
+.PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
+        route finish views pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
+        equivalence signoff-early signoff-flow b0-whatif FORCE
+
+# The bench's make file has its own 'all', so the layout's goal is named gds.
+gds: finish
 
 help:
-	@echo "stages:  synth floorplan pins pdn global-place place pictures"
-	@echo "checks:  ci-flow check-floorplan check-floorplan-bad equivalence signoff-early"
+	@echo "stages:  synth floorplan pins pdn global-place place cts global-route route finish (default)"
+	@echo "outputs: views pictures layout-picture"
+	@echo "checks:  ci-flow check-floorplan check-floorplan-bad check-flow-bad equivalence signoff-early"
+	@echo "         signoff-flow b0-whatif"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
 # ----------------------------------------------------------------------------
@@ -37,6 +43,12 @@ define hash_inputs
 	@{ echo "$(2)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
+
+# A stage takes the settings of its own section of flow/settings.tcl and of
+# the sections above it, so a change reruns the flow from the stage it
+# belongs to. $(call settings_hash,SECTION)
+settings_hash = $(shell awk -v last='$(1)' 'previous ~ /^\# -+$$/ && /^\# [^-]/ { if (done) exit; title = substr($$0, 3) } \
+                { previous = $$0 } /^set / { print } title == last { done = 1 }' flow/settings.tcl | sha256sum | cut -c1-16)
 
 # ----------------------------------------------------------------------------
 # 1. Synthesis
@@ -63,7 +75,7 @@ trial-synthesis:
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/floorplan.hash: FORCE
-	$(call hash_inputs,flow/floorplan.tcl flow/floorplan.py flow/settings.py flow/scan_swap.tcl $(COMMON_FLOW) $(SDC_FILES))
+	$(call hash_inputs,flow/floorplan.tcl flow/floorplan.py flow/settings.py flow/scan_swap.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Floorplan))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.hash
 	python3 flow/floorplan.py $< flow/settings.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/outline.rpt
@@ -76,7 +88,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/pins.hash: FORCE
-	$(call hash_inputs,flow/pins.tcl flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv $(COMMON_FLOW))
+	$(call hash_inputs,flow/pins.tcl flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv $(COMMON_FLOW),settings=$(call settings_hash,Pins))
 
 $(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/pins.hash
 	python3 flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv flow/settings.tcl $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/pin_order.tcl
@@ -89,7 +101,7 @@ pins: $(FLOW_DIR)/3_pins.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/pdn.hash: FORCE
-	$(call hash_inputs,flow/pdn.tcl $(COMMON_FLOW))
+	$(call hash_inputs,flow/pdn.tcl $(COMMON_FLOW),settings=$(call settings_hash,Power grid))
 
 $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_pins.odb $(FLOW_DIR)/pdn.hash
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/4_pdn.log)
@@ -101,7 +113,7 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/global.hash: FORCE
-	$(call hash_inputs,flow/global_place.tcl flow/scan_stitch.tcl $(COMMON_FLOW) $(SDC_FILES))
+	$(call hash_inputs,flow/global_place.tcl flow/scan_stitch.tcl flow/sram_clock.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Placement))
 
 $(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/global.hash
 	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/5_1_global.log)
@@ -109,7 +121,7 @@ $(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/global.hash
 global-place: $(FLOW_DIR)/5_1_global.odb
 
 $(FLOW_DIR)/place.hash: FORCE
-	$(call hash_inputs,flow/place.tcl flow/sram_clock.tcl $(COMMON_FLOW) $(SDC_FILES))
+	$(call hash_inputs,flow/place.tcl flow/sram_clock.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Placement))
 
 $(FLOW_DIR)/5_2_place.odb: $(FLOW_DIR)/5_1_global.odb $(FLOW_DIR)/place.hash
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/5_2_place.log)
@@ -117,14 +129,83 @@ $(FLOW_DIR)/5_2_place.odb: $(FLOW_DIR)/5_1_global.odb $(FLOW_DIR)/place.hash
 place: $(FLOW_DIR)/5_2_place.odb
 
 # ----------------------------------------------------------------------------
+# 6. Clock tree, global route, detailed route and finish
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/cts.hash: FORCE
+	$(call hash_inputs,flow/cts.tcl flow/sram_clock.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Timing repair))
+
+$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_2_place.odb $(FLOW_DIR)/cts.hash
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/6_1_cts.log)
+
+cts: $(FLOW_DIR)/6_1_cts.odb
+
+$(FLOW_DIR)/grt.hash: FORCE
+	$(call hash_inputs,flow/global_route.tcl flow/sram_clock.tcl flow/reports.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Routing))
+
+$(FLOW_DIR)/6_2_grt.odb: $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/grt.hash
+	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/6_2_grt.log)
+
+global-route: $(FLOW_DIR)/6_2_grt.odb
+
+$(FLOW_DIR)/route.hash: FORCE
+	$(call hash_inputs,flow/route.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Routing))
+
+$(FLOW_DIR)/6_3_route.odb: $(FLOW_DIR)/6_2_grt.odb $(FLOW_DIR)/route.hash
+	$(call layout,flow/route.tcl,$(FLOW_DIR)/6_3_route.log)
+
+route: $(FLOW_DIR)/6_3_route.odb
+
+$(FLOW_DIR)/finish.hash: FORCE
+	$(call hash_inputs,flow/finish.tcl flow/sram_clock.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Finish))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_route.odb $(FLOW_DIR)/finish.hash
+	$(call layout,flow/finish.tcl,$(FLOW_DIR)/6_final.log)
+
+# Cells and the placed, routed top merged into one GDS. The fake SRAMs have
+# no layout in the kit and stay empty cells, as in the platform's own flow.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/{fakeram_256x128,fakeregfile_128x64,fakeregfile_64x64}.lef \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds \
+	  --allow-empty '^fake(ram|regfile)_' --out $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/6_final_gds.log
+
+finish: $(FLOW_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty view is written in a session of its own.
+VIEWS := $(FLOW_DIR)/views
+views: $(FLOW_DIR)/6_final.gds
+	for corner in ss ff; do \
+	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$$corner.log); \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(VIEWS)/sneffels_odp.gds
+	cp $(FLOW_DIR)/6_final.v $(VIEWS)/sneffels_odp.v
+	cp $(FLOW_DIR)/6_final.spef $(VIEWS)/sneffels_odp.spef
+	cp $(FLOW_DIR)/6_final.sdc $(VIEWS)/sneffels_odp.sdc
+	ls -l $(VIEWS)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
-pictures: $(FLOW_DIR)/5_2_place.odb
-	for stage in 2_floorplan 4_pdn 5_2_place; do \
+pictures: $(FLOW_DIR)/6_final.odb
+	for stage in 2_floorplan 4_pdn 5_2_place 6_final; do \
 	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$$stage.def PICTURE_PNG=$(FLOW_DIR)/$$stage.png \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/$$stage.picture.log 2>&1 || exit 1; \
 	done
+
+# The small picture of the final layout that the documents show
+layout-picture: $(FLOW_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.5 \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail $(FLOW_DIR)/layout_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -144,15 +225,30 @@ check-floorplan-bad: $(FLOW_DIR)/5_1_global.odb
 	grep -q "^FAIL  every port on the edge of its prefix.*dma_req_valid on south, wants north" $(FLOW_DIR)/bad_pin.log
 	@echo "check_floorplan.py fails on the moved pin, as it must"
 
+# Each stage check must stop a spoiled layout: a constraint that matches
+# nothing, an unconstrained endpoint, a macro off its grid and a loose supply
+# pin.
+check-flow-bad: $(FLOW_DIR)/4_pdn.odb
+	$(call layout,flow/checks_bad.tcl,$(FLOW_DIR)/checks_bad.log)
+	@grep "^FAILED\|^MISSED\|^every" $(FLOW_DIR)/checks_bad.log
+
 equivalence: $(FLOW_DIR)/5_1_global.odb
 	$(call prove_equal,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_1_global.v,$(TRACKER_DEPTH),$(FLOW_DIR)/rtl_files.txt,$(FLOW_DIR)/synth_stages,$(FLOW_DIR)/equivalence.log)
 
 signoff-early: $(FLOW_DIR)/5_1_global.odb
 	signoff run signoff/sneffels_odp.toml --early $(FLOW_DIR)/5_1_global.def --out build/signoff-early
 
+# Timing and electrical checks of the routed layout, between layout runs
+signoff-flow: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/sneffels_odp.toml --only slack,electrical --out build/signoff-flow
+
+# The routed A0 layout timed at the B0 hold uncertainty and slew limit
+b0-whatif: $(FLOW_DIR)/6_final.odb flow/b0_whatif.tcl
+	$(call layout,flow/b0_whatif.tcl,$(FLOW_DIR)/b0_whatif.log)
+
 # Continuous integration: the flow through global placement and its checks
 ci-flow:
 	$(MAKE) --no-print-directory global-place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-flow-bad
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory signoff-early

@@ -9,7 +9,11 @@
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's hand-off timing views leave the drivers to the parent level,
+# which sets its own (the flow sets timing_view for them).
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -133,6 +133,19 @@ foreach name $placed_macros {
     [expr {[$box xMax] + [ord::microns_to_dbu $macro_halo_x]}] [expr {[$box yMax] + [ord::microns_to_dbu $macro_halo_y]}]
 }
 
+# The register files' M4 obstruction stops 0.1 um short of their pin edge. On
+# the west-facing ones the router drops vias onto the pins and pads them into
+# that gap, which breaks M4 spacing to the obstruction. A V4 blockage over the
+# gap makes it reach those pins on M4 from outside instead.
+set cut_layer [[[ord::get_db] getTech] findLayer V4]
+foreach name $placed_macros {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" || [$inst getOrient] ne "R0"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $cut_layer [$box xMin] [$box yMin] \
+    [expr {[$box xMin] + [ord::microns_to_dbu $regfile_pin_gap]}] [$box yMax]
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------

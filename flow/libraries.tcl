@@ -18,18 +18,28 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views
 # ----------------------------------------------------------------------------
 
-foreach vt {LVT SLVT} {
-  foreach name [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                     AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
-                     SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
+# Stages up to placement time the slow corner alone. The clock tree and later
+# stages set timing_corners to {ss ff} before sourcing this file.
+if {![info exists timing_corners]} { set timing_corners ss }
+if {[llength $timing_corners] > 1} { define_corners {*}$timing_corners }
+
+foreach corner $timing_corners {
+  set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  set process [string toupper $corner]
+  foreach vt {LVT SLVT} {
+    foreach name [list INVBUF_${vt}_${process}_nldm_220122.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                       AO_${vt}_${process}_nldm_211120.lib.gz OA_${vt}_${process}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${process}_nldm_220123.lib] {
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_$name
+    }
   }
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+  # The macros have one typical view, read into every corner.
+  foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty {*}$scene $lib_dir/$macro.lib
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -16,4 +16,6 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only; the grid covers them otherwise.
-save_image -resolution 0.25 -display_option {Layers/* false} $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution -display_option {Layers/* false} $::env(PICTURE_PNG)

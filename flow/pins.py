@@ -157,7 +157,7 @@ def main():
 
     layers = settings["pin_layers"]
     pitch = float(settings["pin_pitch"])
-    width = float(settings["pin_width"])
+    widths = dict(zip(layers, (float(width) for width in settings["pin_widths"])))
     depth = float(settings["pin_depth"])
     tracks = {"M5": (0.012, 0.048), "M7": (0.016, 0.064)}
 
@@ -172,7 +172,7 @@ def main():
             offset, track_pitch = tracks[layer]
             x = snap(start + index * pitch, offset, track_pitch)
             lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                         f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{width} {depth}}}")
+                         f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{widths[layer]} {depth}}}")
             index += 1
 
     count = sum(len(group) for group in north) + GROUP_GAP * (len(north) - 1)

@@ -6,6 +6,7 @@ set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $flow_dir/5_1_global.odb
 read_constraints constraints/func.sdc
@@ -30,7 +31,7 @@ buffer_ports -inputs -outputs
 
 # scan_en stays constant in functional timing, so its buffer tree is asked
 # for by name.
-repair_design -case_ports
+repair_design_all_ports
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -9,63 +9,97 @@
 # Kit
 # ----------------------------------------------------------------------------
 
-set platform_dir     $::env(FLOW_HOME)/platforms/asap7
-set site             asap7sc7p5t
-set tap_cell         TAPCELL_ASAP7_75t_R
-set tie_low_cell     TIELOx1_ASAP7_75t_L
-set scan_cell_prefix SDFH
+set platform_dir       $::env(FLOW_HOME)/platforms/asap7
+set site               asap7sc7p5t
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tie_low_cell       TIELOx1_ASAP7_75t_L
+set scan_cell_prefix   SDFH
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization      0.48
-set aspect_ratio     2.0
-set core_margin      4.32
-set macro_grid_x     0.432
-set macro_grid_y     2.16
-set macro_halo_x     1.08
-set macro_halo_y     0.54
-set way_channel      12.0
-set stream_channel   16.0
-set replay_channel   30.24
-set tap_distance     25
+set utilization        0.48
+set aspect_ratio       2.0
+set core_margin        4.32
+set macro_grid_x       0.432
+set macro_grid_y       2.16
+set macro_halo_x       1.08
+set macro_halo_y       0.54
+set way_channel        12.0
+set stream_channel     16.0
+set replay_channel     30.24
+set tap_distance       25
+set regfile_pin_gap    0.1
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-set pin_layers       {M5 M7}
-set pin_pitch        0.384
-set pin_width        0.048
-set pin_depth        0.384
+set pin_layers         {M5 M7}
+set pin_pitch          0.384
+# Each layer's own wire width, the only narrow width its width table allows
+set pin_widths         {0.024 0.032}
+set pin_depth          0.384
 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
-set strap_m5_pitch   10.8
-set strap_m5_width   0.12
-set mesh_m8_pitch    21.6
-set mesh_m8_width    1.6
-set mesh_m9_pitch    43.2
-set mesh_m9_width    1.6
+set strap_m5_pitch     10.8
+set strap_m5_width     0.12
+set mesh_m8_pitch      21.6
+set mesh_m8_width      1.6
+set mesh_m9_pitch      43.2
+set mesh_m9_width      1.6
 
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set signal_layers    M2-M7
-set clock_layers     M2-M7
-set power_layers     {M8 M9}
+set signal_layers      M2-M7
+set clock_layers       M2-M7
+set power_layers       {M8 M9}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-set scan_chains      16
-set core_chains      15
-set place_density    0.60
-set sram_clock_lead  70
-set setup_margin     10
-set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICGx*DC*}
+set scan_chains        16
+set core_chains        15
+set place_density      0.60
+set setup_margin       10
+set sram_clock_lead    90
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICGx*DC*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_skew         30
+set sram_clock_least   40
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set hold_margin        15
+set slew_margin        0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments  {M2-M7 0.25}
+set route_iterations   100
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Fillers of every threshold flavor, since each row takes its neighbours'
+# implant. Decap cells carry metal that can break spacing to the wires.
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
