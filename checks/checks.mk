@@ -9,7 +9,7 @@ CHECK_FLOW  ?= build/flow
 KIT_DIR     := $(FLOW_HOME)/platforms/asap7
 KIT_LEF     := $(KIT_DIR)/lef
 KIT_MODELS  := $(KIT_DIR)/verilog/stdcell
-CHECKS      := scan xreset vt hold-buffers utilization
+CHECKS      := scan xreset vt hold-buffers utilization pin-order sram-clock
 
 # The first of the named layout files that exists, else the first name
 latest = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))) $(CHECK_FLOW)/$(firstword $(1)))
@@ -75,25 +75,37 @@ check-scan-bad:
 # Four-state outputs after each reset
 # ----------------------------------------------------------------------------
 
-XRESET_DIR     ?= $(CHECKS_DIR)/xreset
-XRESET_SEEDS   ?= 1 2 3
-XRESET_DEFINES ?=
-XRESET_MODELS  := macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv \
-                  tb/cells/ICGx1_ASAP7_75t_L.sv
+XRESET_DIR      ?= $(CHECKS_DIR)/xreset
+XRESET_SEEDS    ?= 1 2 3
+XRESET_DEFINES  ?=
+XRESET_NETLISTS ?= $(CHECK_FLOW)/synth.v $(SCAN_NETLIST)
+MACRO_MODELS    := macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
+CELL_MODELS     := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
 
+# The RTL, then each netlist with the kit's RVT models renamed to its cells
 check-xreset:
 	@mkdir -p $(XRESET_DIR)
-	@printf '%s\n' $(RTL_FILES) $(XRESET_MODELS) checks/xreset_tb.sv > $(XRESET_DIR)/rtl.f
-	@for seed in $(XRESET_SEEDS); do \
-	  $(call four_state_run,$(XRESET_DIR)/rtl.f,xreset_tb,$$seed,$(XRESET_DEFINES),$(XRESET_DIR)/rtl_$$seed.log); \
-	  $(call verdict,xreset,$(XRESET_DIR)/rtl_$$seed.log); \
-	  [ $$ok = 1 ] || { echo "$$line, RTL seed $$seed, see $(XRESET_DIR)/rtl_$$seed.log"; exit 1; }; \
-	done; echo "$$line, RTL seeds $(XRESET_SEEDS)"
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv checks/xreset_tb.sv > $(XRESET_DIR)/rtl.f
+	@for netlist in $(XRESET_NETLISTS); do \
+	  [ -f $$netlist ] || { echo "FAIL xreset - missing $$netlist"; exit 1; }; \
+	  design=$(XRESET_DIR)/$$(basename $$netlist .v); \
+	  sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $$netlist > $$design.v; \
+	  printf '%s\n' rtl/sneffels_odp_pkg.sv $$design.v $(CELL_MODELS) $(MACRO_MODELS) checks/xreset_tb.sv > $$design.f; \
+	done
+	@for list in $(XRESET_DIR)/rtl.f $(foreach netlist,$(XRESET_NETLISTS),$(XRESET_DIR)/$(notdir $(netlist:.v=.f))); do \
+	  extra="$(XRESET_DEFINES)"; [ $$list = $(XRESET_DIR)/rtl.f ] || extra="$$extra $(FOUR_STATE_NETLIST)"; \
+	  for seed in $(XRESET_SEEDS); do \
+	    log=$${list%.f}_$$seed.log; \
+	    $(call four_state_run,$$list,xreset_tb,$$seed,$$extra,$$log); \
+	    $(call verdict,xreset,$$log); \
+	    [ $$ok = 1 ] || { echo "$$line, $$(basename $${list%.f}) seed $$seed, see $$log"; exit 1; }; \
+	  done; \
+	done; echo "$$line, RTL $(notdir $(XRESET_NETLISTS)), seeds $(XRESET_SEEDS)"
 
 # Without the core reset at power-up, the core's outputs start unknown.
 check-xreset-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call expect_failure,xreset,XRESET_DIR=$(CHECKS_DIR)/xreset-bad XRESET_SEEDS=1 \
+	@$(call expect_failure,xreset,XRESET_DIR=$(CHECKS_DIR)/xreset-bad XRESET_SEEDS=1 XRESET_NETLISTS= \
 	  XRESET_DEFINES=+define+XRESET_NO_CORE_RESET,unknown control output)
 
 # ----------------------------------------------------------------------------
@@ -130,3 +142,35 @@ check-utilization-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@awk '$$1 == "ROW" && $$5 > 90000 { next } { print }' $(FLOORPLAN_DEF) > $(CHECKS_DIR)/utilization-bad.def
 	@$(call expect_failure,utilization,FLOORPLAN_DEF=$(CHECKS_DIR)/utilization-bad.def,utilization not 48)
+
+# ----------------------------------------------------------------------------
+# Pin order and SRAM clock lead
+# ----------------------------------------------------------------------------
+
+check-pin-order:
+	@python3 checks/pin_order.py $(LAYOUT_DEF)
+
+# Two neighbouring pins of the ATS request tag trade places
+check-pin-order-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@perl -pe 's/^(\s*- )ats_req_tag\[(0|1)\] /$$1 . "ats_req_tag[" . (1 - $$2) . "] "/e' \
+	  $(LAYOUT_DEF) > $(CHECKS_DIR)/pin-order-bad.def
+	@$(call expect_failure,pin-order,LAYOUT_DEF=$(CHECKS_DIR)/pin-order-bad.def,holds ats_req_tag)
+
+CLOCK_DEF     ?= $(call latest,6_final.def 6_3_route.def 6_1_cts.def)
+SRAM_LEAD_DIR ?= $(CHECKS_DIR)/sram-clock
+
+check-sram-clock:
+	@mkdir -p $(SRAM_LEAD_DIR)
+	@LEAD_DEF=$(CLOCK_DEF) LEAD_LEAST_PS=40 openroad -no_init -no_splash -exit -threads 4 \
+	  checks/sram_clock_lead.tcl > $(SRAM_LEAD_DIR)/run.log 2>&1; \
+	  $(call verdict,sram-clock,$(SRAM_LEAD_DIR)/run.log); echo "$$line"; [ $$ok = 1 ]
+
+# Every SRAM clock pin moved onto the first leaf net of the flops' tree
+check-sram-clock-bad:
+	@mkdir -p $(CHECKS_DIR)/sram-clock-bad
+	@perl -0777 -pe 'my @pins; s/ \( (\S+u_macro [rw]?clk) \)(?= \+ USE CLOCK)/push @pins, $$1; ""/ge; \
+	  s/(- clknet_leaf\S+ [^;]*?\( \S+ CLK \))/$$1 . join("", map { " ( $$_ )" } @pins)/e' \
+	  $(CLOCK_DEF) > $(CHECKS_DIR)/sram-clock-bad/layout.def
+	@$(call expect_failure,sram-clock,CLOCK_DEF=$(CHECKS_DIR)/sram-clock-bad/layout.def \
+	  SRAM_LEAD_DIR=$(CHECKS_DIR)/sram-clock-bad,under 40 ps)
