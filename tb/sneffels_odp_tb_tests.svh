@@ -892,6 +892,11 @@
       hub.inject_pri_response({4'd0, 5'd3});
       step(4);
 
+      // A stray completion and a stray page response at one edge count once
+      hub.inject_completion(7, key_of(20'hABCDE, 52'h124));
+      hub.inject_pri_response({4'd2, 5'd26});
+      step(4);
+
       // A stale generation, then a second response to one page request
       key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h50));
       hub.hold_pri[key] = 1;
