@@ -399,7 +399,7 @@ package odp_hub_pkg;
         end else begin
           if (!entry.present) entry.version++;
           entry.present = 1;
-          if (!entry.grant_read_only) entry.writable = 1;
+          if (!entry.grant_read_only && (entry.kind != PAGE_READ_ONLY || job.write)) entry.writable = 1;
           entry.grants++;
           if (entry.kind == PAGE_TAKEN_BACK && entry.grants == 1) begin
             take_back_job back = new();
