@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_cells.sv : kit scan flop function with a clock-to-output delay
+// scan_cells.sv : scan flop and clock gate models for the shift test
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -19,8 +19,8 @@ module scan_shift_flop (
 
 endmodule
 
-// Latch open while CLK is low, as in the kit cell
-module ICGx1_ASAP7_75t_R (
+// Every ICG size, latch open while CLK is low as in the kit cells
+module scan_clock_gate (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,

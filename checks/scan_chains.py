@@ -158,8 +158,8 @@ def main():
 
     # Logic outside the shift cone is left out, so an undriven D pin is all
     # that a flop without scan_en on its SE pin can take. The kit models only
-    # its RVT cells, which have the pins of the others, and scan flops take
-    # their delayed model.
+    # its RVT cells, which have the pins of the others. Scan flops and clock
+    # gates take the models of scan_cells.sv.
     outputs = output_pins(options.models)
     unknown = sorted({rvt(master) for master, _ in instances.values()} - set(outputs))
     if unknown:
@@ -172,7 +172,9 @@ def main():
             lines.append(statement + ";" if statement and statement != "endmodule" else statement)
         elif name in kept:
             master = rvt(instances[name][0])
-            lines.append(re.sub(r"^SDFHx\d_ASAP7_75t_R", "scan_shift_flop", master) + statement[len(instances[name][0]):] + ";")
+            master = re.sub(r"^SDFHx\d_ASAP7_75t_R$", "scan_shift_flop", master)
+            master = re.sub(r"^ICGx\w+_ASAP7_75t_R$", "scan_clock_gate", master)
+            lines.append(master + statement[len(instances[name][0]):] + ";")
     Path(options.cone).write_text("\n".join(lines) + "\n")
     print(f"{len(kept)} of {len(instances)} cells in the shift cone")
     lengths = [len(chains[index][0]) for index in range(CHAINS)]
