@@ -120,9 +120,15 @@ module xreset_tb;
   wire [7:0] core_controls = {dma_req_ready, dma_rsp_valid, ats_req_valid, ats_cpl_ready,
                               ats_inv_ready, ats_inv_done, pri_req_valid, pri_rsp_ready};
 
+  string core_names [8] = '{"dma_req_ready", "dma_rsp_valid", "ats_req_valid", "ats_cpl_ready",
+                             "ats_inv_ready", "ats_inv_done", "pri_req_valid", "pri_rsp_ready"};
+
   bit checking;
   int unknown_cycles;
   int checked_cycles;
+  bit [7:0] core_unknown;
+  bit [SCAN_CHAINS-1:0] scan_unknown;
+  bit ack_unknown;
 
   // Outputs are sampled half a cycle after the edge that loads them.
   always @(negedge core_clk) begin
@@ -130,6 +136,10 @@ module xreset_tb;
       checked_cycles++;
       if ($isunknown({core_controls, scan_out})) begin
         unknown_cycles++;
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          core_unknown[bit_index] |= $isunknown(core_controls[bit_index]);
+        for (int bit_index = 0; bit_index < SCAN_CHAINS; bit_index++)
+          scan_unknown[bit_index] |= $isunknown(scan_out[bit_index]);
         if (unknown_cycles <= 5)
           $display("%t unknown output: ready/valid %b scan_out %b", $time, core_controls, scan_out);
       end
@@ -139,10 +149,21 @@ module xreset_tb;
   always @(negedge csr_clk) begin
     if (checking && $isunknown(csr_ack)) begin
       unknown_cycles++;
+      ack_unknown = 1'b1;
       if (unknown_cycles <= 5)
         $display("%t unknown output: csr_ack %b", $time, csr_ack);
     end
   end
+
+  function automatic string unknown_names();
+    string names = "";
+    for (int bit_index = 7; bit_index >= 0; bit_index--)
+      if (core_unknown[bit_index]) names = {names, " ", core_names[7 - bit_index]};
+    if (ack_unknown) names = {names, " csr_ack"};
+    for (int bit_index = 0; bit_index < SCAN_CHAINS; bit_index++)
+      if (scan_unknown[bit_index]) names = {names, $sformatf(" scan_out[%0d]", bit_index)};
+    return names;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Random legal traffic
@@ -315,7 +336,8 @@ module xreset_tb;
       failures++;
     end
     if (unknown_cycles > 0) begin
-      $display("FAIL xreset %0d of %0d cycles with an unknown control output", unknown_cycles, checked_cycles);
+      $display("FAIL xreset %0d of %0d cycles with an unknown control output:%s", unknown_cycles, checked_cycles,
+               unknown_names());
       $error("unknown control output");
     end else if (failures > 0) begin
       $display("FAIL xreset %0d of %0d cycles checked, traffic missing", unknown_cycles, checked_cycles);
