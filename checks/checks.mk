@@ -16,14 +16,18 @@ latest = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))) $(CHECK_FLOW)/
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECKS)) $(addsuffix -bad,$(addprefix check-,$(CHECKS)))
 
-checks:
-	@status=0; for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory check-$$check || status=1; \
-	done; exit $$status
-
-checks-bad:
-	@status=0; for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory check-$$check-bad || status=1; \
+# One line for each check; a check that ends without its own line fails.
+checks checks-bad:
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	for check in $(addsuffix $(if $(filter checks-bad,$@),-bad),$(CHECKS)); do \
+	  log=$(CHECKS_DIR)/$$check.out; \
+	  if $(MAKE) --no-print-directory check-$$check > $$log 2>&1; then code=0; else code=1; fi; \
+	  line=$$(grep -m1 -E "^(PASS|FAIL) $$check " $$log); \
+	  case "$$code:$$line" in \
+	    "0:PASS "*) echo "$$line" ;; \
+	    *":FAIL "*) echo "$$line"; status=1 ;; \
+	    *) echo "FAIL $$check - exit status $$code without a verdict, see $$log"; status=1 ;; \
+	  esac; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
