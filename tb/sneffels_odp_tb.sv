@@ -204,9 +204,10 @@ module sneffels_odp_tb;
     finish_run();
   endtask
 
+  // About four times the longest run, so that a hung run ends in seconds
   initial begin : watchdog
     longint limit_ns;
-    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = 2_000_000;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = 150_000;
     #(limit_ns * 1.0);
     fatal($sformatf("watchdog expired after %0d ns", limit_ns));
   end
