@@ -89,6 +89,21 @@ module odp_csr
     end
   end
 
+  // The access fields are taken into core_clk registers in the cycle the
+  // synchronized request is first seen, when the handshake already holds
+  // them stable, so that every decode below starts from a core_clk register.
+  logic                  access_write;
+  logic [CSR_ADDR_W-1:0] access_addr;
+  logic [CSR_DATA_W-1:0] access_wdata;
+
+  always_ff @(posedge core_clk) begin
+    if (request_synced && !request_delayed) begin
+      access_write <= csr_write;
+      access_addr  <= csr_addr;
+      access_wdata <= csr_wdata;
+    end
+  end
+
   // A request waits while the core is in reset or initializing. The
   // qualifier is registered because core_reset_n asserts asynchronously, and
   // the acknowledge and read-data flops must agree on whether an access took
@@ -107,8 +122,8 @@ module odp_csr
 
   assign access       = request_delayed & ~acknowledge & core_ready & port_reset_n &
                         ~carry_pending;
-  assign read_access  = access & ~csr_write;
-  assign write_access = access & csr_write;
+  assign read_access  = access & ~access_write;
+  assign write_access = access & access_write;
 
   // Acknowledge register
   always_ff @(posedge core_clk) begin
@@ -152,9 +167,9 @@ module odp_csr
   logic threshold_write;
   logic counter_clear;
 
-  assign control_write   = write_access & (csr_addr == CSR_CONTROL);
-  assign threshold_write = write_access & (csr_addr == CSR_THRESHOLD);
-  assign counter_clear   = write_access & (csr_addr == CSR_COUNTER_CLEAR);
+  assign control_write   = write_access & (access_addr == CSR_CONTROL);
+  assign threshold_write = write_access & (access_addr == CSR_THRESHOLD);
+  assign counter_clear   = write_access & (access_addr == CSR_COUNTER_CLEAR);
 
   // CONTROL and THRESHOLD
   always_ff @(posedge gated_clk) begin
@@ -164,11 +179,11 @@ module odp_csr
       threshold       <= THRESHOLD_W'(THRESHOLD_DEFAULT);
     end else begin
       if (control_write) begin
-        prefetch_enable <= csr_wdata[CONTROL_PREFETCH_ENABLE];
-        count_enable    <= csr_wdata[CONTROL_COUNT_ENABLE];
+        prefetch_enable <= access_wdata[CONTROL_PREFETCH_ENABLE];
+        count_enable    <= access_wdata[CONTROL_COUNT_ENABLE];
       end
       if (threshold_write) begin
-        threshold <= csr_wdata[THRESHOLD_W-1:0];
+        threshold <= access_wdata[THRESHOLD_W-1:0];
       end
     end
   end
@@ -179,40 +194,34 @@ module odp_csr
 
   // Each counter is two 16-bit halves. The carry out of the lower half is
   // registered and added to the upper half one cycle later, which keeps the
-  // carry chain to 16 bits. A clear beats an event in the same cycle.
+  // carry chain to 16 bits. A clear beats an event in the same cycle. The
+  // halves are packed arrays written in one process, so that no tool reads
+  // them as a memory with one write port per counter.
   localparam int HALF_W = CSR_DATA_W / 2;
 
-  logic [HALF_W-1:0]     counter_low   [COUNTERS];
-  logic [HALF_W-1:0]     counter_high  [COUNTERS];
-  logic [COUNTERS-1:0]   counter_carry;
-  logic [CSR_DATA_W-1:0] counter       [COUNTERS];
+  logic [COUNTERS-1:0]              count;
+  logic [COUNTERS-1:0][HALF_W-1:0]  counter_low;
+  logic [COUNTERS-1:0][HALF_W-1:0]  counter_high;
+  logic [COUNTERS-1:0]              counter_carry;
 
-  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic count;
+  assign count = {COUNTERS{count_enable}} & events;
 
-    assign count = count_enable & events[index];
-
-    always_ff @(posedge gated_clk) begin
-      if (!core_reset_n) begin
-        counter_low[index]   <= '0;
-        counter_high[index]  <= '0;
-        counter_carry[index] <= 1'b0;
-      end else if (counter_clear) begin
-        counter_low[index]   <= '0;
-        counter_high[index]  <= '0;
-        counter_carry[index] <= 1'b0;
-      end else begin
-        if (count) begin
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n || counter_clear) begin
+      counter_low   <= '0;
+      counter_high  <= '0;
+      counter_carry <= '0;
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (count[index]) begin
           counter_low[index] <= counter_low[index] + 1'b1;
         end
         if (counter_carry[index]) begin
           counter_high[index] <= counter_high[index] + 1'b1;
         end
-        counter_carry[index] <= count & (&counter_low[index]);
+        counter_carry[index] <= count[index] & (&counter_low[index]);
       end
     end
-
-    assign counter[index] = {counter_high[index], counter_low[index]};
   end
 
   assign carry_pending = |counter_carry;
@@ -223,39 +232,48 @@ module odp_csr
 
   logic [CSR_DATA_W-1:0] read_value;
   logic [CSR_DATA_W-1:0] read_data;
+  logic [CSR_DATA_W-1:0] setting_value;
+  logic [CSR_DATA_W-1:0] counter_value;
+  logic [3:0]            counter_index;
+  logic                  counter_read;
 
-  // Read multiplexer
+  // Counters sit at consecutive words from CSR_REQUESTS
+  assign counter_index = access_addr[5:2];
+  assign counter_read  = (access_addr[CSR_ADDR_W-1:6] == CSR_REQUESTS[CSR_ADDR_W-1:6]) &
+                         (access_addr[1:0] == 2'b00) & (counter_index < 4'(COUNTERS));
+
   always_comb begin
-    read_value = '0;
-    case (csr_addr)
+    counter_value = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (counter_index == 4'(index)) begin
+        counter_value = {counter_high[index], counter_low[index]};
+      end
+    end
+  end
+
+  // Settings and state
+  always_comb begin
+    setting_value = '0;
+    case (access_addr)
       CSR_ID: begin
-        read_value = {ID_CODE, 8'(TRACKER_DEPTH), 8'h00};
+        setting_value = {ID_CODE, 8'(TRACKER_DEPTH), 8'h00};
       end
       CSR_CONTROL: begin
-        read_value[CONTROL_PREFETCH_ENABLE] = prefetch_enable;
-        read_value[CONTROL_COUNT_ENABLE]    = count_enable;
+        setting_value[CONTROL_PREFETCH_ENABLE] = prefetch_enable;
+        setting_value[CONTROL_COUNT_ENABLE]    = count_enable;
       end
       CSR_THRESHOLD: begin
-        read_value[THRESHOLD_W-1:0] = threshold;
+        setting_value[THRESHOLD_W-1:0] = threshold;
       end
       CSR_STATUS: begin
-        read_value[STATUS_INIT_DONE]  = init_done;
-        read_value[STATUS_QUEUE_FULL] = queue_full;
+        setting_value[STATUS_INIT_DONE]  = init_done;
+        setting_value[STATUS_QUEUE_FULL] = queue_full;
       end
-      CSR_REQUESTS:        read_value = counter[EVENT_REQUEST];
-      CSR_HITS:            read_value = counter[EVENT_HIT];
-      CSR_MISSES:          read_value = counter[EVENT_MISS];
-      CSR_PREFETCHES:      read_value = counter[EVENT_PREFETCH];
-      CSR_FAULTS:          read_value = counter[EVENT_FAULT];
-      CSR_PAGE_REQUESTS:   read_value = counter[EVENT_PAGE_REQUEST];
-      CSR_REPLAYS:         read_value = counter[EVENT_REPLAY];
-      CSR_ERRORS:          read_value = counter[EVENT_ERROR];
-      CSR_PROTOCOL_ERRORS: read_value = counter[EVENT_PROTOCOL_ERROR];
-      CSR_INVALIDATIONS:   read_value = counter[EVENT_INVALIDATION];
-      CSR_STALL_CYCLES:    read_value = counter[EVENT_STALL];
       default: ;
     endcase
   end
+
+  assign read_value = counter_read ? counter_value : setting_value;
 
   // Reset by the register port only, so that a core reset keeps the data of
   // a raised acknowledge. A write loads zero.
