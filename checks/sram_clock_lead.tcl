@@ -46,6 +46,9 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name csr_clk -period 10000 [get_ports csr_clk]
 set_propagated_clock [all_clocks]
 
+# Arrivals are read as properties, which need a timed graph.
+report_worst_slack -min
+
 # ----------------------------------------------------------------------------
 # Lead of each SRAM over the flops that drive its inputs
 # ----------------------------------------------------------------------------
@@ -74,8 +77,12 @@ foreach macro [get_cells -filter "ref_name =~ fake*" *] {
     exit 1
   }
 
+  # Each driving flop must launch at least the lead after the SRAM's edge, so
+  # the earliest of them counts. The mean is shown beside it.
   set lead [expr {[tcl::mathfunc::min {*}$flop_arrivals] - $sram_arrival}]
-  puts [format "%-40s lead %6.1f ps over %4d flops" [get_full_name $macro] $lead [llength $flop_arrivals]]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$flop_arrivals]] / [llength $flop_arrivals]}]
+  puts [format "%-40s lead %6.1f ps over the earliest of %4d driving flops, %6.1f ps over their mean" \
+          [get_full_name $macro] $lead [llength $flop_arrivals] [expr {$mean - $sram_arrival}]]
   if {$worst eq "" || $lead < [lindex $worst 0]} { set worst [list $lead [get_full_name $macro]] }
   incr count
 }
