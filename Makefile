@@ -204,7 +204,7 @@ pictures: $(FLOW_DIR)/6_final.odb
 
 # The small picture of the final layout that the documents show
 layout-picture: $(FLOW_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.75 \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail $(FLOW_DIR)/layout_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -15,7 +15,12 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only; the grid covers them otherwise.
+# The rails and the M8 and M9 mesh are left out, since they cover the cells
+# and wires.
 set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
-save_image -resolution $resolution -display_option {Layers/* false} $::env(PICTURE_PNG)
+set hidden {}
+foreach layer {M1 M2 M8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution $resolution {*}$hidden $::env(PICTURE_PNG)
