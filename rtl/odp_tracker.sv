@@ -593,21 +593,17 @@ module odp_tracker
   logic                 request_taken;
   logic [ATS_TAG_W-1:0] taken_tag;
 
+  // An entry is marked unsent only as it opens, so the mark alone is read
   always_comb begin
     send_entry = '0;
     for (int e = DEPTH - 1; e >= 0; e--) begin
-      if ((entry_state[e] == STATE_OPEN) && entry_unsent[e]) begin
+      if (entry_unsent[e]) begin
         send_entry = ENTRY_W'(e);
       end
     end
   end
 
-  always_comb begin
-    send_any = 1'b0;
-    for (int e = 0; e < DEPTH; e++) begin
-      send_any = send_any | ((entry_state[e] == STATE_OPEN) & entry_unsent[e]);
-    end
-  end
+  assign send_any = |entry_unsent;
 
   assign read_send = send_any & ~request_valid & ~read_probe & ~read_walk;
 
@@ -1023,5 +1019,16 @@ module odp_tracker
 
   demand_record : assert property (@(posedge gated_clk) disable iff (!reset_n)
     !(record_take && !record_free[record_pick]));
+
+  logic [DEPTH-1:0] open_entries;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      open_entries[e] = (entry_state[e] == STATE_OPEN);
+    end
+  end
+
+  unsent_open : assert property (@(posedge gated_clk) disable iff (!reset_n)
+    (entry_unsent & ~open_entries) == '0);
 
 endmodule
