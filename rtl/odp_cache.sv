@@ -147,11 +147,12 @@ module odp_cache
           end
         end
       end
-      created_last <= create;
+      // The created index is read only in the cycle after a create
+      created_last  <= create;
+      created_index <= forward_next;
       if (create) begin
         forward_valid[forward_next] <= 1'b1;
         forward_age[forward_next]   <= 2'd0;
-        created_index               <= forward_next;
         forward_next                <= (forward_next == 2'd2) ? 2'd0 : forward_next + 2'd1;
       end
     end
@@ -285,22 +286,18 @@ module odp_cache
                       (sel_page == cmp_page);
   end
 
-  // The youngest matching entry wins, and a fill probe at SEL is younger
-  // than every entry.
+  // At most one entry or the probe at SEL matches, because a second fill of
+  // a page needs a new ATS request, which takes far longer than an entry
+  // lives, so the matches are ORed.
   always_comb begin
-    forward_hit_next      = 1'b0;
+    forward_hit_next      = |forward_match;
     forward_hit_ppn_next  = '0;
     forward_hit_perm_next = '0;
     forward_hit_way_next  = '0;
-    for (int age = 2; age >= 0; age--) begin
-      for (int i = 0; i < FORWARDS; i++) begin
-        if (forward_match[i] && (forward_age[i] == 2'(age))) begin
-          forward_hit_next      = 1'b1;
-          forward_hit_ppn_next  = forward_ppn[i];
-          forward_hit_perm_next = forward_perm[i];
-          forward_hit_way_next  = forward_way[i];
-        end
-      end
+    for (int i = 0; i < FORWARDS; i++) begin
+      forward_hit_ppn_next  = forward_hit_ppn_next | ({PPN_W{forward_match[i]}} & forward_ppn[i]);
+      forward_hit_perm_next = forward_hit_perm_next | ({2{forward_match[i]}} & forward_perm[i]);
+      forward_hit_way_next  = forward_hit_way_next | ({3{forward_match[i]}} & forward_way[i]);
     end
     if (sel_patch_match) begin
       forward_hit_next      = 1'b1;
@@ -497,5 +494,8 @@ module odp_cache
 
   victim_open : assert property (@(posedge clk) disable iff (!reset_n)
     !(create && !forward_hit_final && !way_hit_any && claimed[fill_way]));
+
+  forward_single : assert property (@(posedge clk) disable iff (!reset_n)
+    ((forward_match & (forward_match - 1'b1)) == '0) && !(sel_patch_match && (|forward_match)));
 
 endmodule
