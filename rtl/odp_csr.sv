@@ -92,17 +92,23 @@ module odp_csr
   // The access fields are taken into core_clk registers in the cycle the
   // synchronized request is first seen, when the handshake already holds
   // them stable, so that every decode below starts from a core_clk register.
+  // No register stores more than the low three bits of a write.
+  localparam int WDATA_USED = THRESHOLD_W;
+
   logic                  access_write;
   logic [CSR_ADDR_W-1:0] access_addr;
-  logic [CSR_DATA_W-1:0] access_wdata;
+  logic [WDATA_USED-1:0] access_wdata;
 
   always_ff @(posedge core_clk) begin
     if (request_synced && !request_delayed) begin
       access_write <= csr_write;
       access_addr  <= csr_addr;
-      access_wdata <= csr_wdata;
+      access_wdata <= csr_wdata[WDATA_USED-1:0];
     end
   end
+
+  logic unused_wdata;
+  assign unused_wdata = ^csr_wdata[CSR_DATA_W-1:WDATA_USED];
 
   // A request waits while the core is in reset or initializing. The
   // qualifier is registered because core_reset_n asserts asynchronously, and
