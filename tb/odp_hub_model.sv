@@ -53,6 +53,8 @@ package odp_hub_pkg;
     bit                   write;
     longint               sent;
     longint               due;
+    bit                   early;       // answer fixed when the request was taken
+    page_entry            answer;
   endclass
 
   class pri_job;
@@ -112,6 +114,7 @@ package odp_hub_pkg;
     bit  hold_all_ats    = 0;
     bit  hold_all_pri    = 0;
     bit  hold_prefetches = 0;       // hold ATS requests that no request waits on
+    bit  answer_early    = 0;       // a completion carries the mapping of its request's time
 
     // State
     page_entry     page_table[page_key_t];
@@ -214,6 +217,11 @@ package odp_hub_pkg;
       job.write = write;
       job.sent = now;
       job.due = now + pick(ats_delay_min, ats_delay_max);
+      if (answer_early) begin
+        page_entry entry = entry_of(key);
+        job.early = 1;
+        job.answer = new entry;
+      end
       ats_open.push_back(job);
       void'(entry_of(key));
       if (hold_prefetches && model.page_of(key).waiting.size() == 0) hold_ats[key] = 1;
@@ -331,8 +339,9 @@ package odp_hub_pkg;
       job = ats_open[choice];
       ats_open.delete(choice);
 
-      // The payload is read from the page table as it stands now
-      entry = entry_of(job.key);
+      // The payload is read from the page table as it stands now, or as it
+      // stood when the request was taken
+      entry = job.early ? job.answer : entry_of(job.key);
       beat = new();
       beat.tag = job.tag;
       beat.key = job.key;

@@ -381,13 +381,13 @@
     endfunction
 
     task automatic check_offers(int slot, logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] base,
-                                int stride, int pages, int per_page);
+                                int stride, int pages, int per_page, int gap = 12);
       int            fetched = 0;
       request_record sent[$];
       for (int k = 0; k < pages; k++) begin
         for (int r = 0; r < per_page; r++) begin
           sent.push_back(send(slot, pasid, {page_at(base, k, stride), 12'(r * 4096 / per_page)}, 64, 0, RSP_OK));
-          step(12);
+          step(gap);
         end
       end
       wait_all_answered(sent, 4000, "(stream of fixed stride)");
@@ -446,6 +446,18 @@
       check_offers(112, 20'h02010, page_in(PAGE_READ_WRITE, 48'h50_0000), 1, 10, 4);
       check_offers(113, 20'h02011, page_in(PAGE_READ_WRITE, 48'h51_0100), -2, 8, 2);
       check_offers(114, 20'h02012, page_in(PAGE_READ_WRITE, 48'h52_0000), 3, 6, 1);
+
+      // The same in each stream bank, and up to the top of the address space
+      check_offers(140, 20'h02013, page_in(PAGE_READ_WRITE, 48'h53_0000), 1, 10, 2);
+      check_offers(300, 20'h02014, page_in(PAGE_READ_WRITE, 48'h54_0000), 2, 8, 2);
+      check_offers(450, 20'h02015, page_in(PAGE_READ_WRITE, 48'h55_0000), -1, 8, 2);
+      check_offers(115, 20'h02016, 52'hF_FFFF_FFFF_FFF0, 1, 10, 2);
+
+      // Back to back, so demands meet their own prefetches in the tracker
+      for (int per_page = 1; per_page <= 6; per_page++) begin
+        check_offers(116 + per_page, 20'h02020 + per_page, page_in(PAGE_READ_WRITE, 48'h56_0000 + per_page * 48'h100),
+                     1, 12, per_page, 0);
+      end
 
       // A rising stream at the top of the address space stops at its end
       watch_on = 1;
@@ -535,6 +547,31 @@
       wait_answered(first, 5000, "(page taken back)");
       if (model.page_of(key).pri_count < 2) begin
         model.fail("no new page request after the host took the page back");
+      end
+
+      // A read fault joins the outstanding read page request of its page,
+      // with another fault parked between them
+      begin
+        page_key_t     other = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h18));
+        request_record joined[$];
+        key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h17));
+        hub.hold_pri[key] = 1;
+        hub.hold_pri[other] = 1;
+        joined.push_back(send_page(4, pasid, key[PAGE_W-1:0], 0, RSP_OK));
+        wait_pri_request(key, 0);
+        joined.push_back(send_page(5, pasid, other[PAGE_W-1:0], 0, RSP_OK));
+        wait_pri_request(other, 0);
+        joined.push_back(send_page(6, pasid, key[PAGE_W-1:0], 0, RSP_OK));
+        wait_accepted(joined[$]);
+        wait_ats_completion(key, joined[$].accepted);
+        step(30);
+        if (model.page_of(key).pri_count != 1) begin
+          model.fail($sformatf("a read fault on a page with an outstanding read page request sent %0d page requests, not 1",
+                               model.page_of(key).pri_count));
+        end
+        hub.release_pri(key, edge_count);
+        hub.release_pri(other, edge_count);
+        wait_all_answered(joined, 3000, "(fault that joined a page request)");
       end
 
       // Recovery of a slot that kept sending after a fault
@@ -724,6 +761,60 @@
           wait_inv_idle();
           drain(4000, "(invalidation beside a completion)");
         end
+      end
+
+      // Six pages filled one after another, then each remapped and looked
+      // up again: nothing from before an invalidation may be given after it
+      begin
+        page_key_t     keys[$];
+        request_record record;
+        for (int p = 0; p < 6; p++) begin
+          keys.push_back(key_of(20'h05004, page_in(PAGE_READ_WRITE, 16'h700 + p)));
+          record = send_page(72 + p, 20'h05004, keys[p][PAGE_W-1:0], 0, RSP_OK);
+          wait_answered(record, 2000, "(fill before a remap)");
+        end
+        foreach (keys[p]) begin
+          hub.remap(keys[p]);
+          wait_inv_idle();
+        end
+        foreach (keys[p]) begin
+          record = send_page(72 + p, 20'h05004, keys[p][PAGE_W-1:0], 0, RSP_OK);
+          wait_answered(record, 2000, "(lookup after a remap)");
+          if (model.page_of(keys[p]).ats_count != 2) begin
+            model.fail($sformatf("%s fetched %0d times around its remap, expected twice",
+                                 model.key_text(keys[p]), model.page_of(keys[p]).ats_count));
+          end
+        end
+        drain(4000, "after remapped lookups");
+      end
+
+      // Ten demand misses whose pages are remapped while their requests are
+      // outstanding, and whose completions still carry the old mapping. Each
+      // entry goes stale, asks again and answers from the new mapping.
+      begin
+        page_key_t     keys[$];
+        request_record sent[$];
+        hub.answer_early = 1;
+        for (int p = 0; p < 10; p++) begin
+          keys.push_back(key_of(20'h05005, page_in(PAGE_READ_WRITE, 16'h720 + p)));
+          hub.hold_ats[keys[p]] = 1;
+          sent.push_back(send_page(82 + p, 20'h05005, keys[p][PAGE_W-1:0], p % 2, RSP_OK));
+        end
+        foreach (keys[p]) wait_ats_request(keys[p], 0);
+        hub.answer_early = 0;
+        foreach (keys[p]) begin
+          hub.remap(keys[p]);
+          wait_inv_idle();
+        end
+        foreach (keys[p]) hub.release_ats(keys[p], edge_count);
+        wait_all_answered(sent, 3000, "(miss whose entry went stale)");
+        foreach (keys[p]) begin
+          if (model.page_of(keys[p]).ats_count != 2) begin
+            model.fail($sformatf("%s fetched %0d times, a stale entry must ask exactly once more",
+                                 model.key_text(keys[p]), model.page_of(keys[p]).ats_count));
+          end
+        end
+        drain(4000, "after stale demand entries");
       end
 
       // A prefetch whose page is invalidated while its request is
