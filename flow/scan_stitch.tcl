@@ -34,6 +34,27 @@ proc clock_source {iterm} {
   error "no clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Removes a net that nothing reads, with its driver if that is a tie or a
+# buffer, and so on back through the buffer's input
+proc remove_unread_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} { set next [$input getNet] }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -122,20 +143,14 @@ foreach chain $chains {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # The tie that held the output low until now goes.
+  # The RTL held the output low through a buffer behind a tie. Both go once
+  # nothing else reads them, or the old net keeps the port's name and reads
+  # as a second driver of the port.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-  }
+  remove_unread_driver $old
 
   puts [format "chain %2d: %5d flops on %s" $index [llength $chain] \
         [expr {$index < $core_chains ? "core_clk" : "csr_clk"}]]
