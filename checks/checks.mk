@@ -39,8 +39,8 @@ checks checks-bad:
 verdict = status=$$?; line=$$(grep -m1 -E '^(PASS|FAIL) $(1) ' $(2)); ok=0; \
   case "$$status:$$line" in \
     "0:PASS $(1) "*) ok=1 ;; \
-    *":PASS $(1) "*) line="FAIL $(1) - exit status $$status" ;; \
-    *":") line="FAIL $(1) - no verdict" ;; \
+    *":PASS $(1) "*) line="FAIL $(1) - exit status $$status, see $(2)" ;; \
+    *":") line="FAIL $(1) - no verdict, see $(2)" ;; \
   esac
 
 # $(call expect_failure,NAME,MAKE_ARGUMENTS,REASON): passes only when
@@ -166,6 +166,7 @@ SRAM_LEAD_DIR ?= $(CHECKS_DIR)/sram-clock
 
 check-sram-clock:
 	@mkdir -p $(SRAM_LEAD_DIR)
+	@[ -f $(CLOCK_DEF) ] || { echo "FAIL sram-clock - missing $(CLOCK_DEF)"; exit 1; }
 	@LEAD_DEF=$(CLOCK_DEF) LEAD_LEAST_PS=40 openroad -no_init -no_splash -exit -threads 4 \
 	  checks/sram_clock_lead.tcl > $(SRAM_LEAD_DIR)/run.log 2>&1; \
 	  $(call verdict,sram-clock,$(SRAM_LEAD_DIR)/run.log); echo "$$line"; [ $$ok = 1 ]
