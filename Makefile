@@ -141,7 +141,7 @@ $(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_2_place.odb $(FLOW_DIR)/cts.hash
 cts: $(FLOW_DIR)/6_1_cts.odb
 
 $(FLOW_DIR)/grt.hash: FORCE
-	$(call hash_inputs,flow/global_route.tcl flow/sram_clock.tcl flow/reports.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Routing))
+	$(call hash_inputs,flow/global_route.tcl flow/sram_clock.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Routing))
 
 $(FLOW_DIR)/6_2_grt.odb: $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/grt.hash
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/6_2_grt.log)

@@ -37,7 +37,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 with_output_to_variable hold_text {report_check_types -min_delay -violators -format end}
 set hold_ends [lsort -unique [regexp -all -inline -line {^\S+(?=\s.*\(VIOLATED\))} $hold_text]]
 
-with_output_to_variable slew_text {report_check_types -max_slew -violators}
+with_scan_enable_free {
+  with_output_to_variable slew_text {report_check_types -max_slew -violators}
+}
 set slew_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s.*\(VIOLATED\))} $slew_text]]
 set slew_nets {}
 foreach name $slew_pins {
@@ -63,4 +65,6 @@ close $channel
 puts [read [open $flow_dir/b0_whatif.rpt]]
 
 report_check_types -min_delay -violators -format end > $flow_dir/b0_whatif_hold.rpt
-report_check_types -max_slew -violators > $flow_dir/b0_whatif_slew.rpt
+with_scan_enable_free {
+  report_check_types -max_slew -violators > $flow_dir/b0_whatif_slew.rpt
+}

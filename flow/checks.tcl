@@ -74,3 +74,18 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en is held by case analysis in both modes, so the timer gives its tree
+# no slew, while sign-off judges that slew all the same. Design-rule repair
+# and reports of that tree run with the case analysis lifted, and the
+# functional value is set again after.
+proc with_scan_enable_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  set code [catch {uplevel 1 $script} result]
+  set_case_analysis 0 [get_ports scan_en]
+  return -code $code $result
+}

@@ -37,7 +37,7 @@ report_clock_offsets $flow_dir/6_1_cts_clock.rpt "after the tree"
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin
+with_scan_enable_free { repair_design_all_ports -slew_margin $slew_margin }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

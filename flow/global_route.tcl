@@ -9,6 +9,7 @@ source flow/libraries.tcl
 source flow/checks.tcl
 source flow/sram_clock.tcl
 source flow/reports.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $flow_dir/6_1_cts.odb
 set ::clock_tree_built 1
@@ -35,7 +36,7 @@ report_stage $flow_dir/6_2_grt_before
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+with_scan_enable_free { repair_design_all_ports -slew_margin $slew_margin }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -30,7 +30,9 @@ proc report_stage {prefix} {
 
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > ${prefix}_paths.rpt
   report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> ${prefix}_paths.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
+  with_scan_enable_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
+  }
   with_output_to_variable area [list report_design_area]
   puts "stage [file tail $prefix]: [join $summary {, }], [string trim $tns], [string trim $area]"
 }
