@@ -549,29 +549,30 @@
         model.fail("no new page request after the host took the page back");
       end
 
-      // A read fault joins the outstanding read page request of its page,
-      // with another fault parked between them
+      // A read fault joins the outstanding read page request of its page, in
+      // each of the sixteen shared entries in turn; the earlier entries stay
+      // taken, so each new page request lands in the next one
       begin
-        page_key_t     other = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h18));
         request_record joined[$];
-        key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h17));
-        hub.hold_pri[key] = 1;
-        hub.hold_pri[other] = 1;
-        joined.push_back(send_page(4, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-        wait_pri_request(key, 0);
-        joined.push_back(send_page(5, pasid, other[PAGE_W-1:0], 0, RSP_OK));
-        wait_pri_request(other, 0);
-        joined.push_back(send_page(6, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-        wait_accepted(joined[$]);
-        wait_ats_completion(key, joined[$].accepted);
-        step(30);
-        if (model.page_of(key).pri_count != 1) begin
-          model.fail($sformatf("a read fault on a page with an outstanding read page request sent %0d page requests, not 1",
-                               model.page_of(key).pri_count));
+        page_key_t     held[$];
+        for (int e = 0; e < PRI_SHARED; e++) begin
+          key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'h800 + e));
+          held.push_back(key);
+          hub.hold_pri[key] = 1;
+          joined.push_back(send_page(1 + (e % 7), pasid, key[PAGE_W-1:0], 0, RSP_OK));
+          wait_pri_request(key, 0);
+          joined.push_back(send_page(9 + (e % 7), pasid, key[PAGE_W-1:0], 0, RSP_OK));
+          wait_accepted(joined[$]);
+          wait_ats_completion(key, joined[$].accepted);
+          step(30);
+          if (model.page_of(key).pri_count != 1) begin
+            model.fail($sformatf("a read fault on a page whose read page request is outstanding in entry %0d sent %0d page requests, not 1",
+                                 pri_entry_for(key) % 32, model.page_of(key).pri_count));
+          end
         end
-        hub.release_pri(key, edge_count);
-        hub.release_pri(other, edge_count);
-        wait_all_answered(joined, 3000, "(fault that joined a page request)");
+        foreach (held[k]) hub.release_pri(held[k], edge_count);
+        wait_all_answered(joined, 5000, "(faults that joined page requests)");
+        drain(5000, "after joined page requests");
       end
 
       // Recovery of a slot that kept sending after a fault
@@ -764,7 +765,8 @@
       end
 
       // Six pages filled one after another, then each remapped and looked
-      // up again: nothing from before an invalidation may be given after it
+      // up again, so nothing from before an invalidation may be given after
+      // it, not even from a forwarding entry
       begin
         page_key_t     keys[$];
         request_record record;
@@ -777,7 +779,8 @@
           hub.remap(keys[p]);
           wait_inv_idle();
         end
-        foreach (keys[p]) begin
+        // Last filled first, before a new fill can replace its forwarding entry
+        for (int p = 5; p >= 0; p--) begin
           record = send_page(72 + p, 20'h05004, keys[p][PAGE_W-1:0], 0, RSP_OK);
           wait_answered(record, 2000, "(lookup after a remap)");
           if (model.page_of(keys[p]).ats_count != 2) begin
@@ -1102,6 +1105,28 @@
       wait_all_answered(sent, 8000, "(held demand misses)");
       wait_all_answered(shared, 8000, "(faults on shared entries)");
       drain(8000, "after the tracker was full");
+
+      // Waiter pool: four held pages and a hundred requests on them. The
+      // pool fills, dma_req_ready holds, and every record is answered once.
+      begin
+        request_record waiting[$];
+        for (int j = 0; j < 4; j++) hub.hold_ats[key_of(demand_pasid, page_in(PAGE_READ_WRITE, 16'h380 + j))] = 1;
+        for (int j = 0; j < 100; j++) begin
+          waiting.push_back(send_page(200 + (j % 50), demand_pasid, page_in(PAGE_READ_WRITE, 16'h380 + (j % 4)), j % 3 == 0, RSP_OK));
+        end
+        step(200);
+        stall_before = stall_total;
+        step(100);
+        $display("RESOURCES %0d requests wait on four pages, dma_req_ready low %0d of 100 cycles",
+                 model.outstanding(), stall_total - stall_before);
+        if (model.outstanding() < WAITERS - 2 || stall_total - stall_before != 100) begin
+          model.fail($sformatf("waiter pool: %0d requests waiting and dma_req_ready low %0d of 100 cycles, expected %0d or more and 100",
+                               model.outstanding(), stall_total - stall_before, WAITERS - 2));
+        end
+        hub.hold_ats.delete();
+        wait_all_answered(waiting, 4000, "(requests in a full waiter pool)");
+        drain(4000, "after the full waiter pool");
+      end
 
       // Prefetch share: the hub holds every prefetch, and each of 16 streams
       // stops on the page where it becomes confident, so none of its
