@@ -647,6 +647,16 @@
       hub.ats_ready_pct = 100;
       hub.pri_ready_pct = 100;
       check_counters("fault_replay");
+
+      // Every shared PRI entry was given back after the traffic, including
+      // those that heads dropped when they faulted again
+      begin
+        request_record shared[$];
+        take_shared_pri_entries(20'h03002, 16'h900, shared);
+        hub.hold_pri.delete();
+        foreach (hub.pri_open[i]) hub.release_pri(hub.pri_open[i].key, edge_count);
+        wait_all_answered(shared, 4000, "(faults on every shared entry)");
+      end
     endtask
 
     // --------------------------------------------------------------------------
