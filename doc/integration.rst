@@ -178,7 +178,7 @@ and chain 15 on ``csr_clk``, both at 100 MHz in shift mode. ``scan_in[i]``
 feeds chain i and ``scan_out[i]`` ends it. ``scan_en`` selects shift on every
 scan flop and opens every unit clock gate (SE pin), so it must be low in
 functional operation and distributed as a buffered net. Chains hold at most
-about 1,040 flops each (planned). The order of each chain follows placement
+1,144 flops each at ``TRACKER_DEPTH`` = 24. The order of each chain follows placement
 and is delivered with the netlist.
 
 The reset synchronizers are off the chains. Both resets must be held inactive

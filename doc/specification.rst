@@ -407,8 +407,8 @@ Scan
 ----
 
 Full scan uses 16 chains, 15 on ``core_clk`` and one on ``csr_clk``, stitched
-by placement. About 15,500 flops give chains of at most about 1,040 flops on
-``core_clk``. Chain 15 holds the ``csr_clk`` flops of the register port. The
+by placement. The 17,126 flops of the depth-24 netlist (15,500 were
+planned) give chains of at most 1,144 flops on ``core_clk``. Chain 15 holds the ``csr_clk`` flops of the register port. The
 reset synchronizers stay off the chains, and no chain ends on a
 synchronizer's first stage. Each unit has one ``ICGx1`` clock gate whose SE
 pin is ``scan_en``, so every gated flop shifts.
@@ -719,7 +719,7 @@ The remaining targets are listed below with their basis.
        cells an entry, so the block is about 54% over the estimate at the
        smallest accepted depth. The sign-off ceiling is 100,000.
    * - Scan chains
-     - 16, at most about 1,040 flops each.
+     - 16, at most about 1,040 flops each as planned, 1,144 as built.
    * - ``TRACKER_DEPTH``
      - 24. Planned 32 and accepted 24 to 40, it was set by the first
        synthesis to the depth nearest the cell estimate. The ATS tag is 6 bits
