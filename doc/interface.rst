@@ -840,7 +840,8 @@ configuration registers and counters are reset by ``core_rst_n`` only.
      - 0x00000000
      - Event counters, in section 5.2.
 
-``CONTROL`` holds two enables. Its other bits read 0.
+``CONTROL`` holds two enables. Its other bits read 0 and ignore writes, as do
+bits 31 to 3 of ``THRESHOLD``.
 
 .. list-table::
    :header-rows: 1
