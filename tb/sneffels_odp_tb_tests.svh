@@ -789,10 +789,23 @@
           hub.remap(keys[p]);
           wait_inv_idle();
         end
-        // Last filled first, before a new fill can replace its forwarding entry
-        for (int p = 5; p >= 0; p--) begin
-          record = send_page(72 + p, 20'h05004, keys[p][PAGE_W-1:0], 0, RSP_OK);
-          wait_answered(record, 2000, "(lookup after a remap)");
+        // Lookups of all six every cycle while another page fills, before
+        // and after its forwarding entry is made, and while their own fills
+        // make more
+        begin
+          page_key_t     fresh = key_of(20'h05004, page_in(PAGE_READ_WRITE, 16'h710));
+          request_record lookups[$];
+          hub.hold_ats[fresh] = 1;
+          lookups.push_back(send_page(78, 20'h05004, fresh[PAGE_W-1:0], 0, RSP_OK));
+          wait_ats_request(fresh, 0);
+          step(5);
+          hub.release_ats(fresh, edge_count);
+          for (int n = 0; n < 36; n++) begin
+            lookups.push_back(send_page(72 + (n % 6), 20'h05004, keys[5 - (n % 6)][PAGE_W-1:0], 0, RSP_OK));
+          end
+          wait_all_answered(lookups, 2000, "(lookup after a remap)");
+        end
+        foreach (keys[p]) begin
           if (model.page_of(keys[p]).ats_count != 2) begin
             model.fail($sformatf("%s fetched %0d times around its remap, expected twice",
                                  model.key_text(keys[p]), model.page_of(keys[p]).ats_count));
@@ -1123,6 +1136,11 @@
         for (int j = 0; j < 4; j++) hub.hold_ats[key_of(demand_pasid, page_in(PAGE_READ_WRITE, 16'h380 + j))] = 1;
         for (int j = 0; j < 100; j++) begin
           waiting.push_back(send_page(200 + (j % 50), demand_pasid, page_in(PAGE_READ_WRITE, 16'h380 + (j % 4)), j % 3 == 0, RSP_OK));
+          // Records 52 to 60 are taken one at a time, each after idle cycles
+          if (j >= 52 && j <= 60) begin
+            wait_accepted(waiting[$], 200);
+            step(3);
+          end
         end
         step(200);
         stall_before = stall_total;
