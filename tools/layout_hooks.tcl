@@ -21,9 +21,18 @@ proc repair_design_all_ports {args} {
 # ----------------------------------------------------------------------------
 
 # The latencies set on clock pins (the SRAM lead) are built into the tree as
-# skew and then removed from the constraints.
-proc build_clock_tree {args} {
-  clock_tree_synthesis {*}$args -latency_as_skew
+# skew and then removed from the constraints. SKEW bounds all other skew.
+proc build_clock_tree {skew args} {
+  clock_tree_synthesis {*}$args -max_skew $skew -latency_as_skew
+}
+
+# ----------------------------------------------------------------------------
+# Routing estimates
+# ----------------------------------------------------------------------------
+
+# Estimates on global routes then foretell the extraction of these rules.
+proc estimate_with_rules {rules} {
+  set_extraction_rules_file $rules
 }
 
 # ----------------------------------------------------------------------------
