@@ -22,8 +22,8 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 
 set_sram_clock_lead $sram_clock_lead
-build_clock_tree -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_skew
+build_clock_tree $clock_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size
 set ::clock_tree_built 1
 
 # Port budgets now count from the mean arrival of the built tree.

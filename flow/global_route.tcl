@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+estimate_with_rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -20,8 +20,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 # The router reaches each port pin with a short stub that is under the
-# layer's minimum area once the pin shape is not counted, as the sign-off
-# checker counts it. A wire of the layer's width is drawn along each pin
+# layer's minimum area once the pin shape is not counted, as a check of the
+# wires alone counts it. A wire of the layer's width is drawn along each pin
 # before routing, so that the router joins its own wires to it.
 set block [ord::get_db_block]
 set drawn 0

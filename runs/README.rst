@@ -21,9 +21,13 @@ SRAM lead as tree skew       clock tree       +45.4     0        +15.0   n/a    
 first route, trial database  detailed route   +55.6     0        +15.0   0         704    not counted                 ``first_route.rst``
 route, 0.048 um port pins    detailed route   +63.8     0        +15.0   0         1,413  not counted                 ``first_route.rst``
 first full pass, depth 24    GDS              +68.3     0        +13.1   0         0      91,543 cells, 13,752 um2    ``first_full_pass.rst``
+scan outputs freed           GDS              +76.8     0        +13.0   0         0      not counted                 ``scan_enable_slew.rst``
+scan enable tree repaired    GDS              +103.8    0        +13.4   0         0      91,683 cells, 13,852 um2    ``scan_enable_slew.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
 layout. Hold is the worst hold slack over SS and FF after repair, and DRC
-is the router's marker count. Area is the standard-cell area without
-fillers and taps; the 21 macros add 14,841 um2.
+is the router's marker count. The flow's own timing is given; sign-off's
+slack check read +77.4 and +110.6 ps of setup and +13.2 and +12.9 ps of
+hold on the last two. Area is the standard-cell area without fillers and
+taps; the 21 macros add 14,841 um2.

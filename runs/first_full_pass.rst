@@ -66,6 +66,9 @@ The A0 hold repair already aims 15 ps above the 5 ps uncertainty, so the
 B0 uncertainty of 10 ps leaves every endpoint met, and only three nets (the
 inputs of three slew buffers, up to 116 ps) break the tighter slew limit.
 That is far inside the 3% budget, so the A0 repair margins were not raised.
+The count left out the tree of ``scan_en``, whose slew the flow's timer did
+not see under case analysis; the record of the scan enable slew gives the
+count with it (11 nets), which does not change the decision.
 The finding of the design review on this point (1,000 endpoints under
 10 ps) assumed an A0 repaired exactly to 5 ps.
 

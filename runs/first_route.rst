@@ -14,14 +14,9 @@ marker report and fixed before the next run.
 ====================================
 
 The first route stalled at about 700 markers after six passes, all but a few
-of them M4 spacing to an obstruction, at x = 332.68 um on every input pin of
-the four replay macros of the east column:
-
-::
-
-    violation type: Fixed Spacing
-        srcs: net:_018305_ net:
-        bbox = (332.6750, 4.3680) - (332.6880, 4.3920) on Layer M4
+of them M4 spacing to an obstruction, 0.01 um wide, at x = 332.68 um on
+every input pin of the four replay macros of the east column. The router's
+own lines are kept with the tools' log excerpts.
 
 The register-file LEF leaves 0.076 um between its pins and its M4
 obstruction. These macros face west (R0), and the router dropped its V4 via
@@ -41,15 +36,8 @@ one-pass trial left no marker in that strip.
 ============
 
 The second route closed the router's own count at zero, and then gave 1,413
-markers on the port pins:
-
-::
-
-    [WARNING DRT-9952] 692 violation(s) show only when the ports are taken
-    away, as laycheck also judges (first: net dma_req_valid).
-    Viol/Layer          M5     M7
-    Min Area           348    344
-    Width Table        361    360
+markers on the port pins: 721 of width on M5 and M7, and 692 of minimum
+area that show only when the pin shapes are not counted.
 
 The pins were 0.048 um wide, a width that the width tables of M5 (0.024,
 0.12, ...) and M7 (0.032, 0.16, ...) do not allow. They are now the layers'
