@@ -77,6 +77,12 @@ package odp_reference_pkg;
     endfunction
   endclass
 
+  class suspicion;
+    request_record parked;
+    request_record passer;
+    longint        start;
+  endclass
+
   class fetch_record;
     longint          sent;
     longint          delivered;
@@ -169,6 +175,7 @@ package odp_reference_pkg;
     request_record slot_open[int][$];
     request_record pending_ord[$];      // accepted, not yet past ORD
     park_evidence  parked[int][$];
+    suspicion      suspects[$];
     slow_answer    slow[int][$];
     int            queue_load[QUEUES];
 
@@ -251,6 +258,7 @@ package odp_reference_pkg;
       slot_open.delete();
       pending_ord.delete();
       parked.delete();
+      suspects.delete();
       slow.delete();
       pages.delete();
       foreach (queue_load[q]) queue_load[q] = 0;
@@ -334,6 +342,7 @@ package odp_reference_pkg;
 
       check_status(record, response, page);
       check_order(record, page);
+      settle_suspects(record);
 
       // Hit and malformed latency
       excused = (page.last_ats_request >= record.accepted) ||
@@ -502,8 +511,18 @@ package odp_reference_pkg;
         if (parked[slot][i].start <= record.accepted + PARK_MARGIN &&
             !parked[slot][i].holds(record) && parked[slot][i].active() &&
             !(parked[slot][i].inferred && doubtful(parked[slot][i].members[0]))) begin
-          fail($sformatf("tag %04h of slot %0d passed parked work of its slot (tag %04h, parked by edge %0d)",
-                         record.word.tag, slot, parked[slot][i].members[0].word.tag, parked[slot][i].start));
+          if (parked[slot][i].inferred) begin
+            // Inferred parking is only a suspicion until the parked request
+            // is answered, because its ATS request may still come
+            suspicion item = new();
+            item.parked = parked[slot][i].members[0];
+            item.passer = record;
+            item.start = parked[slot][i].start;
+            suspects.push_back(item);
+          end else begin
+            fail($sformatf("tag %04h of slot %0d passed parked work of its slot (tag %04h, parked by edge %0d)",
+                           record.word.tag, slot, parked[slot][i].members[0].word.tag, parked[slot][i].start));
+          end
           break;
         end
       end
@@ -522,6 +541,20 @@ package odp_reference_pkg;
         if (!missed(record)) begin
           fail($sformatf("tag %04h of slot %0d was overtaken by a later request of its slot but never missed",
                          record.word.tag, slot));
+        end
+      end
+    endfunction
+
+    // A request suspected of having been passed while parked is judged when
+    // it is answered: only one that never showed a miss was parked.
+    function void settle_suspects(request_record record);
+      for (int i = suspects.size() - 1; i >= 0; i--) begin
+        if (suspects[i].parked == record) begin
+          if (!missed(record)) begin
+            fail($sformatf("tag %04h of slot %0d passed parked work of its slot (tag %04h, parked by edge %0d)",
+                           suspects[i].passer.word.tag, record.word.slot, record.word.tag, suspects[i].start));
+          end
+          suspects.delete(i);
         end
       end
     endfunction
