@@ -11,7 +11,7 @@ const
   PAGES        : 3;    -- all in the one modelled set
   WAYS         : 2;
   UNKEPT       : 3;    -- tracker entries for demand misses and prefetches
-  ENTRIES      : 4;    -- the last one is kept for replay misses
+  ENTRIES      : UNKEPT + 1;    -- the last one is kept for replay misses
   PREFETCH_CAP : 1;    -- TRACKER_DEPTH / 2 in proportion
   WAITERS      : 2;
   QUEUE_DEPTH  : 3;
