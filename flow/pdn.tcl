@@ -35,7 +35,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing 2.0 -pitch $m
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stack from M5 to M8 keeps its V6 cuts 45 nm apart and its M6 landings
+# under the 640 nm that M6 may be wide across its direction, which a full
+# array under the 1.6 um M8 strap breaks.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 # Wider V8 cut pitch, as the GDS rules for the mesh vias need
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -52,6 +52,8 @@ set mesh_m8_pitch      21.6
 set mesh_m8_width      1.6
 set mesh_m9_pitch      43.2
 set mesh_m9_width      1.6
+set stack_cut_pitch    0.078
+set stack_rows         6
 
 # ----------------------------------------------------------------------------
 # Routing layers
