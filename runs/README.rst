@@ -23,6 +23,7 @@ route, 0.048 um port pins    detailed route   +63.8     0        +15.0   0      
 first full pass, depth 24    GDS              +68.3     0        +13.1   0         0      91,543 cells, 13,752 um2    ``first_full_pass.rst``
 scan outputs freed           GDS              +76.8     0        +13.0   0         0      not counted                 ``scan_enable_slew.rst``
 scan enable tree repaired    GDS              +103.8    0        +13.4   0         0      91,683 cells, 13,852 um2    ``scan_enable_slew.rst``
+grid vias spaced             GDS              +103.3    0        +13.7   0         0      91,717 cells, 13,842 um2    ``grid_via_drc.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
