@@ -225,15 +225,20 @@
       drain(4000, "after a replacement check");
     endtask
 
-    // Two new pages of a full set complete at consecutive edges, so both
-    // fills are open at once. Each must take a way of its own: both then hit.
-    task automatic check_claim(logic [PASID_W-1:0] pasid, logic [7:0] set);
-      page_key_t     keys[2];
-      request_record record;
-      request_record pair[$];
+    // Two new pages of a set complete a few edges apart, so both fills are
+    // open at once, in an empty set or in a full one with hits between
+    // them. Each must take a way of its own: both then hit.
+    task automatic check_claim(logic [PASID_W-1:0] pasid, logic [7:0] set, int gap, int hits, bit full);
+      page_key_t         keys[2];
+      logic [PAGE_W-1:0] resident[8];
+      request_record     record;
+      request_record     pair[$];
       for (int i = 0; i < 8; i++) begin
-        record = send_page(80 + i, pasid, page_in(PAGE_READ_WRITE, {32'h0008_0000 + i, set}), 0, RSP_OK);
-        wait_answered(record, 2000, "(filling a set)");
+        resident[i] = page_in(PAGE_READ_WRITE, {32'h0008_0000 + i, set});
+        if (full) begin
+          record = send_page(80 + i, pasid, resident[i], 0, RSP_OK);
+          wait_answered(record, 2000, "(filling a set)");
+        end
       end
       for (int k = 0; k < 2; k++) begin
         keys[k] = key_of(pasid, page_in(PAGE_READ_WRITE, {32'h0008_0010 + k, set}));
@@ -243,18 +248,18 @@
       wait_ats_request(keys[0], 0);
       wait_ats_request(keys[1], 0);
       step(4);
-      hub.in_order = 1;
       hub.release_ats(keys[0], edge_count);
+      for (int h = 0; h < hits && full; h++) void'(send_page(80 + (h % 8), pasid, resident[$urandom_range(7)], 0, RSP_OK));
+      step(gap);
       hub.release_ats(keys[1], edge_count);
       wait_all_answered(pair, 2000, "(two fills of one set)");
-      hub.in_order = 0;
-      step(10);
+      drain(2000, "(two fills of one set)");
       for (int k = 0; k < 2; k++) begin
         record = send_page(90 + k, pasid, keys[k][PAGE_W-1:0], 0, RSP_OK);
         wait_answered(record, 2000, "(after two fills of one set)");
         if (model.page_of(keys[k]).ats_count != 1) begin
-          model.fail($sformatf("set %02h: fill %0d of two back-to-back fills was lost, %0d ATS requests",
-                               set, k + 1, model.page_of(keys[k]).ats_count));
+          model.fail($sformatf("set %02h: fill %0d of two fills %0d edges apart was lost, %0d ATS requests",
+                               set, k + 1, gap, model.page_of(keys[k]).ats_count));
         end
       end
       drain(4000, "after two fills of one set");
@@ -367,7 +372,8 @@
 
       // Replacement order in four empty sets, and two fills open in a full set
       for (int t = 0; t < 4; t++) check_replacement(pasid, 8'hA0 + t, 4 + 6 * t);
-      for (int t = 0; t < 4; t++) check_claim(pasid, 8'hB0 + t);
+      for (int t = 0; t < 8; t++) check_claim(pasid, 8'hB0 + t, t % 4, 0, 0);
+      for (int t = 0; t < 8; t++) check_claim(pasid, 8'hC0 + t, t % 4, 2 + t / 2, 1);
 
       // Random misses and merges on a pool of 64 pages
       for (int p = 0; p < 64; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
