@@ -1,0 +1,345 @@
+================
+Protocol models
+================
+
+.. sectnum::
+
+The miss, fault and order rules of the Sneffels-ODP specification are checked
+by two Murphi models in ``model/``. The message model holds the tracker, the
+waiter records, the replay queues, the PRI entries and the hub, and takes
+each message as one step. The pipeline model runs the five stages IN, RD,
+CMP, SEL and ORD one clock edge at a time, with the plan and ready registers,
+the forwarding of the parked count and the replacement bits, the fill
+forwarding entries, the tracker lists and the invalidation interlock. Both
+are checked by the Rumur model checker (Debian package ``rumur``), whose C
+output is compiled with ``-O2 -mcx16`` and run on four threads. ``make
+model`` runs them, and ``make model-plans`` runs each rule as first planned.
+Neither runs in CI.
+
+Message model
+=============
+
+The message model is sized at the smallest point at which the cases of the
+design review collide. Its sizes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Item
+     - Size
+     - Note
+   * - Slots, each with its own replay queue
+     - 2
+     -
+   * - Pages
+     - 2
+     - Each starts absent, read-only or refused by the host.
+   * - Cache ways
+     - 2
+     - One set, no eviction.
+   * - Tracker entries
+     - 1 + 1
+     - One for demand misses and prefetches, one kept for replay misses.
+   * - Waiter records
+     - 2
+     -
+   * - Queue depth
+     - 3
+     - A queue can hold three descriptors.
+   * - PRI entries
+     - 1 + 2
+     - One shared, one kept for each queue head.
+   * - Requests in one run
+     - 4
+     - At most three live in one slot.
+   * - Invalidations and prefetches in one run
+     - 1
+     - An invalidation leaves its page absent or disabled.
+
+The state is the live count of each slot, the cache ways (page, permission
+and age), the tracker entries (state, page, stale flag, wake mask and age),
+the waiter records (slot, access and entry), the queues of descriptors
+(page, access, error or replay, and the PRI entry named or "request not
+sent"), the shared and kept PRI entries, and on the hub side the page state,
+the outstanding ATS and PRI requests and the invalidation in progress. Fields
+that are not in use are left undefined, so that equal states compare equal.
+The hub answers from the page state. An ATS request of an absent or refused
+page completes without read permission, of a disabled page with an error
+status. A page request of a refused or disabled page fails, and otherwise
+makes the page read-only for a read and read-write for a write.
+
+A new request is looked up when it is accepted. It is answered, parked for
+order, attached as a waiter or allocates the demand entry, as rules 1 and 4
+give. A completion fills the cache, wakes the marked queue heads and returns
+every waiter of its list in one step. Queue heads replay, take their kept
+entry, or are answered with an error or a fault, as rules 5 and 6 give.
+
+Pipeline model
+==============
+
+The pipeline model holds one cache set and every operation that passes the
+pipeline: new requests, replays, waiter returns, fill probes and writes, and
+invalidation probes and clears. Its sizes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Item
+     - Size
+     - Note
+   * - Slots, each with its own replay queue
+     - 2
+     - Queue depth 3, so two free credits admit a request.
+   * - Pages in the set
+     - 3
+     -
+   * - Ways
+     - 2
+     - Replacement by one bit, the two-way form of the specification's
+       tree.
+   * - Tracker entries
+     - 3 + 1
+     - Three unkept, one kept for replay misses. A second run uses 2 + 1.
+   * - Prefetch share
+     - 1
+     - ``TRACKER_DEPTH`` / 2 in proportion.
+   * - Waiter records
+     - 2
+     -
+   * - Fill forwarding entries
+     - 3
+     -
+   * - Requests in one run
+     - 2
+     -
+   * - Invalidations and prefetches in one run
+     - 1
+     -
+
+Each rule of the model is one clock edge, with at most one event from the
+hub or the source: a request at an edge at which ``dma_req_ready`` is high,
+an ATS completion (read-only, read-write or not present), a page response, an
+accepted invalidation of one page, or a prefetch candidate that takes an
+entry. At every edge the plan register and ``dma_req_ready`` are loaded with
+the decision for the next edge, made from the registers before the edge. The
+stages then work as the specification gives. SEL makes the lookup, the order
+decision and every tracker list operation, ORD writes the parked count and
+the replacement bits and answers or parks, and RD reads or writes the ways.
+A younger operation takes the update of an older one at SEL and at ORD. A
+copy of the cache, the counts and the replacement bits, updated one
+operation at a time in SEL order, is compared with what each operation sees
+at SEL.
+
+Properties
+==========
+
+Both models check the properties below. An assertion fails at once, and a
+property fails in any reachable state in which it does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Property
+     - Message model
+     - Pipeline model
+   * - Ownership
+     - No page is held by two ways.
+     - No page is held by two ways or hits in two ways at RD, and the way of
+       every lookup and fill equals the one-at-a-time choice.
+   * - Data
+     - No translation fetched before an invalidation is returned after it is
+       done.
+     - The same, through the SRAM, the forwarding entries and the waiters.
+   * - Order
+     - A response never passes parked work of its slot.
+     - The same, and the parked count of each operation at SEL equals the
+       one-at-a-time count.
+   * - Deadlock
+     - Every accepted request can still be answered.
+     - The same.
+   * - Tracker
+     - One open entry per page, every live request held exactly once, every
+       PRI entry in use named and every named entry in use.
+     - One open entry per page, a demand miss always finds an entry and a
+       waiter record, prefetches within their share.
+   * - Messages
+     - A completion, a page response or a wake that no state expects is an
+       error, as is a reused tag or index.
+     - A request never meets planned internal work at IN.
+
+Deadlock is checked by a drain. From a state in which no new input can be
+taken, the model runs its own steps, with the hub answering, until one more
+request is answered. A state from which that fails is a deadlock or a
+livelock, and its drain is printed ahead of the trace. One more answer is
+enough, because the state it reaches has less work left or can take an
+input, and is checked in turn. In the pipeline model the drain runs only where
+the pipeline is idle, which every stuck state reaches with the hub silent,
+because at most one of the two slots can be discarding replays. Rumur's own
+liveness check was not used, since its final pass did not finish in the time
+limit. States without any enabled rule are also reported as deadlocks by the
+checker.
+
+Each model also lists cases that the run must reach, such as three
+descriptors in one queue, a later descriptor of the head's page while the
+head holds its kept entry, a miss at SEL one cycle before its entry's probe
+closes the list, and an invalidation held off by an open fill. A case that is
+not reached fails the run.
+
+Runs
+====
+
+The runs below were made with ``make model`` on the models of commit 0c833e5,
+on 20 December 2026, with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 14 32
+
+   * - Run
+     - States
+     - Time (s)
+     - Result
+   * - Message model
+     - 2,765,894
+     - 102
+     - Pass
+   * - Pipeline model
+     - 2,695,009
+     - 74
+     - Pass
+   * - Pipeline model, 2 + 1 tracker entries
+     - 871,541
+     - 25
+     - Pass. Two cases are out of reach at this size, a prefetch entry in
+       use with a request in flight (no surplus is left) and a lookup that
+       hits a way being refilled.
+
+What the models leave out
+=========================
+
+The models leave out the following, which the testbench covers.
+
+* Both leave out resets, the initialization sweep, global invalidations,
+  protocol errors and stray answers, generations of page requests, the
+  register port and the stream rules. Prefetches are single pages offered
+  at any time.
+* The message model takes a lookup at acceptance and a waiter walk in one
+  step, has one unkept tracker entry and no eviction, and takes the exact
+  outcome of the admission count instead of the count itself.
+* The pipeline model has no error completions and no PRI failures, and only
+  the head of a queue replays, one at a time, so the replay issue pointer
+  never runs ahead. Its set has two ways, while the real set has eight with
+  at most three fills open, so the hub holds back a filling completion while
+  two fills are open. That keeps an unclaimed way for every fill.
+
+Decisions
+=========
+
+The models needed the following decisions where the specification is not
+explicit. Each is asked of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Point
+     - Decision
+   * - Registered ready
+     - The plan register and ``dma_req_ready`` for edge t + 1 are loaded at
+       edge t from the registers before edge t. The two places of rule 7
+       are counted whether or not a request arrives, and the credits of a
+       request accepted at edge t are not yet counted.
+   * - Walk in progress
+     - A walk is in progress from the issue of the probe that closes a list
+       with waiters until its last waiter is returned. Walks are never held.
+       An invalidation enters only when none is in progress and no fill is
+       open, and while it waits or is open no fill probe enters.
+   * - Arbiter order
+     - Write or clear, waiter return, invalidation probe, fill probe,
+       replay, as the specification lists them.
+   * - Forwarding entries
+     - An entry is made at the edge after its probe's SEL and freed at the
+       edge at which its write enters SEL. Three entries then hold a fill
+       probe at every edge, because the oldest is freed at the edge at which
+       the fourth is made.
+   * - Victim
+     - When the replacement bits point to a way claimed by an open fill,
+       which a hit between two fills can cause, the lowest-numbered
+       unclaimed way is taken. The victim then differs from the one that the
+       bits would give one fill at a time, and a reference model must apply
+       the same rule.
+   * - Wake and walk
+     - A completion wakes the marked heads at its probe's SEL, before its
+       waiters are returned.
+
+First plans
+===========
+
+Each first plan is a constant of its model, and ``make model-plans`` turns
+each on alone and expects a counterexample. The table gives them with the
+testbench run that repeats the case (``review_cases`` is the second plan
+review's run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 44 26
+
+   * - Constant
+     - Case
+     - Counterexample
+     - Testbench
+   * - ``PLAN_PERMISSION_FAULT``
+     - 1
+     - A write that hits a page cached read-only faults, is granted write,
+       replays onto the same read-only way and faults again without end.
+       The read parked behind it is never answered (deadlock).
+     - ``review_cases`` case 1
+   * - ``ADMISSION`` 1, 2 and 3
+     - 2
+     - With two unkept entries, two requests to new pages are let in at
+       consecutive edges and a prefetch takes the last entry before the
+       second reaches SEL, which then finds no entry.
+     - ``review_cases`` case 2, ``resources_full``
+   * - ``PLAN_JOIN_KEPT``
+     - 3
+     - A later fault of the head's page joins its kept entry. When the head
+       faults again, its kept entry is still named and the shared one is
+       taken, so it cannot send a page request.
+     - ``review_cases`` case 3
+   * - ``PLAN_REPLAY_WAITER``, ``PLAN_REPLAY_ENTRY``
+     - 4
+     - A head replays onto a page whose ATS request from a later miss is
+       outstanding. A waiter holds the head twice, and a kept entry opens a
+       second entry for the page.
+     - ``review_cases`` case 4
+   * - ``PLAN_REPLAY_ERROR``
+     - 5
+     - After a granted page request the host disables the page. The head's
+       replay gets an error completion, replays again and gets the same error
+       without end (deadlock).
+     - ``review_cases`` case 5
+   * - ``PLAN_ATTACH_AT_ORD``
+     - O3
+     - A second miss of a page matches its entry at SEL one cycle before the
+       completion's probe closes the list, and writes its waiter at ORD into
+       the closed list.
+     - ``miss_merge``
+   * - ``PLAN_NO_INTERLOCK``
+     - O1
+     - An invalidation accepted one edge after a completion of its page
+       probes the set before the fill is written. The fill lands after it,
+       and a later read hits the old translation.
+     - ``invalidate``
+   * - ``PLAN_NO_WAY_CLAIM``
+     - O-m2
+     - Two completions of one set at consecutive edges both see the same
+       invalid way, and the second fill would overwrite the first.
+     - ``miss_merge``
+   * - ``PLAN_NO_SEL_FORWARD``
+     - none
+     - The second of two fills at consecutive edges misses the replacement
+       update that the first made at SEL.
+     - ``miss_merge``, replacement order
