@@ -180,7 +180,8 @@ the pipeline is idle, which every stuck state reaches with the hub silent,
 because at most one of the two slots can be discarding replays. Rumur's own
 liveness check was not used, since its final pass did not finish in the time
 limit. States without any enabled rule are also reported as deadlocks by the
-checker.
+checker. No first plan of the pipeline model deadlocks, so its drain was
+seen to fail on a copy whose replay-in-flight flag is never cleared.
 
 Each model also lists cases that the run must reach, such as three
 descriptors in one queue, a later descriptor of the head's page while the
