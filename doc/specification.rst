@@ -180,8 +180,12 @@ present is refreshed in its own way and never written twice. Otherwise the
 victim is the lowest-numbered invalid way, or else the way that the
 replacement bits point to. A way already claimed by another open fill of the
 set is never chosen, and the lowest-numbered unclaimed way is taken instead.
-Each fill holds a forwarding entry from its probe until its SRAM write is
-visible, at most three at a time, and a lookup of that page hits on it.
+This claim rule overrides the replacement bits, so a hit between two fills of
+one set can give a victim other than the one that the same fills made one at
+a time would give. Each fill holds a forwarding entry from the edge after its
+probe's SEL until the edge at which its write enters SEL, where the next
+entry may be made, so at most three are held at a time. A lookup of that page
+hits on the entry.
 
 Replacement uses seven bits per set. Bit 0 chooses between ways 0 to 3 and 4
 to 7, bits 1 and 2 choose a pair inside each half, and bits 3 to 6 choose a
@@ -227,8 +231,9 @@ the testbench runs listed in the design review.
    and every other waiter is answered with the translation. A completion
    without read permission (not present) walks the list in the same way and
    every waiter faults. A completion with an error status walks the list and
-   answers every waiter with ``RSP_ERROR``. The completion then wakes the
-   head of every queue marked in the wake mask (rule 6). A prefetch entry
+   answers every waiter with ``RSP_ERROR``. The completion also wakes the
+   head of every queue marked in the wake mask (rule 6), at the SEL stage of
+   its probe, where the list is closed. A prefetch entry
    without waiters or marks is freed without filling on any outcome other than
    success. An entry marked stale by an invalidation (rule 9) neither fills
    nor walks on its completion. If it has waiters or marks, it sends the same
@@ -278,7 +283,8 @@ the testbench runs listed in the design review.
    the requests accepted and not yet past SEL, plus one for the request that
    the current edge may accept and one for the next edge. The same count is
    made against the free waiter records, and every queue must have at least
-   two free credits. A demand miss therefore always finds an entry or an open
+   two free credits. Every count is taken from the registers before the
+   edge, whether or not a request arrives at it. A demand miss therefore always finds an entry or an open
    entry to attach to. Prefetches allocate only from the surplus above this
    reservation and never hold more than ``TRACKER_DEPTH`` / 2 entries. One full
    queue thus holds off every slot, which is the specification's limit under
@@ -296,8 +302,8 @@ the testbench runs listed in the design review.
    its probe and its write and no waiter list is closed or being walked. A
    list that a fill closed before the invalidation arrived is walked first,
    while the invalidation waits, so its waiters are answered before
-   ``ats_inv_done``. While an invalidation is between its probe and its
-   clear, no fill probe enters and no walk starts. Its probe reads the set, its clear writes the
+   ``ats_inv_done``. While an invalidation waits or is between its probe
+   and its clear, no fill probe enters, so no new list is closed. Its probe reads the set, its clear writes the
    matching ways invalid, and at SEL it marks the open tracker entries of the
    page stale. ``ats_inv_done`` is raised once the clear has passed ORD. A
    global invalidation marks every open entry stale and clears all 256 sets,
