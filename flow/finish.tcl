@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : fillers, extraction, final reports and views
+# finish.tcl : fillers, extraction, final reports and outputs
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)

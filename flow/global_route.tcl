@@ -53,6 +53,12 @@ set leads [report_clock_offsets $flow_dir/6_2_grt_clock.rpt "global route"]
 report_stage $flow_dir/6_2_grt
 check_sram_clock_lead $leads ff $sram_clock_least
 
+# Detailed routing starts only on a layout that nearly meets setup.
+set setup [worst_slack_in ss max]
+if {$setup < $route_setup_floor} {
+  error "setup at SS is $setup ps after global route, under the $route_setup_floor ps that detailed routing needs"
+}
+
 write_db      $flow_dir/6_2_grt.odb
 write_def     $flow_dir/6_2_grt.def
 write_guides  $flow_dir/6_2_grt.guide

@@ -97,6 +97,7 @@ set slew_margin        0
 
 set route_adjustments  {M2-M7 0.25}
 set route_iterations   100
+set route_setup_floor  -20
 
 # ----------------------------------------------------------------------------
 # Finish
