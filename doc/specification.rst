@@ -424,7 +424,8 @@ SRAM clocks
 
 The SRAM clock pins are planned, not left to the tree builder. They are
 balanced to arrive at least 40 ps before the flops that drive them at the FF
-corner, about 70 ps at SS. Their inputs need 50 ps of hold, 55 ps with the 10%
+corner. The tree aims them 90 ps ahead at SS, since the lead shrinks with the
+insertion delay of about 400 ps at SS and 240 ps at FF. Their inputs need 50 ps of hold, 55 ps with the 10%
 derate of a typical-only model, on short paths that have over 600 ps of setup
 slack. The early clock also gives the read path the same time. The offset is
 checked at FF, where it is smallest. Section 8.4 derives the margin.
@@ -623,7 +624,7 @@ The read path from a way to its channel register starts with 240 ps of
 clock-to-output (218 ps with the 10% derate). Without credit for the early
 SRAM clock, 1,000 - 30 - 30 - 35 - 18 - 240 = 647 ps remain, or about 615 ps
 of compare logic and wire before derating. The compare sits beside its way, so its
-wire is about 20 um. The early SRAM clock adds about 70 ps to this at SS.
+wire is about 20 um. The early SRAM clock adds about 90 ps to this at SS.
 
 SRAM hold
 ---------
