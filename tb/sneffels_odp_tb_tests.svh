@@ -233,13 +233,21 @@
       logic [PAGE_W-1:0] resident[8];
       request_record     record;
       request_record     pair[$];
+      bit [6:0]          bits;
+      int                victim[2];
       for (int i = 0; i < 8; i++) begin
         resident[i] = page_in(PAGE_READ_WRITE, {32'h0008_0000 + i, set});
         if (full) begin
           record = send_page(80 + i, pasid, resident[i], 0, RSP_OK);
           wait_answered(record, 2000, "(filling a set)");
+          bits = plru_access(bits, i);
         end
       end
+
+      // Without hits between them, the second fill takes the way that the
+      // bits give after the first
+      victim[0] = plru_victim(bits);
+      victim[1] = plru_victim(plru_access(bits, victim[0]));
       for (int k = 0; k < 2; k++) begin
         keys[k] = key_of(pasid, page_in(PAGE_READ_WRITE, {32'h0008_0010 + k, set}));
         hub.hold_ats[keys[k]] = 1;
@@ -260,6 +268,19 @@
         if (model.page_of(keys[k]).ats_count != 1) begin
           model.fail($sformatf("set %02h: fill %0d of two fills %0d edges apart was lost, %0d ATS requests",
                                set, k + 1, gap, model.page_of(keys[k]).ats_count));
+        end
+      end
+      if (full && hits == 0) begin
+        for (int i = 0; i < 8; i++) begin
+          if (i != victim[0] && i != victim[1]) begin
+            int ats_before = model.page_of(key_of(pasid, resident[i])).ats_count;
+            record = send_page(80 + i, pasid, resident[i], 0, RSP_OK);
+            wait_answered(record, 2000, "(resident after two fills)");
+            if (model.page_of(key_of(pasid, resident[i])).ats_count != ats_before) begin
+              model.fail($sformatf("set %02h: way %0d evicted by two fills, the replacement bits give ways %0d and %0d",
+                                   set, i, victim[0], victim[1]));
+            end
+          end
         end
       end
       drain(4000, "after two fills of one set");
@@ -373,7 +394,7 @@
       // Replacement order in four empty sets, and two fills open in a full set
       for (int t = 0; t < 4; t++) check_replacement(pasid, 8'hA0 + t, 4 + 6 * t);
       for (int t = 0; t < 8; t++) check_claim(pasid, 8'hB0 + t, t % 4, 0, 0);
-      for (int t = 0; t < 8; t++) check_claim(pasid, 8'hC0 + t, t % 4, 2 + t / 2, 1);
+      for (int t = 0; t < 8; t++) check_claim(pasid, 8'hC0 + t, t % 4, (t < 4) ? 0 : t - 2, 1);
 
       // Random misses and merges on a pool of 64 pages
       for (int p = 0; p < 64; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
@@ -1700,6 +1721,24 @@
       end
       drain(4000, "after case 1");
 
+      // The same with a write and then a read of one slot, on a page that
+      // is read-only at the host: the read attaches to the write's request,
+      // the write faults, and its replay after the grant must fetch again
+      // with write. One page request, the write answered first.
+      key = key_of(20'h0B011, page_in(PAGE_READ_ONLY, 16'h11));
+      first = send_page(9, 20'h0B011, key[PAGE_W-1:0], 1, RSP_OK);
+      second = send_page(9, 20'h0B011, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_answered(first, 4000, "(write of a read-only page, then a read)");
+      wait_answered(second, 4000, "(read behind a faulted write)");
+      if (model.page_of(key).pri_count != 1 || model.page_of(key).ats_count != 2 ||
+          model.page_of(key).ats_write_count != 2 || second.answered < first.answered || second.perm != 2'b11) begin
+        model.fail($sformatf("write then read of a read-only page: %0d page requests, %0d ATS requests (%0d for write), read answered %0s the write with perm %b",
+                             model.page_of(key).pri_count, model.page_of(key).ats_count,
+                             model.page_of(key).ats_write_count, second.answered < first.answered ? "before" : "after",
+                             second.perm));
+      end
+      drain(4000, "after case 1 in one slot");
+
       // 2. Admission with the prefetch share and the demand share taken by
       // held requests, then new-page misses back to back. A head parked
       // before must still find a kept entry for its replay miss.
@@ -1738,10 +1777,12 @@
       set_prefetch(1, 2);
 
       // 3. Queue 0 holds H (page A) in kept entry 16, then N (page B,
-      // refused) and D, which faults on A. D must not join the kept entry,
-      // so A gets a second page request once D is the head.
+      // refused) and D, which faults on A. D must not join the kept entry.
+      // The host takes A back after its first grant, so H faults again and
+      // needs its kept entry back, and A gets a third page request once D
+      // is the head.
       take_shared_pri_entries(20'h0B030, 16'h100, shared);
-      key = key_of(20'h0B031, page_in(PAGE_ON_DEMAND, 16'h500));
+      key = key_of(20'h0B031, page_in(PAGE_TAKEN_BACK, 16'h500));
       key_b = key_of(20'h0B031, page_in(PAGE_REFUSED, 16'h501));
       hub.hold_pri[key] = 1;
       first = send_page(0, 20'h0B031, key[PAGE_W-1:0], 0, RSP_OK);
@@ -1760,8 +1801,8 @@
       wait_answered(first, 4000, "(head on kept entry)");
       wait_answered(second, 4000, "(descriptor behind the head, page refused)");
       wait_answered(third, 4000, "(fault on the kept entry's page)");
-      if (model.page_of(key).pri_count != 2 || model.page_of(key).last_pri_request < first.answered) begin
-        model.fail($sformatf("page A had %0d page requests, the last at edge %0d; the fault behind its kept entry needs its own after edge %0d",
+      if (model.page_of(key).pri_count != 3 || model.page_of(key).last_pri_request < first.answered) begin
+        model.fail($sformatf("page A had %0d page requests, not 3, the last at edge %0d; the fault behind its kept entry needs its own after edge %0d",
                              model.page_of(key).pri_count, model.page_of(key).last_pri_request, first.answered));
       end
       hub.hold_pri.delete();
@@ -1796,6 +1837,29 @@
       wait_answered(second, 3000, "(head of queue 1)");
       drain(4000, "after case 4");
 
+      // A head whose replay misses on an entry that a later request of its
+      // slot opened: no second ATS request, the head answered once and first
+      key = key_of(20'h0B041, page_in(PAGE_ON_DEMAND, 16'h610));
+      hub.hold_pri[key] = 1;
+      first = send_page(3, 20'h0B041, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_pri_request(key, 0);
+      hub.hold_ats[key] = 1;
+      second = send_page(3, 20'h0B041, key[PAGE_W-1:0], 0, RSP_OK);
+      wait_accepted(second);
+      wait_ats_request(key, second.accepted);
+      ats_before = model.page_of(key).ats_count;
+      hub.release_pri(key, edge_count);
+      wait_pri_response(key, 0);
+      step(60);
+      if (model.page_of(key).ats_count != ats_before) begin
+        model.fail("a head's replay sent an ATS request while its page had an open entry");
+      end
+      hub.release_ats(key, edge_count);
+      wait_answered(first, 3000, "(head marked on an open entry)");
+      wait_answered(second, 3000, "(waiter on that entry)");
+      if (second.answered < first.answered) model.fail("the waiter of slot 3 was answered before its parked head");
+      drain(4000, "after case 4 in one slot");
+
       // 5. An error status on the completion of a replay miss returns the
       // head with RSP_ERROR and empties the queue
       key = key_of(20'h0B050, page_in(PAGE_ON_DEMAND, 16'h700));
@@ -1817,6 +1881,38 @@
                              second.answered - second.accepted));
       end
       drain(4000, "after case 5");
+
+      // The head and two later reads of its slot, which wait on a new entry.
+      // The host then disables the page and invalidates it, so the entry
+      // goes stale, asks again and gets an error: the head is answered
+      // RSP_ERROR once and first, then the two reads.
+      key = key_of(20'h0B051, page_in(PAGE_ON_DEMAND, 16'h710));
+      hub.hold_pri[key] = 1;
+      first = send_page(4, 20'h0B051, key[PAGE_W-1:0], 0, RSP_ERROR);
+      wait_pri_request(key, 0);
+      hub.hold_ats[key] = 1;
+      second = send_page(4, 20'h0B051, key[PAGE_W-1:0], 0, RSP_ERROR);
+      third = send_page(4, 20'h0B051, key[PAGE_W-1:0], 0, RSP_ERROR);
+      wait_accepted(third);
+      wait_ats_request(key, second.accepted);
+      step(10);
+      ats_before = model.page_of(key).ats_count;
+      entry = hub.entry_of(key);
+      entry.forced_ats = ATS_ABORT;
+      hub.release_pri(key, edge_count);
+      hub.invalidate(0, key, 0);
+      wait_inv_idle();
+      hub.release_ats(key, edge_count);
+      wait_answered(first, 3000, "(head whose entry went stale and failed)");
+      wait_answered(second, 3000, "(read behind it)");
+      wait_answered(third, 3000, "(read behind it)");
+      step(200);
+      if (second.answered < first.answered || third.answered < first.answered ||
+          model.page_of(key).ats_count - ats_before > 2) begin
+        model.fail($sformatf("head and two reads with an error: answered at %0d, %0d and %0d, %0d ATS requests after the grant",
+                             first.answered, second.answered, third.answered, model.page_of(key).ats_count - ats_before));
+      end
+      drain(4000, "after case 5 with waiters");
 
       // 6. Register-port reset, of the minimum length, while a write is
       // being performed: the write is done once or not at all, and no other
