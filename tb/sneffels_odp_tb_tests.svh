@@ -1776,6 +1776,49 @@
       drain(6000, "after case 2");
       set_prefetch(1, 2);
 
+      // The models' admission case: the unkept entries nearly all held, a
+      // confident stream enters a new cached page, which offers a prefetch,
+      // and two new-page misses arrive back to back with it. Every miss
+      // must get an entry or wait at the ready; none is lost.
+      begin
+        logic [PAGE_W-1:0] stream_base = page_in(PAGE_READ_WRITE, 48'h12_0000);
+        int                stream_page = 0;
+        int                fresh = 0;
+        set_prefetch(0, 1);
+        warm(20'h0B060, stream_base, 40, 100, 8);
+        for (int i = 0; i < 3; i++) begin
+          first = send_page(60, 20'h0B060, stream_base + stream_page++, 0, RSP_OK);
+          wait_answered(first, 2000, "(training a stream)");
+        end
+        for (int used = model.tracker_depth - KEPT_TRACKER - 6; used < model.tracker_depth - KEPT_TRACKER; used++) begin
+          for (int order = 0; order < 2; order++) begin
+            request_record burst[$];
+            request_record held[$];
+            hub.hold_pasid[20'h0B061] = 1;
+            for (int j = 0; j < used; j++) begin
+              held.push_back(send_page(64 + (j % 8), 20'h0B061, page_in(PAGE_READ_WRITE, 48'h13_0000 + fresh++), 0, RSP_OK));
+              wait_accepted(held[$], 300);
+            end
+            step(20);
+            set_prefetch(1, 1);
+            hub.hold_prefetches = 1;
+            if (order == 1) burst.push_back(send_page(61, 20'h0B061, page_in(PAGE_READ_WRITE, 48'h13_0000 + fresh++), 0, RSP_OK));
+            burst.push_back(send_page(60, 20'h0B060, stream_base + stream_page++, 0, RSP_OK));
+            burst.push_back(send_page(62, 20'h0B061, page_in(PAGE_READ_WRITE, 48'h13_0000 + fresh++), 0, RSP_OK));
+            if (order == 0) burst.push_back(send_page(63, 20'h0B061, page_in(PAGE_READ_WRITE, 48'h13_0000 + fresh++), 0, RSP_OK));
+            step(60);
+            hub.hold_prefetches = 0;
+            set_prefetch(0, 1);
+            hub.hold_pasid.delete();
+            hub.hold_ats.delete();
+            wait_all_answered(burst, 2000, "(new-page misses beside a prefetch with the tracker nearly full)");
+            wait_all_answered(held, 2000, "(held misses)");
+            drain(2000, "after a nearly full tracker");
+          end
+        end
+        set_prefetch(1, 2);
+      end
+
       // 3. Queue 0 holds H (page A) in kept entry 16, then N (page B,
       // refused) and D, which faults on A. D must not join the kept entry.
       // The host takes A back after its first grant, so H faults again and
