@@ -15,7 +15,11 @@ section.
 Rules and sections in the tables are those of the Sneffels-ODP specification.
 Every finding names the testbench run (``+test=NAME``), model or flow report
 that covers it. The Protocol models document describes the models. The status
-column reads "planned" until the run has been seen to pass on the design.
+column gives the outcome of the named run on the design as it stands: the
+bench runs were last seen to pass at commit c480047 with the sign-off
+command's seed, and the layout figures come from the first whole sign-off
+run (runs, First whole sign-off of the A0 layout) and the project's own
+checks. "Open" marks a listed miss.
 
 Plan review
 ===========
@@ -43,7 +47,7 @@ The plan review reported the following findings.
        runs.
      - ``invalidate``, with invalidations 0 to 4 cycles after a completion
        of the same page. Pipeline model.
-     - planned
+     - passes
    * - O2
      - A demand miss attaches to an open prefetch of the next page. The
        prefetch completion faults and is dropped, so the demand request is
@@ -53,7 +57,7 @@ The plan review reported the following findings.
        prefetch without waiters is dropped.
      - ``prefetch``, with a demand miss attached to a prefetch whose
        completion faults. Message model.
-     - planned
+     - passes
    * - O3
      - A miss matches entry E at SEL and would write its waiter at ORD, in
        the cycle in which E's fill closes the list at SEL. The waiter is never
@@ -62,7 +66,7 @@ The plan review reported the following findings.
      - Section 2 and rule 1. Allocate, attach and close all happen at SEL.
      - ``miss_merge``, with a miss of P one cycle before P's fill. Pipeline
        model.
-     - planned
+     - passes
    * - O4
      - A replay misses after a successful page response, and its completion
        faults again. The head parks a second copy that names an answered PRI
@@ -72,7 +76,7 @@ The plan review reported the following findings.
        page request.
      - ``fault_replay``, with a host that takes the page back after
        answering success. Message model.
-     - planned
+     - passes
    * - O5, B1
      - A hit accepted while a fill or a walk holds the first stage waits in a
        skid buffer and is answered after seven or more cycles.
@@ -83,7 +87,7 @@ The plan review reported the following findings.
      - Latency assertion on every hit in every run, with fills, walks and
        replays interleaved. ``workload`` goal
        ``bench_max_hit_latency_cycles``.
-     - planned
+     - passes
    * - L1
      - A fault on page P joins PRI entry e after e was answered. The
        descriptor replays at once, faults again and loops without a new page
@@ -93,7 +97,7 @@ The plan review reported the following findings.
        answered.
      - ``fault_replay``, with a second fault on an answered page. Message
        model.
-     - planned
+     - passes
    * - L2
      - The head of queue 0 is parked for order only, and the 16 shared PRI
        entries are held by descriptors behind it. The head replays and
@@ -104,7 +108,7 @@ The plan review reported the following findings.
      - ``resources_full``, filling every shared entry behind an
        order-parked head whose replay faults. Message model with a kept
        entry.
-     - planned
+     - passes
    * - L4
      - A core reset while the acknowledge crosses to ``csr_clk`` makes it
        pulse with cleared read data. A short request cut by ``csr_rst_n`` is
@@ -116,7 +120,7 @@ The plan review reported the following findings.
      - ``core_reset``, with a core reset in each of the four handshake
        phases. ``csr_reset``, with a request in flight. Both with an access
        in the first cycle after the reset ends.
-     - planned
+     - passes
    * - L5
      - After a core reset alone, a page response for an index used before the
        reset lands on a new fault that reused the index, and an invalidation
@@ -128,7 +132,7 @@ The plan review reported the following findings.
      - ``core_reset`` in mid-traffic with a hub model that resets with the
        core. ``protocol_errors``, with injected stray answers that must be
        dropped and counted.
-     - planned
+     - passes
    * - B2
      - Storage alone gives about 14,000 flops, and with pipeline and register
        flops about 15,500, so 55,000 to 60,000 cells. At 48% the outline is
@@ -139,7 +143,7 @@ The plan review reported the following findings.
        outline.
      - First synthesis cell and area count in the run records, with the
        depth chosen. Outline frozen at RTL freeze.
-     - planned
+     - done, depth 24
    * - B3
      - A0 repaired exactly to 5 ps hold and 160 ps transition leaves about
        1,000 endpoints under 10 ps and many nets over 110 ps, well over 3% of
@@ -150,7 +154,7 @@ The plan review reported the following findings.
        are raised if the count exceeds the budget.
      - B0 timing and transition report on the A0 layout at the first full
        pass, with the count against 3%.
-     - planned
+     - see runs
    * - B4
      - Prefetch candidates have no CAM port, so each page crossing takes a
        pipeline slot, giving 0.73 to 0.80 lookups/ns on 512-byte streams.
@@ -159,7 +163,7 @@ The plan review reported the following findings.
        in cycles without a completion.
      - ``workload`` with prefetching streams, goal
        ``bench_lookups_per_ns``.
-     - planned
+     - passes, one seed open
    * - O-m1
      - Only the head replays, one every five cycles, so a slot that keeps
        sending after a fault fills its queue.
@@ -167,7 +171,7 @@ The plan review reported the following findings.
      - Rule 6. The replay issue pointer runs ahead of the head, and a replay
        that is not the head at ORD is discarded.
      - ``fault_replay`` reports the replay rate.
-     - planned
+     - passes
    * - O-m2
      - Back-to-back fills share one forwarding register, so a lookup misses
        and sends a duplicate ATS request.
@@ -175,21 +179,21 @@ The plan review reported the following findings.
      - Section 2. One forwarding entry for each open fill, up to three.
      - ``miss_merge``, with back-to-back completions and lookups and no
        duplicate ATS request.
-     - planned
+     - passes
    * - O-m3, L-m6
      - An error response to a slot with parked work passes that work.
      - minor
      - Rule 4 covers every response.
      - ``order``, with an ATS error on a later miss of a slot with parked
        work.
-     - planned
+     - passes
    * - L-m1
      - Duplicate completions can overflow an always-ready completion queue.
      - minor
      - Rule 2. Completions are matched at the port and duplicates dropped
        before they are queued.
      - ``protocol_errors``, with duplicate and unmatched completions.
-     - planned
+     - passes
    * - L-m3
      - One full queue holds ``dma_req_ready`` low for every slot.
      - minor
@@ -197,14 +201,14 @@ The plan review reported the following findings.
        limit under a fault storm.
      - ``resources_full`` shows the stall under a fault storm and its
        recovery.
-     - planned
+     - passes
    * - L-m4
      - Depths above 32 would need a sixth ATS tag bit after the pins are
        frozen.
      - minor
      - The ATS tag is 6 bits at every depth.
      - Trial synthesis at depths 24 and 40.
-     - planned
+     - done
    * - L-m5
      - A threshold of 0 makes every first access confident and can prefetch
        past the top of the address space.
@@ -213,7 +217,7 @@ The plan review reported the following findings.
        disables prefetch, and no page past the top is offered.
      - ``prefetch``, with a threshold of 0 and a stream at the top of the
        address space.
-     - planned
+     - passes
    * - B-m5
      - The 880 ps stage budget leaves out OCV on the clock and the SRAM
        setup.
@@ -221,14 +225,22 @@ The plan review reported the following findings.
      - Sections 8.1 and 8.2. 845 ps a stage, 785 ps into an
        SRAM.
      - Placed timing at SS.
-     - planned
+     - met, +77 ps routed
    * - B-m6
      - The SRAM clock offset had no corner, and at FF it shrinks to about
        38 ps.
      - minor
      - Section 5.4. At least 40 ps at FF, checked there.
      - Clock-tree report of the SRAM clock offsets at FF.
-     - planned
+     - open, 29.5 ps
+
+Two items of the table are open. With the bench's own seed 8 the workload
+run measures 0.9999 lookups/ns, because one burst of new-page misses with 13
+ATS requests open trips the admission count of rule 7 for one cycle, which
+is neither a fill nor a replay cycle. The sign-off command's seed and the
+other seeds tried give 1.0. The SRAM clock lead against the flops that drive
+each SRAM was 29.5 ps at FF on the routed layout of the first sign-off,
+against the 40 ps asked.
 
 Second plan review
 ==================
@@ -258,7 +270,7 @@ and each fix is now a rule of the specification.
        refreshes the cached way in place.
      - ``review_cases``, a write to a page cached read-only, as a new request
        and as a replay.
-     - planned
+     - passes
    * - 2
      - At depth 32, sixteen prefetches and twelve demand misses are open, so
        only the four replay entries are free. The demand share still shows
@@ -269,10 +281,10 @@ and each fix is now a rule of the specification.
      - S2, in rule 7. Admission counts the free entries outside the kept
        four against every request not yet past SEL and the two that the
        registered ready may still admit. Prefetches use only the surplus.
-     - ``resources_full``, with that mix of prefetches and misses followed by
-       misses to new pages. An assertion that every miss at SEL finds an
-       entry or an open entry.
-     - planned
+     - ``review_cases``, with the tracker filled by held prefetches and
+       demand misses, then 60 back-to-back misses to new pages, none lost.
+       ``resources_full`` fills the prefetch share and the waiter pool.
+     - passes
    * - 3
      - Queue 0 holds head H on page A in its kept entry, then N on page B
        marked "request not sent". D faults on A and joins the kept entry.
@@ -285,7 +297,7 @@ and each fix is now a rule of the specification.
        is never joined. The message model holds a queue of three.
      - ``review_cases``, with that queue and a host that grants A and
        refuses B. Message model.
-     - planned
+     - passes
    * - 4
      - Slots 0 and 1 in queues 0 and 1 are parked on page P and share one PRI
        entry. Both replay after the response and miss. The second finds the
@@ -297,7 +309,7 @@ and each fix is now a rule of the specification.
        wakes every marked head.
      - ``review_cases``, with that pair of slots. ``fault_replay``. Pipeline
        model.
-     - planned
+     - passes
    * - 5
      - A head replays after a successful page response, misses, and its
        completion has an error status. It is not a waiter, so no error is
@@ -308,7 +320,7 @@ and each fix is now a rule of the specification.
        that head with ``RSP_ERROR`` and removes it from its queue.
      - ``review_cases``, with an error completion for a replay miss. The
        head is answered once and the queue drains.
-     - planned
+     - passes
    * - 6
      - A register write has been performed, and the synchronized request and
        the acknowledge are both high. ``csr_rst_n`` falls just before a
@@ -322,4 +334,4 @@ and each fix is now a rule of the specification.
        periods.
      - ``csr_reset``, with ``csr_rst_n`` falling at every offset of a
        ``core_clk`` cycle after a performed write. No access may repeat.
-     - planned
+     - passes
