@@ -26,8 +26,9 @@ step() {
   fi
 }
 
-# Sign-off groups that need only the sources
-checks=lock,design,bench
+# Sign-off groups that need only the sources. Mutants run since the bench
+# passes, and coverage since the RTL freeze.
+checks=lock,design,bench,mutants,coverage
 step signoff-sources signoff run signoff/sneffels_odp.toml --only "${checks}" --out build/signoff-ci
 
 # Flow through global placement, equivalence, early sign-off, floorplan check
