@@ -20,7 +20,7 @@ export FLOW_DIR
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
-        equivalence signoff-early signoff-flow b0-whatif FORCE
+        equivalence signoff-early signoff-flow signoff b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
 gds: finish
@@ -30,6 +30,7 @@ help:
 	@echo "outputs: views pictures layout-picture"
 	@echo "checks:  ci-flow check-floorplan check-floorplan-bad check-flow-bad equivalence signoff-early"
 	@echo "         signoff-flow b0-whatif"
+	@echo "signoff: signoff (whole sign-off run and the own checks)"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
 # ----------------------------------------------------------------------------
@@ -241,6 +242,14 @@ signoff-early: $(FLOW_DIR)/5_1_global.odb
 # Timing and electrical checks of the routed layout, between layout runs
 signoff-flow: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/sneffels_odp.toml --only slack,electrical --out build/signoff-flow
+
+# The whole sign-off of the A0 layout and the own checks. Both always run,
+# and the target fails if either fails.
+signoff: $(FLOW_DIR)/6_final.gds
+	@status=0; \
+	signoff run signoff/sneffels_odp.toml --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # The routed A0 layout timed at the B0 hold uncertainty and slew limit
 b0-whatif: $(FLOW_DIR)/6_final.odb flow/b0_whatif.tcl
