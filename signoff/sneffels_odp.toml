@@ -89,3 +89,29 @@ reason = "register-port reset: a synchronizer in csr_clk and a bridge without as
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# Outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min    = 345.59
+max    = 345.61
+
+[[goal]]
+figure = "die_height_um"
+min    = 177.11
+max    = 177.13
+
+[[goal]]
+figure = "core_width_um"
+min    = 336.95
+max    = 336.97
+
+[[goal]]
+figure = "core_height_um"
+min    = 168.47
+max    = 168.49
+
+[[goal]]
+figure = "die_area_um2"
+min    = 61212
+max    = 61214
