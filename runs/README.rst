@@ -24,11 +24,14 @@ first full pass, depth 24    GDS              +68.3     0        +13.1   0      
 scan outputs freed           GDS              +76.8     0        +13.0   0         0      not counted                 ``scan_enable_slew.rst``
 scan enable tree repaired    GDS              +103.8    0        +13.4   0         0      91,683 cells, 13,852 um2    ``scan_enable_slew.rst``
 grid vias spaced             GDS              +103.3    0        +13.7   0         0      91,717 cells, 13,842 um2    ``grid_via_drc.rst``
+first whole sign-off         sign-off         +77.4     0        +13.2   0         7,504  92,065 cells placed         ``first_signoff.rst``
+sign-off, grid vias spaced   sign-off         +116.2    0        +12.9   0         0      91,717 cells placed         ``first_signoff.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
 layout. Hold is the worst hold slack over SS and FF after repair, and DRC
 is the router's marker count. The flow's own timing is given; sign-off's
 slack check read +77.4 and +110.6 ps of setup and +13.2 and +12.9 ps of
-hold on the last two. Area is the standard-cell area without fillers and
+hold on the last two. The sign-off rows give the sign-off command's own
+figures, with DRC from the kit's deck on the windows it draws. Area is the standard-cell area without fillers and
 taps; the 21 macros add 14,841 um2.
