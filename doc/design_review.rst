@@ -154,7 +154,7 @@ The plan review reported the following findings.
        are raised if the count exceeds the budget.
      - B0 timing and transition report on the A0 layout at the first full
        pass, with the count against 3%.
-     - see runs
+     - within, 8 of 2,752
    * - B4
      - Prefetch candidates have no CAM port, so each page crossing takes a
        pipeline slot, giving 0.73 to 0.80 lookups/ns on 512-byte streams.
