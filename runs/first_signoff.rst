@@ -73,3 +73,35 @@ unread inputs, and the interface says that writes to them are ignored.
 
 Power and IR drop were not computed, because the workload run failed on the
 final netlist. The DRC deck ran on 126 of the die's 630 windows.
+
+5. Second sign-off
+==================
+
+The layout rebuilt with these fixes (flow commit c9e054a, RTL commit
+fd25ae7) was copied aside and judged in two runs, the layout checks in one
+and the function, power and timing checks in the other, with the bench of
+commit c480047. The second run recorded its figures in ``runs/signoff.csv``
+(written by the sign-off command's ``--record``).
+
+================  ========  ==================================================
+Check             Outcome   Finding
+================  ========  ==================================================
+structure         pass      29 unread write-data bits listed
+drc               pass      no marker in a rule that stock blocks keep
+electrical        pass      no pin over 160 ps
+slack             pass      setup +116.2 ps (func, SS), hold +12.9 ps (FF)
+clocks            pass      skew 24.7 ps, port skew 11.1 ps, insertion 402 ps
+bench, coverage   pass      99.2% of lines and 98.9% of branches
+mutants           pass      27 of 30 caught (90%), 17 of 20 in control (85%)
+goals             pass      1.0 lookups/ns, hit latency 5 cycles
+power             pass      176.6 mW at TT on the workload window
+gatesim           fail      22 of 24; the workload run from start seed 3
+                            gives 0.9997 lookups/ns on both netlists
+ir                fail      11.2% on VDD and 10.0% on VSS at the register
+                            files' supply pins
+================  ========  ==================================================
+
+Every other check of the two runs passed, among them lvs, routing, grid,
+macros, placement, crossings, equiv, rtl, corners, parasitics, sdc,
+constrained and exceptions. The two failures stand in ``signoff/pending``
+with their causes.
