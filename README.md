@@ -91,6 +91,10 @@ apply.
   30.2 ps against the flops that drive the SRAM.
 - Scan outputs. Four chains end on flops that no reset clears, so their
   `scan_out` pins are unknown after power-up in functional mode.
+- Weaknesses that fail no check today: the equivalence proof in CI leaves
+  the reference's unknown values free, because 17 RTL reads can index past
+  the end of an array, and the bench does not check the victim way when an
+  open fill has claimed one. Both stand in `signoff/pending`.
 
 ## Build and test
 
