@@ -46,10 +46,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # ----------------------------------------------------------------------------
 
-# The SRAMs' supply pins are M4 stripes, reached from the M5 straps above.
+# The SRAMs' supply pins are M4 stripes across the whole macro. A register
+# file is narrower than the core strap pitch, so each macro gets its own M5
+# straps, kept clear of the signal pins on its edge and tied straight to M8.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} \
   -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $macro_m5_pitch \
+  -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 
 pdngen
 

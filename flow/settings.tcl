@@ -48,12 +48,16 @@ set pin_depth          0.384
 
 set strap_m5_pitch     10.8
 set strap_m5_width     0.12
-set mesh_m8_pitch      21.6
+# A register file (33.6 um tall) meets at least three M8 straps of each net,
+# since its current climbs to them on thin M5.
+set mesh_m8_pitch      10.8
 set mesh_m8_width      1.6
 set mesh_m9_pitch      43.2
 set mesh_m9_width      1.6
 set stack_cut_pitch    0.078
 set stack_rows         6
+set macro_m5_pitch     1.08
+set macro_m5_offset    0.81
 
 # ----------------------------------------------------------------------------
 # Routing layers
