@@ -544,15 +544,20 @@ Power and layers
 
 Signal and clock routing uses M1 to M7. M8 and M9 carry the power mesh, which
 reaches the M1 and M2 rails and the M4 macro pins through via stacks and
-sparse intermediate straps on M5. The planned pitches are 43.2 um for the M9
-straps, 21.6 um for M8 and 10.8 um for M5. The block is fed over its M9
+intermediate straps on M5. The pitches are 43.2 um for the M9 straps,
+10.8 um for M8 and 10.8 um for M5. Each macro has its own M5 straps at a
+1.08 um pitch across its M4 supply stripes, tied up to M8, because a register
+file is narrower than the core strap pitch. The block is fed over its M9
 straps.
 
 The static IR-drop limit is 3% of the supply on each rail. For the analysis
 the macros count 3.0 mW for each 256x128, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x64, which is 8 x 3.0 + 12 x 1.5 + 0.5 = 42.5 mW. The logic adds
 about 30 mW (an estimate, replaced by the power from the workload run's
-activity). With this mesh the drop is expected near 1% (an estimate). Because
+activity). The routed layout measured 2.82% on VDD and 2.62% on VSS, with
+the worst point on VDD at a clock buffer between two cache SRAMs, because the
+sign-off analysis also counts the macros' own Liberty power (about 137 mW in
+all). This leaves little margin on VDD. Because
 the drops of block and chip add, the 3% is the block's share, and the chip
 grid must hold its own drop within the chip's budget.
 
