@@ -26,6 +26,7 @@ scan enable tree repaired    GDS              +103.8    0        +13.4   0      
 grid vias spaced             GDS              +103.3    0        +13.7   0         0      91,717 cells, 13,842 um2    ``grid_via_drc.rst``
 first whole sign-off         sign-off         +77.4     0        +13.2   0         7,504  92,065 cells placed         ``first_signoff.rst``
 sign-off, grid vias spaced   sign-off         +116.2    0        +12.9   0         0      91,717 cells placed         ``first_signoff.rst``
+macro straps, M8 at 10.8 um  sign-off, part   +109.7    0        +13.7   0         0      not counted                 ``ir_drop_macros.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the

@@ -18,11 +18,13 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 
 ## Status
 
-Revision A0 is **not signed off**. The routed layout passes every layout and
-timing check of the sign-off command in both modes and at every corner but
-the static IR drop, and the RTL passes its bench, coverage and mutants. Open are the static IR drop
-at the SRAM macros, the throughput figure at some random starts of the
-netlist simulations, and two of the project's own checks. Each open item
+Revision A0 is **not signed off**. The routed layout of flow commit c9e054a
+passes every layout and timing check of the sign-off command in both modes
+and at every corner but the static IR drop, which flow commit 0b2d84b mends
+(judged on its rebuilt layout by the layout checks it touches). The RTL
+passes its bench, coverage and mutants. Open are the throughput
+figure at one random start of the netlist simulations and two of the
+project's own checks. Each open item
 stands in `signoff/pending` with its figure and cause. The B0 revision is not
 started.
 
@@ -40,6 +42,15 @@ a second, and from `make checks` on the same layout. The first whole
 sign-off run, on the layout before it, and the second are recorded in
 `runs/` (First whole sign-off of the A0 layout).
 
+That layout failed the static IR drop at the SRAM supply pins (11.2% on VDD,
+10.0% on VSS). The flow at commit 0b2d84b gives each macro its own M5 straps
+and halves the M8 pitch. Its rebuilt layout was judged by the grid, power,
+ir, drc, routing, slack and electrical checks, which all pass (IR drop 2.82%
+on VDD and 2.62% on VSS, setup +109.7 ps, hold +13.7 ps), and the IR row
+below is from it. The other checks, lvs and gatesim among them, have not yet
+been run on that layout; the run record in `runs/` (Static IR drop at the
+SRAM macros) gives the figures.
+
 | Target | Specification | Result | Status |
 |---|---|---|---|
 | Clock | core 1.0 GHz, register port 100 MHz | setup +116.2 ps, worst over both modes and all corners (func, SS); clock skew 24.7 ps, port registers within 11.1 ps of the mean arrival | met |
@@ -54,7 +65,7 @@ sign-off run, on the layout before it, and the second are recorded in
 | Max transition | 160 ps on data nets | no pin over the limit | met |
 | SLVT share | at most 28% of cells | 2.9% | met |
 | Hold buffers | under 10% of cell area | 3.21% | met |
-| Static IR drop | 3% per rail | 11.2% VDD, 10.0% VSS, at the SRAM supply pins | open |
+| Static IR drop | 3% per rail | 2.82% VDD, 2.62% VSS (after the macro straps) | met |
 | DRC, LVS | kit deck, no class beyond a stock block's | pass (126 of 630 windows drawn) | met |
 | Coverage | 90% of lines and branches | 99.2% and 98.9% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | met |
@@ -77,9 +88,6 @@ apply.
 
 ## Open items
 
-- Static IR drop. The macros' M4 supply stripes are reached only by the core
-  grid's M5 straps at a 10.8 um pitch, so the narrow register files on the
-  west and east edges draw their current along thin M4 stripes.
 - Throughput at a random start. A burst of new-page misses with 15 ATS
   requests open trips the admission count for a cycle, which is neither a
   fill nor a replay cycle. The count reserves an entry for every request in
