@@ -232,15 +232,16 @@ The plan review reported the following findings.
      - minor
      - Section 5.4. At least 40 ps at FF, checked there.
      - Clock-tree report of the SRAM clock offsets at FF.
-     - open, 29.5 ps
+     - open, 30.2 ps
 
 Two items of the table are open. With the bench's own seed 8 the workload
 run measures 0.9999 lookups/ns, because one burst of new-page misses with 13
 ATS requests open trips the admission count of rule 7 for one cycle, which
 is neither a fill nor a replay cycle. The sign-off command's seed and the
-other seeds tried give 1.0. The SRAM clock lead against the flops that drive
-each SRAM was 29.5 ps at FF on the routed layout of the first sign-off,
-against the 40 ps asked.
+other seeds tried give 1.0, while the netlist runs of the sign-off command
+give 0.9997 from one of their random starts. The SRAM clock lead against the
+flops that drive each SRAM was 30.2 ps at FF on the routed layout of the
+second sign-off, against the 40 ps asked.
 
 Second plan review
 ==================
