@@ -12,7 +12,7 @@ macros and full scan.
 ![Routed A0 layout](doc/layout.png)
 
 The routed A0 layout of flow commit c9e054a, drawn by `make layout-picture`
-(macros, cells and wires on M3 to M7).
+(macros and the wires on M3 to M7).
 
 The design is described in the Sneffels-ODP specification, its ports and
 registers in the Sneffels-ODP interface, and its clocks, resets, pins, scan
