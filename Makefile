@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include eco/b0.mk
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow

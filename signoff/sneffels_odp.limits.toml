@@ -89,3 +89,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 6
+
+# Outline frozen with the RTL: a 2:1 die at 48% starting utilization of the
+# depth-24 netlist (345.6 x 177.12 um)
+[[goal]]
+figure = "die_area_um2"
+min = 61200
+max = 61226

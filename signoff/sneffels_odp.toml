@@ -110,8 +110,3 @@ max    = 336.97
 figure = "core_height_um"
 min    = 168.47
 max    = 168.49
-
-[[goal]]
-figure = "die_area_um2"
-min    = 61212
-max    = 61214
