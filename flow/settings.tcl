@@ -19,9 +19,15 @@ set scan_cell_prefix   SDFH
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization        0.48
-set aspect_ratio       2.0
+# Outline frozen with the RTL, as the sign-off goals hold it. The starting
+# utilization follows from the netlist, and the checks hold it to the 48%
+# that sized the outline.
+set die_width          345.6
+set die_height         177.12
+set core_width         336.96
+set core_height        168.48
 set core_margin        4.32
+set utilization        0.48
 set macro_grid_x       0.432
 set macro_grid_y       2.16
 set macro_halo_x       1.08
