@@ -6,7 +6,9 @@
 # domain's flops are cut into vertical stripes of equal count, one a chain, and
 # each stripe is walked in bands that turn at its edges. A synchronizer's
 # second stage always follows its first, so that the first stage feeds only
-# its own second stage and never ends a chain.
+# its own second stage and never ends a chain. Each chain ends on a flop that
+# a reset clears, so that its scan output is known once reset has been
+# applied.
 
 set block [ord::get_db_block]
 
@@ -80,9 +82,28 @@ proc scan_units {flops} {
   return $units
 }
 
+# Scan flops that a reset clears. Each reset synchronizer's output is set to
+# its value in reset (QN high), and a flop whose D input is then constant
+# takes that value at every edge while reset lasts.
+proc reset_cleared_flops {block flops} {
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm RESETN] ne "NULL"} { lappend outputs [sta::find_pin "[$inst getName]/QN"] }
+  }
+  if {![llength $outputs]} { error "no reset synchronizer found" }
+  foreach pin $outputs { set_case_analysis 1 $pin }
+  set cleared {}
+  foreach inst $flops {
+    if {[sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]] in {0 1}} { dict set cleared $inst 1 }
+  }
+  foreach pin $outputs { unset_case_analysis $pin }
+  return $cleared
+}
+
 # Flops in walking order: stripes west to east, bands of about 5 um up each
-# stripe, alternately east and west along a band
-proc walk_order {flops chains} {
+# stripe, alternately east and west along a band. The last unit whose flop a
+# reset clears is moved to the end of its chain.
+proc walk_order {flops chains cleared} {
   set units [lmap unit [scan_units $flops] { list $unit {*}[center [lindex $unit 0]] }]
   set by_x [lsort -integer -index 1 $units]
   set per_chain [expr {int(ceil(double([llength $by_x]) / $chains))}]
@@ -98,6 +119,12 @@ proc walk_order {flops chains} {
     }
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
+
+    set last [llength $keyed]
+    while {[incr last -1] >= 0 && ![dict exists $cleared [lindex $keyed $last 2 end]]} {}
+    if {$last < 0} { error "chain $chain holds no flop that a reset clears" }
+    set keyed [linsert [lreplace $keyed $last $last] end [lindex $keyed $last]]
+
     set order [concat {*}[lmap item $keyed { lindex $item 2 }]]
     if {[regexp {\.stage_1(\$.*)?$} [[lindex $order end] getName]]} {
       error "chain $chain would end on a synchronizer first stage"
@@ -120,8 +147,11 @@ if {[dict size $domains] != 2} {
   error "scan flops on clocks [dict keys $domains], not core_clk and csr_clk alone"
 }
 
-set chains [walk_order [dict get $domains core_clk] $core_chains]
-lappend chains {*}[walk_order [dict get $domains csr_clk] [expr {$scan_chains - $core_chains}]]
+set cleared [reset_cleared_flops $block [concat {*}[dict values $domains]]]
+puts "[dict size $cleared] scan flops cleared by a reset"
+
+set chains [walk_order [dict get $domains core_clk] $core_chains $cleared]
+lappend chains {*}[walk_order [dict get $domains csr_clk] [expr {$scan_chains - $core_chains}] $cleared]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -152,7 +182,7 @@ foreach chain $chains {
   $scan_out connect $net
   remove_unread_driver $old
 
-  puts [format "chain %2d: %5d flops on %s" $index [llength $chain] \
-        [expr {$index < $core_chains ? "core_clk" : "csr_clk"}]]
+  puts [format "chain %2d: %5d flops on %s, last %s" $index [llength $chain] \
+        [expr {$index < $core_chains ? "core_clk" : "csr_clk"}] [[lindex $chain end] getName]]
   incr index
 }
