@@ -38,9 +38,11 @@ module odp_intake
   input  logic                 inv_global_active,
 
   // Admission
-  input  logic [2:0]           requests_in_flight,
+  input  logic [2:0]           requests_in_flight, // accepted and not yet at SEL
   input  logic [6:0]           tracker_free,       // free entries outside the replay reserve
   input  logic [6:0]           waiter_free,
+  input  logic                 sel_request_miss,     // takes a waiter record
+  input  logic                 sel_request_allocate, // takes a tracker entry
   input  logic                 credit_release,
   input  logic [2:0]           credit_queue,
   output logic                 prefetch_room,
@@ -163,18 +165,31 @@ module odp_intake
   // Admission
   // --------------------------------------------------------------------------
 
-  // Room for every request not yet past SEL, the one the ready register may
-  // still take at this edge, and one for the next edge.
+  // Room for every request that may still take an entry or a record: those
+  // not yet at SEL, one at SEL that allocates or attaches, the one that the
+  // ready register may take at this edge, and one for the next edge. The SEL
+  // outcome is settled late in the cycle, so both sums are compared in
+  // advance and the outcome only selects between them.
   logic [7:0] claims;
   logic       entries_ok;
+  logic       entries_ok_taken;
   logic       waiters_ok;
+  logic       waiters_ok_taken;
+  logic       prefetch_ok;
+  logic       prefetch_ok_taken;
   logic       admit;
 
-  assign claims        = 8'(requests_in_flight) + 8'd2;
-  assign entries_ok    = {1'b0, tracker_free} >= claims;
-  assign waiters_ok    = {1'b0, waiter_free} >= claims;
-  assign prefetch_room = {1'b0, tracker_free} >= claims + 8'd1;
-  assign admit         = entries_ok & waiters_ok & (&credit_ok);
+  assign claims            = 8'(requests_in_flight) + 8'(next_owner[KIND_REQUEST]) + 8'd1;
+  assign entries_ok        = {1'b0, tracker_free} >= claims;
+  assign entries_ok_taken  = {1'b0, tracker_free} >= claims + 8'd1;
+  assign waiters_ok        = {1'b0, waiter_free} >= claims;
+  assign waiters_ok_taken  = {1'b0, waiter_free} >= claims + 8'd1;
+  assign prefetch_ok       = {1'b0, tracker_free} >= claims + 8'd1;
+  assign prefetch_ok_taken = {1'b0, tracker_free} >= claims + 8'd2;
+
+  assign prefetch_room = sel_request_allocate ? prefetch_ok_taken : prefetch_ok;
+  assign admit         = (sel_request_allocate ? entries_ok_taken : entries_ok) &
+                         (sel_request_miss ? waiters_ok_taken : waiters_ok) & (&credit_ok);
 
   // --------------------------------------------------------------------------
   // Slot plan

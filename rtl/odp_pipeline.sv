@@ -88,7 +88,7 @@ module odp_pipeline
   output logic [PRI_ENTRY_W-1:0]   sel_pri_entry,
   output logic                     sel_global,
 
-  // Requests accepted and not yet past SEL
+  // Requests accepted and not yet at SEL
   output logic [2:0]               requests_in_flight,
   output logic                     busy
 );
@@ -331,7 +331,7 @@ module odp_pipeline
   assign sel_global    = sel_op.all_sets;
 
   assign requests_in_flight = 3'(in_op.kind[KIND_REQUEST]) + 3'(rd_op.kind[KIND_REQUEST]) +
-                              3'(cmp_op.kind[KIND_REQUEST]) + 3'(sel_op.kind[KIND_REQUEST]);
+                              3'(cmp_op.kind[KIND_REQUEST]);
 
   assign busy = ~reset_n | (|in_op.kind) | (|rd_op.kind) | (|cmp_op.kind) | (|sel_op.kind);
 

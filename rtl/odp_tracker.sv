@@ -103,6 +103,8 @@ module odp_tracker
   // Admission
   output logic [6:0]               tracker_free,
   output logic [6:0]               waiter_free,
+  output logic                     sel_request_miss,
+  output logic                     sel_request_allocate,
 
   // Counter events
   output logic                     event_miss,
@@ -292,6 +294,9 @@ module odp_tracker
   assign kept_allocate = replay_miss & ~match_any & low_free_any &
                          (kept_used < 7'(KEPT_TRACKER));
   assign record_take   = request_miss;
+
+  assign sel_request_miss     = request_miss;
+  assign sel_request_allocate = allocate;
 
   assign head_wait       = wake_attach | kept_allocate;
   assign head_wait_queue = sel_queue;

@@ -268,6 +268,8 @@ module sneffels_odp
   logic                     walk_error;
   logic [6:0]               tracker_free;
   logic [6:0]               waiter_free;
+  logic                     sel_request_miss;
+  logic                     sel_request_allocate;
 
   // Stream candidates
   logic                     candidate_valid;
@@ -350,36 +352,38 @@ module sneffels_odp
   odp_intake #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_intake (
-    .clk                (intake_clk),
-    .reset_n            (core_reset_n),
-    .dma_req_valid      (dma_req_valid),
-    .dma_req_data       (dma_req_data),
-    .dma_req_ready      (request_ready),
-    .in_kind            (in_kind),
-    .in_owner           (in_owner),
-    .next_owner         (next_owner),
-    .request            (request),
-    .init_done          (init_done),
-    .ports_open         (ports_open),
-    .init_index         (init_index),
-    .walk_valid         (walk_valid),
-    .walk_last          (walk_last),
-    .walk_idle          (walk_idle),
-    .probe_valid        (probe_valid),
-    .probe_fills        (probe_fills),
-    .replay_count       (replay_count),
-    .inv_probe_request  (inv_probe_request),
-    .inv_clear_request  (inv_clear_request),
-    .inv_global_active  (inv_global_active),
-    .requests_in_flight (requests_in_flight),
-    .tracker_free       (tracker_free),
-    .waiter_free        (waiter_free),
-    .credit_release     (credit_release),
-    .credit_queue       (credit_queue),
-    .prefetch_room      (prefetch_room),
-    .walk_hold          (walk_hold),
-    .queue_full         (queue_full),
-    .busy               (intake_busy)
+    .clk                  (intake_clk),
+    .reset_n              (core_reset_n),
+    .dma_req_valid        (dma_req_valid),
+    .dma_req_data         (dma_req_data),
+    .dma_req_ready        (request_ready),
+    .in_kind              (in_kind),
+    .in_owner             (in_owner),
+    .next_owner           (next_owner),
+    .request              (request),
+    .init_done            (init_done),
+    .ports_open           (ports_open),
+    .init_index           (init_index),
+    .walk_valid           (walk_valid),
+    .walk_last            (walk_last),
+    .walk_idle            (walk_idle),
+    .probe_valid          (probe_valid),
+    .probe_fills          (probe_fills),
+    .replay_count         (replay_count),
+    .inv_probe_request    (inv_probe_request),
+    .inv_clear_request    (inv_clear_request),
+    .inv_global_active    (inv_global_active),
+    .requests_in_flight   (requests_in_flight),
+    .tracker_free         (tracker_free),
+    .waiter_free          (waiter_free),
+    .sel_request_miss     (sel_request_miss),
+    .sel_request_allocate (sel_request_allocate),
+    .credit_release       (credit_release),
+    .credit_queue         (credit_queue),
+    .prefetch_room        (prefetch_room),
+    .walk_hold            (walk_hold),
+    .queue_full           (queue_full),
+    .busy                 (intake_busy)
   );
 
   odp_invalidate u_invalidate (
@@ -616,6 +620,8 @@ module sneffels_odp
     .walk_hold            (walk_hold),
     .tracker_free         (tracker_free),
     .waiter_free          (waiter_free),
+    .sel_request_miss     (sel_request_miss),
+    .sel_request_allocate (sel_request_allocate),
     .event_miss           (event_miss),
     .event_prefetch       (event_prefetch),
     .event_protocol_error (event_tracker_protocol),
