@@ -278,15 +278,26 @@ the testbench runs listed in the design review.
 
 7. **Admission.** Every accepted request holds one credit of its slot's queue
    from acceptance until it is returned, so a park always finds space. At
-   every edge the intake sets ``dma_req_ready`` for the next edge. It is set
-   high only if the free tracker entries outside the four kept ones cover
-   the requests accepted and not yet past SEL, plus one for the request that
-   the current edge may accept and one for the next edge. The same count is
-   made against the free waiter records, and every queue must have at least
-   two free credits. Every count is taken from the registers before the
-   edge, whether or not a request arrives at it. A demand miss therefore always finds an entry or an open
-   entry to attach to. Prefetches allocate only from the surplus above this
-   reservation and never hold more than ``TRACKER_DEPTH`` / 2 entries. One full
+   every edge the intake sets ``dma_req_ready`` for the next edge. Only
+   requests that may still take a tracker entry or a waiter record are
+   reserved for. The ready is set high only if the free tracker entries
+   outside the four kept ones are at least the sum of the following:
+
+   * the accepted requests at IN, RD and CMP,
+   * one if the request at SEL allocates an entry (rule 1),
+   * one if ``dma_req_ready`` is high, for the request that the current edge
+     may accept,
+   * one for the next edge.
+
+   The free waiter records must cover the same sum, except that a request at
+   SEL is counted whenever it misses, whether it allocates or attaches. A
+   request at SEL that hits or is malformed is counted in neither. Every
+   queue must also have at least two free credits. The counts are taken from
+   the state before the edge, with the SEL decision of that cycle, whether or
+   not a request arrives at the edge. A demand miss therefore always finds an
+   entry or an open entry to attach to. A prefetch allocates only in a cycle
+   in which the free entries outside the kept four exceed the entry sum, and
+   prefetches never hold more than ``TRACKER_DEPTH`` / 2 entries. One full
    queue thus holds off every slot, which is the specification's limit under
    a fault storm.
 
