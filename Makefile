@@ -198,16 +198,30 @@ views: $(FLOW_DIR)/6_final.gds
 # Pictures
 # ----------------------------------------------------------------------------
 
+# The open layout tool draws in its viewer, offscreen. An error there leaves
+# the viewer waiting and its exit status is 0, so the recipe times the session
+# out and looks for its closing line. $(call picture,SCRIPT,LOG,VARIABLES)
+picture = env $(3) PICTURE_SCRIPT=$(1) QT_QPA_PLATFORM=offscreen timeout 1800 \
+            openroad -gui -no_init -threads $(THREADS) flow/picture_session.tcl > $(2) 2>&1; \
+          grep -q '^picture session done' $(2) || { tail -20 $(2); exit 1; }
+
 pictures: $(FLOW_DIR)/6_final.odb
 	for stage in 2_floorplan 4_pdn 5_2_place 6_final; do \
-	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$$stage.def PICTURE_PNG=$(FLOW_DIR)/$$stage.png \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/$$stage.picture.log 2>&1 || exit 1; \
+	  rm -f $(FLOW_DIR)/$$stage.png; \
+	  $(call picture,flow/picture.tcl,$(FLOW_DIR)/$$stage.picture.log,PICTURE_DEF=$(FLOW_DIR)/$$stage.def ROUTED_PNG=$(FLOW_DIR)/$$stage.png); \
 	done
 
-# The small picture of the final layout that the documents show
+# The pictures that the documents show: placement by unit, routing and
+# global-route congestion at about 1,600 pixels, and the small one for the
+# README
+LAYOUT_PICTURES := doc/layout_placement.png doc/layout_routed.png doc/layout.png doc/layout_congestion.png
 layout-picture: $(FLOW_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.75 \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail $(FLOW_DIR)/layout_picture.log; exit 1; }
+	rm -f $(LAYOUT_PICTURES)
+	$(call picture,flow/picture.tcl,$(FLOW_DIR)/layout_picture.log,PICTURE_DEF=$(FLOW_DIR)/6_final.def \
+	  PLACEMENT_PNG=doc/layout_placement.png ROUTED_PNG=doc/layout_routed.png SMALL_PNG=doc/layout.png)
+	$(call picture,flow/picture_congestion.tcl,$(FLOW_DIR)/congestion_picture.log,PICTURE_DEF=$(FLOW_DIR)/6_2_grt.def \
+	  CONGESTION_PNG=doc/layout_congestion.png)
+	@grep -h '^wrote\|^cells by unit\|^Total ' $(FLOW_DIR)/layout_picture.log $(FLOW_DIR)/congestion_picture.log
 
 # ----------------------------------------------------------------------------
 # Checks
