@@ -100,32 +100,70 @@ proc reset_cleared_flops {block flops} {
   return $cleared
 }
 
-# Flops in walking order: stripes west to east, bands of about 5 um up each
-# stripe, alternately east and west along a band. The last unit whose flop a
-# reset clears is moved to the end of its chain.
+# Units of a stripe in walking order: bands of about 5 um up the stripe,
+# alternately east and west along a band
+proc band_order {stripe} {
+  set band [ord::microns_to_dbu 5.0]
+  set keyed {}
+  foreach item $stripe {
+    lassign $item unit x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  lmap item $keyed { lindex $item 2 }
+}
+
+# Units of a stripe whose last flop a reset clears
+proc cleared_units {stripe cleared} {
+  lmap item $stripe { if {![dict exists $cleared [lindex $item 0 end]]} continue; set item }
+}
+
+# Flops in walking order, the stripes west to east. The last unit whose flop a
+# reset clears is moved to the end of its chain. A stripe that holds no such
+# unit takes the one nearest its end from a stripe that holds more than one.
 proc walk_order {flops chains cleared} {
   set units [lmap unit [scan_units $flops] { list $unit {*}[center [lindex $unit 0]] }]
   set by_x [lsort -integer -index 1 $units]
   set per_chain [expr {int(ceil(double([llength $by_x]) / $chains))}]
-  set band [ord::microns_to_dbu 5.0]
+  set stripes {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend stripes [band_order [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set stripe [lindex $stripes $chain]
+    if {[llength [cleared_units $stripe $cleared]]} continue
+    lassign [lindex $stripe end] - end_x end_y
+    set best {}
+    for {set other 0} {$other < $chains} {incr other} {
+      set found [cleared_units [lindex $stripes $other] $cleared]
+      if {[llength $found] < 2} continue
+      foreach item $found {
+        lassign $item - x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $other $item] }
+      }
+    }
+    if {![llength $best]} { error "no flop that a reset clears is left for chain $chain" }
+    lassign $best distance other item
+    set from [lindex $stripes $other]
+    set at [lsearch -exact $from $item]
+    lset stripes $other [lreplace $from $at $at]
+    lset stripes $chain [linsert $stripe end $item]
+    puts [format "chain %d takes a flop that a reset clears from chain %d, %.1f um from its end" \
+            $chain $other [ord::dbu_to_microns $distance]]
+  }
+
   set result {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set stripe [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set keyed {}
-    foreach item $stripe {
-      lassign $item unit x y
-      set row [expr {$y / $band}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
-    }
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
+    set stripe [lindex $stripes $chain]
+    set item [lindex [cleared_units $stripe $cleared] end]
+    set at [lsearch -exact $stripe $item]
+    set stripe [linsert [lreplace $stripe $at $at] end $item]
 
-    set last [llength $keyed]
-    while {[incr last -1] >= 0 && ![dict exists $cleared [lindex $keyed $last 2 end]]} {}
-    if {$last < 0} { error "chain $chain holds no flop that a reset clears" }
-    set keyed [linsert [lreplace $keyed $last $last] end [lindex $keyed $last]]
-
-    set order [concat {*}[lmap item $keyed { lindex $item 2 }]]
+    set order [concat {*}[lmap item $stripe { lindex $item 0 }]]
     if {[regexp {\.stage_1(\$.*)?$} [[lindex $order end] getName]]} {
       error "chain $chain would end on a synchronizer first stage"
     }
