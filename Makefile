@@ -166,15 +166,17 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_route.odb $(FLOW_DIR)/finish.hash
 
 # Cells and the placed, routed top merged into one GDS. The fake SRAMs have
 # no layout in the kit and stay empty cells, as in the platform's own flow.
+# $(call merge_gds,DEF,GDS,LOG)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds_merge.py
-	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+merge_gds = $(PYTHON_EXE) flow/gds_merge.py --def $(1) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
 	        $(PLATFORM_DIR)/lef/{fakeram_256x128,fakeregfile_128x64,fakeregfile_64x64}.lef \
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds \
-	  --allow-empty '^fake(ram|regfile)_' --out $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
-	@cat $(FLOW_DIR)/6_final_gds.log
+	  --allow-empty '^fake(ram|regfile)_' --out $(2) > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }; cat $(3)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds_merge.py
+	$(call merge_gds,$(FLOW_DIR)/6_final.def,$@,$(FLOW_DIR)/6_final_gds.log)
 
 finish: $(FLOW_DIR)/6_final.gds
 
