@@ -14,7 +14,7 @@ B0_LIBRARIES        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 B0_INPUTS           := eco/b0_settings.tcl eco/b0_timing.tcl eco/b0_plan.py eco/b0_apply.tcl eco/b0_rounds.py \
                        constraints/b0/func.sdc constraints/b0/shift.sdc flow/settings.tcl
 
-.PHONY: b0 b0-equivalence
+.PHONY: b0 b0-equivalence b0-equivalence-bad
 
 b0: $(B0_DIR)/6_final.gds
 
@@ -69,3 +69,11 @@ $(B0_DIR)/6_final.gds: $(B0_DIR)/6_final.odb flow/gds_merge.py
 # The B0 netlist against the A0 netlist, register by register
 b0-equivalence: $(B0_DIR)/6_final.odb
 	$(call prove_b0_equal,$(B0_DIR)/equivalence,$(A0_DIR)/6_final.v,$(B0_DIR)/6_final.v,$(B0_DIR)/equivalence.log)
+
+# The proof must fail on a copy of the B0 netlist with one inverter made a
+# buffer.
+b0-equivalence-bad: $(B0_DIR)/6_final.odb
+	awk '!done && / INVx1_ASAP7_75t_L / { sub(/ INVx1_ASAP7_75t_L /, " BUFx2_ASAP7_75t_L "); done = 1 } { print }' \
+	  $(B0_DIR)/6_final.v > $(B0_DIR)/equivalence_bad.v
+	$(call refute_b0_equal,$(B0_DIR)/equivalence_bad,$(A0_DIR)/6_final.v,$(B0_DIR)/equivalence_bad.v,$(B0_DIR)/equivalence_bad.log)
+	@echo "the proof fails on the changed netlist, as it must"
