@@ -20,7 +20,7 @@ COMMON_FLOW   := flow/libraries.tcl flow/checks.tcl
 export FLOW_DIR
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
-        route finish views pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
+        route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
         equivalence signoff-early signoff-flow signoff b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
@@ -29,6 +29,9 @@ gds: finish
 help:
 	@echo "stages:  synth floorplan pins pdn global-place place cts global-route route finish (default)"
 	@echo "outputs: views pictures layout-picture"
+	@echo "views:   views views-check views-check-bad, set by REVISION (a0), VIEWS_SDC (constraints, the folder"
+	@echo "         of func.sdc and shift.sdc), FLOW_DIR, and VIEWS_DB, VIEWS_GDS, VIEWS_DIR (\$$FLOW_DIR/6_final.odb,"
+	@echo "         \$$FLOW_DIR/6_final.gds, \$$FLOW_DIR/views), such as REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0"
 	@echo "checks:  ci-flow check-floorplan check-floorplan-bad check-flow-bad equivalence signoff-early"
 	@echo "         signoff-flow b0-whatif"
 	@echo "signoff: signoff (whole sign-off run and the own checks)"
@@ -184,17 +187,58 @@ finish: $(FLOW_DIR)/6_final.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's Liberty view is written in a session of its own.
-VIEWS := $(FLOW_DIR)/views
-views: $(FLOW_DIR)/6_final.gds
-	for corner in ss ff; do \
-	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$$corner.log); \
+# The views of revision REVISION are written from the routed database
+# VIEWS_DB, its GDS and the modes' constraints in VIEWS_SDC into VIEWS_DIR,
+# as sneffels_odp_$(REVISION).lef and so on, with their SHA-256 sums, and
+# then read back. Each corner's parasitics and timing model and each mode's
+# constraints are written in a session of their own. The text views are
+# committed, so the layout tool's stamp comes off their first line.
+REVISION   ?= a0
+VIEWS_SDC  ?= constraints
+VIEWS_DB   ?= $(FLOW_DIR)/6_final.odb
+VIEWS_GDS  ?= $(FLOW_DIR)/6_final.gds
+VIEWS_DIR  ?= $(FLOW_DIR)/views
+VIEW_NAME  := sneffels_odp_$(REVISION)
+VIEW_STEPS := ss tt ff func shift abstract
+VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(foreach corner,ss tt ff,$(VIEW_NAME)_$(corner).lib \
+              $(VIEW_NAME)_$(corner).spef) $(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc
+
+# The flow builds only the A0 database. Another revision's must exist.
+ifeq ($(REVISION),a0)
+views: $(VIEWS_GDS)
+endif
+views:
+	@test -f $(VIEWS_DB) -a -f $(VIEWS_GDS) || { echo "no database $(VIEWS_DB) or GDS $(VIEWS_GDS)"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) $(VIEW_NAME).sha256)
+	for step in $(VIEW_STEPS); do \
+	  VIEW_STEP=$$step VIEW_DB=$(VIEWS_DB) VIEW_SDC_DIR=$(VIEWS_SDC) VIEW_PREFIX=$(VIEWS_DIR)/$(VIEW_NAME) \
+	    $(call layout,flow/views.tcl,$(VIEWS_DIR)/$(VIEW_NAME)_$$step.log); \
 	done
-	cp $(FLOW_DIR)/6_final.gds $(VIEWS)/sneffels_odp.gds
-	cp $(FLOW_DIR)/6_final.v $(VIEWS)/sneffels_odp.v
-	cp $(FLOW_DIR)/6_final.spef $(VIEWS)/sneffels_odp.spef
-	cp $(FLOW_DIR)/6_final.sdc $(VIEWS)/sneffels_odp.sdc
-	ls -l $(VIEWS)
+	sed -i '1{/generated-by:/d}' $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME)_*.lib $(VIEWS_DIR)/$(VIEW_NAME)_*.sdc
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(VIEW_NAME).gds
+	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > $(VIEW_NAME).sha256
+	python3 flow/views_check.py $(VIEWS_DIR) $(VIEW_NAME)
+
+views-check:
+	python3 flow/views_check.py $(VIEWS_DIR) $(VIEW_NAME)
+
+# The check must fail on a fast timing model that carries the slow corner's
+# delays, the fault of a session that holds several corners, and on SS
+# parasitics that lack a net.
+views-check-bad:
+	rm -rf $(VIEWS_DIR)-bad && mkdir -p $(VIEWS_DIR)-bad
+	for file in $(filter-out $(VIEW_NAME)_ff.lib $(VIEW_NAME)_ss.spef,$(VIEW_FILES)); do \
+	  ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_DIR)-bad/$$file; \
+	done
+	sed 's/^library (\(.*\)_ss)/library (\1_ff)/' $(VIEWS_DIR)/$(VIEW_NAME)_ss.lib > $(VIEWS_DIR)-bad/$(VIEW_NAME)_ff.lib
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } /^\*END/ && skip { skip = 0; done = 1 }' \
+	  $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef > $(VIEWS_DIR)-bad/$(VIEW_NAME)_ss.spef
+	cd $(VIEWS_DIR)-bad && sha256sum $(VIEW_FILES) > $(VIEW_NAME).sha256
+	! python3 flow/views_check.py --spef ss $(VIEWS_DIR)-bad $(VIEW_NAME) > $(VIEWS_DIR)-bad/check.log
+	grep "^FAIL  liberty clock-to-output by corner" $(VIEWS_DIR)-bad/check.log
+	grep "^FAIL  spef ss: 1 drivers with loads unannotated" $(VIEWS_DIR)-bad/check.log
+	@echo "views_check.py fails on the fast model with the slow delays and on the missing net, as it must"
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -209,28 +209,98 @@ low in the same way when misses outrun the hub.
 Hand-off views
 ==============
 
-Both revisions, A0 and B0, are delivered with the views below. The Makefile
-builds them from a clean checkout.
+Both revisions, A0 and B0, are delivered with the views below. They are
+written from the routed database by ``make views``, which names every file
+after the revision (``sneffels_odp_a0`` and ``sneffels_odp_b0``), lists the
+files with their SHA-256 sums in ``sneffels_odp_a0.sha256``, and reads each
+view back before it finishes. The block's cell is ``sneffels_odp`` in every
+view and in both revisions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 30 58
 
    * - View
-     - Contents
+     - Files
+     - Use at the parent level
    * - GDS
-     - Merged layout of the block with its macros.
+     - ``sneffels_odp_a0.gds``
+     - Merged into the chip's layout. The SRAM macros are empty cells in it,
+       since the kit has no layout for them.
    * - LEF
-     - Abstract with the outline, pins, power straps on M8 and M9, and
-       obstructions.
+     - ``sneffels_odp_a0.lef``
+     - Abstract for floorplanning and routing, a ``BLOCK`` of 345.6 x
+       177.12 um with the 721 signal pins on M5 and M7 at the north and south
+       edges. Every layer from M1 to M9 is obstructed over the whole outline,
+       so the parent routes nothing across the block. Supply is taken from the
+       ``VDD`` and ``VSS`` pins, which are the M9 straps of the block's mesh.
    * - Liberty
-     - Timing views of the block at the slow, fast and typical corners, from
-       the routed database. Paths through the SRAMs rest on their
-       typical-only models with a 10% derate, so those figures are estimates.
+     - ``sneffels_odp_a0_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models of the routed block, one for each corner. Each clock
+       pin carries the block's insertion delay as its clock tree path, and
+       the arcs count from the clock pins, so the parent's tree must allow
+       for that latency.
    * - Netlist
-     - Verilog netlist of the routed block, with scan chains stitched.
+     - ``sneffels_odp_a0.v``
+     - Verilog of the routed block with its scan chains stitched, for flat
+       timing, simulation and LVS at the parent. Filler and tap cells hold
+       no devices and are left out.
    * - SPEF
-     - Extracted parasitics of the routed block at each corner.
+     - ``sneffels_odp_a0_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the routed block, one for each corner, read with the
+       netlist for flat timing (``read_spef -path`` with the block's instance
+       name). The kit has one set of extraction rules, so the three files hold
+       the same wiring and are paired with the Liberty of their corner by
+       name.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes, arranged by clock and
-       interface, with the port budgets above.
+     - ``sneffels_odp_a0_func.sdc``, ``_shift.sdc``
+     - The block's own constraints by mode, as signed off, with the drivers
+       and loads of section 4 and the port budgets counted from the register
+       at the mean clock arrival (``-reference_pin``). They serve timing of
+       the block alone or inside a flat run. The parent's own SDC must meet
+       the budgets of section 4 at the block's ports.
+
+The timing models describe the ``func`` mode. The parent times each analysis
+with the views below, where a flat run reads the netlist and the SPEF of the
+corner in place of the Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Analysis
+     - Corners
+     - Views
+   * - Functional setup
+     - SS
+     - Liberty, or flat with ``_func.sdc``
+   * - Functional hold
+     - SS and FF
+     - Liberty, or flat with ``_func.sdc``
+   * - Scan shift setup
+     - SS
+     - Flat with ``_shift.sdc``
+   * - Scan shift hold
+     - SS and FF
+     - Flat with ``_shift.sdc``
+   * - Typical timing and power
+     - TT
+     - Liberty, or flat with ``_func.sdc``
+
+The timing models are written with the ``func`` constraints, one corner to a
+session, because a session that holds several corners gives the fast model
+the slow clock-to-output and hides hold misses at the parent. The models
+leave the input drivers to the parent, since a driving cell in the block's
+constraints would be counted into every arc. Path exceptions written with
+``-to`` (those on the register port and between the two clocks) are not
+carried into the models, so those arcs may read tighter than the block's
+sign-off. Paths through the SRAMs rest on their typical-only models with a
+10% derate, so those figures are estimates.
+
+B0 is a timing ECO on the signed-off A0 database. Its ports, pins, outline,
+clock tree and logic are those of A0, and only cell sizes and added buffers
+differ. Its views are built the same way from its own database, with its own
+constraints (a hold uncertainty of 10 ps and a data-net transition limit of
+110 ps), and carry the name ``sneffels_odp_b0``. The parent keeps its
+floorplan and routing to the block, replaces the A0 files with the B0 ones,
+and times the chip again with the B0 models and parasitics.
