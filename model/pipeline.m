@@ -364,43 +364,6 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Admission
--- ----------------------------------------------------------------------------
-
--- dma_req_ready for the edge after this one, from the registers before this
--- edge, with a place for a request at each of the two edges
-function admit() : boolean;
-var n : 0..4; credits : boolean;
-begin
-  n := requests_before_sel();
-  credits := forall s : slot_t do live_of(s) + 2 <= QUEUE_DEPTH end;
-  switch ADMISSION
-  case 1:
-    return credits & UNKEPT - demand_held() >= n & free_waiters() >= n;
-  case 3:
-    return credits & free_unkept() >= n & free_waiters() >= n;
-  else
-    return credits & free_unkept() >= n + 2 & free_waiters() >= n + 2;
-  end;
-end;
-
--- a prefetch candidate may take an entry in this cycle
-function prefetch_allowed() : boolean;
-var n : 0..4;
-begin
-  if prefetches() >= PREFETCH_CAP | free_unkept() = 0 then return false; end;
-  n := requests_before_sel();
-  switch ADMISSION
-  case 0:
-    return free_unkept() >= n + 3;
-  case 3:
-    return free_unkept() >= n + 1;
-  else
-    return true;
-  end;
-end;
-
--- ----------------------------------------------------------------------------
 -- Responses and parking
 -- ----------------------------------------------------------------------------
 
@@ -603,6 +566,90 @@ begin
     o.plru := other(w);
     o.touch := true;
     seq_plru := other(w);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Admission
+-- ----------------------------------------------------------------------------
+
+-- requests at IN, RD and CMP
+function requests_ahead_of_sel() : 0..3;
+var n : 0..3;
+begin
+  n := 0;
+  for s : stage_t do
+    if s <= 2 & is(s, OP_REQ) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- the request at SEL misses, as SelRequest will find, and takes a record
+function sel_misses() : boolean;
+var w : 0..WAYS;
+begin
+  if !is(3, OP_REQ) then return false; end;
+  w := view_way(pipe[3]);
+  return !(w < WAYS & permits(view_perm(pipe[3]), pipe[3].write));
+end;
+
+-- it also finds no open entry and takes a free one
+function sel_allocates() : boolean;
+begin
+  return sel_misses() & !open_match(pipe[3].page);
+end;
+
+-- places for the request that the ready register may take at this edge
+-- and for the next edge
+function places() : 0..2;
+begin
+  if ready then return 2; end;
+  return 1;
+end;
+
+-- requests that may still take an entry, and those that may still take a
+-- record
+function entry_claims() : 0..4;
+begin
+  if sel_allocates() then return requests_ahead_of_sel() + 1; end;
+  return requests_ahead_of_sel();
+end;
+
+function record_claims() : 0..4;
+begin
+  if sel_misses() then return requests_ahead_of_sel() + 1; end;
+  return requests_ahead_of_sel();
+end;
+
+-- dma_req_ready for the edge after this one, from the registers before this
+-- edge
+function admit() : boolean;
+var n : 0..4; credits : boolean;
+begin
+  n := requests_before_sel();
+  credits := forall s : slot_t do live_of(s) + 2 <= QUEUE_DEPTH end;
+  switch ADMISSION
+  case 1:
+    return credits & UNKEPT - demand_held() >= n & free_waiters() >= n;
+  case 3:
+    return credits & free_unkept() >= entry_claims() & free_waiters() >= record_claims();
+  else
+    return credits & free_unkept() >= entry_claims() + places()
+                   & free_waiters() >= record_claims() + places();
+  end;
+end;
+
+-- a prefetch candidate may take an entry in this cycle
+function prefetch_allowed() : boolean;
+begin
+  if prefetches() >= PREFETCH_CAP | free_unkept() = 0 then return false; end;
+  switch ADMISSION
+  case 0:
+    return free_unkept() >= entry_claims() + places() + 1;
+  case 3:
+    return free_unkept() >= entry_claims() + 1;
+  else
+    return true;
   end;
 end;
 
