@@ -169,6 +169,27 @@ module odp_cache
     end
   end
 
+  // An entry number can name four entries. Reads by number go through these
+  // copies, in which number 3 names entry 1, so no read reaches past the end
+  // of an array.
+  logic [2:0]         way_numbered   [4];
+  logic [SET_W-1:0]   set_numbered   [4];
+  logic [PASID_W-1:0] pasid_numbered [4];
+  logic [PAGE_W-1:0]  page_numbered  [4];
+  logic [PPN_W-1:0]   ppn_numbered   [4];
+  perm_t              perm_numbered  [4];
+
+  for (genvar n = 0; n < 4; n++) begin : gen_by_number
+    localparam int ENTRY = (n < FORWARDS) ? n : n - 2;
+
+    assign way_numbered[n]   = forward_way[ENTRY];
+    assign set_numbered[n]   = forward_set[ENTRY];
+    assign pasid_numbered[n] = forward_pasid[ENTRY];
+    assign page_numbered[n]  = forward_page[ENTRY];
+    assign ppn_numbered[n]   = forward_ppn[ENTRY];
+    assign perm_numbered[n]  = forward_perm[ENTRY];
+  end
+
   // --------------------------------------------------------------------------
   // SRAM controls, registered at the end of IN
   // --------------------------------------------------------------------------
@@ -187,7 +208,7 @@ module odp_cache
   logic                  fill_ready;
 
   assign fill_ready  = in_fill & created_last;
-  assign fill_onehot = CACHE_WAYS'(1) << forward_way[created_index];
+  assign fill_onehot = CACHE_WAYS'(1) << way_numbered[created_index];
 
   always_comb begin
     next_enable  = '0;
@@ -199,7 +220,7 @@ module odp_cache
     if (fill_ready) begin
       next_enable  = fill_onehot;
       next_write   = fill_onehot;
-      next_address = forward_set[created_index];
+      next_address = set_numbered[created_index];
     end
     if (in_clear) begin
       next_enable = inv_mask;
@@ -231,9 +252,9 @@ module odp_cache
   // Clears write an all-zero word
   logic [127:0] write_data;
 
-  assign write_data = write_fill ? {9'd0, 1'b1, forward_pasid[write_index],
-                                    forward_page[write_index][PAGE_W-1:SET_W],
-                                    forward_ppn[write_index], forward_perm[write_index]}
+  assign write_data = write_fill ? {9'd0, 1'b1, pasid_numbered[write_index],
+                                    page_numbered[write_index][PAGE_W-1:SET_W],
+                                    ppn_numbered[write_index], perm_numbered[write_index]}
                                  : 128'd0;
 
   // --------------------------------------------------------------------------

@@ -158,7 +158,9 @@ module odp_pipeline
   always_comb begin
     in_op      = '0;
     in_op.kind = in_kind;
-    unique case (1'b1)
+    // A plain case, since a unique one leaves an overlap of kinds undefined,
+    // which the equivalence proof would have to take as any value.
+    case (1'b1)
       in_kind[KIND_REQUEST]: begin
         in_op.slot   = request.slot;
         in_op.pasid  = request.pasid;

@@ -183,6 +183,24 @@ module odp_replay
   logic [PRI_ENTRIES-1:0] pri_write;
   logic [REFS_W-1:0]      pri_refs  [PRI_SHARED];
 
+  // An entry number can name 32 entries. Reads by a number that comes from
+  // a descriptor or the port go through these copies, in which a number past
+  // the last entry names the entry with its top bit cleared, so no read
+  // reaches past the end of the table.
+  localparam int PRI_NUMBERS = 2 ** PRI_ENTRY_W;
+
+  logic [1:0]             state_numbered [PRI_NUMBERS];
+  logic [PRI_GEN_W-1:0]   gen_numbered   [PRI_NUMBERS];
+  logic [PRI_NUMBERS-1:0] ok_numbered;
+
+  for (genvar n = 0; n < PRI_NUMBERS; n++) begin : gen_by_number
+    localparam int ENTRY = (n < PRI_ENTRIES) ? n : n - PRI_NUMBERS / 2;
+
+    assign state_numbered[n] = pri_state[ENTRY];
+    assign gen_numbered[n]   = pri_gen[ENTRY];
+    assign ok_numbered[n]    = pri_ok[ENTRY];
+  end
+
   logic [PRI_SHARED-1:0]  shared_idle;
   logic [PRI_SHARED-1:0]  shared_outstanding;
   logic [PRI_ENTRIES-1:0] pending;
@@ -515,7 +533,7 @@ module odp_replay
   assign fetch_pri_valid  = (fetch_is_head && head_pri_valid[fetch_queue]) ? 1'b1 : fetch_descriptor.pri_valid;
   assign fetch_pri_entry  = (fetch_is_head && head_pri_valid[fetch_queue]) ? head_pri[fetch_queue]
                                                                          : fetch_descriptor.pri_entry;
-  assign fetch_pri_state  = pri_state[fetch_pri_entry];
+  assign fetch_pri_state  = state_numbered[fetch_pri_entry];
 
   // The highest idle shared entry, so a park in the same cycle can take the
   // lowest.
@@ -565,7 +583,7 @@ module odp_replay
       end else if (fetch_pri_valid) begin
         if (fetch_pri_state == PRI_ANSWERED) begin
           candidate        = 1'b1;
-          candidate_status = pri_ok[fetch_pri_entry] ? RSP_OK : RSP_FAULT;
+          candidate_status = ok_numbered[fetch_pri_entry] ? RSP_OK : RSP_FAULT;
         end else begin
           block = 1'b1;
         end
@@ -773,6 +791,10 @@ module odp_replay
   // response that names an earlier one is stray.
   logic                   send_load;
   logic [PRI_ENTRY_W-1:0] send_entry;
+  logic [PRI_ENTRIES-1:0] send_select;
+  logic [PRI_GEN_W-1:0]   send_gen;
+  logic [PASID_W-1:0]     send_pasid;
+  logic [PAGE_W-1:0]      send_page;
   logic                   response_match;
   logic [PRI_ENTRY_W-1:0] response_entry;
   logic                   return_release;
@@ -780,8 +802,8 @@ module odp_replay
   assign response_entry = response_index[PRI_ENTRY_W-1:0];
   assign response_match = response_valid &&
                           (response_entry < 5'(PRI_ENTRIES)) &&
-                          (pri_state[response_entry] == PRI_SENT) &&
-                          (pri_gen[response_entry] == response_index[PRG_INDEX_W-1:PRI_ENTRY_W] + 1'b1);
+                          (state_numbered[response_entry] == PRI_SENT) &&
+                          (gen_numbered[response_entry] == response_index[PRG_INDEX_W-1:PRI_ENTRY_W] + 1'b1);
 
   assign return_release = ord_head_return & ord_pri_valid;
 
@@ -871,7 +893,7 @@ module odp_replay
       // Request sent and response taken
       if (send_load) begin
         pri_state[send_entry] <= PRI_SENT;
-        pri_gen[send_entry]   <= pri_gen[send_entry] + 1'b1;
+        pri_gen[send_entry]   <= send_gen + 1'b1;
       end
       if (response_match) begin
         pri_state[response_entry] <= PRI_ANSWERED;
@@ -926,6 +948,20 @@ module odp_replay
     send_load = (|pending) & ~request_valid;
   end
 
+  // Fields of the entry to send
+  assign send_select = PRI_ENTRIES'(1) << send_entry;
+
+  always_comb begin
+    send_gen   = '0;
+    send_pasid = '0;
+    send_page  = '0;
+    for (int i = 0; i < PRI_ENTRIES; i++) begin
+      send_gen   = send_gen | ({PRI_GEN_W{send_select[i]}} & pri_gen[i]);
+      send_pasid = send_pasid | ({PASID_W{send_select[i]}} & pri_pasid[i]);
+      send_page  = send_page | ({PAGE_W{send_select[i]}} & pri_page[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid      <= 1'b0;
@@ -943,10 +979,10 @@ module odp_replay
       pri_req_page  <= '0;
       pri_req_write <= 1'b0;
     end else if (send_load) begin
-      pri_req_index <= {pri_gen[send_entry], send_entry};
-      pri_req_pasid <= pri_pasid[send_entry];
-      pri_req_page  <= pri_page[send_entry];
-      pri_req_write <= pri_write[send_entry];
+      pri_req_index <= {send_gen, send_entry};
+      pri_req_pasid <= send_pasid;
+      pri_req_page  <= send_page;
+      pri_req_write <= |(pri_write & send_select);
     end
   end
 

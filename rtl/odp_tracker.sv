@@ -171,6 +171,45 @@ module odp_tracker
   end
 
   // --------------------------------------------------------------------------
+  // Entries by number
+  // --------------------------------------------------------------------------
+
+  // An entry number can name 2^ENTRY_W entries. Reads by number go through
+  // these copies, in which a number past the last entry names the entry with
+  // its top bit cleared, so no read reaches past the end of an array. The
+  // copies leave one index bit free in the upper rows, as a read past the end
+  // would, so the read multiplexers keep their size.
+  localparam int NUMBERS = 2 ** ENTRY_W;
+
+  logic [NUMBERS-1:0]  stale_numbered;
+  logic [NUMBERS-1:0]  listed_numbered;
+  logic [NUMBERS-1:0]  kept_numbered;
+  logic [NUMBERS-1:0]  prefetch_numbered;
+  logic [NUMBERS-1:0]  write_numbered;
+  logic [QUEUES-1:0]   wake_numbered    [NUMBERS];
+  logic [PASID_W-1:0]  pasid_numbered   [NUMBERS];
+  logic [PAGE_W-1:0]   page_numbered    [NUMBERS];
+  logic [PPN_W-1:0]    ppn_numbered     [NUMBERS];
+  perm_t               perm_numbered    [NUMBERS];
+  logic [1:0]          outcome_numbered [NUMBERS];
+
+  for (genvar n = 0; n < NUMBERS; n++) begin : gen_by_number
+    localparam int ENTRY = (n < DEPTH) ? n : n - NUMBERS / 2;
+
+    assign stale_numbered[n]    = entry_stale[ENTRY];
+    assign listed_numbered[n]   = entry_listed[ENTRY];
+    assign kept_numbered[n]     = entry_kept[ENTRY];
+    assign prefetch_numbered[n] = entry_prefetch[ENTRY];
+    assign write_numbered[n]    = entry_write[ENTRY];
+    assign wake_numbered[n]     = entry_wake[ENTRY];
+    assign pasid_numbered[n]    = entry_pasid[ENTRY];
+    assign page_numbered[n]     = entry_page[ENTRY];
+    assign ppn_numbered[n]      = entry_ppn[ENTRY];
+    assign perm_numbered[n]     = entry_perm[ENTRY];
+    assign outcome_numbered[n]  = entry_outcome[ENTRY];
+  end
+
+  // --------------------------------------------------------------------------
   // Counts for admission
   // --------------------------------------------------------------------------
 
@@ -308,19 +347,26 @@ module odp_tracker
   logic               probe_stale;
   logic               probe_keeps;
   logic               probe_listed;
+  logic               probe_kept;
+  logic               probe_prefetch;
+  logic [QUEUES-1:0]  probe_wake;
 
-  assign probe_at_sel      = sel_kind[KIND_PROBE];
-  assign probe_index       = sel_entry[ENTRY_W-1:0];
-  assign probe_stale       = entry_stale[probe_index];
-  assign probe_listed      = entry_listed[probe_index];
-  assign probe_keeps       = probe_listed | (entry_wake[probe_index] != '0);
+  assign probe_at_sel   = sel_kind[KIND_PROBE];
+  assign probe_index    = sel_entry[ENTRY_W-1:0];
+  assign probe_stale    = stale_numbered[probe_index];
+  assign probe_listed   = listed_numbered[probe_index];
+  assign probe_kept     = kept_numbered[probe_index];
+  assign probe_prefetch = prefetch_numbered[probe_index];
+  assign probe_wake     = wake_numbered[probe_index];
+
+  assign probe_keeps       = probe_listed | (probe_wake != '0);
   assign sel_probe_success = (sel_status == OUTCOME_SUCCESS);
   assign sel_fill          = probe_at_sel & ~probe_stale & (sel_status == OUTCOME_SUCCESS);
 
-  assign wake_valid = probe_at_sel & ~probe_stale & (entry_wake[probe_index] != '0);
-  assign wake_mask  = entry_wake[probe_index];
+  assign wake_valid = probe_at_sel & ~probe_stale & (probe_wake != '0);
+  assign wake_mask  = probe_wake;
   assign wake_error = (sel_status == OUTCOME_ERROR);
-  assign wake_perm  = entry_perm[probe_index];
+  assign wake_perm  = perm_numbered[probe_index];
 
   // Invalidation marks
   logic             inv_mark;
@@ -430,14 +476,14 @@ module odp_tracker
 
   assign read_entry = read_probe ? queue_head_entry : (read_walk ? walk_start_entry : send_entry);
 
-  assign read_pasid    = entry_pasid[read_entry];
-  assign read_page     = entry_page[read_entry];
-  assign read_ppn      = entry_ppn[read_entry];
-  assign read_perm     = entry_perm[read_entry];
-  assign read_outcome  = entry_outcome[read_entry];
-  assign read_write    = entry_write[read_entry];
-  assign read_prefetch = entry_prefetch[read_entry];
-  assign read_stale    = entry_stale[read_entry];
+  assign read_pasid    = pasid_numbered[read_entry];
+  assign read_page     = page_numbered[read_entry];
+  assign read_ppn      = ppn_numbered[read_entry];
+  assign read_perm     = perm_numbered[read_entry];
+  assign read_outcome  = outcome_numbered[read_entry];
+  assign read_write    = write_numbered[read_entry];
+  assign read_prefetch = prefetch_numbered[read_entry];
+  assign read_stale    = stale_numbered[read_entry];
 
   // --------------------------------------------------------------------------
   // Completion queue and probe source
@@ -452,8 +498,16 @@ module odp_tracker
   logic               done_push;
   logic [ENTRY_W-1:0] done_push_entry;
 
+  logic [ENTRY_W-1:0] done_numbered [NUMBERS];
+
+  for (genvar n = 0; n < NUMBERS; n++) begin : gen_done_by_number
+    localparam int ENTRY = (n < DEPTH) ? n : n - NUMBERS / 2;
+
+    assign done_numbered[n] = done_queue[ENTRY];
+  end
+
   assign queue_any        = (done_count != '0);
-  assign queue_head_entry = done_queue[done_read];
+  assign queue_head_entry = done_numbered[done_read];
 
   // The next probe loads at the edge that ends its predecessor's IN cycle,
   // so a probe can be planned every third cycle. The IN owner bit is copied
@@ -571,11 +625,27 @@ module odp_tracker
     end
   end
 
+  // First and last records of the lowest pending entry
+  logic [DEPTH-1:0]    start_select;
+  logic [RECORD_W-1:0] start_first;
+  logic [RECORD_W-1:0] start_last;
+
+  assign start_select = DEPTH'(1) << walk_start_entry;
+
+  always_comb begin
+    start_first = '0;
+    start_last  = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      start_first = start_first | ({RECORD_W{start_select[e]}} & entry_first[e]);
+      start_last  = start_last | ({RECORD_W{start_select[e]}} & entry_last[e]);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (walk_start) begin
       walk_entry  <= walk_start_entry;
-      walk_record <= entry_first[walk_start_entry];
-      walk_end    <= entry_last[walk_start_entry];
+      walk_record <= start_first;
+      walk_end    <= start_last;
       walk_pasid  <= read_pasid;
       walk_page   <= read_page;
       walk_ppn    <= read_ppn;
@@ -788,7 +858,7 @@ module odp_tracker
   logic prefetch_clear;
 
   assign probe_free     = probe_at_sel & (probe_stale ? ~probe_keeps : ~probe_listed);
-  assign prefetch_clear = (attach | wake_attach) & entry_prefetch[match_entry];
+  assign prefetch_clear = (attach | wake_attach) & (|(entry_prefetch & match_vector));
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -799,11 +869,11 @@ module odp_tracker
       free_total    <= free_total - 7'(allocate | kept_allocate) - 7'(prefetch_allocate) +
                        7'(probe_free) + 7'(walk_done);
       kept_used     <= kept_used + 7'(kept_allocate) -
-                       7'(probe_free && entry_kept[probe_index]) -
-                       7'(walk_done && entry_kept[walk_entry]);
+                       7'(probe_free && probe_kept) -
+                       7'(walk_done && kept_numbered[walk_entry]);
       prefetch_used <= prefetch_used + 7'(prefetch_allocate) - 7'(prefetch_clear) -
-                       7'(probe_free && entry_prefetch[probe_index]) -
-                       7'(walk_done && entry_prefetch[walk_entry]);
+                       7'(probe_free && probe_prefetch) -
+                       7'(walk_done && prefetch_numbered[walk_entry]);
     end
   end
 
@@ -955,10 +1025,17 @@ module odp_tracker
   // same entry in that cycle links behind the pending record, and a list is
   // walked no earlier than two cycles after its last attach.
   logic [RECORD_W-1:0] link_from;
+  logic [RECORD_W-1:0] match_last;
   logic [RECORD_W-1:0] attach_from;
 
-  assign attach_from = (link_pending && (link_entry == match_entry)) ? link_record
-                                                                     : entry_last[match_entry];
+  always_comb begin
+    match_last = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      match_last = match_last | ({RECORD_W{match_vector[e]}} & entry_last[e]);
+    end
+  end
+
+  assign attach_from = (link_pending && (link_entry == match_entry)) ? link_record : match_last;
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -971,7 +1048,7 @@ module odp_tracker
   always_ff @(posedge gated_clk) begin
     link_entry  <= match_entry;
     link_record <= record_pick;
-    link_listed <= entry_listed[match_entry];
+    link_listed <= |(entry_listed & match_vector);
     link_from   <= attach_from;
   end
 
