@@ -123,6 +123,12 @@ adds the PRI entry it names, a "request not sent" flag and the status it is to
 be returned with (translation to be looked up, error or malformed). That is
 128 bits.
 
+The tracker entries, the PRI table and the fill forwarding entries number 24,
+24 and 3, so their entry numbers can name entries that do not exist. A number
+past the last entry names the entry with the top bit of its number cleared
+(tracker entry 27 reads entry 11, forwarding entry 3 reads entry 1). No read
+reaches past the end of an array, in simulation or in the netlist.
+
 Lookup pipeline
 ===============
 
