@@ -16,11 +16,16 @@ b0_expect_failure = $(MAKE) --no-print-directory check-$(1) $(2) > $(B0_CHECKS_D
   if echo "$$line" | grep -q -- '$(3)'; then echo "PASS $(1)-bad fails as it must: $$line"; \
   else echo "FAIL $(1)-bad - no failure for '$(3)', see $(B0_CHECKS_DIR)/$(1)-bad.log"; exit 1; fi
 
+# The B0 checks, then the A0 checks of the specification's hold buffer area
+# and SLVT share on the B0 layout
 b0-checks:
 	@status=0; \
 	for check in b0-moves b0-moves-bad b0-budget b0-budget-bad; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory check-hold-buffers HOLD_DEF=$(B0_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-vt LAYOUT_DEF=$(B0_FINAL_DEF) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Moves
