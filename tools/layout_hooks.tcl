@@ -26,6 +26,16 @@ proc build_clock_tree {skew args} {
   clock_tree_synthesis {*}$args -max_skew $skew -latency_as_skew
 }
 
+# Trials: a step that is tried, judged and then kept or taken back with its
+# wiring and constraints
+proc begin_layout_trial {} {
+  begin_trial
+}
+
+proc end_layout_trial {keep} {
+  end_trial [expr {$keep ? "-keep" : "-undo"}]
+}
+
 # ----------------------------------------------------------------------------
 # Routing estimates
 # ----------------------------------------------------------------------------
