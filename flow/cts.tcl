@@ -21,9 +21,47 @@ set_dont_use $dont_use_cells
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set_sram_clock_lead $sram_clock_lead
-build_clock_tree $clock_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size
+# Each SRAM is aimed at the earliest of its own driving flops, whose place in
+# the tree is known only once the tree is built. A trial tree gives each
+# SRAM's lead at SS, and the ask is corrected by the miss for the next trial.
+# A change of one SRAM's ask moves other branches by up to about 10 ps, so
+# the trials may not settle. The trial whose least lead is highest is then
+# built again, since a short lead costs hold and a long one only input setup.
+proc build_sram_clock_tree {drivers asked} {
+  global clock_skew clock_root_buffer clock_buffers clock_cluster_size
+  set_sram_clock_leads $drivers $asked
+  build_clock_tree $clock_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+set drivers [sram_drivers]
+set asked {}
+foreach item $drivers {
+  dict set asked [get_full_name [lindex $item 0]] $sram_clock_lead
+}
+set best {}
+for {set round 1} {$round <= $sram_lead_rounds} {incr round} {
+  begin_layout_trial
+  build_sram_clock_tree $drivers $asked
+  set leads [sram_leads $drivers ss]
+  set least [tcl::mathfunc::min {*}[dict values $leads]]
+  set most [tcl::mathfunc::max {*}[dict values $leads]]
+  puts [format "SRAM clock trial %d: leads at SS %.1f to %.1f ps over the own driving flops" $round $least $most]
+  if {![llength $best] || $least > [lindex $best 0]} { set best [list $least $round $asked] }
+  set settled [expr {$sram_clock_lead - $least <= $sram_lead_accuracy && $most - $sram_clock_lead <= 3 * $sram_lead_accuracy}]
+  set last [expr {$settled || $round == $sram_lead_rounds}]
+  end_layout_trial [expr {$last && [lindex $best 1] == $round}]
+  if {$last} break
+  dict for {name lead} $leads {
+    dict set asked $name [expr {[dict get $asked $name] + $sram_clock_lead - $lead}]
+  }
+}
+if {[lindex $best 1] != $round} {
+  puts "SRAM clock: the tree of trial [lindex $best 1] is built again"
+  build_sram_clock_tree $drivers [lindex $best 2]
+}
 set ::clock_tree_built 1
 
 # Port budgets now count from the mean arrival of the built tree.

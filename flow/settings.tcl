@@ -93,6 +93,8 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L B
 set clock_cluster_size 24
 set clock_skew         30
 set sram_clock_least   40
+set sram_lead_rounds   4
+set sram_lead_accuracy 5
 
 # ----------------------------------------------------------------------------
 # Timing repair
