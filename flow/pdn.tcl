@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing 2.0 -pitch $mesh_m8_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing 2.0 -pitch $mesh_m9_pitch -offset 10.8
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing 2.0 -pitch $mesh_m9_pitch -offset $mesh_m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

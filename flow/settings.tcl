@@ -52,13 +52,18 @@ set pin_depth          0.384
 # Power grid
 # ----------------------------------------------------------------------------
 
-set strap_m5_pitch     10.8
+# Two straps of each net cross every 12 um channel between the cache SRAMs,
+# so no rail runs more than about 4 um to M5 beside the way registers.
+set strap_m5_pitch     5.4
 set strap_m5_width     0.12
 # A register file (33.6 um tall) meets at least three M8 straps of each net,
 # since its current climbs to them on thin M5.
 set mesh_m8_pitch      10.8
 set mesh_m8_width      1.6
-set mesh_m9_pitch      43.2
+# The offset puts a pair of M9 straps over the register-file columns on the
+# west and east edges, the last ones outside the mesh at a coarser pitch.
+set mesh_m9_pitch      21.6
+set mesh_m9_offset     6.48
 set mesh_m9_width      1.6
 set stack_cut_pitch    0.078
 set stack_rows         6
