@@ -948,8 +948,8 @@ module odp_replay
     send_load = (|pending) & ~request_valid;
   end
 
-  // Fields of the entry to send
-  assign send_select = PRI_ENTRIES'(1) << send_entry;
+  // Fields of the lowest pending entry, which is send_entry
+  assign send_select = pending & ~(pending - 1'b1);
 
   always_comb begin
     send_gen   = '0;
