@@ -85,7 +85,10 @@ set power_layers       {M8 M9}
 set scan_chains        16
 set core_chains        15
 set place_density      0.60
-set setup_margin       10
+# The flow's setup at SS read no better than sign-off's at any near-critical
+# endpoint, so the margin is the 2 ps allowance alone (the run record
+# runs/repair_margins.rst).
+set setup_margin       2
 set sram_clock_lead    90
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICGx*DC*}
 
@@ -105,7 +108,10 @@ set sram_lead_accuracy 5
 # Timing repair
 # ----------------------------------------------------------------------------
 
-set hold_margin        15
+# The flow's hold at global route read up to 4.6 ps better than sign-off's
+# at the endpoints it repairs, plus 2 ps of allowance (the run record
+# runs/repair_margins.rst).
+set hold_margin        7
 set slew_margin        0
 
 # ----------------------------------------------------------------------------
