@@ -8,6 +8,8 @@ package odp_reference_pkg;
 
   typedef logic [PASID_W+PAGE_W-1:0] page_key_t;
 
+  typedef class odp_reference_model;
+
   localparam int     RESPONSE_LATENCY = 5;
   localparam longint NEVER            = -64'sd1000000000;
 
@@ -55,6 +57,7 @@ package odp_reference_pkg;
     bit          dropped;             // lost to a core reset
     logic [PA_W-1:0] pa;
     logic [1:0]  perm;
+    request_record earlier[$];        // requests of the slot open at acceptance
   endclass
 
   class park_evidence;
@@ -95,6 +98,7 @@ package odp_reference_pkg;
     longint               sent;
     bit                   write;
     bit                   prefetch;
+    bit                   read_miss;     // sent for a read that missed, so the page was not cached
   endclass
 
   class page_state;
@@ -112,6 +116,7 @@ package odp_reference_pkg;
     int              ats_count;
     int              ats_write_count;
     int              pri_count;
+    longint          inv_history[$];                // acceptance edges of its page invalidations
     fetch_record     fetches[$];
     ats_record       open_ats[$];
     request_record   waiting[$];
@@ -148,6 +153,1295 @@ package odp_reference_pkg;
       pri_successes = 0; protocol_errors = 0; invalidations = 0; stall_cycles = 0;
       fault_completions = 0;
     endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Replacement bits of one set
+  // --------------------------------------------------------------------------
+
+  function automatic int replacement_victim(bit [6:0] bits);
+    bit half = bits[0];
+    bit pair = bits[1 + half];
+    bit way = bits[3 + {half, pair}];
+    return {half, pair, way};
+  endfunction
+
+  function automatic bit [6:0] replacement_touch(bit [6:0] bits, int way);
+    bit [2:0] w = way[2:0];
+    bits[0] = ~w[2];
+    bits[1 + w[2]] = ~w[1];
+    bits[3 + w[2:1]] = ~w[0];
+    return bits;
+  endfunction
+
+  function automatic bit [6:0] replacement_path(int way);
+    bit [2:0] w = way[2:0];
+    bit [6:0] mask = '0;
+    mask[0] = 1'b1;
+    mask[1 + w[2]] = 1'b1;
+    mask[3 + w[2:1]] = 1'b1;
+    return mask;
+  endfunction
+
+  // Known bits after an access that may or may not have happened
+  function automatic bit [6:0] fuzzed_known(bit [6:0] bits, bit [6:0] known, int way);
+    bit [6:0] mask = replacement_path(way);
+    bit [6:0] after = replacement_touch(bits, way);
+    return known & ~(mask & ((after ^ bits) | ~known));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cache sets as the ports show them
+  // --------------------------------------------------------------------------
+
+  localparam int     WAY_OPTIONS   = 4;       // possible contents kept for one way
+  localparam int     SET_STATES    = 16;      // alternative states kept for one set
+  localparam int     ORDERINGS     = 512;     // orderings tried for one group of operations
+  localparam longint FILL_WINDOW   = 1024;    // completion to fill probe, at most
+  localparam int     MATCH_FILLS   = 64;     // fills placed together, at most
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] perm;
+    page_key_t  key;
+  } way_content_t;
+
+  function automatic string set_key_text(page_key_t key);
+    return $sformatf("%05h:%013h", key[PASID_W+PAGE_W-1:PAGE_W], key[PAGE_W-1:0]);
+  endfunction
+
+  // A used completion that fills or refreshes a way, with the edges at which
+  // its probe may have entered the pipeline
+  class fill_record;
+    page_key_t        key;
+    logic [1:0]       perm;
+    logic [PPN_W-1:0] ppn;
+    longint           sent;
+    longint           completed;
+    longint           lo;
+    longint           hi;
+    bit               uncached;       // no older copy of the page can be in the cache
+    longint           previous;       // the page's completion before this one
+    bit               resolved;
+    longint           spots[$];
+  endclass
+
+  typedef enum int { OP_LOOKUP, OP_RETURN, OP_FILL, OP_CLEAR } cache_op_e;
+
+  class cache_op;
+    cache_op_e     kind;
+    longint        lo;
+    longint        hi;
+    page_key_t     key;
+    bit            write;
+    bit            all_pages;
+    request_record record;
+    fill_record    fill;
+    int            certain;            // orderings in which a lookup was checked
+    int            tried;
+    int            claimed;            // orderings in which the claim rule chose the victim
+    int            claimed_sure;
+    int            victims;            // orderings with one victim
+    int            victim_way;
+    bit            victim_same;
+    int            late;               // orderings whose victim missed the access one slot ahead
+  endclass
+
+  // Possible contents of the eight ways and the replacement bits
+  class set_state;
+    way_content_t option[CACHE_WAYS][WAY_OPTIONS];
+    int           options[CACHE_WAYS];
+    bit           any[CACHE_WAYS];
+    bit [6:0]     bits;
+    bit [6:0]     bits_known;
+    int           late_forwards;
+
+    function new();
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        option[w][0] = '0;
+        options[w] = 1;
+        any[w] = 0;
+      end
+      bits = '0;
+      bits_known = '1;
+    endfunction
+
+    function set_state copy();
+      set_state result = new();
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        for (int k = 0; k < WAY_OPTIONS; k++) result.option[w][k] = option[w][k];
+        result.options[w] = options[w];
+        result.any[w] = any[w];
+      end
+      result.bits = bits;
+      result.bits_known = bits_known;
+      result.late_forwards = late_forwards;
+      return result;
+    endfunction
+
+    function bit same(set_state other);
+      if (bits_known != other.bits_known || (bits & bits_known) != (other.bits & other.bits_known)) return 0;
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        if (any[w] != other.any[w]) return 0;
+        if (!any[w] && options[w] != other.options[w]) return 0;
+        if (!any[w]) begin
+          for (int k = 0; k < options[w]; k++) if (option[w][k] != other.option[w][k]) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Ways
+    function bit holds(int w, page_key_t key);
+      if (any[w]) return 0;
+      for (int k = 0; k < options[w]; k++) begin
+        if (!option[w][k].valid || option[w][k].key != key) return 0;
+      end
+      return 1;
+    endfunction
+
+    function bit may_hold(int w, page_key_t key);
+      if (any[w]) return 1;
+      for (int k = 0; k < options[w]; k++) begin
+        if (option[w][k].valid && option[w][k].key == key) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit surely_invalid(int w);
+      if (any[w]) return 0;
+      for (int k = 0; k < options[w]; k++) if (option[w][k].valid) return 0;
+      return 1;
+    endfunction
+
+    function bit surely_valid(int w);
+      if (any[w]) return 0;
+      for (int k = 0; k < options[w]; k++) if (!option[w][k].valid) return 0;
+      return 1;
+    endfunction
+
+    function void set_way(int w, way_content_t content);
+      option[w][0] = content;
+      options[w] = 1;
+      any[w] = 0;
+    endfunction
+
+    function void add_option(int w, way_content_t content);
+      int at;
+      if (any[w]) return;
+      for (int k = 0; k < options[w]; k++) if (option[w][k] == content) return;
+      if (options[w] == WAY_OPTIONS) begin
+        any[w] = 1;
+        return;
+      end
+      at = options[w];
+      while (at > 0 && option[w][at - 1] > content) begin
+        option[w][at] = option[w][at - 1];
+        at--;
+      end
+      option[w][at] = content;
+      options[w]++;
+    endfunction
+
+    // Keeps the contents that pass, and reports whether any did
+    function bit keep_key(int w, page_key_t key, bit keep);
+      int kept = 0;
+      if (any[w]) return 1;
+      for (int k = 0; k < options[w]; k++) begin
+        if ((option[w][k].valid && option[w][k].key == key) == keep) option[w][kept++] = option[w][k];
+      end
+      if (kept == 0) return 0;
+      options[w] = kept;
+      return 1;
+    endfunction
+
+    function void clear_key(page_key_t key);
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        if (!any[w] && may_hold(w, key)) begin
+          if (keep_key(w, key, 0)) add_option(w, '0);
+          else set_way(w, '0);
+        end
+      end
+    endfunction
+
+    function void clear_all();
+      for (int w = 0; w < CACHE_WAYS; w++) set_way(w, '0);
+    endfunction
+
+    // Replacement bits
+    function void touch(int w);
+      bit [6:0] mask = replacement_path(w);
+      bits = (bits & ~mask) | (replacement_touch(bits, w) & mask);
+      bits_known |= mask;
+    endfunction
+
+    function void maybe_touch(int w);
+      bits_known = fuzzed_known(bits, bits_known, w);
+    endfunction
+
+    function void victims_by_bits(bit [6:0] value, bit [6:0] known, ref int result[$]);
+      // The bits on a way's path point to it when each is the complement
+      // of what an access to that way writes.
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        bit [6:0] toward = ~replacement_touch(value, w);
+        if (((toward ^ value) & replacement_path(w) & known) == '0) result.push_back(w);
+      end
+    endfunction
+
+    function void merge(set_state other);
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        if (other.any[w]) any[w] = 1;
+        else for (int k = 0; k < other.options[w]; k++) add_option(w, other.option[w][k]);
+      end
+      bits_known = bits_known & other.bits_known & ~(bits ^ other.bits);
+      if (other.late_forwards < late_forwards) late_forwards = other.late_forwards;
+    endfunction
+
+    function string text();
+      string line = $sformatf("bits %07b known %07b |", bits, bits_known);
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        line = {line, $sformatf(" %0d:", w)};
+        if (any[w]) line = {line, "?"};
+        else for (int k = 0; k < options[w]; k++) begin
+          if (k > 0) line = {line, "/"};
+          line = {line, option[w][k].valid ? set_key_text(option[w][k].key) : "-"};
+        end
+      end
+      return line;
+    endfunction
+  endclass
+
+  // A fill between its probe and its write, in one ordering
+  class open_fill;
+    cache_op    op;
+    longint     probe;
+    int         ways[$];
+    way_content_t content;
+  endclass
+
+  class set_track;
+    int            index;
+    set_state      states[$];
+    cache_op       ops[$];
+    request_record open[$];            // requests of the set not yet answered
+    string         history[$];
+    longint        next_try;
+  endclass
+
+  // Predicts which way every fill takes and which pages stay resident, from
+  // the ports alone. The fill probes are placed on the edges at which
+  // dma_req_ready was low, and every ordering that the ports leave open is
+  // followed as a state of its own.
+  class odp_cache_model;
+
+    odp_reference_model owner;
+    bit            strict;              // no victim chosen without the access one slot ahead
+    int            trace_set = -1;      // prints the operations of one set
+
+    set_track      sets[CACHE_SETS];
+    fill_record    pending[$];
+    int            pending_pages[page_key_t];
+    bit            low_edge[longint];
+    longint        low_list[$];        // the same edges in rising order
+    bit            explained_edge[longint];
+    bit            used_edge[longint];
+    cache_op       open_clears[$];
+    longint        global_inv[$];
+    longint        last_floor = NEVER;
+
+    longint        reach_list[MATCH_FILLS][$];
+
+    // Figures
+    longint        fills;
+    longint        fills_single;
+    longint        claimed;
+    longint        claimed_sure;
+    longint        hits_checked;
+    longint        misses_checked;
+    longint        late_seen;
+    longint        late_confirmed;
+    longint        groups_lost;
+    longint        states_joined;
+    longint        fills_unplaced;
+
+    function new(odp_reference_model owner);
+      this.owner = owner;
+    endfunction
+
+    function void reset();
+      foreach (sets[i]) sets[i] = null;
+      pending.delete();
+      pending_pages.delete();
+      low_edge.delete();
+      low_list.delete();
+      explained_edge.delete();
+      used_edge.delete();
+      open_clears.delete();
+      global_inv.delete();
+      last_floor = NEVER;
+    endfunction
+
+    function int set_of(page_key_t key);
+      return key[SET_W-1:0];
+    endfunction
+
+    function set_track track(int index);
+      if (sets[index] == null) begin
+        set_track s = new();
+        set_state start = new();
+        s.index = index;
+        s.states.push_back(start);
+        sets[index] = s;
+        foreach (open_clears[i]) if (open_clears[i].all_pages) insert(s, open_clears[i]);
+      end
+      return sets[index];
+    endfunction
+
+    function void insert(set_track s, cache_op op);
+      int at = s.ops.size();
+      while (at > 0 && s.ops[at - 1].lo > op.lo) at--;
+      s.ops.insert(at, op);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Port events
+    // ------------------------------------------------------------------------
+
+    function void ready_edge(longint now, bit ready);
+      if (!ready) begin
+        low_edge[now] = 1;
+        low_list.push_back(now);
+      end
+    endfunction
+
+    function void lookup(request_record record);
+      cache_op  op = new();
+      set_track s = track(set_of(record.key));
+      op.kind = OP_LOOKUP;
+      op.lo = record.accepted;
+      op.hi = record.accepted;
+      op.key = record.key;
+      op.write = record.word.write;
+      op.record = record;
+      insert(s, op);
+      s.open.push_back(record);
+    endfunction
+
+    // Any later answer took a pipeline slot five edges before it
+    function void response(request_record record, longint now);
+      cache_op op;
+      bound_fills(record, now);
+      if (now - record.accepted <= RESPONSE_LATENCY) return;
+      explained_edge[now - RESPONSE_LATENCY] = 1;
+      if (record.status != RSP_OK || record.malformed) return;
+      op = new();
+      op.kind = OP_RETURN;
+      op.lo = now - RESPONSE_LATENCY;
+      op.hi = op.lo;
+      op.key = record.key;
+      insert(track(set_of(record.key)), op);
+    endfunction
+
+    // A translation of a page that had no older copy in the cache came from
+    // its fill, so the fill's probe entered before the operation that gave
+    // it. A waiter of the page's previous fill is answered from that fill
+    // instead, and such a walk can hold the next probe back, so only
+    // requests that came well after the previous completion count.
+    function void bound_fills(request_record record, longint now);
+      longint bound = now - RESPONSE_LATENCY - 1;
+      if (record.status != RSP_OK || record.malformed || !pending_pages.exists(record.key)) return;
+      if (now - record.accepted == RESPONSE_LATENCY) bound = record.accepted - 1;
+      foreach (pending[i]) begin
+        if (pending[i].uncached && pending[i].key == record.key && record.accepted > pending[i].previous + 16 &&
+            bound >= pending[i].lo && bound < pending[i].hi) begin
+          pending[i].hi = bound;
+        end
+      end
+    endfunction
+
+    function void completion(page_key_t key, logic [PPN_W-1:0] ppn, logic [1:0] perm, longint sent, bit uncached,
+                             longint previous, longint now);
+      fill_record f = new();
+      cache_op    op = new();
+      f.key = key;
+      f.perm = perm;
+      f.ppn = ppn;
+      f.sent = sent;
+      f.completed = now;
+      f.uncached = uncached;
+      f.previous = previous;
+      f.lo = now + 2;
+      f.hi = now + FILL_WINDOW;
+      pending.push_back(f);
+      if (pending_pages.exists(key)) pending_pages[key]++;
+      else pending_pages[key] = 1;
+      op.kind = OP_FILL;
+      op.lo = f.lo;
+      op.hi = f.hi;
+      op.key = key;
+      op.fill = f;
+      insert(track(set_of(key)), op);
+    endfunction
+
+    function void inv_accept(bit all_pages, page_key_t key, longint now);
+      cache_op op = new();
+      op.kind = OP_CLEAR;
+      op.lo = now + 1;
+      op.hi = FOREVER;
+      op.key = key;
+      op.all_pages = all_pages;
+      open_clears.push_back(op);
+      if (all_pages) begin
+        global_inv.push_back(now);
+        foreach (sets[i]) if (sets[i] != null) insert(sets[i], op);
+      end else begin
+        insert(track(set_of(key)), op);
+      end
+    endfunction
+
+    function void inv_done(longint now);
+      foreach (open_clears[i]) open_clears[i].hi = now - 1;
+      open_clears.delete();
+    endfunction
+
+    // No earlier request of the slot was still open when this one passed
+    // ORD, so nothing parked it: it was answered five edges after
+    // acceptance exactly when it hit.
+    function bit clean(request_record record);
+      foreach (record.earlier[i]) begin
+        if (record.earlier[i].answered < 0 || record.earlier[i].answered > record.accepted + RESPONSE_LATENCY - 1) return 0;
+      end
+      return 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Fill probes placed on the edges with dma_req_ready low
+    // ------------------------------------------------------------------------
+
+    function bit free_edge(longint e);
+      return low_edge.exists(e) && !explained_edge.exists(e) && !used_edge.exists(e);
+    endfunction
+
+    // Probes leave the completion queue in order, each takes a low edge and
+    // its write the low edge four later. Fills that may compete for edges
+    // are placed together once no later edge can change their placement.
+    function void place_fills(longint now);
+      int     count = 0;
+      longint reach = NEVER;
+      int     chain[$];
+      while (count < pending.size() && count < MATCH_FILLS && (count == 0 || pending[count].lo <= reach + 4)) begin
+        if (now < pending[count].hi + 10) return;
+        if (pending[count].hi > reach) reach = pending[count].hi;
+        count++;
+      end
+      if (count == 0) return;
+
+      // Forward, each fill's edges that some placement of the fills before
+      // it allows, then backward, those that some placement of the fills
+      // after it allows. Only the write of the fill just before is taken
+      // as a clash, so the sets may be larger than the exact ones. A fill
+      // that may have found its entry stale may have no write, and stays
+      // out of the chain.
+      for (int j = 0; j < count; j++) begin
+        int first = 0;
+        int last = low_list.size();
+        reach_list[j].delete();
+        while (first < last) begin
+          int middle = (first + last) / 2;
+          if (low_list[middle] < pending[j].lo) first = middle + 1;
+          else last = middle;
+        end
+        for (int k = first; k < low_list.size() && low_list[k] <= pending[j].hi; k++) begin
+          if (low_list[k] > last_floor && free_edge(low_list[k]) && free_edge(low_list[k] + 4)) reach_list[j].push_back(low_list[k]);
+        end
+        if (!maybe_stale(pending[j].key, pending[j].sent, pending[j].hi) && reach_list[j].size() != 0) chain.push_back(j);
+      end
+      for (int n = 1; n < chain.size(); n++) begin
+        longint low_first = NEVER;
+        longint low_second = NEVER;
+        longint before_list[$] = reach_list[chain[n - 1]];
+        longint these[$] = reach_list[chain[n]];
+        longint kept[$];
+        foreach (before_list[k]) begin
+          if (low_first == NEVER || before_list[k] < low_first) begin
+            low_second = low_first;
+            low_first = before_list[k];
+          end else if (low_second == NEVER || before_list[k] < low_second) begin
+            low_second = before_list[k];
+          end
+        end
+        foreach (these[k]) begin
+          if (low_first != NEVER && low_first < these[k] &&
+              (low_first != these[k] - 4 || (low_second != NEVER && low_second < these[k]))) kept.push_back(these[k]);
+        end
+        reach_list[chain[n]] = kept;
+      end
+      for (int n = chain.size() - 2; n >= 0; n--) begin
+        longint high_first = NEVER;
+        longint high_second = NEVER;
+        longint after_list[$] = reach_list[chain[n + 1]];
+        longint these[$] = reach_list[chain[n]];
+        longint kept[$];
+        foreach (after_list[k]) begin
+          if (high_first == NEVER || after_list[k] > high_first) begin
+            high_second = high_first;
+            high_first = after_list[k];
+          end else if (high_second == NEVER || after_list[k] > high_second) begin
+            high_second = after_list[k];
+          end
+        end
+        foreach (these[k]) begin
+          if (high_first != NEVER && high_first > these[k] &&
+              (high_first != these[k] + 4 || (high_second != NEVER && high_second > these[k]))) kept.push_back(these[k]);
+        end
+        reach_list[chain[n]] = kept;
+      end
+
+      for (int j = 0; j < count; j++) begin
+        fill_record f = pending.pop_front();
+        pending_pages[f.key]--;
+        if (pending_pages[f.key] == 0) pending_pages.delete(f.key);
+        f.spots = reach_list[j];
+        f.resolved = 1;
+        if (set_of(f.key) == trace_set) begin
+          $display("CACHE set %02h fill %s completed at %0d, probe edges %0d to %0d: %0d possible", trace_set,
+                   set_key_text(f.key), f.completed, f.lo, f.hi, f.spots.size());
+        end
+        if (f.spots.size() == 0) begin
+          fills_unplaced++;
+        end else begin
+          if (f.spots.size() == 1) begin
+            used_edge[f.spots[0]] = 1;
+            used_edge[f.spots[0] + 4] = 1;
+          end
+          if (chain.size() != 0 && j == chain[chain.size() - 1]) last_floor = f.spots[0];
+        end
+      end
+    endfunction
+
+    function void prune_edges(longint now);
+      longint limit = now - 2 * FILL_WINDOW;
+      longint e;
+      if (pending.size() != 0 && pending[0].lo - 16 < limit) limit = pending[0].lo - 16;
+      while (low_edge.first(e) && e < limit) low_edge.delete(e);
+      while (low_list.size() != 0 && low_list[0] < limit) void'(low_list.pop_front());
+      while (explained_edge.first(e) && e < limit) explained_edge.delete(e);
+      while (used_edge.first(e) && e < limit) used_edge.delete(e);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Groups of operations of one set, in every order the ports allow
+    // ------------------------------------------------------------------------
+
+    function bit op_final(cache_op op, longint now);
+      case (op.kind)
+        OP_LOOKUP: return now > op.lo + RESPONSE_LATENCY;
+        OP_FILL:   return op.fill.resolved;
+        OP_CLEAR:  return op.hi != FOREVER;
+        default:   return 1;
+      endcase
+    endfunction
+
+    function longint op_end(cache_op op);
+      case (op.kind)
+        OP_FILL: begin
+          longint last = op.fill.hi;
+          if (op.fill.spots.size() != 0) last = op.fill.spots[$];
+          return last + RESPONSE_LATENCY;
+        end
+        OP_CLEAR: return op.hi + 1;
+        default:  return op.lo;
+      endcase
+    endfunction
+
+    // Every few edges, as nothing waits for the outcome
+    function void end_of_edge(longint now);
+      if (now % 16 != 0) return;
+      place_fills(now);
+      foreach (sets[i]) begin
+        if (sets[i] != null && sets[i].ops.size() != 0) run_set(sets[i], now);
+      end
+      if (now % 256 == 0) prune_edges(now);
+    endfunction
+
+    function void run_set(set_track s, longint now);
+      if (now < s.next_try) return;
+      while (s.ops.size() != 0) begin
+        int     count = 0;
+        longint reach = NEVER;
+        while (count < s.ops.size() && (count == 0 || s.ops[count].lo <= reach)) begin
+          if (!op_final(s.ops[count], now)) begin
+            s.next_try = now + 64;
+            return;
+          end
+          if (op_end(s.ops[count]) > reach) reach = op_end(s.ops[count]);
+          count++;
+        end
+        if (reach >= now - RESPONSE_LATENCY - 1) begin
+          s.next_try = reach + RESPONSE_LATENCY + 2;
+          return;
+        end
+        run_group(s, count);
+        repeat (count) void'(s.ops.pop_front());
+      end
+    endfunction
+
+    // A fill whose page was invalidated around its completion may find its
+    // entry stale and fill nothing.
+    function bit maybe_stale(page_key_t key, longint sent, longint last);
+      page_state page = owner.page_of(key);
+      foreach (page.inv_history[i]) begin
+        if (page.inv_history[i] >= sent - 32 && page.inv_history[i] <= last + 1) return 1;
+      end
+      foreach (global_inv[i]) begin
+        if (global_inv[i] >= sent - 32 && global_inv[i] <= last + 1) return 1;
+      end
+      return 0;
+    endfunction
+
+    function void run_group(set_track s, int count);
+      cache_op  group[$];
+      longint   choice_list[$];
+      int       choice_first[$];
+      int       digit[$];
+      longint   choice[$];
+      longint   orderings = 1;
+      set_state results[$];
+      set_state fallback[$];
+      string    first_problem = "";
+      bit       lost = 0;
+      int       late_least;
+      bit       taken[longint];
+      longint   spots_list[$];
+      int       spots_first[$];
+
+      for (int i = 0; i < count; i++) begin
+        group.push_back(s.ops[i]);
+        s.ops[i].tried = 0;
+        s.ops[i].certain = 0;
+        s.ops[i].claimed = 0;
+        s.ops[i].claimed_sure = 0;
+        s.ops[i].victims = 0;
+        s.ops[i].victim_way = -1;
+        s.ops[i].victim_same = 1;
+        s.ops[i].late = 0;
+      end
+      for (int i = s.open.size() - 1; i >= 0; i--) begin
+        if (s.open[i].dropped || (s.open[i].answered >= 0 && s.open[i].answered < group[0].lo - 8)) s.open.delete(i);
+      end
+
+      // Probe edges that stand in the same place among the other
+      // operations give the same outcome, so one of each kind is tried.
+      foreach (group[i]) begin
+        longint marks[$];
+        bit     kinds[longint];
+        int     below;
+        spots_first.push_back(spots_list.size());
+        if (group[i].kind == OP_FILL) begin
+          foreach (group[j]) begin
+            if (group[j].kind == OP_LOOKUP || group[j].kind == OP_RETURN) marks.push_back(group[j].lo);
+            if (group[j].kind == OP_CLEAR) begin
+              marks.push_back(group[j].lo);
+              marks.push_back(group[j].hi);
+            end
+            if (group[j].kind == OP_FILL && j != i) begin
+              foreach (group[j].fill.spots[k]) begin
+                marks.push_back(group[j].fill.spots[k]);
+                marks.push_back(group[j].fill.spots[k] + 4);
+              end
+            end
+          end
+          foreach (s.open[k]) begin
+            marks.push_back(s.open[k].accepted + RESPONSE_LATENCY);
+            if (s.open[k].answered >= 0) marks.push_back(s.open[k].answered);
+          end
+          // Spots and marks are both in rising order, so one pass counts
+          // the marks below each spot.
+          marks.sort();
+          below = 0;
+          foreach (group[i].fill.spots[k]) begin
+            longint   e = group[i].fill.spots[k];
+            bit [6:0] near = '0;
+            longint   kind;
+            while (below < marks.size() && marks[below] < e - 1) below++;
+            for (int m = below; m < marks.size() && marks[m] <= e + 5; m++) near[marks[m] - e + 1] = 1;
+            kind = 128 * longint'(below) + near;
+            if (!kinds.exists(kind)) begin
+              kinds[kind] = 1;
+              spots_list.push_back(e);
+            end
+          end
+        end
+      end
+      spots_first.push_back(spots_list.size());
+
+      // The choices each operation leaves open: a fill's probe edge (or no
+      // fill), whether its victim missed the access one slot ahead, and
+      // where an invalidation's clear falls among the others. A group with
+      // too many is given up before they are listed.
+      foreach (group[i]) begin
+        if (group[i].kind == OP_FILL) begin
+          if (group[i].fill.spots.size() == 0) lost = 1;
+          orderings *= spots_first[i + 1] - spots_first[i] + 1;
+        end else if (group[i].kind == OP_CLEAR) begin
+          orderings *= 2 * count + 1;
+        end
+        if (orderings * s.states.size() > 4 * ORDERINGS) lost = 1;
+      end
+      if (lost) begin
+        lose_group(s, group);
+        return;
+      end
+      orderings = 1;
+      foreach (group[i]) begin
+        if (group[i].kind == OP_LOOKUP || group[i].kind == OP_RETURN) taken[group[i].lo] = 1;
+        if (group[i].kind == OP_FILL) begin
+          foreach (group[i].fill.spots[k]) begin
+            taken[group[i].fill.spots[k]] = 1;
+            taken[group[i].fill.spots[k] + 4] = 1;
+          end
+        end
+      end
+      foreach (group[i]) begin
+        choice_first.push_back(choice_list.size());
+        case (group[i].kind)
+          OP_FILL: begin
+            for (int k = spots_first[i]; k < spots_first[i + 1]; k++) begin
+              choice_list.push_back(2 * spots_list[k]);
+              if (!strict && taken.exists(spots_list[k] - 1)) choice_list.push_back(2 * spots_list[k] + 1);
+            end
+            if (maybe_stale(group[i].key, group[i].fill.sent,
+                            group[i].fill.spots.size() != 0 ? group[i].fill.spots[$] : group[i].fill.hi)) choice_list.push_back(-1);
+          end
+          OP_CLEAR: begin
+            longint places[$];
+            places.push_back(4 * group[i].lo - 1);
+            foreach (group[j]) begin
+              longint spots[$];
+              if (group[j].kind == OP_FILL) begin
+                foreach (group[j].fill.spots[k]) begin
+                  spots.push_back(group[j].fill.spots[k]);
+                  spots.push_back(group[j].fill.spots[k] + 4);
+                end
+              end else if (group[j].kind != OP_CLEAR) begin
+                spots.push_back(group[j].lo);
+              end
+              foreach (spots[k]) begin
+                if (spots[k] >= group[i].lo && spots[k] <= group[i].hi) places.push_back(4 * spots[k] + 3);
+              end
+            end
+            places.sort();
+            foreach (places[k]) if (k == 0 || places[k] != places[k - 1]) choice_list.push_back(places[k]);
+          end
+          default: choice_list.push_back(0);
+        endcase
+        orderings *= choice_list.size() - choice_first[i];
+        if (choice_list.size() == choice_first[i]) lost = 1;
+      end
+      choice_first.push_back(choice_list.size());
+      if (orderings * s.states.size() > ORDERINGS) lost = 1;
+      if (lost) begin
+        lose_group(s, group);
+        return;
+      end
+
+      // Every ordering from every state the set may be in
+      foreach (group[i]) digit.push_back(0);
+      for (longint n = 0; n < orderings; n++) begin
+        choice.delete();
+        foreach (group[i]) choice.push_back(choice_list[choice_first[i] + digit[i]]);
+        foreach (s.states[k]) begin
+          set_state result;
+          string    problem;
+          int       verdict = simulate(s, s.states[k], group, choice, result, problem);
+          if (verdict == 1) results.push_back(result);
+          else if (verdict == 2) begin
+            fallback.push_back(result);
+            if (first_problem == "") first_problem = problem;
+          end
+        end
+        begin
+          bit carry = 1;
+          for (int i = 0; i < group.size(); i++) begin
+            if (carry) begin
+              digit[i]++;
+              carry = digit[i] == choice_first[i + 1] - choice_first[i];
+              if (carry) digit[i] = 0;
+            end
+          end
+        end
+      end
+
+      if (results.size() == 0) begin
+        if (fallback.size() == 0) begin
+          lose_group(s, group);
+          return;
+        end
+        owner.fail($sformatf("victim check, set %02h: %s", s.index, first_problem));
+        foreach (s.history[i]) $display("CACHE set %02h history: %s", s.index, s.history[i]);
+        results = fallback;
+        foreach (group[i]) group[i].tried = 0;
+      end
+
+      // Figures of the operations over the orderings that fit the ports
+      foreach (group[i]) begin
+        cache_op op = group[i];
+        if (op.tried != 0 && op.kind == OP_LOOKUP && op.certain == op.tried) begin
+          if (op.record.answered == op.lo + RESPONSE_LATENCY) hits_checked++;
+          else misses_checked++;
+        end
+        if (op.tried != 0 && op.kind == OP_FILL) begin
+          fills++;
+          if (op.victims == op.tried && op.victim_same) begin
+            string line = $sformatf("page %s into way %0d at edge %0d", set_key_text(op.key), op.victim_way, op.fill.spots[0]);
+            if (op.claimed_sure == op.tried) line = {line, " by the claim rule"};
+            fills_single++;
+            s.history.push_back(line);
+            if (s.history.size() > 6) void'(s.history.pop_front());
+          end
+          if (op.claimed != 0) claimed++;
+          if (op.late != 0) late_seen++;
+          if (op.claimed_sure == op.tried && op.victims == op.tried && op.victim_same) claimed_sure++;
+        end
+      end
+
+      if (s.index == trace_set) begin
+        foreach (group[i]) $display("CACHE set %02h %s edges %0d to %0d page %s victim %0d", s.index, group[i].kind.name(),
+                                    group[i].lo, group[i].hi, set_key_text(group[i].key), group[i].victim_way);
+        foreach (results[i]) $display("CACHE set %02h after: %s", s.index, results[i].text());
+      end
+
+      // Alternatives of one set, merged when there are too many
+      s.states.delete();
+      foreach (results[i]) begin
+        bit known = 0;
+        foreach (s.states[k]) if (s.states[k].same(results[i])) known = 1;
+        if (!known) s.states.push_back(results[i]);
+      end
+      if (s.states.size() > SET_STATES) begin
+        set_state merged = s.states[0];
+        for (int k = 1; k < s.states.size(); k++) merged.merge(s.states[k]);
+        s.states.delete();
+        s.states.push_back(merged);
+        states_joined++;
+      end
+      late_least = s.states[0].late_forwards;
+      foreach (s.states[k]) if (s.states[k].late_forwards < late_least) late_least = s.states[k].late_forwards;
+      if (late_least > 0) begin
+        late_confirmed += late_least;
+        foreach (s.states[k]) s.states[k].late_forwards -= late_least;
+      end
+    endfunction
+
+    // Too many orderings, or a fill without a probe edge: every way may now
+    // hold what the group filled, and the replacement bits are unknown.
+    function void lose_group(set_track s, cache_op group[$]);
+      set_state merged = s.states[0];
+      for (int k = 1; k < s.states.size(); k++) merged.merge(s.states[k]);
+      foreach (group[i]) begin
+        if (group[i].kind == OP_FILL) begin
+          for (int w = 0; w < CACHE_WAYS; w++) merged.add_option(w, {1'b1, group[i].fill.perm, group[i].key});
+          fills++;
+        end else if (group[i].kind == OP_CLEAR) begin
+          for (int w = 0; w < CACHE_WAYS; w++) begin
+            if (group[i].all_pages || merged.may_hold(w, group[i].key)) merged.add_option(w, '0);
+          end
+        end
+      end
+      merged.bits_known = '0;
+      merged.late_forwards = 0;
+      s.states.delete();
+      s.states.push_back(merged);
+      groups_lost++;
+    endfunction
+
+    // The victim of a probe: the lowest-numbered invalid way that no open
+    // fill claims, else the way the bits point to, or the lowest unclaimed
+    // way if an open fill claims that one. The flag tells whether the claim
+    // rule turned the first choice away.
+    function void choose_victims(set_state st, open_fill opens[$], bit [6:0] bits, bit [6:0] known,
+                                 ref int cands[$], ref bit claim);
+      bit claimed_sure[CACHE_WAYS];
+      bit claimed_maybe[CACHE_WAYS];
+      bit chosen[CACHE_WAYS];
+      int found;
+      int blind;
+      int way;
+      int by_bits[$];
+
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        claimed_sure[w] = 0;
+        claimed_maybe[w] = 0;
+        chosen[w] = 0;
+      end
+      foreach (opens[k]) begin
+        if (opens[k].ways.size() == 1) claimed_sure[opens[k].ways[0]] = 1;
+        else foreach (opens[k].ways[m]) claimed_maybe[opens[k].ways[m]] = 1;
+      end
+
+      // First choice without the claims
+      blind = -1;
+      for (int w = CACHE_WAYS - 1; w >= 0; w--) begin
+        if (st.surely_invalid(w)) blind = w;
+        else if (!st.surely_valid(w)) blind = -2;
+      end
+      if (blind == -1) begin
+        st.victims_by_bits(bits, known, by_bits);
+        if (by_bits.size() == 1) blind = by_bits[0];
+      end
+      claim = blind >= 0 && claimed_sure[blind];
+
+      // With the claims
+      found = -1;
+      for (int w = CACHE_WAYS - 1; w >= 0; w--) begin
+        if (!claimed_sure[w] && st.surely_invalid(w) && !claimed_maybe[w]) found = w;
+      end
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        if ((found < 0 || w < found) && !claimed_sure[w] && !st.surely_valid(w)) chosen[w] = 1;
+      end
+      if (found >= 0) begin
+        chosen[found] = 1;
+      end else begin
+        by_bits.delete();
+        st.victims_by_bits(bits, known, by_bits);
+        foreach (by_bits[i]) begin
+          way = by_bits[i];
+          if (!claimed_sure[way]) chosen[way] = 1;
+          if (claimed_sure[way] || claimed_maybe[way]) begin
+            for (int v = CACHE_WAYS - 1; v >= 0; v--) begin
+              if (!claimed_sure[v] && !claimed_maybe[v]) way = v;
+            end
+            for (int v = 0; v <= way; v++) if (!claimed_sure[v]) chosen[v] = 1;
+          end
+        end
+      end
+      cands.delete();
+      for (int w = 0; w < CACHE_WAYS; w++) if (chosen[w]) cands.push_back(w);
+    endfunction
+
+    function bit same_ways(int a[$], int b[$]);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i]) if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    function string ways_text(int ways[$]);
+      string line = "";
+      foreach (ways[i]) begin
+        if (i > 0) line = {line, " or "};
+        line = {line, $sformatf("%0d", ways[i])};
+      end
+      return line;
+    endfunction
+
+    // Runs one ordering of a group from one state. Returns 0 for an
+    // ordering that the rules exclude, 1 when the ports agree with it and 2
+    // when a lookup contradicts it.
+    function int simulate(set_track s, set_state start, cache_op group[$], longint choice[$],
+                          output set_state result, output string problem);
+      set_state     st = start.copy();
+      longint       order[$];
+      int           step_op[$];
+      int           step_phase[$];
+      open_fill     opens[$];
+      page_key_t    leave_key[$];
+      int           leave_way[$];
+      longint       leave_until[$];
+      longint       last_touch = NEVER;
+      bit [6:0]     bits_before;
+      bit [6:0]     known_before;
+      bit           checked[$];
+      bit           op_claimed[$];
+      int           op_victim[$];
+      int           verdict = 1;
+
+      problem = "";
+      result = st;
+
+      // Steps in pipeline order
+      foreach (group[i]) begin
+        longint keys[$];
+        checked.push_back(0);
+        op_claimed.push_back(0);
+        op_victim.push_back(-1);
+        case (group[i].kind)
+          OP_FILL: begin
+            if (choice[i] >= 0) begin
+              keys.push_back(4 * (choice[i] / 2) + 1);
+              keys.push_back(4 * (choice[i] / 2 + 4) + 1);
+            end
+          end
+          OP_CLEAR: keys.push_back(choice[i]);
+          default:  keys.push_back(4 * group[i].lo + 1);
+        endcase
+        foreach (keys[k]) begin
+          int at = order.size();
+          while (at > 0 && order[at - 1] > keys[k]) at--;
+          if (at > 0 && order[at - 1] == keys[k]) return 0;
+          order.insert(at, keys[k]);
+          step_op.insert(at, i);
+          step_phase.insert(at, k);
+        end
+      end
+
+      // Probes in completion order, and no clear between a fill's probe and write
+      for (int i = 0; i < group.size(); i++) begin
+        for (int j = i + 1; j < group.size(); j++) begin
+          if (group[i].kind == OP_FILL && group[j].kind == OP_FILL && choice[i] >= 0 && choice[j] >= 0 &&
+              choice[i] / 2 > choice[j] / 2) return 0;
+        end
+      end
+      foreach (order[n]) begin
+        if (group[step_op[n]].kind == OP_CLEAR) begin
+          foreach (group[i]) begin
+            if (group[i].kind == OP_FILL && choice[i] >= 0 && order[n] > 4 * (choice[i] / 2) + 1 &&
+                order[n] < 4 * (choice[i] / 2 + 4) + 1) return 0;
+          end
+        end
+      end
+
+      foreach (order[n]) begin
+        int       idx = step_op[n];
+        cache_op  op = group[idx];
+        longint   pos = (order[n] + 1) / 4;
+        bit [6:0] bits_was = st.bits;
+        bit [6:0] known_was = st.bits_known;
+
+        case (op.kind)
+
+          // A new request: a hit accesses its way
+          OP_LOOKUP: begin
+            request_record r = op.record;
+            bit  obs_hit = r.answered == pos + RESPONSE_LATENCY && r.status == RSP_OK;
+            bit  obs_miss = !obs_hit && clean(r);
+            int  sure = -1;
+            int  maybe_ways[$];
+            int  predicted = 0;
+            bit  read_only_write = 0;
+            bit  leaving = 0;
+            int  forward = -1;
+            foreach (opens[k]) if (opens[k].content.key == op.key && opens[k].probe < pos) forward = k;
+            foreach (leave_key[k]) if (leave_key[k] == op.key && leave_until[k] >= pos) leaving = 1;
+            if (forward >= 0) begin
+              read_only_write = !(opens[forward].content.perm[0] && (!op.write || opens[forward].content.perm[1]));
+              predicted = read_only_write ? 2 : 1;
+              maybe_ways = opens[forward].ways;
+              if (maybe_ways.size() == 1) sure = maybe_ways[0];
+            end else begin
+              for (int w = 0; w < CACHE_WAYS; w++) begin
+                if (!leaving && st.holds(w, op.key)) sure = w;
+                else if (st.may_hold(w, op.key)) maybe_ways.push_back(w);
+              end
+              if (sure >= 0) begin
+                int allowed = 0;
+                for (int k = 0; k < st.options[sure]; k++) begin
+                  if (st.option[sure][k].perm[0] && (!op.write || st.option[sure][k].perm[1])) allowed++;
+                end
+                maybe_ways.push_back(sure);
+                if (allowed == st.options[sure]) predicted = 1;
+                else if (allowed == 0) begin
+                  predicted = 2;
+                  read_only_write = 1;
+                end
+              end else if (maybe_ways.size() == 0 && !leaving) begin
+                predicted = 2;
+              end
+            end
+
+            if (predicted == 1 && obs_miss) begin
+              verdict = 2;
+              problem = $sformatf("page %s of slot %0d (tag %04h, accepted at edge %0d) missed, but the model holds it in way %s: %s",
+                                  set_key_text(op.key), r.word.slot, r.word.tag, pos, ways_text(maybe_ways), start.text());
+            end else if (predicted == 2 && obs_hit) begin
+              string held = "has evicted it";
+              if (read_only_write) held = "holds it without the access";
+              verdict = 2;
+              problem = $sformatf("page %s of slot %0d (tag %04h, accepted at edge %0d) hit, but the model %s: %s",
+                                  set_key_text(op.key), r.word.slot, r.word.tag, pos, held, start.text());
+            end
+            checked[idx] = predicted != 0 && (obs_hit || obs_miss);
+
+            bits_before = st.bits;
+            known_before = st.bits_known;
+            if (predicted == 1 && sure >= 0) begin
+              st.touch(sure);
+            end else if (predicted == 0 && obs_hit && maybe_ways.size() == 1 && !leaving && !st.any[maybe_ways[0]]) begin
+              st.touch(maybe_ways[0]);
+              void'(st.keep_key(maybe_ways[0], op.key, 1));
+            end else if (predicted == 0 && obs_miss && !leaving) begin
+              foreach (maybe_ways[k]) void'(st.keep_key(maybe_ways[k], op.key, 0));
+            end else if (predicted != 2 || read_only_write) begin
+              foreach (maybe_ways[k]) st.maybe_touch(maybe_ways[k]);
+            end
+          end
+
+          // A waiter return or a replay: either may have accessed the page's way
+          OP_RETURN: begin
+            bits_before = st.bits;
+            known_before = st.bits_known;
+            foreach (opens[k]) begin
+              if (opens[k].content.key == op.key) foreach (opens[k].ways[m]) st.maybe_touch(opens[k].ways[m]);
+            end
+            for (int w = 0; w < CACHE_WAYS; w++) if (st.may_hold(w, op.key)) st.maybe_touch(w);
+            foreach (leave_key[k]) if (leave_key[k] == op.key) st.maybe_touch(leave_way[k]);
+          end
+
+          OP_FILL: begin
+            way_content_t content = {1'b1, op.fill.perm, op.key};
+            if (step_phase[n] == 0) begin
+              int  cands[$];
+              int  parked_ways[$];
+              bit  claim = 0;
+              bit  refresh = 0;
+              bit  late = choice[idx] % 2;
+              open_fill fill_open = new();
+
+              // Replays issued ahead of their queue head may have accessed
+              // their pages at any time
+              foreach (s.open[k]) begin
+                request_record r = s.open[k];
+                if (!r.malformed && r.accepted <= pos - RESPONSE_LATENCY && (r.answered < 0 || r.answered > pos)) begin
+                  for (int w = 0; w < CACHE_WAYS; w++) if (st.may_hold(w, r.key)) parked_ways.push_back(w);
+                end
+              end
+              foreach (parked_ways[k]) begin
+                st.maybe_touch(parked_ways[k]);
+                known_before = fuzzed_known(bits_before, known_before, parked_ways[k]);
+              end
+
+              foreach (opens[k]) begin
+                if (opens[k].content.key == op.key) begin
+                  cands = opens[k].ways;
+                  refresh = 1;
+                end
+              end
+              for (int w = 0; w < CACHE_WAYS && !refresh; w++) begin
+                if (st.holds(w, op.key)) begin
+                  cands.push_back(w);
+                  refresh = 1;
+                end
+              end
+              // A workaround: the RTL chooses the victim without the access
+              // of the operation one slot ahead, which the specification
+              // forwards, so with such an access both victims are followed
+              // and later lookups decide. +strict_replacement drops this.
+              if (refresh) begin
+                if (late) return 0;
+              end else begin
+                int  normal[$];
+                bit  normal_claim;
+                choose_victims(st, opens, st.bits, st.bits_known, normal, normal_claim);
+                if (late) begin
+                  if (last_touch != pos - 1) return 0;
+                  choose_victims(st, opens, bits_before, known_before, cands, claim);
+                  if (same_ways(cands, normal)) return 0;
+                  st.late_forwards++;
+                end else begin
+                  cands = normal;
+                  claim = normal_claim;
+                end
+                for (int w = 0; w < CACHE_WAYS; w++) begin
+                  bit listed = 0;
+                  foreach (cands[k]) if (cands[k] == w) listed = 1;
+                  if (!listed && st.may_hold(w, op.key)) cands.push_back(w);
+                end
+              end
+              op_victim[idx] = cands.size() == 1 ? cands[0] : -1;
+              op_claimed[idx] = claim;
+
+              // The fill accesses its way from the probe on, as a second fill
+              // that follows while this one is open sees the replacement
+              // bits updated by the first. The old page stays readable by
+              // lookups that read the set before the write.
+              bits_before = st.bits;
+              known_before = st.bits_known;
+              bits_was = st.bits;
+              known_was = st.bits_known;
+              if (cands.size() == 1) st.touch(cands[0]);
+              else foreach (cands[k]) st.maybe_touch(cands[k]);
+              if (!refresh) begin
+                foreach (cands[k]) begin
+                  for (int m = 0; m < st.options[cands[k]]; m++) begin
+                    if (st.option[cands[k]][m].valid) begin
+                      leave_key.push_back(st.option[cands[k]][m].key);
+                      leave_way.push_back(cands[k]);
+                      leave_until.push_back(pos + RESPONSE_LATENCY);
+                    end
+                  end
+                end
+              end
+              fill_open.op = op;
+              fill_open.probe = pos;
+              fill_open.ways = cands;
+              fill_open.content = content;
+              opens.push_back(fill_open);
+            end else begin
+              int at = -1;
+              foreach (opens[k]) if (opens[k].op == op) at = k;
+              if (at >= 0) begin
+                if (opens[at].ways.size() == 1) st.set_way(opens[at].ways[0], content);
+                else foreach (opens[at].ways[m]) st.add_option(opens[at].ways[m], content);
+                opens.delete(at);
+              end
+            end
+          end
+
+          OP_CLEAR: begin
+            if (op.all_pages) st.clear_all();
+            else st.clear_key(op.key);
+          end
+        endcase
+
+        if (st.bits != bits_was || st.bits_known != known_was) last_touch = pos;
+      end
+
+      result = st;
+      if (verdict == 1) begin
+        foreach (group[i]) begin
+          group[i].tried++;
+          if (checked[i]) group[i].certain++;
+          if (op_claimed[i]) group[i].claimed++;
+          if (group[i].kind == OP_FILL && choice[i] >= 0 && choice[i] % 2 == 1) group[i].late++;
+          if (op_claimed[i] && op_victim[i] >= 0) group[i].claimed_sure++;
+          if (op_victim[i] >= 0) begin
+            if (group[i].victims != 0 && group[i].victim_way != op_victim[i]) group[i].victim_same = 0;
+            group[i].victims++;
+            group[i].victim_way = op_victim[i];
+          end
+        end
+      end
+      return verdict;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // End of the run
+    // ------------------------------------------------------------------------
+
+    // Every open operation is taken as final
+    function void flush(longint now);
+      foreach (pending[i]) pending[i].hi = pending[i].hi < now ? pending[i].hi : now;
+      place_fills(now + FILL_WINDOW + 16);
+      foreach (sets[i]) begin
+        if (sets[i] != null) begin
+          sets[i].next_try = NEVER;
+          run_set(sets[i], now + 2 * FILL_WINDOW);
+        end
+      end
+    endfunction
+
+    function bit settled();
+      if (pending.size() != 0) return 0;
+      foreach (sets[i]) if (sets[i] != null && sets[i].ops.size() != 0) return 0;
+      return 1;
+    endfunction
+
+    function void report();
+      $display("CACHE %0d fills followed, %0d with one victim, %0d chosen by the claim rule (%0d for certain); %0d hits and %0d misses checked against the predicted contents; %0d groups of operations lost, %0d fills without a probe edge, %0d merges of set states",
+               fills, fills_single, claimed, claimed_sure, hits_checked, misses_checked, groups_lost, fills_unplaced, states_joined);
+      $display("CACHE %0d fill victims could have been chosen without the access of the operation one slot ahead, %0d shown by the ports to have been",
+               late_seen, late_confirmed);
+    endfunction
+
   endclass
 
   // --------------------------------------------------------------------------
@@ -189,6 +1483,9 @@ package odp_reference_pkg;
     longint        inv_accepted;
     int            prefetches_open;
 
+    // Cache contents
+    odp_cache_model cache;
+
     // Figures
     counter_expectation expect_count = new();
     int     worst_hit;
@@ -200,6 +1497,7 @@ package odp_reference_pkg;
 
     function new();
       expect_count.clear();
+      cache = new(this);
     endfunction
 
     function void fail(string message);
@@ -267,6 +1565,7 @@ package odp_reference_pkg;
       inv_open = 0;
       prefetches_open = 0;
       expect_count.clear();
+      cache.reset();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -284,6 +1583,7 @@ package odp_reference_pkg;
         fail($sformatf("bench reused tag %04h while it is outstanding", record.word.tag));
       end
       by_tag[record.word.tag] = record;
+      if (slot_open.exists(record.word.slot)) record.earlier = slot_open[record.word.slot];
       slot_open[record.word.slot].push_back(record);
       pending_ord.push_back(record);
 
@@ -296,6 +1596,7 @@ package odp_reference_pkg;
 
       page = page_of(record.key);
       record.open_at_accept = (page.open_ats.size() != 0);
+      if (!record.malformed) cache.lookup(record);
       if (!record.malformed) begin
         page.waiting.push_back(record);
         foreach (page.open_ats[i]) begin
@@ -382,6 +1683,7 @@ package odp_reference_pkg;
       else expect_count.non_ok++;
       if (response.status == RSP_FAULT) expect_count.fault_responses++;
       else if (record.parked && !missed(record)) expect_count.parked_answers++;
+      cache.response(record, now);
     endfunction
 
     function void remove_open(request_record record);
@@ -582,6 +1884,12 @@ package odp_reference_pkg;
         end
       end
       if (now % 64 == 0) prune_parked();
+      cache.end_of_edge(now);
+    endfunction
+
+    // dma_req_ready after the initialization sweep, for placing fill probes
+    function void ready_edge(bit ready);
+      cache.ready_edge(now, ready);
     endfunction
 
     function void prune_parked();
@@ -618,6 +1926,7 @@ package odp_reference_pkg;
       entry.tag = tag;
       entry.sent = now;
       entry.write = write;
+      entry.read_miss = page.waiting.size() != 0 && !write;
       foreach (page.waiting[i]) begin
         if (page.waiting[i].word.write) wanted_write = 1;
       end
@@ -649,9 +1958,14 @@ package odp_reference_pkg;
                                  logic [PPN_W-1:0] ppn, logic [1:0] perm, logic [1:0] status,
                                  longint sent);
       page_state page = page_of(key);
+      bit        uncached = page.fetches.size() == 0;
+      longint    previous = page.last_ats_completion;
 
       page.last_ats_completion = now;
       page.settled_after = FOREVER;
+      foreach (page.open_ats[i]) begin
+        if (page.open_ats[i].tag == tag && page.open_ats[i].read_miss) uncached = 1;
+      end
       foreach (page.open_ats[i]) begin
         if (page.open_ats[i].tag == tag) begin
           if (page.open_ats[i].prefetch) prefetches_open--;
@@ -663,6 +1977,7 @@ package odp_reference_pkg;
         page.last_error = now;
         return;
       end
+      if (perm[0]) cache.completion(key, ppn, perm, sent, uncached, previous, now);
       if (!perm[0] || !perm[1]) expect_count.fault_completions++;
       if (perm[0]) begin
         fetch_record fetch = new();
@@ -699,7 +2014,9 @@ package odp_reference_pkg;
       end else begin
         page_state page = page_of(key);
         page.inv_accepted = now;
+        page.inv_history.push_back(now);
       end
+      cache.inv_accept(all_pages, key, now);
     endfunction
 
     function void inv_done();
@@ -713,6 +2030,7 @@ package odp_reference_pkg;
                        inv_all_pages ? "global" : "page", now - inv_accepted));
       end
       inv_open = 0;
+      cache.inv_done(now);
       if (inv_all_pages) begin
         global_invalidated = inv_accepted;
         foreach (pages[key]) prune_fetches(pages[key]);

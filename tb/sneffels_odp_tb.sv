@@ -189,6 +189,8 @@ module sneffels_odp_tb;
   // --------------------------------------------------------------------------
 
   task automatic finish_run();
+    model.cache.flush(edge_count + 1);
+    model.cache.report();
     $display("SUMMARY test %s: %0d accepted, %0d answered, %0d hits checked, %0d ATS requests, %0d page requests, %0d checks failed",
              test_name, accepted_total, model.answered_requests, model.hits_checked,
              hub.ats_taken, hub.pri_taken, model.errors);
@@ -638,6 +640,7 @@ module sneffels_odp_tb;
       accepted_total++;
     end
     if (dma_req_valid) offered_total++;
+    if (init_done) model.ready_edge(dma_req_ready);
     if (!dma_req_ready) begin
       stall_total++;
       if (count_enabled) model.expect_count.stall_cycles++;
@@ -1063,6 +1066,8 @@ module sneffels_odp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($test$plusargs("strict_replacement")) model.cache.strict = 1;
+    void'($value$plusargs("trace_set=%d", model.cache.trace_set));
     model.test_name = test_name;
     model.inject = inject;
     clear_mix();
