@@ -161,23 +161,8 @@
     endtask
 
     // --------------------------------------------------------------------------
-    // Replacement bits of one set, as the specification defines them
+    // Replacement and the claim rule in directed sets
     // --------------------------------------------------------------------------
-
-    function automatic int plru_victim(bit [6:0] bits);
-      bit half = bits[0];
-      bit pair = bits[1 + half];
-      bit way = bits[3 + {half, pair}];
-      return {half, pair, way};
-    endfunction
-
-    function automatic bit [6:0] plru_access(bit [6:0] bits, int way);
-      bit [2:0] w = way[2:0];
-      bits[0] = ~w[2];
-      bits[1 + w[2]] = ~w[1];
-      bits[3 + w[2:1]] = ~w[0];
-      return bits;
-    endfunction
 
     // Eight pages fill an empty set in ways 0 to 7, a random run of hits
     // moves the replacement bits, and a ninth page must evict exactly the
@@ -194,15 +179,15 @@
       for (int i = 0; i < 8; i++) begin
         record = send_page(80 + i, pasid, page[i], 0, RSP_OK);
         wait_answered(record, 2000, "(filling a set)");
-        bits = plru_access(bits, i);
+        bits = replacement_touch(bits, i);
       end
       step(10);
       for (int i = 0; i < hits; i++) begin
         int way = $urandom_range(7);
         burst.push_back(send_page(80 + (i % 8), pasid, page[way], i % 2, RSP_OK));
-        bits = plru_access(bits, way);
+        bits = replacement_touch(bits, way);
       end
-      victim = plru_victim(bits);
+      victim = replacement_victim(bits);
       burst.push_back(send_page(88, pasid, page[8], 0, RSP_OK));
       wait_all_answered(burst, 2000, "(hits before the ninth page)");
       step(10);
@@ -240,14 +225,14 @@
         if (full) begin
           record = send_page(80 + i, pasid, resident[i], 0, RSP_OK);
           wait_answered(record, 2000, "(filling a set)");
-          bits = plru_access(bits, i);
+          bits = replacement_touch(bits, i);
         end
       end
 
       // Without hits between them, the second fill takes the way that the
       // bits give after the first
-      victim[0] = plru_victim(bits);
-      victim[1] = plru_victim(plru_access(bits, victim[0]));
+      victim[0] = replacement_victim(bits);
+      victim[1] = replacement_victim(replacement_touch(bits, victim[0]));
       for (int k = 0; k < 2; k++) begin
         keys[k] = key_of(pasid, page_in(PAGE_READ_WRITE, {32'h0008_0010 + k, set}));
         hub.hold_ats[keys[k]] = 1;
@@ -270,13 +255,15 @@
                                set, k + 1, gap, model.page_of(keys[k]).ats_count));
         end
       end
-      if (full && hits == 0) begin
+      // With hits between the fills the reference model alone predicts
+      // the two victims, and checks each of these lookups against them.
+      if (full) begin
         for (int i = 0; i < 8; i++) begin
-          if (i != victim[0] && i != victim[1]) begin
+          if (hits != 0 || (i != victim[0] && i != victim[1])) begin
             int ats_before = model.page_of(key_of(pasid, resident[i])).ats_count;
             record = send_page(80 + i, pasid, resident[i], 0, RSP_OK);
             wait_answered(record, 2000, "(resident after two fills)");
-            if (model.page_of(key_of(pasid, resident[i])).ats_count != ats_before) begin
+            if (hits == 0 && model.page_of(key_of(pasid, resident[i])).ats_count != ats_before) begin
               model.fail($sformatf("set %02h: way %0d evicted by two fills, the replacement bits give ways %0d and %0d",
                                    set, i, victim[0], victim[1]));
             end
@@ -284,6 +271,65 @@
         end
       end
       drain(4000, "after two fills of one set");
+    endtask
+
+    // A set with some free ways gets two new pages whose fills are open at
+    // once. The first takes the lowest free way, the second finds that way
+    // claimed and takes the next free one. The set is then filled up, so
+    // that the last two pages evict, and every page is looked up after each
+    // step: the reference model checks each lookup against the ways it
+    // predicted.
+    task automatic check_claim_free(logic [PASID_W-1:0] pasid, logic [7:0] set, int residents);
+      logic [PAGE_W-1:0] page[$];
+      page_key_t         keys[2];
+      request_record     record;
+      request_record     pair[$];
+
+      for (int i = 0; i < residents; i++) begin
+        page.push_back(page_in(PAGE_READ_WRITE, {32'h000A_0000 + i, set}));
+        record = send_page(80 + i, pasid, page[i], 0, RSP_OK);
+        wait_answered(record, 2000, "(partly filling a set)");
+      end
+      step(10);
+      for (int k = 0; k < 2; k++) begin
+        keys[k] = key_of(pasid, page_in(PAGE_READ_WRITE, {32'h000A_0010 + k, set}));
+        hub.hold_ats[keys[k]] = 1;
+        pair.push_back(send_page(88 + k, pasid, keys[k][PAGE_W-1:0], 0, RSP_OK));
+        page.push_back(keys[k][PAGE_W-1:0]);
+      end
+      wait_ats_request(keys[0], 0);
+      wait_ats_request(keys[1], 0);
+      step(4);
+      hub.release_ats(keys[0], edge_count);
+      hub.release_ats(keys[1], edge_count);
+      wait_all_answered(pair, 2000, "(two fills in a set with free ways)");
+      drain(2000, "(two fills in a set with free ways)");
+      foreach (page[i]) begin
+        record = send_page(90, pasid, page[i], 0, RSP_OK);
+        wait_answered(record, 2000, "(after two fills in a set with free ways)");
+      end
+
+      for (int i = page.size(); i < 10; i++) begin
+        page.push_back(page_in(PAGE_READ_WRITE, {32'h000A_0020 + i, set}));
+        record = send_page(91, pasid, page[i], 0, RSP_OK);
+        wait_answered(record, 2000, "(filling the set up)");
+      end
+      step(10);
+      foreach (page[i]) begin
+        record = send_page(92, pasid, page[i], 0, RSP_OK);
+        wait_answered(record, 2000, "(after filling the set up)");
+      end
+      drain(4000, "after two fills in a set with free ways");
+    endtask
+
+    // The reference model places fills some edges after the ports show
+    // them, so a count is read once it has caught up.
+    task automatic wait_cache_settled(string where);
+      longint deadline = edge_count + 3000;
+      while (!model.cache.settled()) begin
+        if (edge_count > deadline) fatal($sformatf("reference model of the cache not settled %s", where));
+        step();
+      end
     endtask
 
     // --------------------------------------------------------------------------
@@ -395,6 +441,20 @@
       for (int t = 0; t < 4; t++) check_replacement(pasid, 8'hA0 + t, 4 + 6 * t);
       for (int t = 0; t < 8; t++) check_claim(pasid, 8'hB0 + t, t % 4, 0, 0);
       for (int t = 0; t < 8; t++) check_claim(pasid, 8'hC0 + t, t % 4, (t < 4) ? 0 : t - 2, 1);
+
+      // The claim rule in sets with one to six ways taken
+      begin
+        longint claimed_before;
+        wait_cache_settled("before the claim cases");
+        claimed_before = model.cache.claimed_sure;
+        for (int r = 1; r <= 6; r++) check_claim_free(pasid, 8'hD0 + r, r);
+        wait_cache_settled("after the claim cases");
+        $display("CLAIM %0d of 6 second fills in sets with free ways found the lowest free way claimed",
+                 model.cache.claimed_sure - claimed_before);
+        if (model.cache.claimed_sure == claimed_before) begin
+          model.fail("no fill in the claim cases found its first choice claimed by an open fill");
+        end
+      end
 
       // Random misses and merges on a pool of 64 pages
       for (int p = 0; p < 64; p++) pool_pages.push_back(page_in(PAGE_READ_WRITE, 16'h400 + p));
