@@ -93,7 +93,7 @@ def table(b0_dir, a0_dir, modes, settings):
             number, applied["added"], applied["resized"], applied["moved"], applied["largest_move"],
             applied["nets_rerouted"],
             f"{before['hold_failing']} > {after['hold_failing']}",
-            f"{before['hold_worst']:.1f} > {after['hold_worst']:.1f}",
+            f"{before['hold_worst']:.2f} > {after['hold_worst']:.2f}",
             f"{before['slew_worst']:.1f} > {after['slew_worst']:.1f}",
             f"{before['setup_worst']:.1f} > {after['setup_worst']:.1f}",
         ])
