@@ -58,7 +58,7 @@ verilog_design1_top: 'sneffels_odp'
 verilog_design2_top: 'sneffels_odp'
 liberty_files: [${quoted_libs%, }]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'csr_clk']
 control_rule: off
