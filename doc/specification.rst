@@ -441,8 +441,8 @@ SRAM clocks
 
 The SRAM clock pins are planned, not left to the tree builder. They are
 balanced to arrive at least 40 ps before the flops that drive them at the FF
-corner. The tree aims them 90 ps ahead at SS, since the lead shrinks with the
-insertion delay of about 400 ps at SS and 240 ps at FF. Their inputs need 50 ps of hold, 55 ps with the 10%
+corner. The tree aims each SRAM 90 ps ahead of its own driving flops at SS,
+since the lead shrinks with the insertion delay of about 400 ps at SS and 240 ps at FF. Their inputs need 50 ps of hold, 55 ps with the 10%
 derate of a typical-only model, on short paths that have over 600 ps of setup
 slack. The early clock also gives the read path the same time. The offset is
 checked at FF, where it is smallest. Section 8.4 derives the margin.
@@ -561,22 +561,27 @@ Power and layers
 
 Signal and clock routing uses M1 to M7. M8 and M9 carry the power mesh, which
 reaches the M1 and M2 rails and the M4 macro pins through via stacks and
-intermediate straps on M5. The pitches are 43.2 um for the M9 straps,
-10.8 um for M8 and 10.8 um for M5. Each macro has its own M5 straps at a
-1.08 um pitch across its M4 supply stripes, tied up to M8, because a register
-file is narrower than the core strap pitch. The block is fed over its M9
-straps.
+intermediate straps on M5. The pitches are 21.6 um for the M9 straps,
+10.8 um for M8 and 5.4 um for M5, so that every channel between two cache
+ways holds two M5 straps of each net and a pair of M9 straps lies over each
+column of register files. Each macro has its own M5 straps at a 1.08 um
+pitch across its M4 supply stripes, tied up to M8, because a register file
+is narrower than the core strap pitch. The block is fed over its M9 straps,
+16 pins of each net.
 
 The static IR-drop limit is 3% of the supply on each rail. For the analysis
 the macros count 3.0 mW for each 256x128, 1.5 mW for each 128x64 and 0.5 mW
 for the 64x64, which is 8 x 3.0 + 12 x 1.5 + 0.5 = 42.5 mW. The logic adds
 about 30 mW (an estimate, replaced by the power from the workload run's
-activity). The routed layout measured 2.82% on VDD and 2.62% on VSS, with
-the worst point on VDD at a clock buffer between two cache SRAMs, because the
-sign-off analysis also counts the macros' own Liberty power (about 137 mW in
-all). This leaves little margin on VDD. Because
-the drops of block and chip add, the 3% is the block's share, and the chip
-grid must hold its own drop within the chip's budget.
+activity), and the sign-off analysis also counts the macros' own Liberty
+power (about 137 mW in all). The worst point on VDD is a clock buffer in the
+channel between two cache ways on the south edge. The grid leaves at least
+half of the 3% to the B0 ECO, which freezes it: with about 2,000 added cells
+spread over the block the estimated drop stays near 2%, while 1.1 mW added
+within 17 um of that point would reach 2.5%. The measured figures are given
+in the README. Because the drops of block and chip add, the 3% is the
+block's share, and the chip grid must hold its own drop within the chip's
+budget.
 
 Budgets
 =======
@@ -745,8 +750,10 @@ The remaining targets are listed below with their basis.
    * - Cells
      - The requirements estimate about 50,000. Synthesis gave 76,986 at
        ``TRACKER_DEPTH`` = 24, 84,894 at 32 and 92,407 at 40, about 960
-       cells an entry, so the block is about 54% over the estimate at the
-       smallest accepted depth. The sign-off ceiling is 100,000.
+       cells an entry. The count at 24, the smallest accepted depth, is the
+       corrected planned size of about 76,500 (76,196 for the RTL as
+       built), neither padded nor cut. The sign-off size check takes the
+       locked figure of 100,000 cells as its planned size.
    * - Scan chains
      - 16, at most about 1,040 flops each as planned, 1,144 as built.
    * - ``TRACKER_DEPTH``
@@ -783,7 +790,8 @@ transition limit lowered to 110 ps. A0 tapes out on the base figures, and both
 revisions are delivered.
 
 The macros, pins, power grid and clock tree are frozen. Cells may be added or
-resized up to 3% of instances, about 1,700 at 55,500 cells, and existing cells
+resized up to 3% of instances, about 2,700 at the 90,000 placed cells of
+A0 (fillers and taps aside), and existing cells
 may move at most 2 um. Setup must still meet with 30 ps of uncertainty. The
 B0 netlist is proved equivalent to A0 and signed off again at the B0 figures
 in its own configuration, ``sneffels_odp_b0``.
@@ -792,3 +800,7 @@ Hold fixes are expected in the crowded north band and at the SRAM inputs,
 where setup is already tight. At the first full pass the A0 layout is timed
 at the B0 figures, and the endpoints and nets to fix are counted. If they
 exceed the 3% budget, the A0 repair margins are raised before A0 closure.
+A0 is repaired only to its own figures: the hold and setup repair margins
+above the uncertainties (7 ps and 2 ps) are the largest difference measured
+between the flow's timing and sign-off's on one layout, plus 2 ps, so that
+the B0 hold fixes are left to the B0 ECO.
