@@ -12,7 +12,9 @@ B0_HOLD_UNCERTAINTY ?=
 B0_ROUNDS           := $(shell awk '$$2 == "eco_rounds" { print $$3 }' eco/b0_settings.tcl)
 B0_LIBRARIES        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 B0_INPUTS           := eco/b0_settings.tcl eco/b0_timing.tcl eco/b0_plan.py eco/b0_apply.tcl eco/b0_rounds.py \
-                       constraints/b0/func.sdc constraints/b0/shift.sdc flow/settings.tcl
+                       constraints/b0/func.sdc constraints/b0/shift.sdc constraints/func.sdc constraints/shift.sdc \
+                       constraints/common.sdc flow/settings.tcl flow/settings.py flow/libraries.tcl flow/checks.tcl \
+                       tools/layout_hooks.tcl
 
 .PHONY: b0 b0-equivalence b0-equivalence-bad
 
