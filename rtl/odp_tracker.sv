@@ -810,6 +810,14 @@ module odp_tracker
     end
   end
 
+  // The entry that a prefetch at stage C allocates opens only at this edge,
+  // so a candidate of the same page searching behind it is dropped here.
+  logic prefetch_allocate;
+  logic prefetch_ahead;
+
+  assign prefetch_ahead = prefetch_allocate & (prefetch_stage_pasid == candidate_pasid) &
+                          (prefetch_stage_page == candidate_page);
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       stage_valid          <= 1'b0;
@@ -817,7 +825,7 @@ module odp_tracker
       event_protocol_error <= 1'b0;
     end else begin
       stage_valid          <= completion_ok;
-      prefetch_stage_valid <= search & ~(|(broadcast_match & ~entry_free)) &
+      prefetch_stage_valid <= search & ~(|(broadcast_match & ~entry_free)) & ~prefetch_ahead &
                               ~(sel_lookup && (sel_pasid == candidate_pasid) && (sel_page == candidate_page));
       event_protocol_error <= completion & ~completion_ok;
     end
@@ -837,8 +845,6 @@ module odp_tracker
 
   // Prefetch allocation at stage C, only from the surplus above the demand
   // reservation and within half the tracker.
-  logic prefetch_allocate;
-
   assign prefetch_allocate = prefetch_stage_valid & prefetch_room &
                              (prefetch_used < 7'(DEPTH / 2)) & low_free_any &
                              (low_free != high_free) &
