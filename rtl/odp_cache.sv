@@ -390,7 +390,9 @@ module odp_cache
   logic [6:0] plru_table [CACHE_SETS];
   logic [6:0] rd_plru;
   logic [6:0] cmp_plru;
+  logic [6:0] sel_plru_loaded;
   logic [6:0] sel_plru;
+  logic       sel_set_as_ord;
   logic [6:0] ord_plru;
   logic       ord_touch;
   logic       ord_clear;
@@ -409,11 +411,17 @@ module odp_cache
 
   // Every stage takes the value written at ORD for its set in the same edge
   always_ff @(posedge clk) begin
-    rd_plru  <= (plru_write && (ord_set == in_set))  ? plru_write_value : plru_table[in_set];
-    cmp_plru <= (plru_write && (ord_set == rd_set))  ? plru_write_value : rd_plru;
-    sel_plru <= (plru_write && (ord_set == cmp_set)) ? plru_write_value : cmp_plru;
-    ord_plru <= (plru_write && (ord_set == sel_set)) ? plru_write_value : sel_plru;
+    rd_plru         <= (plru_write && (ord_set == in_set))  ? plru_write_value : plru_table[in_set];
+    cmp_plru        <= (plru_write && (ord_set == rd_set))  ? plru_write_value : rd_plru;
+    sel_plru_loaded <= (plru_write && (ord_set == cmp_set)) ? plru_write_value : cmp_plru;
+    ord_plru        <= sel_plru;
+    sel_set_as_ord  <= (cmp_set == sel_set);
   end
+
+  // The operation at ORD writes its set only at the end of this cycle, so
+  // SEL takes that value here for the fill victim and for its own write.
+  // The set compare is made a cycle early to keep it off the victim path.
+  assign sel_plru = (plru_write && sel_set_as_ord) ? plru_write_value : sel_plru_loaded;
 
   // --------------------------------------------------------------------------
   // Fill way and PLRU update at SEL
