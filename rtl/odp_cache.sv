@@ -394,6 +394,7 @@ module odp_cache
   logic [6:0] sel_plru;
   logic       sel_set_as_ord;
   logic [6:0] ord_plru;
+  logic [6:0] ord_plru_next;
   logic       ord_touch;
   logic       ord_clear;
   logic [2:0] ord_way;
@@ -414,14 +415,20 @@ module odp_cache
     rd_plru         <= (plru_write && (ord_set == in_set))  ? plru_write_value : plru_table[in_set];
     cmp_plru        <= (plru_write && (ord_set == rd_set))  ? plru_write_value : rd_plru;
     sel_plru_loaded <= (plru_write && (ord_set == cmp_set)) ? plru_write_value : cmp_plru;
-    ord_plru        <= sel_plru;
+    ord_plru        <= ord_plru_next;
     sel_set_as_ord  <= (cmp_set == sel_set);
   end
 
-  // The operation at ORD writes its set only at the end of this cycle, so
-  // SEL takes that value here for the fill victim and for its own write.
-  // The set compare is made a cycle early to keep it off the victim path.
-  assign sel_plru = (plru_write && sel_set_as_ord) ? plru_write_value : sel_plru_loaded;
+  // The fill victim at SEL must see the ORD write of the same cycle. The
+  // victim reads only the root and the half that this write leaves alone, so
+  // those bits come straight from the ORD registers, which keeps the victim
+  // off the write value that drives the whole table. The set compare is made
+  // a cycle early.
+  logic [6:0] plru_ahead;
+
+  assign plru_ahead    = ord_clear ? 7'd0 : {ord_plru[6:1], ~ord_way[2]};
+  assign sel_plru      = (plru_write && sel_set_as_ord) ? plru_ahead : sel_plru_loaded;
+  assign ord_plru_next = (plru_write && sel_set_as_ord) ? plru_write_value : sel_plru_loaded;
 
   // --------------------------------------------------------------------------
   // Fill way and PLRU update at SEL
@@ -523,6 +530,9 @@ module odp_cache
 
   victim_open : assert property (@(posedge clk) disable iff (!reset_n)
     !(create && !forward_hit_final && !way_hit_any && claimed[fill_way]));
+
+  victim_ahead : assert property (@(posedge clk) disable iff (!reset_n)
+    plru_victim(sel_plru) == plru_victim(ord_plru_next));
 
   forward_single : assert property (@(posedge clk) disable iff (!reset_n)
     ((forward_match & (forward_match - 1'b1)) == '0) && !(sel_patch_match && (|forward_match)));
