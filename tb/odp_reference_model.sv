@@ -244,7 +244,6 @@ package odp_reference_pkg;
     int            victims;            // orderings with one victim
     int            victim_way;
     bit            victim_same;
-    int            late;               // orderings whose victim missed the access one slot ahead
   endclass
 
   // Possible contents of the eight ways and the replacement bits
@@ -254,7 +253,6 @@ package odp_reference_pkg;
     bit           any[CACHE_WAYS];
     bit [6:0]     bits;
     bit [6:0]     bits_known;
-    int           late_forwards;
 
     function new();
       for (int w = 0; w < CACHE_WAYS; w++) begin
@@ -275,7 +273,6 @@ package odp_reference_pkg;
       end
       result.bits = bits;
       result.bits_known = bits_known;
-      result.late_forwards = late_forwards;
       return result;
     endfunction
 
@@ -394,7 +391,6 @@ package odp_reference_pkg;
         else for (int k = 0; k < other.options[w]; k++) add_option(w, other.option[w][k]);
       end
       bits_known = bits_known & other.bits_known & ~(bits ^ other.bits);
-      if (other.late_forwards < late_forwards) late_forwards = other.late_forwards;
     endfunction
 
     function string text();
@@ -435,7 +431,6 @@ package odp_reference_pkg;
   class odp_cache_model;
 
     odp_reference_model owner;
-    bit            strict;              // no victim chosen without the access one slot ahead
     int            trace_set = -1;      // prints the operations of one set
 
     set_track      sets[CACHE_SETS];
@@ -458,8 +453,6 @@ package odp_reference_pkg;
     longint        claimed_sure;
     longint        hits_checked;
     longint        misses_checked;
-    longint        late_seen;
-    longint        late_confirmed;
     longint        groups_lost;
     longint        states_joined;
     longint        fills_unplaced;
@@ -810,8 +803,6 @@ package odp_reference_pkg;
       set_state fallback[$];
       string    first_problem = "";
       bit       lost = 0;
-      int       late_least;
-      bit       taken[longint];
       longint   spots_list[$];
       int       spots_first[$];
 
@@ -824,7 +815,6 @@ package odp_reference_pkg;
         s.ops[i].victims = 0;
         s.ops[i].victim_way = -1;
         s.ops[i].victim_same = 1;
-        s.ops[i].late = 0;
       end
       for (int i = s.open.size() - 1; i >= 0; i--) begin
         if (s.open[i].dropped || (s.open[i].answered >= 0 && s.open[i].answered < group[0].lo - 8)) s.open.delete(i);
@@ -876,9 +866,8 @@ package odp_reference_pkg;
       spots_first.push_back(spots_list.size());
 
       // The choices each operation leaves open: a fill's probe edge (or no
-      // fill), whether its victim missed the access one slot ahead, and
-      // where an invalidation's clear falls among the others. A group with
-      // too many is given up before they are listed.
+      // fill) and where an invalidation's clear falls among the others. A
+      // group with too many is given up before they are listed.
       foreach (group[i]) begin
         if (group[i].kind == OP_FILL) begin
           if (group[i].fill.spots.size() == 0) lost = 1;
@@ -894,22 +883,10 @@ package odp_reference_pkg;
       end
       orderings = 1;
       foreach (group[i]) begin
-        if (group[i].kind == OP_LOOKUP || group[i].kind == OP_RETURN) taken[group[i].lo] = 1;
-        if (group[i].kind == OP_FILL) begin
-          foreach (group[i].fill.spots[k]) begin
-            taken[group[i].fill.spots[k]] = 1;
-            taken[group[i].fill.spots[k] + 4] = 1;
-          end
-        end
-      end
-      foreach (group[i]) begin
         choice_first.push_back(choice_list.size());
         case (group[i].kind)
           OP_FILL: begin
-            for (int k = spots_first[i]; k < spots_first[i + 1]; k++) begin
-              choice_list.push_back(2 * spots_list[k]);
-              if (!strict && taken.exists(spots_list[k] - 1)) choice_list.push_back(2 * spots_list[k] + 1);
-            end
+            for (int k = spots_first[i]; k < spots_first[i + 1]; k++) choice_list.push_back(spots_list[k]);
             if (maybe_stale(group[i].key, group[i].fill.sent,
                             group[i].fill.spots.size() != 0 ? group[i].fill.spots[$] : group[i].fill.hi)) choice_list.push_back(-1);
           end
@@ -1000,7 +977,6 @@ package odp_reference_pkg;
             if (s.history.size() > 6) void'(s.history.pop_front());
           end
           if (op.claimed != 0) claimed++;
-          if (op.late != 0) late_seen++;
           if (op.claimed_sure == op.tried && op.victims == op.tried && op.victim_same) claimed_sure++;
         end
       end
@@ -1025,12 +1001,6 @@ package odp_reference_pkg;
         s.states.push_back(merged);
         states_joined++;
       end
-      late_least = s.states[0].late_forwards;
-      foreach (s.states[k]) if (s.states[k].late_forwards < late_least) late_least = s.states[k].late_forwards;
-      if (late_least > 0) begin
-        late_confirmed += late_least;
-        foreach (s.states[k]) s.states[k].late_forwards -= late_least;
-      end
     endfunction
 
     // Too many orderings, or a fill without a probe edge: every way may now
@@ -1049,7 +1019,6 @@ package odp_reference_pkg;
         end
       end
       merged.bits_known = '0;
-      merged.late_forwards = 0;
       s.states.delete();
       s.states.push_back(merged);
       groups_lost++;
@@ -1059,8 +1028,7 @@ package odp_reference_pkg;
     // fill claims, else the way the bits point to, or the lowest unclaimed
     // way if an open fill claims that one. The flag tells whether the claim
     // rule turned the first choice away.
-    function void choose_victims(set_state st, open_fill opens[$], bit [6:0] bits, bit [6:0] known,
-                                 ref int cands[$], ref bit claim);
+    function void choose_victims(set_state st, open_fill opens[$], ref int cands[$], ref bit claim);
       bit claimed_sure[CACHE_WAYS];
       bit claimed_maybe[CACHE_WAYS];
       bit chosen[CACHE_WAYS];
@@ -1086,7 +1054,7 @@ package odp_reference_pkg;
         else if (!st.surely_valid(w)) blind = -2;
       end
       if (blind == -1) begin
-        st.victims_by_bits(bits, known, by_bits);
+        st.victims_by_bits(st.bits, st.bits_known, by_bits);
         if (by_bits.size() == 1) blind = by_bits[0];
       end
       claim = blind >= 0 && claimed_sure[blind];
@@ -1103,7 +1071,7 @@ package odp_reference_pkg;
         chosen[found] = 1;
       end else begin
         by_bits.delete();
-        st.victims_by_bits(bits, known, by_bits);
+        st.victims_by_bits(st.bits, st.bits_known, by_bits);
         foreach (by_bits[i]) begin
           way = by_bits[i];
           if (!claimed_sure[way]) chosen[way] = 1;
@@ -1117,12 +1085,6 @@ package odp_reference_pkg;
       end
       cands.delete();
       for (int w = 0; w < CACHE_WAYS; w++) if (chosen[w]) cands.push_back(w);
-    endfunction
-
-    function bit same_ways(int a[$], int b[$]);
-      if (a.size() != b.size()) return 0;
-      foreach (a[i]) if (a[i] != b[i]) return 0;
-      return 1;
     endfunction
 
     function string ways_text(int ways[$]);
@@ -1147,9 +1109,6 @@ package odp_reference_pkg;
       page_key_t    leave_key[$];
       int           leave_way[$];
       longint       leave_until[$];
-      longint       last_touch = NEVER;
-      bit [6:0]     bits_before;
-      bit [6:0]     known_before;
       bit           checked[$];
       bit           op_claimed[$];
       int           op_victim[$];
@@ -1167,8 +1126,8 @@ package odp_reference_pkg;
         case (group[i].kind)
           OP_FILL: begin
             if (choice[i] >= 0) begin
-              keys.push_back(4 * (choice[i] / 2) + 1);
-              keys.push_back(4 * (choice[i] / 2 + 4) + 1);
+              keys.push_back(4 * choice[i] + 1);
+              keys.push_back(4 * (choice[i] + 4) + 1);
             end
           end
           OP_CLEAR: keys.push_back(choice[i]);
@@ -1188,14 +1147,14 @@ package odp_reference_pkg;
       for (int i = 0; i < group.size(); i++) begin
         for (int j = i + 1; j < group.size(); j++) begin
           if (group[i].kind == OP_FILL && group[j].kind == OP_FILL && choice[i] >= 0 && choice[j] >= 0 &&
-              choice[i] / 2 > choice[j] / 2) return 0;
+              choice[i] > choice[j]) return 0;
         end
       end
       foreach (order[n]) begin
         if (group[step_op[n]].kind == OP_CLEAR) begin
           foreach (group[i]) begin
-            if (group[i].kind == OP_FILL && choice[i] >= 0 && order[n] > 4 * (choice[i] / 2) + 1 &&
-                order[n] < 4 * (choice[i] / 2 + 4) + 1) return 0;
+            if (group[i].kind == OP_FILL && choice[i] >= 0 && order[n] > 4 * choice[i] + 1 &&
+                order[n] < 4 * (choice[i] + 4) + 1) return 0;
           end
         end
       end
@@ -1204,8 +1163,6 @@ package odp_reference_pkg;
         int       idx = step_op[n];
         cache_op  op = group[idx];
         longint   pos = (order[n] + 1) / 4;
-        bit [6:0] bits_was = st.bits;
-        bit [6:0] known_was = st.bits_known;
 
         case (op.kind)
 
@@ -1261,8 +1218,6 @@ package odp_reference_pkg;
             end
             checked[idx] = predicted != 0 && (obs_hit || obs_miss);
 
-            bits_before = st.bits;
-            known_before = st.bits_known;
             if (predicted == 1 && sure >= 0) begin
               st.touch(sure);
             end else if (predicted == 0 && obs_hit && maybe_ways.size() == 1 && !leaving && !st.any[maybe_ways[0]]) begin
@@ -1277,8 +1232,6 @@ package odp_reference_pkg;
 
           // A waiter return or a replay: either may have accessed the page's way
           OP_RETURN: begin
-            bits_before = st.bits;
-            known_before = st.bits_known;
             foreach (opens[k]) begin
               if (opens[k].content.key == op.key) foreach (opens[k].ways[m]) st.maybe_touch(opens[k].ways[m]);
             end
@@ -1293,7 +1246,6 @@ package odp_reference_pkg;
               int  parked_ways[$];
               bit  claim = 0;
               bit  refresh = 0;
-              bit  late = choice[idx] % 2;
               open_fill fill_open = new();
 
               // Replays issued ahead of their queue head may have accessed
@@ -1304,10 +1256,7 @@ package odp_reference_pkg;
                   for (int w = 0; w < CACHE_WAYS; w++) if (st.may_hold(w, r.key)) parked_ways.push_back(w);
                 end
               end
-              foreach (parked_ways[k]) begin
-                st.maybe_touch(parked_ways[k]);
-                known_before = fuzzed_known(bits_before, known_before, parked_ways[k]);
-              end
+              foreach (parked_ways[k]) st.maybe_touch(parked_ways[k]);
 
               foreach (opens[k]) begin
                 if (opens[k].content.key == op.key) begin
@@ -1321,25 +1270,8 @@ package odp_reference_pkg;
                   refresh = 1;
                 end
               end
-              // A workaround: the RTL chooses the victim without the access
-              // of the operation one slot ahead, which the specification
-              // forwards, so with such an access both victims are followed
-              // and later lookups decide. +strict_replacement drops this.
-              if (refresh) begin
-                if (late) return 0;
-              end else begin
-                int  normal[$];
-                bit  normal_claim;
-                choose_victims(st, opens, st.bits, st.bits_known, normal, normal_claim);
-                if (late) begin
-                  if (last_touch != pos - 1) return 0;
-                  choose_victims(st, opens, bits_before, known_before, cands, claim);
-                  if (same_ways(cands, normal)) return 0;
-                  st.late_forwards++;
-                end else begin
-                  cands = normal;
-                  claim = normal_claim;
-                end
+              if (!refresh) begin
+                choose_victims(st, opens, cands, claim);
                 for (int w = 0; w < CACHE_WAYS; w++) begin
                   bit listed = 0;
                   foreach (cands[k]) if (cands[k] == w) listed = 1;
@@ -1353,10 +1285,6 @@ package odp_reference_pkg;
               // that follows while this one is open sees the replacement
               // bits updated by the first. The old page stays readable by
               // lookups that read the set before the write.
-              bits_before = st.bits;
-              known_before = st.bits_known;
-              bits_was = st.bits;
-              known_was = st.bits_known;
               if (cands.size() == 1) st.touch(cands[0]);
               else foreach (cands[k]) st.maybe_touch(cands[k]);
               if (!refresh) begin
@@ -1391,8 +1319,6 @@ package odp_reference_pkg;
             else st.clear_key(op.key);
           end
         endcase
-
-        if (st.bits != bits_was || st.bits_known != known_was) last_touch = pos;
       end
 
       result = st;
@@ -1401,7 +1327,6 @@ package odp_reference_pkg;
           group[i].tried++;
           if (checked[i]) group[i].certain++;
           if (op_claimed[i]) group[i].claimed++;
-          if (group[i].kind == OP_FILL && choice[i] >= 0 && choice[i] % 2 == 1) group[i].late++;
           if (op_claimed[i] && op_victim[i] >= 0) group[i].claimed_sure++;
           if (op_victim[i] >= 0) begin
             if (group[i].victims != 0 && group[i].victim_way != op_victim[i]) group[i].victim_same = 0;
@@ -1438,8 +1363,6 @@ package odp_reference_pkg;
     function void report();
       $display("CACHE %0d fills followed, %0d with one victim, %0d chosen by the claim rule (%0d for certain); %0d hits and %0d misses checked against the predicted contents; %0d groups of operations lost, %0d fills without a probe edge, %0d merges of set states",
                fills, fills_single, claimed, claimed_sure, hits_checked, misses_checked, groups_lost, fills_unplaced, states_joined);
-      $display("CACHE %0d fill victims could have been chosen without the access of the operation one slot ahead, %0d shown by the ports to have been",
-               late_seen, late_confirmed);
     endfunction
 
   endclass

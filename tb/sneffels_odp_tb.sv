@@ -1066,7 +1066,6 @@ module sneffels_odp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    if ($test$plusargs("strict_replacement")) model.cache.strict = 1;
     void'($value$plusargs("trace_set=%d", model.cache.trace_set));
     model.test_name = test_name;
     model.inject = inject;
