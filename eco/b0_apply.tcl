@@ -44,6 +44,26 @@ proc one_instance {name} {
   return $inst
 }
 
+# A new cell acts on a pin, or stands by the driver at the other end of
+# that pin's wire: pin:NAME, driver:INSTANCE/PIN, or driver:/PORT.
+proc anchor_place {anchor} {
+  set block [ord::get_db_block]
+  regexp {^(\w+):(.*)$} $anchor -> kind name
+  if {$kind eq "pin"} {
+    lassign [[sta::sta_to_db_pin [one_pin $name]] getAvgXY] found x y
+    return [list $x $y]
+  }
+  set cut [string last / $name]
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set term_name [string range $name [expr {$cut + 1}] end]
+  if {$inst_name eq ""} {
+    set box [[$block findBTerm $term_name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [[[one_instance $inst_name] findITerm $term_name] getAvgXY] found x y
+  return [list $x $y]
+}
+
 proc place_at {inst x y orient} {
   $inst setLocation $x $y
   $inst setOrient $orient
@@ -60,7 +80,7 @@ set added {}
 set resized {}
 set acts {}
 while {[gets $channel line] >= 0} {
-  lassign [split $line \t] action target cell x y orient name
+  lassign [split $line \t] action target cell x y orient name anchor
   switch $action {
     hold {
       set pin [one_pin $target]
@@ -70,7 +90,7 @@ while {[gets $channel line] >= 0} {
       $inst rename $name
       place_at $inst $x $y $orient
       dict set added $inst 1
-      dict set acts $inst [sta::sta_to_db_pin $pin]
+      dict set acts $inst $anchor
     }
     buffer {
       set pins [lmap load [split $target " "] { one_pin $load }]
@@ -80,7 +100,7 @@ while {[gets $channel line] >= 0} {
       $inst rename $name
       place_at $inst $x $y $orient
       dict set added $inst 1
-      dict set acts $inst [sta::sta_to_db_pin [lindex $pins 0]]
+      dict set acts $inst $anchor
     }
     resize {
       set cells [get_cells -quiet $target]
@@ -138,8 +158,8 @@ foreach inst [$block getInsts] {
   set largest_move [expr {max($largest_move, hypot($x1 - $x0, $y1 - $y0))}]
 }
 set farthest 0.0
-dict for {inst iterm} $acts {
-  lassign [$iterm getAvgXY] found x y
+dict for {inst anchor} $acts {
+  lassign [anchor_place $anchor] x y
   set box [$inst getBBox]
   set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]
   set farthest [expr {max($farthest, $distance)}]

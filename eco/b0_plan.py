@@ -329,7 +329,7 @@ def read_pins(timing_dir, modes):
     return pins
 
 
-def plan_hold(endpoints, pins, sites, options, settings, round_number, north_edge):
+def plan_hold(endpoints, pins, sites, options, settings, round_number, north_edge, allowance):
     aim = float(settings["hold_aim"])
     guard = float(settings["setup_guard"])
     reach = float(settings["eco_reach"]) * sites.dbu
@@ -337,9 +337,14 @@ def plan_hold(endpoints, pins, sites, options, settings, round_number, north_edg
     added = {}
     changes = []
     unfixed = []
-    notes = {"endpoints": len(endpoints), "north": 0, "upstream": 0, "reduced": 0, "least_setup": math.inf}
+    notes = {"endpoints": len(endpoints), "north": 0, "upstream": 0, "reduced": 0, "by_driver": 0,
+             "least_setup": math.inf}
     order = sorted(endpoints.items(), key=lambda item: item[1]["worst"])
     for endpoint, entry in order:
+        # Endpoints that still meet are fixed only while the budget lasts.
+        if entry["worst"] > 0 and len(changes) >= allowance:
+            unfixed.append((endpoint, entry["worst"], "left for the change budget, as it meets"))
+            continue
         gained = {corner: 0.0 for corner in CORNERS}
         for pin in entry["path"]:
             if pin in added:
@@ -352,58 +357,71 @@ def plan_hold(endpoints, pins, sites, options, settings, round_number, north_edg
         def meets(option):
             return all(option[1][corner] >= value for corner, value in need.items())
 
-        choice = None
-        fallback = None
+        # Pins on the path that leave setup slack for a full fix, nearest the
+        # endpoint first, then those that take a cut delay, largest first
+        full = []
+        cut = []
         for position, pin in enumerate(entry["path"]):
             facts = pins.get(pin)
             if facts is None or facts["kind"] == "clock" or pin in added:
                 continue
-            room = facts["setup"] - guard
-            fitting = [option for option in options if option[2] <= room]
-            full = [option for option in fitting if meets(option)]
-            if full:
-                choice = (pin, full[0], position)
-                break
-            if fitting and (fallback is None or room > fallback[3]):
-                best = max(fitting, key=lambda option: min(option[1][corner] for corner in need))
-                fallback = (pin, best, position, room)
-        reduced = False
-        if choice is None and fallback is not None:
-            choice = fallback[:3]
-            reduced = True
-        if choice is None:
+            fitting = [option for option in options if option[2] <= facts["setup"] - guard]
+            meeting = [option for option in fitting if meets(option)]
+            if meeting:
+                full.append((pin, meeting[0], position))
+            elif fitting:
+                cut.append((pin, max(fitting, key=lambda option: min(option[1][corner] for corner in need)), position))
+        cut.sort(key=lambda choice: -min(choice[1][1][corner] for corner in need))
+        if not full and not cut:
             unfixed.append((endpoint, entry["worst"], "no pin on the path has setup slack for a delay cell"))
             continue
 
-        pin, option, position = choice
-        facts = pins[pin]
-        target = (facts["x"] * sites.dbu, facts["y"] * sites.dbu)
-        places = []
-        for cell in option[0]:
-            master = sites.masters[cell]
-            place = sites.spot(master["width"], target, reach, master["height"], shift=True)
-            if place is None:
+        # Each delay cell stands within reach of its pin, or else of the driver
+        # at the other end of that pin's wire.
+        placed = None
+        for pin, option, position in full + cut:
+            facts = pins[pin]
+            anchors = [("pin", pin, facts["x"], facts["y"])]
+            if facts["driver_pin"]:
+                anchors.append(("driver", f"{facts['driver_instance']}/{facts['driver_pin']}",
+                                float(facts["driver_x"]), float(facts["driver_y"])))
+            for kind, anchor, x, y in anchors:
+                target = (x * sites.dbu, y * sites.dbu)
+                places = []
+                for cell in option[0]:
+                    master = sites.masters[cell]
+                    place = sites.spot(master["width"], target, reach, master["height"], shift=True)
+                    if place is None:
+                        break
+                    places.append((cell, place))
+                if len(places) == len(option[0]):
+                    placed = (pin, option, position, f"{kind}:{anchor}", places)
+                    break
+                for cell, (x, y, _) in places:
+                    sites.free((x, y, x + sites.masters[cell]["width"], y + sites.masters[cell]["height"]))
+            if placed:
                 break
-            places.append((cell, place))
-        if len(places) < len(option[0]):
-            for cell, (x, y, _) in places:
-                sites.free((x, y, x + sites.masters[cell]["width"], y + sites.masters[cell]["height"]))
-            unfixed.append((endpoint, entry["worst"], f"no free site within {settings['eco_reach']} um of {pin}"))
+        if placed is None:
+            unfixed.append((endpoint, entry["worst"], f"no free site within {settings['eco_reach']} um of a pin on its path"))
             continue
 
+        pin, option, position, anchor, places = placed
+        facts = pins[pin]
         added[pin] = {"gain": option[1]}
         notes["least_setup"] = min(notes["least_setup"], facts["setup"] - option[2])
         if position > 0:
             notes["upstream"] += 1
-        if reduced:
+        if not meets(option):
             notes["reduced"] += 1
             unfixed.append((endpoint, entry["worst"], f"delay at {pin} cut to the setup slack"))
+        if anchor.startswith("driver:"):
+            notes["by_driver"] += 1
         if north_edge - facts["y"] <= band:
             notes["north"] += 1
         load = pin
         for cell, (x, y, orient) in places:
             name = f"b0_r{round_number}_hold_{len(changes) + 1}"
-            changes.append(["hold", load, cell, x, y, orient, name])
+            changes.append(["hold", load, cell, x, y, orient, name, anchor])
             load = f"{name}/A"
     return changes, unfixed, notes
 
@@ -488,7 +506,7 @@ def plan_slew(timing_dir, pins, sites, settings, flow_settings, round_number):
                 sites.take(box, instance)
             else:
                 x, y, orient = place
-                changes.append(["resize", row["driver"].rsplit("/", 1)[0], chosen[2], x, y, orient, ""])
+                changes.append(["resize", row["driver"].rsplit("/", 1)[0], chosen[2], x, y, orient, "", ""])
                 cell["box"] = (x, y, x + chosen[1], y + height)
                 predicted = driver_slew * current[1] / chosen[0] + wire
                 if predicted <= aim:
@@ -511,7 +529,8 @@ def plan_slew(timing_dir, pins, sites, settings, flow_settings, round_number):
             unfixed.append((row["net"], worst, f"no free site within {settings['eco_reach']} um of its loads"))
             continue
         x, y, orient = place
-        changes.append(["buffer", " ".join(far), buffer, x, y, orient, f"b0_r{round_number}_slew_{len(changes) + 1}"])
+        changes.append(["buffer", " ".join(far), buffer, x, y, orient, f"b0_r{round_number}_slew_{len(changes) + 1}",
+                        f"pin:{far[0]}"])
     return changes, unfixed
 
 
@@ -545,14 +564,23 @@ def main():
     options = chain_options(delays, cells, int(settings["hold_chain"]))
     endpoints = hold_endpoints(timing_dir, modes, float(settings["hold_listed"]))
 
-    hold_changes, hold_unfixed, notes = plan_hold(endpoints, pins, sites, options, settings, args.round,
-                                                  north_edge / sites.dbu)
+    # Changes left in the budget after the rounds before this one
+    instances = int(read_pairs(timing_dir.parent / "timing_0" / "func.summary.tsv")["instances"])
+    spent = 0
+    for applied in timing_dir.parent.glob("round_*.applied.tsv"):
+        figures = read_pairs(applied)
+        spent += int(figures["added"]) + int(figures["resized"])
+    budget = int(float(settings["eco_budget_pct"]) / 100 * instances) - spent
+
     slew_changes, slew_unfixed = plan_slew(timing_dir, pins, sites, settings, flow_settings, args.round)
-    moves = [["move", name, sites.cells[name]["master"], x, y, orient, ""] for name, (x, y, orient) in sites.moves.items()]
+    hold_changes, hold_unfixed, notes = plan_hold(endpoints, pins, sites, options, settings, args.round,
+                                                  north_edge / sites.dbu, budget - len(slew_changes))
+    moves = [["move", name, sites.cells[name]["master"], x, y, orient, "", ""]
+             for name, (x, y, orient) in sites.moves.items()]
     changes = hold_changes + slew_changes + moves
 
     with open(timing_dir / "changes.tsv", "w") as handle:
-        handle.write("action\ttarget\tcell\tx\ty\torient\tname\n")
+        handle.write("action\ttarget\tcell\tx\ty\torient\tname\tanchor\n")
         for change in changes:
             handle.write("\t".join(str(value) for value in change) + "\n")
 
@@ -563,6 +591,7 @@ def main():
         "hold_north": notes["north"],
         "hold_upstream": notes["upstream"],
         "hold_reduced": notes["reduced"],
+        "hold_by_driver": notes["by_driver"],
         "hold_least_setup": "" if notes["least_setup"] == math.inf else f"{notes['least_setup']:.1f}",
         "slew_resized": sum(1 for change in slew_changes if change[0] == "resize"),
         "slew_buffers": sum(1 for change in slew_changes if change[0] == "buffer"),

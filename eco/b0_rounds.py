@@ -107,18 +107,20 @@ def table(b0_dir, a0_dir, modes, settings):
 
     lines += ["2. Hold fixes and setup", "=======================", "",
               "Each hold fix was weighed against the setup slack through its pin, as listed below.", ""]
-    header = ["Round", "Endpoints", "Delay cells", "North band", "Other branch", "Cut to setup", "Least setup (ps)",
-              "Unfixed"]
+    header = ["Round", "Endpoints", "Delay cells", "North band", "Other branch", "Cut to setup", "By driver",
+              "Least setup (ps)", "Unfixed"]
     rows = [[number, plan["hold_endpoints"], plan["hold_cells"], plan["hold_north"], plan["hold_upstream"],
-             plan["hold_reduced"], plan["hold_least_setup"] or "none", plan["unfixed"]]
+             plan["hold_reduced"], plan["hold_by_driver"], plan["hold_least_setup"] or "none", plan["unfixed"]]
             for number, _, plan, _, _ in rounds]
     lines += simple_table(header, rows)
     lines += [
         "",
         f"The north band is the {settings['north_band']} um below the north edge. Other branch counts fixes",
-        "put on a pin behind the endpoint, and least setup is the smallest setup slack",
-        "left at a fixed pin by the plan's delay estimate. Unfixed counts the endpoints",
-        "and nets that the plan left, which it lists in the round's plan.tsv.",
+        "put on a pin behind the endpoint, and by driver those placed beside the driver",
+        "of the pin's wire, where no site was free by the pin. Least setup is the",
+        "smallest setup slack left at a fixed pin by the plan's delay estimate.",
+        "Unfixed counts the endpoints and nets that the plan left, which it lists in",
+        "the round's plan.tsv.",
         "",
     ]
 

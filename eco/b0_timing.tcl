@@ -70,11 +70,32 @@ proc note_pin {pin} {
   set kind data
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [sta::is_clock $pin]} { set kind clock }
   if {[[$inst getMaster] isBlock]} { set kind macro }
+  # The driver of an input pin's net, at the other end of its wire, as an
+  # instance and pin, or a port with no instance
+  set driver_inst ""
+  set driver_term ""
+  set driver_x $x
+  set driver_y $y
+  if {$net ne "NULL" && [$iterm isInputSignal]} {
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver_inst [[$other getInst] getName]
+      set driver_term [[$other getMTerm] getName]
+      lassign [$other getAvgXY] found driver_x driver_y
+    }
+    foreach bterm [$net getBTerms] {
+      set driver_term [$bterm getName]
+      set box [$bterm getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
   lappend pin_rows [list $name [$inst getName] [[$inst getMaster] getName] \
     [expr {$net eq "NULL" ? "" : [$net getName]}] [format %.3f [ord::dbu_to_microns $x]] \
-    [format %.3f [ord::dbu_to_microns $y]] [format %.2f $setup] [format %.2f $hold] $kind]
+    [format %.3f [ord::dbu_to_microns $y]] [format %.2f $setup] [format %.2f $hold] $kind \
+    $driver_inst $driver_term [format %.3f [ord::dbu_to_microns $driver_x]] [format %.3f [ord::dbu_to_microns $driver_y]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -99,7 +120,7 @@ foreach scene $timing_corners {
       note_pin $pin
       lappend inputs [get_full_name $pin]
     }
-    lappend hold_rows [list [get_full_name [get_property $end endpoint]] $scene [format %.2f $slack] [join $inputs " "]]
+    lappend hold_rows [list [get_full_name [get_property $end endpoint]] $scene [format %.3f $slack] [join $inputs " "]]
   }
   dict set hold_count $scene $failing
 }
@@ -115,7 +136,7 @@ if {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS) ne ""} {
   }
   close $channel
 }
-write_rows $out.pins.tsv {pin instance master net x y setup hold kind} $pin_rows
+write_rows $out.pins.tsv {pin instance master net x y setup hold kind driver_instance driver_pin driver_x driver_y} $pin_rows
 
 # ----------------------------------------------------------------------------
 # Slew
@@ -188,7 +209,7 @@ if {$mode eq "func"} {
     dict set slew_over [get_full_name [get_nets -of_objects $pin]] 1
   }
   write_rows $out.slew.tsv {net driver kind driver_slew loads} $slew_rows
-  write_rows $out.pins.tsv {pin instance master net x y setup hold kind} $pin_rows
+  write_rows $out.pins.tsv {pin instance master net x y setup hold kind driver_instance driver_pin driver_x driver_y} $pin_rows
 }
 
 # ----------------------------------------------------------------------------
