@@ -22,3 +22,10 @@ prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(6) 2>
               || { tail -40 $(6); exit 1; }
 
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version
+
+# Passes only when the proof of a changed netlist ends with a difference found
+# (exit 1), not with no answer.
+# $(call refute_equal,WORK_DIR,NETLIST,TRACKER_DEPTH,FILE_LIST,STAGES_DIR,LOG)
+refute_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(6) 2>&1; status=$$?; \
+               grep -m1 'Verdict: NOT-EQUIVALENT' $(6); \
+               [ $$status = 1 ] || { echo "the proof of a changed netlist ended with exit $$status, see $(6)"; exit 1; }
