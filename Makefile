@@ -21,7 +21,7 @@ export FLOW_DIR
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
-        equivalence signoff-early signoff-flow signoff b0-whatif FORCE
+        equivalence equivalence-bad signoff-early signoff-flow signoff b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
 gds: finish
@@ -297,6 +297,13 @@ check-flow-bad: $(FLOW_DIR)/4_pdn.odb
 equivalence: $(FLOW_DIR)/5_1_global.odb
 	$(call prove_equal,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_1_global.v,$(TRACKER_DEPTH),$(FLOW_DIR)/rtl_files.txt,$(FLOW_DIR)/synth_stages,$(FLOW_DIR)/equivalence.log)
 
+# The proof must fail on a copy of the placed netlist with one AND gate made an
+# OR gate.
+equivalence-bad: $(FLOW_DIR)/5_1_global.odb
+	awk '!done && / AND2x2_ASAP7_75t_[LR] / { sub(/ AND2x2_/, " OR2x2_"); done = 1 } { print }' \
+	  $(FLOW_DIR)/5_1_global.v > $(FLOW_DIR)/5_1_global_bad.v
+	$(call refute_equal,$(FLOW_DIR)/equivalence_bad,$(FLOW_DIR)/5_1_global_bad.v,$(TRACKER_DEPTH),$(FLOW_DIR)/rtl_files.txt,$(FLOW_DIR)/synth_stages,$(FLOW_DIR)/equivalence_bad.log)
+
 signoff-early: $(FLOW_DIR)/5_1_global.odb
 	signoff run signoff/sneffels_odp.toml --early $(FLOW_DIR)/5_1_global.def --out build/signoff-early
 
@@ -320,5 +327,5 @@ b0-whatif: $(FLOW_DIR)/6_final.odb flow/b0_whatif.tcl
 ci-flow:
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-flow-bad
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence equivalence-bad
 	$(MAKE) --no-print-directory signoff-early
