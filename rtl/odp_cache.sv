@@ -531,8 +531,11 @@ module odp_cache
   victim_open : assert property (@(posedge clk) disable iff (!reset_n)
     !(create && !forward_hit_final && !way_hit_any && claimed[fill_way]));
 
+  // Held only at a fill probe, since the PLRU table and its stage registers
+  // have no reset and stay unknown in four-state simulation until the
+  // initialization sweep has passed.
   victim_ahead : assert property (@(posedge clk) disable iff (!reset_n)
-    plru_victim(sel_plru) == plru_victim(ord_plru_next));
+    sel_probe |-> (plru_victim(sel_plru) == plru_victim(ord_plru_next)));
 
   forward_single : assert property (@(posedge clk) disable iff (!reset_n)
     ((forward_match & (forward_match - 1'b1)) == '0) && !(sel_patch_match && (|forward_match)));
