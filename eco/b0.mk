@@ -24,14 +24,16 @@ b0: $(B0_DIR)/6_final.gds
 # Rounds
 # ----------------------------------------------------------------------------
 
-# Both modes of a layout timed at the B0 figures, shift first, so that the
-# functional run also gives the setup slack at the shift paths' pins.
+# Both modes of a layout timed at the B0 figures, a session for each mode and
+# corner. The functional run at SS comes last and also gives the setup slack
+# at the pins of the other runs' paths.
 # $(call b0_timing,DATABASE,SPEF,DIR)
 b0_timing = mkdir -p $(3); \
-  ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODE=shift ECO_OUT=$(3)/shift ECO_HOLD_UNCERTAINTY=$(B0_HOLD_UNCERTAINTY) \
-    $(call layout,eco/b0_timing.tcl,$(3)/shift.log); \
-  ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODE=func ECO_OUT=$(3)/func ECO_PINS=$(3)/shift.pins.tsv \
-    ECO_HOLD_UNCERTAINTY=$(B0_HOLD_UNCERTAINTY) $(call layout,eco/b0_timing.tcl,$(3)/func.log)
+  for mode in shift func; do for corner in ff ss; do \
+    pins=""; [ $$mode$$corner = funcss ] && pins="$(3)/shift_ff.pins.tsv $(3)/shift_ss.pins.tsv $(3)/func_ff.pins.tsv"; \
+    ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_OUT=$(3)/$${mode}_$$corner ECO_PINS="$$pins" \
+      ECO_HOLD_UNCERTAINTY=$(B0_HOLD_UNCERTAINTY) $(call layout,eco/b0_timing.tcl,$(3)/$${mode}_$$corner.log); \
+  done; done
 
 # Layout K is timed in timing_K (K = 0 for A0), planned there and changed into
 # round_K+1, until the B0 figures are met or the rounds run out. The stage
@@ -47,7 +49,7 @@ $(B0_DIR)/6_final.odb: $(A0_DIR)/6_final.odb $(B0_INPUTS)
 	  echo "layout $$((round - 1)): $$(python3 eco/b0_rounds.py met $$timing)"; \
 	  if python3 eco/b0_rounds.py met $$timing > /dev/null; then met=1; break; fi; \
 	  [ $$round -le $(B0_ROUNDS) ] || break; \
-	  python3 eco/b0_plan.py --timing-dir $$timing --round $$round --origin $(B0_DIR)/timing_0/func.place.tsv \
+	  python3 eco/b0_plan.py --timing-dir $$timing --round $$round --origin $(B0_DIR)/timing_0/func_ss.place.tsv \
 	    --lib-dir $(B0_LIBRARIES) > $$timing/plan.log || { cat $$timing/plan.log; exit 1; }; \
 	  cat $$timing/plan.log; \
 	  [ $$(wc -l < $$timing/changes.tsv) -gt 1 ] || { echo "round $$round: nothing left that the plan can fix"; break; }; \

@@ -301,7 +301,7 @@ def hold_endpoints(timing_dir, modes, listed):
     """Endpoints under the listed slack, with their needs and paths"""
     endpoints = {}
     for mode in modes:
-        for row in read_table(timing_dir / f"{mode}.hold.tsv"):
+        for row in [row for corner in CORNERS for row in read_table(timing_dir / f"{mode}_{corner}.hold.tsv")]:
             slack = float(row["slack"])
             if slack >= listed:
                 continue
@@ -316,10 +316,10 @@ def hold_endpoints(timing_dir, modes, listed):
 
 
 def read_pins(timing_dir, modes):
-    """{pin: facts}, setup slack the worst over the modes"""
+    """{pin: facts}, setup slack the worst over the modes and corners"""
     pins = {}
     for mode in modes:
-        for row in read_table(timing_dir / f"{mode}.pins.tsv"):
+        for row in [row for corner in CORNERS for row in read_table(timing_dir / f"{mode}_{corner}.pins.tsv")]:
             entry = pins.get(row["pin"])
             setup = float(row["setup"])
             if entry is None:
@@ -459,13 +459,13 @@ def stronger_masters(master, masters, dont_use):
 
 def plan_slew(timing_dir, pins, sites, settings, flow_settings, round_number):
     aim = float(settings["slew_aim"])
-    limit = float(read_pairs(timing_dir / "func.summary.tsv")["slew_limit"])
+    limit = float(read_pairs(timing_dir / "func_ss.summary.tsv")["slew_limit"])
     reach = float(settings["eco_reach"]) * sites.dbu
     dont_use = flow_settings["dont_use_cells"]
     buffer = settings["slew_buffer"]
     changes = []
     unfixed = []
-    for row in read_table(timing_dir / "func.slew.tsv"):
+    for row in read_table(timing_dir / "func_ss.slew.tsv"):
         loads = [item.rsplit("=", 1) for item in row["loads"].split()]
         loads = [(name, float(slew)) for name, slew in loads]
         worst = max(slew for _, slew in loads)
@@ -553,7 +553,7 @@ def main():
     modes = settings["eco_modes"]
     timing_dir = args.timing_dir
 
-    sites = Sites(timing_dir / "func.place.tsv")
+    sites = Sites(timing_dir / "func_ss.place.tsv")
     sites.origins = {name: cell["box"][:2] for name, cell in Sites(args.origin).cells.items()}
     sites.reach = float(settings["eco_reach"]) * sites.dbu
     north_edge = max(level for level in sites.levels) + sites.height
@@ -565,7 +565,7 @@ def main():
     endpoints = hold_endpoints(timing_dir, modes, float(settings["hold_listed"]))
 
     # Changes left in the budget after the rounds before this one
-    instances = int(read_pairs(timing_dir.parent / "timing_0" / "func.summary.tsv")["instances"])
+    instances = int(read_pairs(timing_dir.parent / "timing_0" / "func_ss.summary.tsv")["instances"])
     spent = 0
     for applied in timing_dir.parent.glob("round_*.applied.tsv"):
         figures = read_pairs(applied)

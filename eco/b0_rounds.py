@@ -24,9 +24,10 @@ def figures(timing_dir, modes):
     """Worst setup and hold by mode and corner, slew and hold failures"""
     found = {}
     for mode in modes:
-        summary = read_pairs(Path(timing_dir) / f"{mode}.summary.tsv")
-        for key, value in summary.items():
-            found[f"{mode}_{key}"] = value
+        for corner in ("ss", "ff"):
+            summary = read_pairs(Path(timing_dir) / f"{mode}_{corner}.summary.tsv")
+            for key, value in summary.items():
+                found.setdefault(f"{mode}_{key}", value)
     found["hold_worst"] = min(float(found[f"{mode}_hold_{corner}"]) for mode in modes for corner in ("ss", "ff"))
     found["setup_worst"] = min(float(found[f"{mode}_setup_{corner}"]) for mode in modes for corner in ("ss", "ff"))
     found["hold_failing"] = max(int(found[f"{mode}_hold_failing_{corner}"]) for mode in modes for corner in ("ss", "ff"))
@@ -56,7 +57,7 @@ def simple_table(header, rows):
 
 def table(b0_dir, a0_dir, modes, settings):
     b0_dir = Path(b0_dir)
-    timings = sorted((path for path in b0_dir.glob("timing_*") if (path / "func.summary.tsv").exists()),
+    timings = sorted((path for path in b0_dir.glob("timing_*") if (path / "func_ss.summary.tsv").exists()),
                      key=lambda path: int(path.name.split("_")[1]))
     rounds = []
     for number in range(1, len(timings)):
@@ -76,8 +77,9 @@ def table(b0_dir, a0_dir, modes, settings):
     lines += [
         f"The B0 stage started from the routed A0 layout in ``{a0_dir}`` and timed it at",
         f"{trial} ps of hold uncertainty and {first['slew_limit']:.0f} ps of maximum transition on data nets, with",
-        "parasitics extracted from each round's routing and read for SS and FF. The",
-        "functional and scan shift modes were timed each round. This record is",
+        "parasitics extracted from each round's routing. The functional and scan",
+        "shift modes were timed at SS and FF in each round, each corner in a session",
+        "of its own as in sign-off. This record is",
         "written by ``eco/b0_rounds.py`` from the stage's timing and change files.",
         "",
     ]

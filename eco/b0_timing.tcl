@@ -1,14 +1,20 @@
 # ============================================================================
-# b0_timing.tcl : one mode of a B0 round timed for the plan
+# b0_timing.tcl : one mode and corner of a B0 round timed for the plan
 # ============================================================================
 
 # ECO_DB and ECO_SPEF name the round's database and its extraction, ECO_MODE
-# the mode and ECO_OUT the prefix of the files written. ECO_PINS may list
-# pins of the other mode whose slack is wanted too.
+# and ECO_CORNER the mode and corner, and ECO_OUT the prefix of the files
+# written. ECO_PINS may name the pin lists of other runs whose slack is wanted
+# here too.
 
 set mode $::env(ECO_MODE)
 set out $::env(ECO_OUT)
-set timing_corners {ss ff}
+
+# Each corner is timed in a session of its own, as sign-off does. With both
+# in one session the port budgets take one reference register for both, and
+# the DMA request inputs read up to 4 ps better hold at FF.
+set timing_corners [list $::env(ECO_CORNER)]
+define_corners {*}$timing_corners
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
@@ -126,15 +132,17 @@ foreach scene $timing_corners {
 }
 write_rows $out.hold.tsv {endpoint scene slack pins} $hold_rows
 
-# Pins of the other mode's paths, for the slack that a fix there costs here
-if {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS) ne ""} {
-  set channel [open $::env(ECO_PINS)]
-  gets $channel
-  while {[gets $channel line] >= 0} {
-    set pin [get_pins -quiet [lindex [split $line \t] 0]]
-    if {[llength $pin] == 1} { note_pin $pin }
+# Pins of the other runs' paths, for the slack that a fix there costs here
+if {[info exists ::env(ECO_PINS)]} {
+  foreach file $::env(ECO_PINS) {
+    set channel [open $file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      set pin [get_pins -quiet [lindex [split $line \t] 0]]
+      if {[llength $pin] == 1} { note_pin $pin }
+    }
+    close $channel
   }
-  close $channel
 }
 write_rows $out.pins.tsv {pin instance master net x y setup hold kind driver_instance driver_pin driver_x driver_y} $pin_rows
 
@@ -142,12 +150,12 @@ write_rows $out.pins.tsv {pin instance master net x y setup hold kind driver_ins
 # Slew
 # ----------------------------------------------------------------------------
 
-# Slew is the same in both modes, so the functional run lists it. The tree of
-# scan_en is held by case analysis in both modes and is timed with it lifted,
-# as sign-off judges it.
+# Slew is the same in both modes and worst at SS, so the functional run at
+# SS lists it. The tree of scan_en is held by case analysis in both modes and
+# is timed with it lifted, as sign-off judges it.
 proc slew_violators {limit} {
   set_max_transition $limit [current_design]
-  with_output_to_variable text { report_check_types -max_slew -violators -scenes ss -digits 2 }
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 2 }
   set found {}
   foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $text] {
     set pin [get_pins -quiet $name]
@@ -189,14 +197,15 @@ proc slew_nets {} {
 
 # The limit of the constraints and the worst slew at SS, met or not
 proc worst_slew {} {
-  with_output_to_variable text { report_check_types -max_slew -scenes ss -digits 2 }
+  with_output_to_variable text { report_check_types -max_slew -digits 2 }
   if {![regexp -line {^\S+\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+} $text line limit slew]} {
     error "no slew check reported"
   }
   return [list $limit $slew]
 }
 
-if {$mode eq "func"} {
+set listing [expr {$mode eq "func" && $timing_corners eq "ss"}]
+if {$listing} {
   with_scan_enable_free {
     lassign [worst_slew] slew_limit slew_worst
     set over [slew_violators $slew_limit]
@@ -217,7 +226,7 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 
 # Rows, blockages and every cell but fillers, for the free sites of the plan
-if {$mode eq "func"} {
+if {$listing} {
   set channel [open $out.place.tsv w]
   puts $channel "dbu\t[$block getDbUnitsPerMicron]"
   set core [$block getCoreArea]
@@ -283,7 +292,7 @@ foreach scene $timing_corners {
 }
 with_output_to_variable tns { report_tns -max -digits 2 }
 puts $channel "tns\t[lindex [string trim $tns] end]"
-if {$mode eq "func"} {
+if {$listing} {
   puts $channel "instances\t$instances"
   puts $channel "slew_limit\t$slew_limit"
   puts $channel "slew_pins\t$slew_pins"
