@@ -34,6 +34,9 @@ help:
 	@echo "         \$$FLOW_DIR/6_final.gds, \$$FLOW_DIR/views), such as REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0"
 	@echo "checks:  ci-flow check-floorplan check-floorplan-bad check-flow-bad equivalence signoff-early"
 	@echo "         signoff-flow b0-whatif"
+	@echo "         equivalence-bad"
+	@echo "b0:      b0 (the ECO from A0_DIR, build/flow, into B0_DIR, build/b0), b0-equivalence b0-equivalence-bad,"
+	@echo "         b0-checks; B0_HOLD_UNCERTAINTY sets a trial's hold uncertainty in ps"
 	@echo "signoff: signoff (whole sign-off run and the own checks)"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
