@@ -804,3 +804,16 @@ A0 is repaired only to its own figures: the hold and setup repair margins
 above the uncertainties (7 ps and 2 ps) are the largest difference measured
 between the flow's timing and sign-off's on one layout, plus 2 ps, so that
 the B0 hold fixes are left to the B0 ECO.
+
+The ECO works in rounds on the routed A0 database. Each round times every
+mode and corner in a session of its own, with the extracted parasitics of each
+corner, at the B0 figures. A hold miss gets an ``HB`` delay cell at the
+endpoint pin, or at a pin further back where setup through the endpoint has
+less than 10 ps to spare. A slew miss gets a larger driver, or a buffer beside
+the slow loads. Every new cell takes a free site within 2 um of the pin it
+serves, and a logic cell may slide aside within 2 um of its A0 place to make
+room. The round then removes the fillers, makes the edits, legalizes with
+every unchanged cell locked, reroutes the touched nets and fills again. When
+the budget runs short, endpoints that still meet hold are left out first.
+Rounds continue until the B0 figures are met, and the stage fails if the
+changes would exceed 3% of the A0 instances.
