@@ -27,12 +27,20 @@ grid vias spaced             GDS              +103.3    0        +13.7   0      
 first whole sign-off         sign-off         +77.4     0        +13.2   0         7,504  92,065 cells placed         ``first_signoff.rst``
 sign-off, grid vias spaced   sign-off         +116.2    0        +12.9   0         0      91,717 cells placed         ``first_signoff.rst``
 macro straps, M8 at 10.8 um  sign-off, part   +109.7    0        +13.7   0         0      not counted                 ``ir_drop_macros.rst``
+repair margins 7 and 2 ps    sign-off, part   +75.8     0        +10.3   0         0      not counted                 ``repair_margins.rst``
+SRAM aim, scan ends          GDS              +75.8     0        +10.3   0         0      not counted                 ``sram_lead_scan_outline.rst``
+M5 at 5.4 um, M9 at 21.6 um  sign-off, part   +89.7     0        +13.9   0         0      not counted                 ``ir_headroom_b0.rst``
+closure trial, 8144a12       sign-off, part   +56.2     0        +9.7    0         0      not counted                 this table
+B0 ECO on the d397ff0 A0     B0 rounds        +76.2     0        +4.9 *  0         0      18 cells resized            ``b0_rounds.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
-layout. Hold is the worst hold slack over SS and FF after repair, and DRC
-is the router's marker count. The flow's own timing is given; sign-off's
-slack check read +77.4 and +110.6 ps of setup and +13.2 and +12.9 ps of
-hold on the last two. The sign-off rows give the sign-off command's own
-figures, with DRC from the kit's deck on the windows it draws. Area is the standard-cell area without fillers and
-taps; the 21 macros add 14,841 um2.
+layout. Hold is the worst hold slack over SS and FF after repair, with 5 ps
+of uncertainty, except where marked * (10 ps, at the B0 figures). DRC is the
+router's marker count. The rows whose stage is "sign-off" and the macro
+strap row give the sign-off command's own figures, with DRC from the kit's
+deck on the windows it draws; every other row gives the flow's own timing,
+and its record gives the sign-off figures of the checks that were run. On the
+closure trial, the sign-off slack, electrical and ir checks passed with setup
++94.6 ps, hold +9.3 ps and an IR drop of 1.24%. Area is the standard-cell
+area without fillers and taps; the 21 macros add 14,841 um2.
