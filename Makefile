@@ -37,7 +37,7 @@ help:
 	@echo "         equivalence-bad"
 	@echo "b0:      b0 (the ECO from A0_DIR, build/flow, into B0_DIR, build/b0), b0-equivalence b0-equivalence-bad,"
 	@echo "         b0-checks; B0_HOLD_UNCERTAINTY sets a trial's hold uncertainty in ps"
-	@echo "signoff: signoff (whole sign-off run and the own checks)"
+	@echo "signoff: signoff (A0 and B0: layouts, views, whole sign-off runs and the own checks)"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
 # ----------------------------------------------------------------------------
@@ -316,10 +316,18 @@ signoff-flow: $(FLOW_DIR)/6_final.gds
 
 # The whole sign-off of the A0 layout and the own checks. Both always run,
 # and the target fails if either fails.
+# Both revisions: A0 and its views, then the B0 ECO on the A0 layout and its
+# views, each with its sign-off run and own checks. Every step runs, and the
+# target fails if any fails.
 signoff: $(FLOW_DIR)/6_final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/sneffels_odp.toml --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory b0 || status=1; \
+	$(MAKE) --no-print-directory views REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0 || status=1; \
+	signoff run signoff/sneffels_odp_b0.toml --out build/signoff-b0 || status=1; \
+	$(MAKE) --no-print-directory b0-checks b0-equivalence b0-equivalence-bad || status=1; \
 	exit $$status
 
 # The routed A0 layout timed at the B0 hold uncertainty and slew limit

@@ -110,3 +110,16 @@ max    = 336.97
 figure = "core_height_um"
 min    = 168.47
 max    = 168.49
+
+# Hand-off views: the committed text views equal those that make views builds
+[[rebuilt]]
+committed = "views/a0/sneffels_odp_a0.lef"
+built     = "build/flow/views/sneffels_odp_a0.lef"
+
+[[rebuilt]]
+committed = "views/a0/sneffels_odp_a0_*.lib"
+built     = "build/flow/views/sneffels_odp_a0_*.lib"
+
+[[rebuilt]]
+committed = "views/a0/sneffels_odp_a0_*.sdc"
+built     = "build/flow/views/sneffels_odp_a0_*.sdc"

@@ -125,3 +125,16 @@ max    = 168.49
 figure = "eco_budget_left"
 value  = "0.03 * (placed_cells - cells_added) - cells_added - cells_resized"
 min    = 0
+
+# Hand-off views: the committed text views equal those that make views builds
+[[rebuilt]]
+committed = "views/b0/sneffels_odp_b0.lef"
+built     = "build/b0/views/sneffels_odp_b0.lef"
+
+[[rebuilt]]
+committed = "views/b0/sneffels_odp_b0_*.lib"
+built     = "build/b0/views/sneffels_odp_b0_*.lib"
+
+[[rebuilt]]
+committed = "views/b0/sneffels_odp_b0_*.sdc"
+built     = "build/b0/views/sneffels_odp_b0_*.sdc"
