@@ -31,6 +31,8 @@ module sneffels_odp_tb;
     forever #(csr_period / 2.0) csr_clk = ~csr_clk;
   end
 
+  always @(posedge csr_clk) csr_edges++;
+
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
@@ -161,6 +163,9 @@ module sneffels_odp_tb;
   logic [3:0]         ready_risen;
   bit                 count_enabled = 1;
   realtime            csr_reset_released;
+  longint             csr_edges;
+  longint             csr_release_edge;
+  bit                 csr_after_reset;
 
 
   // Request stability on the block's own valid outputs
@@ -822,6 +827,15 @@ module sneffels_odp_tb;
         cycles++;
         if (cycles > limit) fatal($sformatf("csr_ack not %0d within %0d csr_clk cycles", level, limit));
       end while (csr_ack !== level);
+
+      // The csr_clk side leaves a register-port reset through two flops, and
+      // the acknowledge crosses two more, so csr_ack stays low at the first
+      // three csr_clk edges after csr_rst_n rises.
+      if (level && csr_after_reset && csr_edges - csr_release_edge < 4) begin
+        model.fail($sformatf("csr_ack high at csr_clk edge %0d after csr_rst_n rose, expected edge 4 or later",
+                             csr_edges - csr_release_edge));
+      end
+      if (level) csr_after_reset = 0;
     endtask
 
     task automatic csr_access(bit write, logic [CSR_ADDR_W-1:0] address, logic [CSR_DATA_W-1:0] data,

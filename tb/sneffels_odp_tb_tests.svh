@@ -1522,6 +1522,8 @@
       end
       csr_rst_n = 1'b1;
       csr_reset_released = $realtime;
+      csr_release_edge = csr_edges;
+      csr_after_reset = 1;
     endtask
 
     task automatic test_csr_reset();
