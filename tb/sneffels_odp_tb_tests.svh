@@ -529,6 +529,33 @@
       end
     endtask
 
+    // A step between two pages that does not fit the 8-bit stride leaves the
+    // stride at 0, even where its low byte matches the stride that follows.
+    // At threshold 1 the stream is therefore not confident after its third
+    // page, and only the three pages it asked for are fetched.
+    task automatic check_wide_step(int slot, logic [PASID_W-1:0] pasid, logic [PAGE_W-1:0] base,
+                                   int jump, int stride);
+      request_record sent[$];
+      int            fetched = 0;
+      logic [PAGE_W-1:0] pages[3];
+      pages[0] = base;
+      pages[1] = page_at(base, 1, jump);
+      pages[2] = page_at(pages[1], 1, stride);
+      foreach (pages[k]) begin
+        sent.push_back(send(slot, pasid, {pages[k], 12'h000}, 64, 0, RSP_OK));
+        step(12);
+      end
+      wait_all_answered(sent, 4000, "(stream with a wide step)");
+      drain(4000, "after a stream with a wide step");
+      foreach (model.pages[key]) begin
+        if (key[PASID_W+PAGE_W-1:PAGE_W] == pasid) fetched += model.pages[key].ats_count;
+      end
+      if (fetched != 3) begin
+        model.fail($sformatf("step of %0d pages then %0d: %0d ATS requests for the stream's PASID, expected 3",
+                             jump, stride, fetched));
+      end
+    endtask
+
     task automatic test_prefetch();
       longint            prefetches_before;
       int                page_hits;
@@ -575,6 +602,14 @@
       check_offers(300, 20'h02014, page_in(PAGE_READ_WRITE, 48'h54_0000), 2, 8, 2);
       check_offers(450, 20'h02015, page_in(PAGE_READ_WRITE, 48'h55_0000), -1, 8, 2);
       check_offers(115, 20'h02016, 52'hF_FFFF_FFFF_FFF0, 1, 10, 2);
+
+      // Steps outside -128 to 127 whose low byte equals the next stride
+      set_prefetch(1, 1);
+      check_wide_step(130, 20'h02030, page_in(PAGE_READ_WRITE, 48'h57_0000), 257, 1);
+      check_wide_step(131, 20'h02031, page_in(PAGE_READ_WRITE, 48'h57_1000), -257, -1);
+      check_wide_step(132, 20'h02032, page_in(PAGE_READ_WRITE, 48'h57_2000), 384, -128);
+      check_wide_step(133, 20'h02033, page_in(PAGE_READ_WRITE, 48'h57_3000), -129, 127);
+      set_prefetch(1, 2);
 
       // Back to back, so demands meet their own prefetches in the tracker
       for (int per_page = 1; per_page <= 6; per_page++) begin
