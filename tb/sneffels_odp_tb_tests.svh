@@ -1314,6 +1314,29 @@
         drain(4000, "after the full waiter pool");
       end
 
+      // Waiter pool taken one record at a time down to the last, each after
+      // idle cycles, so every next record is picked in a cycle that takes
+      // none. Every record is answered once.
+      begin
+        request_record waiting[$];
+        longint        deadline;
+        for (int j = 0; j < 2; j++) hub.hold_ats[key_of(demand_pasid, page_in(PAGE_READ_WRITE, 16'h390 + j))] = 1;
+        for (int j = 0; j < WAITERS + 2; j++) begin
+          waiting.push_back(send_page(200 + (j % 48), demand_pasid, page_in(PAGE_READ_WRITE, 16'h390 + (j % 2)), 0, RSP_OK));
+          deadline = edge_count + 100;
+          while (waiting[$].accepted < 0 && edge_count < deadline) step();
+          step(3);
+        end
+        $display("RESOURCES %0d requests wait on two pages, taken one record at a time", model.outstanding());
+        if (model.outstanding() < WAITERS) begin
+          model.fail($sformatf("waiter pool taken one record at a time holds %0d requests, expected %0d",
+                               model.outstanding(), WAITERS));
+        end
+        hub.hold_ats.delete();
+        wait_all_answered(waiting, 4000, "(waiter pool taken one record at a time)");
+        drain(4000, "after the waiter pool taken one record at a time");
+      end
+
       // Prefetch share: the hub holds every prefetch, and each of 16 streams
       // stops on the page where it becomes confident, so none of its
       // requests turns a prefetch into a demand entry
