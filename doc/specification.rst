@@ -578,8 +578,9 @@ power (about 137 mW in all). The worst point on VDD is a clock buffer in the
 channel between two cache ways on the south edge. The grid leaves at least
 half of the 3% to the B0 ECO, which freezes it: with about 2,000 added cells
 spread over the block the estimated drop stays near 2%, while 1.1 mW added
-within 17 um of that point would reach 2.5%. The measured figures are given
-in the README. Because the drops of block and chip add, the 3% is the
+within 17 um of that point would reach 2.5%. The A0 layout built at commit
+d397ff0 measured 1.11% (7.8 mV) at sign-off (run record, Sign-off of the A0
+closure layout). Because the drops of block and chip add, the 3% is the
 block's share, and the chip grid must hold its own drop within the chip's
 budget.
 
@@ -787,7 +788,9 @@ B0 revision
 B0 is a timing ECO on the signed-off A0 database, made after A0 fast-corner
 correlation, with the hold uncertainty raised to 10 ps and the data-net
 transition limit lowered to 110 ps. A0 tapes out on the base figures, and both
-revisions are delivered.
+revisions are delivered. A0 passed sign-off on the layout built at commit
+d397ff0, with +87.8 ps of setup and +9.6 ps of hold (run record, Sign-off of
+the A0 closure layout), and that database is the start of the ECO.
 
 The macros, pins, power grid and clock tree are frozen. Cells may be added or
 resized up to 3% of instances, about 2,700 at the 90,000 placed cells of
