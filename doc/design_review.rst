@@ -16,10 +16,11 @@ Rules and sections in the tables are those of the Sneffels-ODP specification.
 Every finding names the testbench run (``+test=NAME``), model or flow report
 that covers it. The Protocol models document describes the models. The status
 column gives the outcome of the named run on the design as it stands: the
-bench runs were last seen to pass at commit c480047 with the sign-off
-command's seed, and the layout figures come from the first whole sign-off
-run (runs, First whole sign-off of the A0 layout) and the project's own
-checks. "Open" marks a listed miss.
+bench runs pass at commit 46e6551 with the sign-off command's seed and at the
+other seeds named, and the layout figures come from the whole sign-off of
+the A0 layout built at commit d397ff0 (runs, Sign-off of the A0 closure
+layout) and the project's own checks on that layout. "Open" marks a listed
+miss.
 
 Plan review
 ===========
@@ -154,7 +155,7 @@ The plan review reported the following findings.
        are raised if the count exceeds the budget.
      - B0 timing and transition report on the A0 layout at the first full
        pass, with the count against 3%.
-     - within, 8 of 2,752
+     - within, 18 of 2,699 (B0 rounds)
    * - B4
      - Prefetch candidates have no CAM port, so each page crossing takes a
        pipeline slot, giving 0.73 to 0.80 lookups/ns on 512-byte streams.
@@ -163,7 +164,7 @@ The plan review reported the following findings.
        in cycles without a completion.
      - ``workload`` with prefetching streams, goal
        ``bench_lookups_per_ns``.
-     - passes, one seed open
+     - passes, 1.0 at every start
    * - O-m1
      - Only the head replays, one every five cycles, so a slot that keeps
        sending after a fault fills its queue.
@@ -225,23 +226,19 @@ The plan review reported the following findings.
      - Sections 8.1 and 8.2. 845 ps a stage, 785 ps into an
        SRAM.
      - Placed timing at SS.
-     - met, +77 ps routed
+     - met, +87.8 ps at sign-off
    * - B-m6
      - The SRAM clock offset had no corner, and at FF it shrinks to about
        38 ps.
      - minor
      - Section 5.4. At least 40 ps at FF, checked there.
      - Clock-tree report of the SRAM clock offsets at FF.
-     - open, 30.2 ps
+     - passes, 43.8 ps
 
-Two items of the table are open. With the bench's own seed 8 the workload
-run measures 0.9999 lookups/ns, because one burst of new-page misses with 13
-ATS requests open trips the admission count of rule 7 for one cycle, which
-is neither a fill nor a replay cycle. The sign-off command's seed and the
-other seeds tried give 1.0, while the netlist runs of the sign-off command
-give 0.9997 from one of their random starts. The SRAM clock lead against the
-flops that drive each SRAM was 30.2 ps at FF on the routed layout of the
-second sign-off, against the 40 ps asked.
+Every item of the table now passes on the A0 layout built at commit d397ff0.
+The workload's throughput at random starts and the SRAM clock lead, which
+were open on the layout before it, are items C1 and C2 of the closure review
+below.
 
 Second plan review
 ==================
@@ -336,3 +333,109 @@ and each fix is now a rule of the specification.
      - ``csr_reset``, with ``csr_rst_n`` falling at every offset of a
        ``core_clk`` cycle after a performed write. No access may repeat.
      - passes
+
+Closure review
+==============
+
+A review of the A0 closure, made on the repository before the last layout
+runs, reported the following cases. The status column gives the outcome on
+the A0 layout built at commit d397ff0 and its whole sign-off run (runs,
+Sign-off of the A0 closure layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 27 8 25 23 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - C1
+     - A burst of new-page misses with 15 ATS requests open trips the
+       admission count for a cycle, because it reserves a tracker entry for
+       every request in the stages, hits included. The netlist workload from
+       one random start measured 0.9997 lookups/ns.
+     - serious
+     - Rule 7. The count reserves only for requests that may still take an
+       entry or a waiter record.
+     - ``workload`` at seeds 1 to 40, ``review_cases`` case 2, the pipeline
+       model, and the sign-off gate simulations from every start.
+     - passes, 24 of 24 gate simulations
+   * - C2
+     - The tree aims every SRAM at the mean of the core flops, so the lead
+       over the flops that drive an SRAM was 30.2 ps at FF, against 40 ps.
+     - minor
+     - Section 5.4. Each SRAM is aimed at its own driving flops.
+     - ``check-sram-clock`` at FF, and the SRAM read paths at SS.
+     - passes, 43.8 ps
+   * - C3
+     - Four scan chains end on flops that no reset clears, so their
+       ``scan_out`` pins are unknown after power-up.
+     - minor
+     - The stitch ends every chain on a flop that a reset clears, never on a
+       synchronizer's first stage.
+     - ``check-xreset`` on the RTL and both netlists, ``check-scan``.
+     - passes
+   * - C4
+     - 17 reads by entry number can index past the end of an array at depth
+       24, so the CI equivalence proof had to leave the reference's unknown
+       values free and could not pair registers.
+     - minor
+     - Section 1. Every such read stays inside its array. The CI proof pairs
+       registers one to one against a word-level reference.
+     - ``make equivalence`` and ``make equivalence-bad``.
+     - passes
+   * - C5
+     - The bench drove but did not check the victim way when an open fill had
+       claimed one.
+     - minor
+     - The reference model predicts every fill's victim under the claim rule,
+       and lookups are checked against it. The check found that the victim
+       missed the replacement-bit access one slot ahead, which the RTL now
+       forwards.
+     - ``miss_merge`` and every run with a fill; ``make -f tb/bench.mk
+       claim-mutant``.
+     - passes
+   * - C6
+     - Hold was repaired 15 ps above the uncertainty, so A0 carried hold
+       buffers for a margin that the specification gives only to B0, and the
+       B0 what-if found nothing to fix.
+     - minor
+     - Section 9. Repair margins of 7 ps for hold and 2 ps for setup, from the
+       measured difference between the flow's and sign-off's timing.
+     - Run record, Hold and setup repair margins for A0; ``check-hold-buffers``;
+       ``make b0-whatif``.
+     - done, 2.43% hold buffers, B0 needs 18 cells
+   * - C7
+     - A0 left 1.3 mV of the 3% IR-drop limit on VDD, and B0 freezes the grid
+       while it adds cells.
+     - serious
+     - Section 7. M5 straps at 5.4 um and M9 at 21.6 um.
+     - Sign-off ir check; run record, IR-drop headroom for the B0 ECO.
+     - passes, 1.11%
+   * - C8
+     - The floorplan computed the outline from the netlist, so an RTL change
+       after freeze could move the die.
+     - minor
+     - The frozen die and core are fixed figures, and the floorplan reports
+       the utilization that results.
+     - Sign-off goals on the outline; ``check-utilization``.
+     - done, 47.93%
+   * - C9
+     - The cell count was stated against the first estimate of about 50,000.
+     - minor
+     - Section 8. The count at depth 24, about 76,500, is the corrected
+       planned size; the sign-off size check takes the locked 100,000.
+     - Sign-off size check.
+     - done
+   * - C10
+     - The layout picture was 472 pixels wide and showed no macro outline or
+       name, and no path excerpts were kept.
+     - minor
+     - ``make layout-picture`` draws placement by unit with named macros, the
+       routing and the congestion map. The worst paths of the signing-off run
+       are kept in ``runs/``.
+     - ``doc/layout_*.png``; run record of the sign-off.
+     - done
