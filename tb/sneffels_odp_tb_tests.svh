@@ -667,86 +667,160 @@
 
     // A head whose replay faults again writes its new shared PRI entry a
     // cycle after taking it, and a fault parked in that cycle must not take
-    // the same entry. Queue 1 holds shared entries 0 to 13, the head of
-    // queue 0 holds 14 and takes 15, and a fault of slot 8 is parked at
-    // offsets around that cycle. The head's second page request fails, so a
-    // fault sharing its entry would be answered with RSP_FAULT or never. In
-    // the one cycle with no idle shared entry the fault takes kept entry 16,
-    // which shows that the sweep reached it.
+    // the same entry. Faults parked in queue 1 hold all shared entries but
+    // two, the head of queue 0 takes the lower and, when its replay faults,
+    // the higher, and a fault of slot 8 is parked at offsets around that
+    // cycle. The head's second page request fails, so a fault sharing its
+    // entry would be answered with RSP_FAULT or never. In the one cycle with
+    // no idle shared entry the fault takes kept entry 16, which shows that the
+    // offsets reached it. Entries 1 to 15 are each taken by the head in turn.
+    task automatic head_meets_park(logic [PASID_W-1:0] pasid, int offset, int number, output bit reached);
+      page_key_t     key_head = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'hB00 + number));
+      page_key_t     key_park = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'hC00 + number));
+      page_entry     entry = hub.entry_of(key_head);
+      request_record head;
+      request_record park;
+      longint        since = edge_count;
+      longint        deadline;
+      int            park_entry = -1;
+
+      // Head of queue 0, its replay's completion held
+      entry.grant_without_map = 1;
+      head = send_page(0, pasid, key_head[PAGE_W-1:0], 0, RSP_FAULT);
+      wait_pri_request(key_head, since, 2000, "(head of queue 0)");
+      hub.hold_ats[key_head] = 1;
+      wait_pri_response(key_head, since);
+      entry.forced_pri = PRI_INVALID;
+      wait_ats_request(key_head, model.page_of(key_head).last_pri_response, 2000, "(replay of the head)");
+
+      // A miss of slot 8 waits on its own held completion
+      hub.hold_ats[key_park] = 1;
+      park = send_page(8, pasid, key_park[PAGE_W-1:0], 0, RSP_OK);
+      wait_ats_request(key_park, since, 2000, "(miss of slot 8)");
+      step(20);
+
+      // Both completions say not present, the miss's offset cycles later
+      if (offset >= 0) begin
+        hub.release_ats(key_head, edge_count);
+        step(offset);
+        hub.release_ats(key_park, edge_count);
+      end else begin
+        hub.release_ats(key_park, edge_count);
+        step(-offset);
+        hub.release_ats(key_head, edge_count);
+      end
+
+      deadline = edge_count + 3000;
+      while (head.answered < 0 || park.answered < 0) begin
+        int index = pri_entry_for(key_park);
+        if (index >= 0) park_entry = index[PRI_ENTRY_W-1:0];
+        if (edge_count > deadline) begin
+          fatal($sformatf("offset %0d: head tag %04h or fault tag %04h not answered within 3000 cycles: %s",
+                          offset, head.word.tag, park.word.tag, state_text()));
+        end
+        step();
+      end
+      reached = (park_entry == PRI_SHARED);
+    endtask
+
     task automatic shared_entry_meets_park(logic [PASID_W-1:0] pasid);
       localparam int REACH = 16;
-      request_record held[$];
-      longint        taken = hub.pri_taken;
-      int            kept_offsets = 0;
+      request_record held[page_key_t];
+      int            faults = 0;
+      int            number = 0;
+      int            window = 0;
+      bit            window_found = 0;
+      int            reached_entries = 0;
 
-      for (int i = 0; i < PRI_SHARED - 2; i++) begin
-        page_key_t key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'hA00 + i));
-        hub.hold_pri[key] = 1;
-        held.push_back(send_page(1 + 8 * i, pasid, key[PAGE_W-1:0], 0, RSP_OK));
-      end
-      wait_page_requests(taken + PRI_SHARED - 2, 4000);
       hub.pri_delay_min = 8;
       hub.pri_delay_max = 12;
 
       // No prefetch completions, which would shift the cycle of the park
       set_prefetch(0, 2);
 
-      for (int offset = -REACH; offset <= REACH; offset++) begin
-        page_key_t     key_head = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'hB00 + offset + REACH));
-        page_key_t     key_park = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'hC00 + offset + REACH));
-        page_entry     entry = hub.entry_of(key_head);
-        request_record head;
-        request_record park;
-        longint        since = edge_count;
-        longint        deadline;
-        int            park_entry = -1;
+      // Queue 1 holds every shared entry, then gives back entries 0 and 1
+      for (int i = 0; i < PRI_SHARED; i++) hold_fault_in_queue_1(pasid, faults, held);
+      for (int i = 0; i < PRI_SHARED; i++) wait_entry_held(i);
+      give_back_entry(0, held);
+      give_back_entry(1, held);
 
-        // Head of queue 0 on entry 14, its replay's completion held
-        entry.grant_without_map = 1;
-        head = send_page(0, pasid, key_head[PAGE_W-1:0], 0, RSP_FAULT);
-        wait_pri_request(key_head, since, 2000, "(head on the last shared entry but one)");
-        hub.hold_ats[key_head] = 1;
-        wait_pri_response(key_head, since);
-        entry.forced_pri = PRI_INVALID;
-        wait_ats_request(key_head, model.page_of(key_head).last_pri_response, 2000, "(replay of the head)");
+      for (int shared = 1; shared < PRI_SHARED; shared++) begin
+        int first = window_found ? window - 1 : -REACH;
+        int last = window_found ? window + 1 : REACH;
+        int hits = 0;
 
-        // A miss of slot 8 waits on its own held completion
-        hub.hold_ats[key_park] = 1;
-        park = send_page(8, pasid, key_park[PAGE_W-1:0], 0, RSP_OK);
-        wait_ats_request(key_park, since, 2000, "(miss of slot 8)");
-        step(20);
-
-        // Both completions say not present, the miss's offset cycles later
-        if (offset >= 0) begin
-          hub.release_ats(key_head, edge_count);
-          step(offset);
-          hub.release_ats(key_park, edge_count);
-        end else begin
-          hub.release_ats(key_park, edge_count);
-          step(-offset);
-          hub.release_ats(key_head, edge_count);
+        // Idle entries shared - 1 and shared
+        if (shared > 1) begin
+          give_back_entry(shared, held);
+          hold_fault_in_queue_1(pasid, faults, held);
+          wait_entry_held(shared - 2);
         end
 
-        deadline = edge_count + 3000;
-        while (head.answered < 0 || park.answered < 0) begin
-          int index = pri_entry_for(key_park);
-          if (index >= 0) park_entry = index[PRI_ENTRY_W-1:0];
-          if (edge_count > deadline) begin
-            fatal($sformatf("offset %0d: head tag %04h or fault tag %04h not answered within 3000 cycles: %s",
-                            offset, head.word.tag, park.word.tag, state_text()));
+        for (int offset = first; offset <= last; offset++) begin
+          bit reached;
+          head_meets_park(pasid, offset, number++, reached);
+          if (reached) begin
+            hits++;
+            if (!window_found) window = offset;
+            window_found = 1;
           end
-          step();
         end
-        if (park_entry == PRI_SHARED) kept_offsets++;
+        if (hits == 0) begin
+          model.fail($sformatf("no offset parked a fault in the cycle that writes the head's new shared entry %0d", shared));
+        end else begin
+          reached_entries++;
+        end
       end
 
-      $display("PRI_SWEEP %0d of %0d offsets parked the fault while the head's new shared entry was written",
-               kept_offsets, 2 * REACH + 1);
-      if (kept_offsets == 0) model.fail("no offset parked a fault in the cycle that writes the head's new shared entry");
+      $display("PRI_SWEEP shared entries 1 to %0d: the park met the head's new entry at offset %0d for %0d of them",
+               PRI_SHARED - 1, window, reached_entries);
       set_prefetch(1, 2);
-      foreach (held[i]) hub.release_pri(key_of(pasid, page_in(PAGE_ON_DEMAND, 16'hA00 + i)), edge_count);
-      wait_all_answered(held, 4000, "(faults that held shared entries)");
+      foreach (held[key]) hub.release_pri(key, edge_count);
+      foreach (held[key]) wait_answered(held[key], 4000, "(faults that held shared entries)");
       drain(5000, "after the shared-entry sweep");
+    endtask
+
+    // A fault of queue 1 whose page request the hub holds
+    function automatic void hold_fault_in_queue_1(logic [PASID_W-1:0] pasid, inout int faults,
+                                                  ref request_record held[page_key_t]);
+      page_key_t key = key_of(pasid, page_in(PAGE_ON_DEMAND, 16'hA00 + faults));
+      hub.hold_pri[key] = 1;
+      held[key] = send_page(1 + 8 * faults, pasid, key[PAGE_W-1:0], 0, RSP_OK);
+      faults++;
+    endfunction
+
+    task automatic wait_entry_held(int shared);
+      longint deadline = edge_count + 3000;
+      while (!pri_entry_open(shared)) begin
+        if (edge_count > deadline) fatal($sformatf("no page request from shared entry %0d", shared));
+        step();
+      end
+    endtask
+
+    function automatic bit pri_entry_open(int shared);
+      foreach (hub.pri_open[i]) begin
+        if (hub.pri_open[i].index[PRI_ENTRY_W-1:0] == shared) return 1;
+      end
+      return 0;
+    endfunction
+
+    // The fault on the entry, head of queue 1, is answered and leaves
+    task automatic give_back_entry(int shared, ref request_record held[page_key_t]);
+      page_key_t key;
+      bit        found = 0;
+      foreach (hub.pri_open[i]) begin
+        if (hub.pri_open[i].index[PRI_ENTRY_W-1:0] == shared) begin
+          key = hub.pri_open[i].key;
+          found = 1;
+        end
+      end
+      if (!found || !held.exists(key)) begin
+        fatal($sformatf("no held fault on shared entry %0d", shared));
+      end
+      hub.release_pri(key, edge_count);
+      wait_answered(held[key], 3000, "(fault giving back its shared entry)");
+      held.delete(key);
+      step(10);
     endtask
 
     task automatic test_fault_replay();
