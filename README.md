@@ -9,10 +9,14 @@ queues behind PRI page requests, and keeps the requests of each queue-pair
 slot in order. It is built in ASAP7 at 1.0 GHz as one flat block with 21 SRAM
 macros and full scan.
 
-![Routed A0 layout](doc/layout.png)
+![A0 layout, placement by unit](doc/layout.png)
 
-The routed A0 layout of flow commit c9e054a, drawn by `make layout-picture`
-(macros and the wires on M3 to M7).
+The A0 layout built at commit d397ff0, drawn by `make layout-picture`: the
+standard cells coloured by unit and the macros outlined and named. The same
+target draws the larger views `doc/layout_placement.png`,
+`doc/layout_routed.png` (signal wiring) and `doc/layout_congestion.png`
+(global-route usage of the same placement, routed again by the picture
+script).
 
 The design is described in the Sneffels-ODP specification, its ports and
 registers in the Sneffels-ODP interface, and its clocks, resets, pins, scan
@@ -21,91 +25,119 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 
 ## Status
 
-Revision A0 is **not signed off**. The routed layout of flow commit c9e054a
-passes every layout and timing check of the sign-off command in both modes
-and at every corner but the static IR drop, which flow commit 0b2d84b mends
-(judged on its rebuilt layout by the layout checks it touches). The RTL
-passes its bench, coverage and mutants. Open are the throughput
-figure at one random start of the netlist simulations and two of the
-project's own checks. Each open item
-stands in `signoff/pending` with its figure and cause. The B0 revision is not
-started.
+Revision A0 is **signed off**: one whole run of the sign-off command gave
+SIGNOFF PASS in both modes and at every corner on the layout built from the
+committed files of commit d397ff0 in an empty build folder, judged from a
+clean checkout of commit 46e6551, and the project's own checks pass on that
+layout. The run record in `runs/` (Sign-off of the A0 closure layout) gives
+its report lines, its figures and the worst paths. The lock check had
+nothing to compare in that checkout and was run apart; it passes, as does
+continuous integration, at commit 76dc134.
 
-The RTL is frozen at commit fd25ae7, and with it the outline (die 345.6 x
-177.12 um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605
-north pins, as the RTL freeze record in `runs/` states. A later RTL change needs a reason from a
-report, a review or a failing test.
+Revision B0, the hold-and-slew ECO on that A0 database, is built, checked
+and proved equivalent to A0, but is **not yet signed off**: its whole
+sign-off run has not completed (see below). Release 1.0 has not been made.
+
+The RTL was frozen at commit fd25ae7 with the outline (die 345.6 x 177.12
+um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605 north
+pins. The RTL changed after freeze for the reasons the design review gives
+(admission count, bounded reads, two faults that the bench found and a
+four-state assertion); the floorplan takes the frozen outline as fixed
+figures, so the die did not move.
 
 ## Targets and results
 
-The figures below come from sign-off runs on the layout built by the flow at
-commit c9e054a (RTL at commit fd25ae7, testbench at c480047), whose layout
-checks were judged in one run and whose function, power and timing checks in
-a second, and from `make checks` on the same layout. The first whole
-sign-off run, on the layout before it, and the second are recorded in
-`runs/` (First whole sign-off of the A0 layout).
+The figures below come from the whole sign-off run of the A0 layout built at
+commit d397ff0 (sign-off run of commit 46e6551, with its
+bench and configuration) and from `make checks` on the same layout, unless a row says
+otherwise. The run record in `runs/` (Sign-off of the A0 closure layout)
+gives the report lines and the worst paths.
 
-That layout failed the static IR drop at the SRAM supply pins (11.2% on VDD,
-10.0% on VSS). The flow at commit 0b2d84b gives each macro its own M5 straps
-and halves the M8 pitch. Its rebuilt layout was judged by the grid, power,
-ir, drc, routing, slack and electrical checks, which all pass (IR drop 2.82%
-on VDD and 2.62% on VSS, setup +109.7 ps, hold +13.7 ps), and the IR row
-below is from it. The other checks, lvs and gatesim among them, have not yet
-been run on that layout; the run record in `runs/` (Static IR drop at the
-SRAM macros) gives the figures.
-
-| Target | Specification | Result | Status |
+| Target | Specification | Result (A0) | Status |
 |---|---|---|---|
-| Clock | core 1.0 GHz, register port 100 MHz | setup +116.2 ps, worst over both modes and all corners (func, SS); clock skew 24.7 ps, port registers within 11.1 ps of the mean arrival | met |
-| Hold | 5 ps uncertainty at SS and FF | +12.9 ps (func, FF) | met |
-| Throughput | 1.0 lookups/ns, less fill and replay cycles | 1.0 on the RTL; 0.9997 on the netlists from one random start | open |
+| Clock | core 1.0 GHz, register port 100 MHz | setup +87.8 ps, worst over both modes and all corners (func, SS); clock skew 25.5 ps, port registers within 13.5 ps of the mean arrival | met |
+| Hold | 5 ps uncertainty at SS and FF | +9.6 ps (FF, both modes) | met |
+| Throughput | 1.0 lookups/ns, less fill and replay cycles | 1.0 on the RTL and on both netlists from every start (24 of 24 gate simulations) | met |
 | Hit latency | at most 6 cycles | 5 cycles in every run | met |
-| Cells | about 50,000 (estimate) | 76,500 synthesized at `TRACKER_DEPTH` = 24 (75,917 without buffers and ties), 91,717 placed with scan, tree and repair | see note |
-| Flops | | 17,132, all but the 6 synchronizer flops in 16 scan chains of up to 1,144 | |
-| Outline | 2:1, long side north, 48% starting utilization | core 336.96 x 168.48 um, die 345.6 x 177.12 um (61,213 um2), 47.90% | met |
+| Cells | about 50,000 (estimate); corrected planned size about 76,500 | 76,089 synthesized at `TRACKER_DEPTH` = 24 (75,588 logic cells), 89,948 placed with scan, tree and repair | see note |
+| Flops | | 17,149, all but the 6 synchronizer flops in 16 scan chains of up to 1,144, each ending on a flop that reset clears | |
+| Outline | 2:1, long side north, 48% starting utilization | core 336.96 x 168.48 um, die 345.6 x 177.12 um (61,213 um2), frozen; 47.93% for this netlist | met |
 | Pins | wide ports north in the hub's order; register port, clocks and scan south | 605 north pins in order | met |
 | Layers | M1 to M7 signal, M8 and M9 power | signal on M2 to M7 | met |
 | Max transition | 160 ps on data nets | no pin over the limit | met |
-| SLVT share | at most 28% of cells | 2.9% | met |
-| Hold buffers | under 10% of cell area | 3.21% | met |
-| Static IR drop | 3% per rail | 2.82% VDD, 2.62% VSS (after the macro straps) | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass (126 of 630 windows drawn) | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.9% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | met |
-| SRAM clock lead | at least 40 ps at FF | 30.2 ps against the driving flops | open |
-| Scan outputs after reset | no unknown control output | four `scan_out` unknown after power-up on the final netlist | open |
-| Power | estimate at TT on the workload | 176.6 mW (SRAMs at the specification's figures) | recorded |
-| B0 what-if | fixes under 3% of instances | 0 hold endpoints, 8 nets over 110 ps | within |
+| SLVT share | at most 28% of cells | 1.4% | met |
+| Hold buffers | under 10% of cell area | 2.43% | met |
+| Static IR drop | 3% per rail | 1.11% (7.8 mV) | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass (126 of 630 windows drawn); 0 router violations | met |
+| Coverage | 90% of lines and branches | 98.9% and 98.3% | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% in the sign-off run; 29 of 30 and 19 of 20 with the bench of commit f2acfff | met |
+| SRAM clock lead | at least 40 ps at FF | 43.8 ps against the driving flops | met |
+| Scan outputs after reset | no unknown control output | none, on the RTL and both netlists | met |
+| Power | estimate at TT on the workload | 174.4 mW (SRAMs at the specification's figures) | recorded |
+| B0 change budget | at most 3% of instances | 18 cells resized of 89,969 (0.02%) | within |
 
-The cell count is 54% over the estimate at the smallest accepted tracker
-depth; the record of the trial synthesis in `runs/` gives the counts at
-depths 24, 32 and 40. The locked limits set the planned size to 100,000
-cells, twice the estimate, so the sign-off size check passes; against
-1.5 times the estimate of 50,000 the netlist would be 1.2% over, which
-`signoff/pending` lists. The DRC deck was run on the windows that the sign-off
-command draws, not on the whole die. SRAM timing and power rest on typical
-views only and are estimates.
+The cell count is about 52% over the first estimate of 50,000; the count at
+`TRACKER_DEPTH` = 24, the smallest accepted depth, is the corrected planned
+size (specification, section 8), and the locked sign-off size check takes
+100,000 cells as its planned size. The DRC deck was run on the windows that
+the sign-off command draws, not on the whole die. SRAM timing and power rest
+on typical views only and are estimates. The design is one flat level, so
+flat timing across a hierarchy does not apply.
 
-The design is one flat level, so flat timing across a hierarchy does not
-apply.
+## Revision B0
 
-## Open items
+B0 raises the hold uncertainty to 10 ps and lowers the data-net transition
+limit to 110 ps, on the A0 database with its macros, pins, power grid and
+clock tree frozen. `make b0` ran on the signed-off A0 layout of commit
+d397ff0 (table of rounds in `runs/`, B0 ECO rounds):
 
-- Throughput at a random start. A burst of new-page misses with 15 ATS
-  requests open trips the admission count for a cycle, which is neither a
-  fill nor a replay cycle. The count reserves an entry for every request in
-  the pipeline stages, hits included. The sign-off seed of the RTL bench
-  gives 1.0, the bench's own seed 8 gives 0.9999 and the netlist runs from
-  start seed 3 give 0.9997.
-- SRAM clock lead. The tree aims each SRAM 90 ps ahead of the mean of the
-  core flops at SS, which gives 43.6 ps at FF on that measure, but only
-  30.2 ps against the flops that drive the SRAM.
-- Scan outputs. Four chains end on flops that no reset clears, so their
-  `scan_out` pins are unknown after power-up in functional mode.
-- Weaknesses that fail no check today: the equivalence proof in CI leaves
-  the reference's unknown values free, because 17 RTL reads can index past
-  the end of an array, and the bench does not check the victim way when an
-  open fill has claimed one. Both stand in `signoff/pending`.
+| Round | Added | Resized | Moved (largest) | Nets rerouted | Worst hold (ps) | Worst slew (ps) |
+|---|---|---|---|---|---|---|
+| 1 | 0 | 15 | 5 (1.08 um) | 30 | +4.94 to +4.94 | 136.3 to 113.1 |
+| 2 | 0 | 3 | 1 (0.54 um) | 6 | +4.94 to +4.94 | 113.1 to 108.4 |
+
+No hold fix was needed, because the A0 hold repair, with its margin of 7 ps
+over 5 ps from the measured correlation, leaves every endpoint at least
+4.9 ps above the B0 uncertainty. The 18 changes (16 cells, two resized
+twice) are 0.02% of the A0 instances against 3%. The B0 netlist is proved
+equivalent to A0 (`make b0-equivalence`), every moved cell stays within
+2 um (largest 1.08 um) and no macro moved (`make b0-checks`), and the text
+views of both revisions are in `views/`. The whole B0 sign-off run
+(`signoff run signoff/sneffels_odp_b0.toml`, from a clean checkout of commit
+8138444 on that B0 layout) had not finished when this was written; of its
+checks, lock, rebuilt, size, structure, bench, coverage, design, crossings,
+placement, equiv, mutants, gatesim, rtl, frozen and lvs had passed, and none
+had failed.
+
+## Open items and known weaknesses
+
+- B0 sign-off. The whole B0 run has not yet given a verdict; B0 is not
+  signed off until it gives SIGNOFF PASS.
+- Release 1.0. The release run from a clean checkout (`make signoff` for
+  both revisions and `signoff run --release` for each) and its tag have not
+  been made.
+- Hold at the DMA request inputs. The flow reads these paths up to 17 ps
+  better than sign-off at global route, more than the hold repair margin of
+  7 ps. They pass because the repair leaves them well above the margin; an
+  input path left at the margin could miss sign-off hold (run record, Hold
+  and setup repair margins for A0).
+- Mutants. Two mutants survive the bench of commit f2acfff and are argued
+  equivalent, not proved. Inverting the scan enable at the stream unit's
+  clock gate changes only clock power in functional mode, and in shift mode
+  only the stitched netlist, which the RTL mutants do not reach (the scan
+  shift check covers the chains). Leaving `~reset_n` out of the pipeline's
+  clock enable matters only from an arbitrary power-up state, where it can
+  delay clearing a lookup bit into the initialization sweep without any
+  change at the ports.
+- The claim-rule branch in which the replacement bits point at a way that an
+  open fill has claimed is reached by no run, so branch coverage fell to
+  98.3%. With fill probes at least three slots apart it appears
+  unreachable, but this is not proven.
+- The congestion picture is a second global route of the same placement by
+  the picture script, not the flow's own, which reported one overflowing
+  edge where the picture shows none.
+- The timing views leave out path exceptions written with `-to` and model
+  the functional mode only; scan shift at the parent is timed flat.
 
 ## Build and test
 
@@ -116,21 +148,27 @@ The test command, which continuous integration runs, is
 It runs the sign-off command on the sources (lock, design, testbench,
 mutants and coverage), then the flow through global placement with the
 floorplan and flow checks and their bad inputs, the equivalence proof of the
-placed netlist against the RTL and the early sign-off of the placed layout.
+placed netlist against the RTL (and its failure on a changed gate) and the
+early sign-off of the placed layout.
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the whole sign-off run and the own checks |
+| `make signoff` | the whole A0 sign-off run and the own checks |
+| `make b0` | the B0 ECO rounds on the routed A0 layout, into `build/b0/`, with its GDS |
+| `make b0-equivalence`, `make b0-checks` | B0 proved against A0; B0 moves and change budget |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0) |
 | `make checks` | the project's own checks (described in `checks/`), `make checks-bad` their bad inputs |
 | `make ci-flow` | the flow through global placement and its checks |
-| `make b0-whatif` | the routed A0 layout timed at the B0 figures |
+| `make layout-picture` | the pictures in `doc/` |
 | `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
 | `make -f tb/bench.mk all` | every testbench run in the Verilator build |
 
-`build/` is a link to a folder outside the checkout, made by hand; every
-result rebuilds from the committed files. Run records are in `runs/`.
+B0 is rebuilt by `make b0` after `make`, and signed off by
+`signoff run signoff/sneffels_odp_b0.toml`. `build/` is a link to a folder
+outside the checkout, made by hand; every result rebuilds from the committed
+files, and a stage reruns when the content of its inputs changes. Run
+records are in `runs/`.
 
 ## Tools
 
