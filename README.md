@@ -28,8 +28,10 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 Revision A0 is **signed off**: one whole run of the sign-off command gave
 SIGNOFF PASS in both modes and at every corner on the layout built from the
 committed files of commit d397ff0 in an empty build folder, judged from a
-clean checkout of commit 46e6551, and the project's own checks pass on that
-layout. The run record in `runs/` (Sign-off of the A0 closure layout) gives
+clean checkout of commit 46e6551. Commit 667fccb then qualified one RTL
+assertion that failed the project's four-state reset check; synthesis
+ignores it, the synthesized netlist is byte for byte the same, and from that
+commit on the project's own checks all pass on that layout. The run record in `runs/` (Sign-off of the A0 closure layout) gives
 its report lines, its figures and the worst paths. The lock check had
 nothing to compare in that checkout and was run apart; it passes, as does
 continuous integration, at commit 76dc134.
