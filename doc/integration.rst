@@ -163,12 +163,14 @@ up to one per cycle at full rate.
 Power
 =====
 
-The block is fed over its M9 straps, which the chip grid must reach. The
+The block is fed over its M9 straps, 16 of each net at a 21.6 um pitch,
+which the chip grid must reach; the LEF view gives their positions. The
 static IR-drop limit of 3% on each rail is the block's share of the chip's
 budget, because the drops of block and chip add, and the chip grid must keep
 its own drop within what remains. For the chip's analysis the macros count
-42.5 mW, and the logic about 30 mW (an estimate) until the power from the
-workload run's activity replaces it.
+42.5 mW. The workload run gives 174.4 mW for the whole block at TT, the
+SRAMs' own Liberty power included, and the block's own drop is 1.11% on the
+A0 layout; B0 adds no cell to it.
 
 Scan
 ====
