@@ -37,8 +37,8 @@ nothing to compare in that checkout and was run apart; it passes, as does
 continuous integration, at commit 76dc134.
 
 Revision B0, the hold-and-slew ECO on that A0 database, is built, checked
-and proved equivalent to A0, but is **not yet signed off**: its whole
-sign-off run has not completed (see below). Release 1.0 has not been made.
+and proved equivalent to A0, but is **not signed off**: its whole sign-off
+run found two pins over the B0 slew limit (see below). Release 1.0 has not been made.
 
 The RTL was frozen at commit fd25ae7 with the outline (die 345.6 x 177.12
 um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605 north
@@ -106,15 +106,22 @@ equivalent to A0 (`make b0-equivalence`), every moved cell stays within
 2 um (largest 1.08 um) and no macro moved (`make b0-checks`), and the text
 views of both revisions are in `views/`. The whole B0 sign-off run
 (`signoff run signoff/sneffels_odp_b0.toml`, from a clean checkout of commit
-8138444 on that B0 layout) had not finished when this was written; of its
-checks, lock, rebuilt, size, structure, bench, coverage, design, crossings,
-placement, equiv, mutants, gatesim, rtl, frozen and lvs had passed, and none
-had failed.
+8138444 on that B0 layout) had not finished when the session's work was
+landed. Of its checks, lock, rebuilt (the committed views), size,
+structure, bench, coverage, design, crossings, placement, equiv, mutants,
+gatesim, rtl, frozen, lvs, power, drc, grid, macros, parasitics, slack
+(hold at 10 ps uncertainty met at every corner) and corners passed, and
+electrical failed: two pins of the net from `dma_req_data[26]` are over
+110 ps at SS (117 and 110.2 ps). Sign-off's extraction gives that net 16.0 fF
+where the ECO's own gives 14.5 fF, so the ECO read the slew under its 104 ps
+aim. The miss stands in `signoff/pending`.
 
 ## Open items and known weaknesses
 
-- B0 sign-off. The whole B0 run has not yet given a verdict; B0 is not
-  signed off until it gives SIGNOFF PASS.
+- B0 sign-off. B0 is not signed off. Its slew check fails at two pins
+  (above), the routing, SDC and remaining checks of its whole run had not
+  reported, and the ECO rounds must be timed on sign-off's extraction, or
+  aim below 110 ps by the measured difference, before a new whole run.
 - Release 1.0. The release run from a clean checkout (`make signoff` for
   both revisions and `signoff run --release` for each) and its tag have not
   been made.
