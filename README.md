@@ -109,7 +109,7 @@ views of both revisions are in `views/`. The whole B0 sign-off run
 8138444 on that B0 layout) had not finished when the session's work was
 landed. Of its checks, lock, rebuilt (the committed views), size,
 structure, bench, coverage, design, crossings, placement, equiv, mutants,
-gatesim, rtl, frozen, lvs, power, drc, grid, macros, parasitics, slack
+gatesim, rtl, frozen, lvs, power, drc, grid, macros, parasitics, ir, slack
 (hold at 10 ps uncertainty met at every corner) and corners passed, and
 electrical failed: two pins of the net from `dma_req_data[26]` are over
 110 ps at SS (117 and 110.2 ps). Sign-off's extraction gives that net 16.0 fF
