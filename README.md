@@ -76,7 +76,7 @@ gives the report lines and the worst paths.
 | SRAM clock lead | at least 40 ps at FF | 43.8 ps against the driving flops | met |
 | Scan outputs after reset | no unknown control output | none, on the RTL and both netlists | met |
 | Power | estimate at TT on the workload | 174.4 mW (SRAMs at the specification's figures) | recorded |
-| B0 change budget | at most 3% of instances | 18 cells resized of 89,969 (0.02%) | within |
+| B0 change budget | at most 3% of instances | 16 cells resized (18 changes) of 89,969 (0.02%), `make b0` on this layout | within |
 
 The cell count is about 52% over the first estimate of 50,000; the count at
 `TRACKER_DEPTH` = 24, the smallest accepted depth, is the corrected planned
