@@ -112,16 +112,18 @@ structure, bench, coverage, design, crossings, placement, equiv, mutants,
 gatesim, rtl, frozen, lvs, power, drc, grid, macros, parasitics, ir, slack
 (hold at 10 ps uncertainty met at every corner) and corners passed, and
 electrical failed: two pins of the net from `dma_req_data[26]` are over
-110 ps at SS (117 and 110.2 ps). Sign-off's extraction gives that net 16.0 fF
-where the ECO's own gives 14.5 fF, so the ECO read the slew under its 104 ps
-aim. The miss stands in `signoff/pending`.
+110 ps at SS (117 and 110.2 ps). On the same B0 layout and rules file,
+OpenROAD's extraction, which sign-off uses, gives that net 16.0 fF and the
+layout tool's, on which the ECO rounds are timed, 14.5 fF, so the ECO read
+the slew under its 104 ps aim. The two extractions differ net by net (121.1
+and 111.8 pF over all nets), not by a scale. The miss stands in `signoff/pending`.
 
 ## Open items and known weaknesses
 
 - B0 sign-off. B0 is not signed off. Its slew check fails at two pins
   (above), the routing, SDC and remaining checks of its whole run had not
-  reported, and the ECO rounds must be timed on sign-off's extraction, or
-  aim below 110 ps by the measured difference, before a new whole run.
+  reported, and the ECO rounds must be timed on OpenROAD's extraction before a new
+  whole run.
 - Release 1.0. The release run from a clean checkout (`make signoff` for
   both revisions and `signoff run --release` for each) and its tag have not
   been made.
