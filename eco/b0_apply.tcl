@@ -266,9 +266,7 @@ if {$markers || $faults} { error "fillers left $markers routing markers and $fau
 write_db      $out.odb
 write_def     $out.def
 write_verilog $out.v
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out.spef
+# The round's parasitics come from eco/extract.tcl, on the DEF written here.
 
 set channel [open $out.applied.tsv w]
 puts $channel "added\t[dict size $added]"
