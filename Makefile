@@ -21,7 +21,7 @@ export FLOW_DIR
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
-        equivalence equivalence-bad signoff-early signoff-flow signoff b0-whatif FORCE
+        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
 gds: finish
@@ -37,7 +37,8 @@ help:
 	@echo "         equivalence-bad"
 	@echo "b0:      b0 (the ECO from A0_DIR, build/flow, into B0_DIR, build/b0), b0-equivalence b0-equivalence-bad,"
 	@echo "         b0-checks; B0_HOLD_UNCERTAINTY sets a trial's hold uncertainty in ps"
-	@echo "signoff: signoff (A0 and B0: layouts, views, whole sign-off runs and the own checks)"
+	@echo "signoff: signoff = signoff-a0 signoff-b0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
+	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --release --record -j 7"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
 # ----------------------------------------------------------------------------
@@ -193,18 +194,26 @@ finish: $(FLOW_DIR)/6_final.gds
 # The views of revision REVISION are written from the routed database
 # VIEWS_DB, its GDS and the modes' constraints in VIEWS_SDC into VIEWS_DIR,
 # as sneffels_odp_$(REVISION).lef and so on, with their SHA-256 sums, and
-# then read back. Each corner's parasitics and timing model and each mode's
-# constraints are written in a session of their own. The text views are
-# committed, so the layout tool's stamp comes off their first line.
+# then read back. The parasitics are one extraction, which serves every
+# corner (the kit's rules file has one). Each corner's timing model and each
+# mode's constraints are written in a session of their own. The text views
+# are committed, so the layout tool's stamp comes off their first line.
 REVISION   ?= a0
 VIEWS_SDC  ?= constraints
 VIEWS_DB   ?= $(FLOW_DIR)/6_final.odb
 VIEWS_GDS  ?= $(FLOW_DIR)/6_final.gds
+VIEWS_DEF  ?= $(FLOW_DIR)/6_final.def
 VIEWS_DIR  ?= $(FLOW_DIR)/views
 VIEW_NAME  := sneffels_odp_$(REVISION)
 VIEW_STEPS := ss tt ff func shift abstract
 VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(foreach corner,ss tt ff,$(VIEW_NAME)_$(corner).lib \
               $(VIEW_NAME)_$(corner).spef) $(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc
+
+# Parasitics of a routed DEF from OpenROAD's extraction, which sign-off reads
+# too (flow/extract.tcl says why the layout tool's own is not taken).
+# $(call extract_rc,DEF,SPEF,LOG)
+extract_rc = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl \
+             > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # The flow builds only the A0 database. Another revision's must exist.
 ifeq ($(REVISION),a0)
@@ -214,6 +223,9 @@ views:
 	@test -f $(VIEWS_DB) -a -f $(VIEWS_GDS) || { echo "no database $(VIEWS_DB) or GDS $(VIEWS_GDS)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) $(VIEW_NAME).sha256)
+	$(call extract_rc,$(VIEWS_DEF),$(VIEWS_DIR)/$(VIEW_NAME)_ss.spef,$(VIEWS_DIR)/$(VIEW_NAME)_extract.log)
+	cp $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef $(VIEWS_DIR)/$(VIEW_NAME)_tt.spef
+	cp $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef $(VIEWS_DIR)/$(VIEW_NAME)_ff.spef
 	for step in $(VIEW_STEPS); do \
 	  VIEW_STEP=$$step VIEW_DB=$(VIEWS_DB) VIEW_SDC_DIR=$(VIEWS_SDC) VIEW_PREFIX=$(VIEWS_DIR)/$(VIEW_NAME) \
 	    $(call layout,flow/views.tcl,$(VIEWS_DIR)/$(VIEW_NAME)_$$step.log); \
@@ -314,20 +326,32 @@ signoff-early: $(FLOW_DIR)/5_1_global.odb
 signoff-flow: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/sneffels_odp.toml --only slack,electrical --out build/signoff-flow
 
-# The whole sign-off of the A0 layout and the own checks. Both always run,
-# and the target fails if either fails.
-# Both revisions: A0 and its views, then the B0 ECO on the A0 layout and its
-# views, each with its sign-off run and own checks. Every step runs, and the
-# target fails if any fails.
-signoff: $(FLOW_DIR)/6_final.gds
+# Both revisions: A0 and its views with its sign-off run and own checks, and
+# the B0 ECO on the A0 layout with its views, sign-off run, own checks and
+# proof. Every step runs, and a revision's target fails if any step fails.
+# Once the A0 layout is built the two revisions share nothing but its files,
+# so 'make -j2 signoff' runs them side by side; their steps are told not to
+# remake the A0 layout (make -o), so that neither checks the flow's input
+# hashes while the other reads its files. SIGNOFF_FLAGS passes options to
+# both sign-off runs, such as --release --record.
+SIGNOFF_FLAGS ?=
+A0_BUILT      := -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds
+
+signoff: signoff-a0 signoff-b0
+
+signoff-a0: $(FLOW_DIR)/6_final.gds
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/sneffels_odp.toml --out build/signoff || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory b0 || status=1; \
-	$(MAKE) --no-print-directory views REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0 || status=1; \
-	signoff run signoff/sneffels_odp_b0.toml --out build/signoff-b0 || status=1; \
-	$(MAKE) --no-print-directory b0-checks b0-equivalence b0-equivalence-bad || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) views || status=1; \
+	signoff run signoff/sneffels_odp.toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) checks || status=1; \
+	exit $$status
+
+signoff-b0: $(FLOW_DIR)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory $(A0_BUILT) b0 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) views REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0 || status=1; \
+	signoff run signoff/sneffels_odp_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) b0-checks b0-equivalence b0-equivalence-bad || status=1; \
 	exit $$status
 
 # The routed A0 layout timed at the B0 hold uncertainty and slew limit

@@ -251,9 +251,12 @@ view and in both revisions.
      - ``sneffels_odp_a0_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - Parasitics of the routed block, one for each corner, read with the
        netlist for flat timing (``read_spef -path`` with the block's instance
-       name). The kit has one set of extraction rules, so the three files hold
-       the same wiring and are paired with the Liberty of their corner by
-       name.
+       name). The kit has one set of extraction rules, so the three files are
+       one extraction, paired with the Liberty of their corner by name. It is
+       OpenROAD's extraction of the routed DEF, as sign-off reads it; the
+       layout tool's own extraction gives about 8% more capacitance in all
+       and differs net by net, and is not handed off. The timing models are
+       written from this SPEF.
    * - SDC
      - ``sneffels_odp_a0_func.sdc``, ``_shift.sdc``
      - The block's own constraints by mode, as signed off, with the drivers

@@ -11,7 +11,7 @@ B0_DIR              ?= build/b0
 B0_HOLD_UNCERTAINTY ?=
 B0_ROUNDS           := $(shell awk '$$2 == "eco_rounds" { print $$3 }' eco/b0_settings.tcl)
 B0_LIBRARIES        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-B0_INPUTS           := eco/b0_settings.tcl eco/b0_timing.tcl eco/b0_plan.py eco/b0_apply.tcl eco/b0_rounds.py eco/extract.tcl \
+B0_INPUTS           := eco/b0_settings.tcl eco/b0_timing.tcl eco/b0_plan.py eco/b0_apply.tcl eco/b0_rounds.py flow/extract.tcl \
                        constraints/b0/func.sdc constraints/b0/shift.sdc constraints/func.sdc constraints/shift.sdc \
                        constraints/common.sdc flow/settings.tcl flow/settings.py flow/libraries.tcl flow/checks.tcl \
                        tools/layout_hooks.tcl
@@ -35,11 +35,6 @@ b0_timing = mkdir -p $(3); \
       ECO_HOLD_UNCERTAINTY=$(B0_HOLD_UNCERTAINTY) $(call layout,eco/b0_timing.tcl,$(3)/$${mode}_$$corner.log); \
   done; done
 
-# Parasitics of a routed DEF, from OpenROAD's extraction as sign-off reads it
-# (eco/extract.tcl says why). $(call b0_extract,DEF,SPEF,LOG)
-b0_extract = ECO_DEF=$(1) ECO_SPEF=$(2) openroad -no_splash -no_init -threads $(THREADS) -exit eco/extract.tcl > $(3) 2>&1 \
-             || { tail -20 $(3); exit 1; }
-
 # Layout K is timed in timing_K (K = 0 for A0), planned there and changed into
 # round_K+1, until the B0 figures are met or the rounds run out. The stage
 # fails when they are not met or the changes exceed the budget, and then
@@ -47,7 +42,7 @@ b0_extract = ECO_DEF=$(1) ECO_SPEF=$(2) openroad -no_splash -no_init -threads $(
 $(B0_DIR)/6_final.odb: $(A0_DIR)/6_final.odb $(B0_INPUTS)
 	rm -rf $(B0_DIR)
 	mkdir -p $(B0_DIR)
-	$(call b0_extract,$(A0_DIR)/6_final.def,$(B0_DIR)/round_0.spef,$(B0_DIR)/round_0.extract.log)
+	$(call extract_rc,$(A0_DIR)/6_final.def,$(B0_DIR)/round_0.spef,$(B0_DIR)/round_0.extract.log)
 	@database=$(A0_DIR)/6_final.odb; parasitics=$(B0_DIR)/round_0.spef; met=0; \
 	for round in $$(seq 1 $$(($(B0_ROUNDS) + 1))); do \
 	  timing=$(B0_DIR)/timing_$$((round - 1)); \
@@ -63,7 +58,7 @@ $(B0_DIR)/6_final.odb: $(A0_DIR)/6_final.odb $(B0_INPUTS)
 	    $(call layout,eco/b0_apply.tcl,$(B0_DIR)/round_$$round.log); \
 	  echo "round $$round: $$(tr '\t\n' ' ,' < $(B0_DIR)/round_$$round.applied.tsv)"; \
 	  database=$(B0_DIR)/round_$$round.odb; parasitics=$(B0_DIR)/round_$$round.spef; \
-	  $(call b0_extract,$(B0_DIR)/round_$$round.def,$$parasitics,$(B0_DIR)/round_$$round.extract.log); \
+	  $(call extract_rc,$(B0_DIR)/round_$$round.def,$$parasitics,$(B0_DIR)/round_$$round.extract.log); \
 	done; \
 	python3 eco/b0_rounds.py table $(B0_DIR) $(A0_DIR) --out $(B0_DIR)/rounds.rst > $(B0_DIR)/rounds.log \
 	  && [ $$met = 1 ] || { cat $(B0_DIR)/rounds.rst; echo "B0 figures or budget not met, see $(B0_DIR)/rounds.rst"; exit 1; }; \

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # VIEW_STEP is a corner (ss, tt, ff), a mode (func, shift) or abstract. A
-# mode takes the parasitics of the ss step.
+# mode takes the parasitics of the ss corner.
 # VIEW_DB names the routed database, VIEW_SDC_DIR the folder of the modes'
 # constraints and VIEW_PREFIX the path and name stem of the files, such as
 # build/flow/views/sneffels_odp_a0.
@@ -31,8 +31,9 @@ switch $step {
 
     # A session that holds several corners gives every model the slow
     # corner's clock-to-output, so each corner has a session of its own.
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef ${prefix}_$step.spef
+    # The corner's parasitics were written before this session, from
+    # flow/extract.tcl.
+    if {![file exists ${prefix}_$step.spef]} { error "no parasitics ${prefix}_$step.spef" }
 
     # The parent level drives the ports, so the model is written without the
     # driving cells of the block's own constraints (common.sdc leaves them out

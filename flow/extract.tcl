@@ -2,10 +2,10 @@
 # extract.tcl : parasitics of a routed DEF, in an OpenROAD session
 # ============================================================================
 
-# ECO_DEF names the routed DEF and ECO_SPEF the file written.
+# EXTRACT_DEF names the routed DEF and EXTRACT_SPEF the file written.
 #
-# The ECO rounds are timed on this extraction, not on the layout tool's own.
-# On the same B0 DEF and rules file the two gave the net from dma_req_data[26]
+# The hand-off views and the B0 ECO rounds take this extraction, not the
+# layout tool's own. On the same B0 DEF and rules file the two gave the net from dma_req_data[26]
 # 16.0 fF and 14.5 fF (111.8 and 121.1 pF over all nets, differing net by
 # net), and the round timed on the second read a transition under its aim that
 # sign-off read at 117 ps. OpenROAD's extraction is the one that sign-off
@@ -22,7 +22,7 @@ foreach flavor {R L SL} {
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $lef_dir/$macro.lef
 }
-read_def $::env(ECO_DEF)
+read_def $::env(EXTRACT_DEF)
 
 set tech [ord::get_db_tech]
 set cuts 0
@@ -41,5 +41,5 @@ puts "cut layers with a resistance: $cuts"
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(ECO_SPEF)
-puts "wrote $::env(ECO_SPEF)"
+write_spef $::env(EXTRACT_SPEF)
+puts "wrote $::env(EXTRACT_SPEF)"
