@@ -21,7 +21,7 @@ export FLOW_DIR
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
-        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 b0-whatif FORCE
+        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 release-record b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
 gds: finish
@@ -38,7 +38,8 @@ help:
 	@echo "b0:      b0 (the ECO from A0_DIR, build/flow, into B0_DIR, build/b0), b0-equivalence b0-equivalence-bad,"
 	@echo "         b0-checks; B0_HOLD_UNCERTAINTY sets a trial's hold uncertainty in ps"
 	@echo "signoff: signoff = signoff-a0 signoff-b0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
-	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --release --record -j 7"
+	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --release --record -j 7;"
+	@echo "         release-record (doc/release_record.rst from a release build)"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
 # ----------------------------------------------------------------------------
@@ -353,6 +354,12 @@ signoff-b0: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/sneffels_odp_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory $(A0_BUILT) b0-checks b0-equivalence b0-equivalence-bad || status=1; \
 	exit $$status
+
+# The release record: both sign-off runs' verdicts and figures and the sums of
+# every view, after 'make -j2 signoff SIGNOFF_FLAGS="--release --record"'.
+# It fails unless both runs passed with the release bars.
+release-record:
+	python3 scripts/release_record.py --commit $$(git rev-parse --short HEAD) --out doc/release_record.rst
 
 # The routed A0 layout timed at the B0 hold uncertainty and slew limit
 b0-whatif: $(FLOW_DIR)/6_final.odb flow/b0_whatif.tcl

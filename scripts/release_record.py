@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Write the release record: the verdict and main figures of each revision's
+sign-off run and the SHA-256 sum of every hand-off view, from a release build.
+
+    python3 scripts/release_record.py --commit COMMIT --out doc/release_record.rst
+
+It reads build/signoff/report.json and build/signoff-b0/report.json, and the
+sum files that 'make views' writes (build/flow/views/sneffels_odp_a0.sha256,
+build/b0/views/sneffels_odp_b0.sha256). Every file must be there and every
+view must be listed in its sum file; a run that was not a release run, or
+not a pass, is written as it is and makes the script exit with status 1.
+"""
+
+import argparse
+import json
+import os
+import sys
+
+REVISIONS = [
+    # revision, sign-off name, report, sum file
+    ("A0", "sneffels_odp", "build/signoff/report.json", "build/flow/views/sneffels_odp_a0.sha256"),
+    ("B0", "sneffels_odp_b0", "build/signoff-b0/report.json", "build/b0/views/sneffels_odp_b0.sha256"),
+]
+
+VIEW_KINDS = [
+    # suffix, what it is
+    (".gds", "layout (GDS), macros as abstracts"),
+    (".lef", "abstract (LEF)"),
+    (".v", "final netlist, scan stitched, without fillers and taps"),
+    ("_ss.lib", "timing model at SS"),
+    ("_tt.lib", "timing model at TT"),
+    ("_ff.lib", "timing model at FF"),
+    ("_ss.spef", "parasitics for SS"),
+    ("_tt.spef", "parasitics for TT"),
+    ("_ff.spef", "parasitics for FF"),
+    ("_func.sdc", "constraints, functional mode"),
+    ("_shift.sdc", "constraints, scan shift mode"),
+]
+
+FIGURES = [
+    # key, label, scale, format
+    ("setup_slack_ns", "Worst setup slack (ps)", 1000.0, "{:+.1f}"),
+    ("hold_slack_ns", "Worst hold slack (ps)", 1000.0, "{:+.1f}"),
+    ("clock_skew_ns", "Clock skew (ps)", 1000.0, "{:.1f}"),
+    ("placed_cells", "Placed cells", 1, "{:,.0f}"),
+    ("cell_area_um2", "Cell area (um2)", 1, "{:,.0f}"),
+    ("wire_length_um", "Wire length (um)", 1, "{:,.0f}"),
+    ("ir_drop_pct", "Static IR drop (%)", 1, "{:.2f}"),
+    ("power_mw", "Power at TT on the workload (mW)", 1, "{:.1f}"),
+    ("drc_violations", "DRC markers", 1, "{:.0f}"),
+    ("router_violations", "Router violations", 1, "{:.0f}"),
+]
+
+
+def table(header, rows):
+    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda row: "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--commit", required=True, help="the commit that the release build was made from")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    failed = []
+    reports = {}
+    sums = {}
+    for revision, name, report_path, sum_path in REVISIONS:
+        if not os.path.exists(report_path):
+            sys.exit(f"no sign-off report {report_path}")
+        if not os.path.exists(sum_path):
+            sys.exit(f"no sum file {sum_path}")
+        with open(report_path) as handle:
+            report = json.load(handle)
+        if report.get("name") != name:
+            sys.exit(f"{report_path} is the report of {report.get('name')}, not {name}")
+        reports[revision] = report
+        if report.get("verdict") != "PASS" or report.get("release") is not True:
+            failed.append(f"{revision}: verdict {report.get('verdict')}, release {report.get('release')}")
+        stem = os.path.basename(sum_path)[: -len(".sha256")]
+        listed = {}
+        with open(sum_path) as handle:
+            for number, text in enumerate(handle, 1):
+                fields = text.split()
+                if len(fields) != 2 or len(fields[0]) != 64:
+                    sys.exit(f"{sum_path}:{number}: not a SHA-256 line: {text.rstrip()}")
+                listed[fields[1]] = fields[0]
+        rows = []
+        for suffix, what in VIEW_KINDS:
+            file_name = stem + suffix
+            if file_name not in listed:
+                sys.exit(f"{sum_path} lists no {file_name}")
+            rows.append((file_name, what, listed[file_name]))
+        extra = sorted(set(listed) - {row[0] for row in rows})
+        if extra:
+            sys.exit(f"{sum_path} lists files that the record does not know: {', '.join(extra)}")
+        sums[revision] = rows
+
+    lines = [
+        "==================",
+        "Release 1.0 record",
+        "==================",
+        "",
+        f"Written by ``scripts/release_record.py`` from the release build of commit {arguments.commit}:",
+        "the report of each revision's sign-off run with ``--release`` and the",
+        "SHA-256 sums that ``make views`` wrote for each revision's hand-off views.",
+        "",
+        "1. Sign-off runs",
+        "================",
+        "",
+    ]
+    header = ["Figure"] + [f"{revision} ({reports[revision]['name']})" for revision, *_ in REVISIONS]
+    rows = [["Verdict"] + [reports[revision]["verdict"] for revision, *_ in REVISIONS]]
+    rows.append(["Release bars"] + ["yes" if reports[revision].get("release") else "no" for revision, *_ in REVISIONS])
+    rows.append(["Sign-off version"] + [reports[revision].get("version", "?") for revision, *_ in REVISIONS])
+    rows.append(["Checks"] + [str(len(reports[revision].get("checks", {}))) for revision, *_ in REVISIONS])
+    for key, label, scale, form in FIGURES:
+        row = [label]
+        for revision, *_ in REVISIONS:
+            value = reports[revision].get("figures", {}).get(key)
+            row.append("missing" if value is None else form.format(value * scale))
+            if value is None:
+                failed.append(f"{revision}: no figure {key}")
+        rows.append(row)
+    lines += [table(header, rows), ""]
+    for number, (revision, *_) in enumerate(REVISIONS, 2):
+        title = f"{number}. Views of {revision}"
+        lines += [title, "=" * len(title), ""]
+        lines += [table(["File", "View", "SHA-256"], [list(row) for row in sums[revision]]), ""]
+    if failed:
+        lines += ["Not a release", "=============", ""] + [f"- {text}" for text in failed] + [""]
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"wrote {arguments.out}")
+    for text in failed:
+        print(f"not a release: {text}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
