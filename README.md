@@ -37,8 +37,12 @@ nothing to compare in that checkout and was run apart; it passes, as does
 continuous integration, at commit 76dc134.
 
 Revision B0, the hold-and-slew ECO on that A0 database, is built, checked
-and proved equivalent to A0, but is **not signed off**: its whole sign-off
-run found two pins over the B0 slew limit (see below). Release 1.0 has not been made.
+and proved equivalent to A0, but is **not yet signed off**: its first whole
+sign-off run found two pins over the B0 slew limit, because the ECO rounds
+were timed on the layout tool's own extraction. The rounds are now timed on
+OpenROAD's extraction, which sign-off reads, and on the ECO so built (commit
+0d4f954) sign-off's electrical and slack checks pass (see below). The whole
+B0 run is the release run of 1.0, which has not been made.
 
 The RTL was frozen at commit fd25ae7 with the outline (die 345.6 x 177.12
 um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605 north
@@ -76,7 +80,7 @@ gives the report lines and the worst paths.
 | SRAM clock lead | at least 40 ps at FF | 43.8 ps against the driving flops | met |
 | Scan outputs after reset | no unknown control output | none, on the RTL and both netlists | met |
 | Power | estimate at TT on the workload | 174.4 mW (SRAMs at the specification's figures) | recorded |
-| B0 change budget | at most 3% of instances | 16 cells resized (18 changes) of 89,969 (0.02%), `make b0` on this layout | within |
+| B0 change budget | at most 3% of instances | 10 cells resized of 89,969 (0.01%), `make b0` of commit 0d4f954 on this layout | within |
 
 The cell count is about 52% over the first estimate of 50,000; the count at
 `TRACKER_DEPTH` = 24, the smallest accepted depth, is the corrected planned
@@ -90,43 +94,42 @@ flat timing across a hierarchy does not apply.
 
 B0 raises the hold uncertainty to 10 ps and lowers the data-net transition
 limit to 110 ps, on the A0 database with its macros, pins, power grid and
-clock tree frozen. `make b0` ran on the signed-off A0 layout of commit
-d397ff0 (table of rounds in `runs/`, B0 ECO rounds):
+clock tree frozen. `make b0` of commit 0d4f954 ran on the signed-off A0
+layout of commit d397ff0, each round timed on OpenROAD's extraction of its
+routed DEF (`flow/extract.tcl`):
 
 | Round | Added | Resized | Moved (largest) | Nets rerouted | Worst hold (ps) | Worst slew (ps) |
 |---|---|---|---|---|---|---|
-| 1 | 0 | 15 | 5 (1.08 um) | 30 | +4.94 to +4.94 | 136.3 to 113.1 |
-| 2 | 0 | 3 | 1 (0.54 um) | 6 | +4.94 to +4.94 | 113.1 to 108.4 |
+| 1 | 0 | 9 | 4 (1.08 um) | 18 | +4.67 to +4.67 | 135.1 to 121.8 |
+| 2 | 0 | 1 | 1 (0.54 um) | 2 | +4.67 to +4.67 | 121.8 to 106.9 |
 
 No hold fix was needed, because the A0 hold repair, with its margin of 7 ps
 over 5 ps from the measured correlation, leaves every endpoint at least
-4.9 ps above the B0 uncertainty. The 18 changes (16 cells, two resized
-twice) are 0.02% of the A0 instances against 3%. The B0 netlist is proved
-equivalent to A0 (`make b0-equivalence`), every moved cell stays within
-2 um (largest 1.08 um) and no macro moved (`make b0-checks`), and the text
-views of both revisions are in `views/`. The whole B0 sign-off run
-(`signoff run signoff/sneffels_odp_b0.toml`, from a clean checkout of commit
-8138444 on that B0 layout) had not finished when the session's work was
-landed. Of its checks, lock, rebuilt (the committed views), size,
-structure, bench, coverage, design, crossings, placement, equiv, mutants,
-gatesim, rtl, frozen, lvs, power, drc, grid, macros, parasitics, ir, slack
-(hold at 10 ps uncertainty met at every corner) and corners passed, and
-electrical failed: two pins of the net from `dma_req_data[26]` are over
-110 ps at SS (117 and 110.2 ps). On the same B0 layout and rules file,
-OpenROAD's extraction, which sign-off uses, gives that net 16.0 fF and the
-layout tool's, on which the ECO rounds are timed, 14.5 fF, so the ECO read
-the slew under its 104 ps aim. The two extractions differ net by net (121.1
-and 111.8 pF over all nets), not by a scale. The miss stands in `signoff/pending`.
+4.6 ps above the B0 uncertainty. The 10 resized cells are 0.01% of the A0
+instances against 3%. The B0 netlist is proved equivalent to A0
+(`make b0-equivalence`), every moved cell stays within 2 um and no macro
+moved (`make b0-checks`), and the text views of both revisions are in
+`views/`.
+
+The first whole B0 sign-off run (from a clean checkout of commit 8138444)
+failed only its electrical check, at two pins of the net from
+`dma_req_data[26]` (117 and 110.2 ps at SS): on the same layout and rules
+file the layout tool's extraction, on which those ECO rounds were timed,
+gives that net 14.5 fF and OpenROAD's, which sign-off reads, 16.0 fF (121.1
+and 111.8 pF over all nets, differing net by net). On the layout that the
+rounds now build, a sign-off run of the electrical and slack checks alone
+passes both: no data pin over 110 ps, hold +4.6 ps at 10 ps uncertainty and
+setup +87.8 ps. That run is no sign-off; the whole B0 run is part of the
+release run.
 
 ## Open items and known weaknesses
 
-- B0 sign-off. B0 is not signed off. Its slew check fails at two pins
-  (above), the routing, SDC and remaining checks of its whole run had not
-  reported, and the ECO rounds must be timed on OpenROAD's extraction before a new
-  whole run.
-- Release 1.0. The release run from a clean checkout (`make signoff` for
-  both revisions and `signoff run --release` for each) and its tag have not
-  been made.
+- B0 sign-off. B0 is not signed off until its whole run passes; that run is
+  part of the release run.
+- Release 1.0. The release run from a clean checkout and an empty build
+  folder (`make -j2 signoff SIGNOFF_FLAGS="--release --record -j 7"`, which
+  runs `signoff run --release` for each revision) and its tag have not been
+  made.
 - Hold at the DMA request inputs. The flow reads these paths up to 17 ps
   better than sign-off at global route, more than the hold repair margin of
   7 ps. They pass because the repair leaves them well above the margin; an
@@ -165,7 +168,8 @@ early sign-off of the placed layout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make signoff` | the whole A0 sign-off run and the own checks |
+| `make signoff` | both revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof (`make -j2` runs the two side by side; `SIGNOFF_FLAGS` passes `--release`, `--record`) |
+| `make release-record` | `doc/release_record.rst` from a release build: both verdicts and figures and each view's SHA-256 |
 | `make b0` | the B0 ECO rounds on the routed A0 layout, into `build/b0/`, with its GDS |
 | `make b0-equivalence`, `make b0-checks` | B0 proved against A0; B0 moves and change budget |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0) |
@@ -176,7 +180,7 @@ early sign-off of the placed layout.
 | `make -f tb/bench.mk all` | every testbench run in the Verilator build |
 
 B0 is rebuilt by `make b0` after `make`, and signed off by
-`signoff run signoff/sneffels_odp_b0.toml`. `build/` is a link to a folder
+`signoff run signoff/sneffels_odp_b0.toml` (both within `make signoff`). `build/` is a link to a folder
 outside the checkout, made by hand; every result rebuilds from the committed
 files, and a stage reruns when the content of its inputs changes. Run
 records are in `runs/`.
