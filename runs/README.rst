@@ -31,7 +31,7 @@ repair margins 7 and 2 ps    sign-off, part   +75.8     0        +10.3   0      
 SRAM aim, scan ends          GDS              +75.8     0        +10.3   0         0      not counted                 ``sram_lead_scan_outline.rst``
 M5 at 5.4 um, M9 at 21.6 um  sign-off, part   +89.7     0        +13.9   0         0      not counted                 ``ir_headroom_b0.rst``
 closure trial, 8144a12       sign-off, part   +56.2     0        +9.7    0         0      not counted                 this table
-A0 closure sign-off         sign-off         +87.8     0        +9.6    0         0      89,948 cells placed         ``a0_closure_signoff.rst``
+A0 closure sign-off          sign-off         +87.8     0        +9.6    0         0      89,948 cells placed         ``a0_closure_signoff.rst``
 B0 ECO on the d397ff0 A0     B0 rounds        +76.2     0        +4.9 *  0         0      18 cells resized            ``b0_rounds.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 

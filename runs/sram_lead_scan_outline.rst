@@ -35,16 +35,16 @@ early flop arrival, derates off), and agree with it within 0.3 ps.
 The leads of the final layout are listed below by SRAM type, with the setup
 slack of the read paths and of the paths into the SRAMs at SS.
 
-=====================  ======  ==============  ==============  ==============  ==============
-SRAM type              Corner  Lead, before    Lead, after     Read setup      Input setup
-=====================  ======  ==============  ==============  ==============  ==============
-``fakeram_256x128``    FF      29.4 ps         49.8 ps
-``fakeregfile_128x64`` FF      33.7 ps         49.3 ps
-``fakeregfile_64x64``  FF      35.0 ps         51.8 ps
-``fakeram_256x128``    SS      56.4 ps         81.1 ps         +503.5 ps       +174.8 ps
-``fakeregfile_128x64`` SS      58.7 ps         76.0 ps         +621.8 ps       +103.3 ps
-``fakeregfile_64x64``  SS      58.5 ps         87.4 ps         +176.1 ps       +299.2 ps
-=====================  ======  ==============  ==============  ==============  ==============
+======================  ======  ==============  ==============  ==============  ==============
+SRAM type               Corner  Lead, before    Lead, after     Read setup      Input setup
+======================  ======  ==============  ==============  ==============  ==============
+``fakeram_256x128``     FF      29.4 ps         49.8 ps
+``fakeregfile_128x64``  FF      33.7 ps         49.3 ps
+``fakeregfile_64x64``   FF      35.0 ps         51.8 ps
+``fakeram_256x128``     SS      56.4 ps         81.1 ps         +503.5 ps       +174.8 ps
+``fakeregfile_128x64``  SS      58.7 ps         76.0 ps         +621.8 ps       +103.3 ps
+``fakeregfile_64x64``   SS      58.5 ps         87.4 ps         +176.1 ps       +299.2 ps
+======================  ======  ==============  ==============  ==============  ==============
 
 Before the change the read paths had +484.7, +596.0 and +148.6 ps at SS and
 the input paths +277.2, +101.5 and +268.5 ps. The earlier clock gives the
