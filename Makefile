@@ -38,7 +38,7 @@ help:
 	@echo "b0:      b0 (the ECO from A0_DIR, build/flow, into B0_DIR, build/b0), b0-equivalence b0-equivalence-bad,"
 	@echo "         b0-checks; B0_HOLD_UNCERTAINTY sets a trial's hold uncertainty in ps"
 	@echo "signoff: signoff = signoff-a0 signoff-b0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
-	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --release --record -j 7;"
+	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --record or --release -j 7;"
 	@echo "         release-record (doc/release_record.rst from a release build)"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
@@ -334,7 +334,8 @@ signoff-flow: $(FLOW_DIR)/6_final.gds
 # so 'make -j2 signoff' runs them side by side; their steps are told not to
 # remake the A0 layout (make -o), so that neither checks the flow's input
 # hashes while the other reads its files. SIGNOFF_FLAGS passes options to
-# both sign-off runs, such as --release --record.
+# both sign-off runs: --record, or --release once the record is committed
+# (the sign-off command takes the two only in separate runs).
 SIGNOFF_FLAGS ?=
 A0_BUILT      := -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds
 
@@ -356,7 +357,7 @@ signoff-b0: $(FLOW_DIR)/6_final.gds
 	exit $$status
 
 # The release record: both sign-off runs' verdicts and figures and the sums of
-# every view, after 'make -j2 signoff SIGNOFF_FLAGS="--release --record"'.
+# every view, after 'make -j2 signoff SIGNOFF_FLAGS="--release -j 7"'.
 # It fails unless both runs passed with the release bars.
 release-record:
 	python3 scripts/release_record.py --commit $$(git rev-parse --short HEAD) --out doc/release_record.rst

@@ -127,8 +127,8 @@ release run.
 - B0 sign-off. B0 is not signed off until its whole run passes; that run is
   part of the release run.
 - Release 1.0. The release run from a clean checkout and an empty build
-  folder (`make -j2 signoff SIGNOFF_FLAGS="--release --record -j 7"`, which
-  runs `signoff run --release` for each revision) and its tag have not been
+  folder (`make -j2 signoff SIGNOFF_FLAGS="--release -j 7"`, which runs
+  `signoff run --release` for each revision) and its tag have not been
   made.
 - Hold at the DMA request inputs. The flow reads these paths up to 17 ps
   better than sign-off at global route, more than the hold repair margin of
@@ -168,7 +168,7 @@ early sign-off of the placed layout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make signoff` | both revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof (`make -j2` runs the two side by side; `SIGNOFF_FLAGS` passes `--release`, `--record`) |
+| `make signoff` | both revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof (`make -j2` runs the two side by side; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
 | `make release-record` | `doc/release_record.rst` from a release build: both verdicts and figures and each view's SHA-256 |
 | `make b0` | the B0 ECO rounds on the routed A0 layout, into `build/b0/`, with its GDS |
 | `make b0-equivalence`, `make b0-checks` | B0 proved against A0; B0 moves and change budget |
