@@ -32,7 +32,9 @@ SRAM aim, scan ends          GDS              +75.8     0        +10.3   0      
 M5 at 5.4 um, M9 at 21.6 um  sign-off, part   +89.7     0        +13.9   0         0      not counted                 ``ir_headroom_b0.rst``
 closure trial, 8144a12       sign-off, part   +56.2     0        +9.7    0         0      not counted                 this table
 A0 closure sign-off          sign-off         +87.8     0        +9.6    0         0      89,948 cells placed         ``a0_closure_signoff.rst``
-B0 ECO on the d397ff0 A0     B0 rounds        +76.2     0        +4.9 *  0         0      18 cells resized            ``b0_rounds.rst``
+B0 ECO, own extraction       B0 rounds        +76.2     0        +4.9 *  0         0      16 cells resized            this table
+B0 ECO, OpenROAD extraction  B0 rounds        +79.2     0        +4.7 *  0         0      9 cells resized             ``b0_rounds.rst``
+B0 whole sign-off, d9433ec   sign-off         +87.8     0        +4.6 *  0         0      89,948 cells placed         ``b0_signoff.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
@@ -45,3 +47,9 @@ and its record gives the sign-off figures of the checks that were run. On the
 closure trial, the sign-off slack, electrical and ir checks passed with setup
 +94.6 ps, hold +9.3 ps and an IR drop of 1.24%. Area is the standard-cell
 area without fillers and taps; the 21 macros add 14,841 um2.
+
+The first B0 ECO timed its rounds on the layout tool's own extraction; its
+whole sign-off run failed the transition limit at two pins that the rounds
+read under it, since that extraction differs from OpenROAD's, which
+sign-off reads, net by net. The second times them on OpenROAD's extraction
+(``flow/extract.tcl``), and its layout passed the whole B0 sign-off.
