@@ -17,8 +17,8 @@ Each round's changes and the figures before and after it are listed below.
 =====  =====  =======  =====  =================  =============  ==========  ===========  =============  ===========
 Round  Added  Resized  Moved  Largest move (um)  Nets rerouted  Hold fails  Hold (ps)    Slew (ps)      Setup (ps)
 =====  =====  =======  =====  =================  =============  ==========  ===========  =============  ===========
-1      0      15       5      1.081              30             0 > 0       4.94 > 4.94  136.3 > 113.1  76.2 > 76.2
-2      0      3        1      0.540              6              0 > 0       4.94 > 4.94  113.1 > 108.4  76.2 > 76.2
+1      0      9        4      1.081              18             0 > 0       4.67 > 4.67  135.1 > 121.8  79.2 > 79.2
+2      0      1        1      0.540              2              0 > 0       4.67 > 4.67  121.8 > 106.9  79.2 > 79.2
 =====  =====  =======  =====  =================  =============  ==========  ===========  =============  ===========
 
 Hold fails counts the endpoints under 0 ps in the worst mode and corner.
@@ -46,9 +46,9 @@ the round's plan.tsv.
 3. Budget
 =========
 
-In all, 0 cells were added and 18 resized, 18 changes or 0.02%
+In all, 0 cells were added and 10 resized, 10 changes or 0.01%
 of the 89969 instances of A0 (fillers and taps aside), against 3%
-(2699 cells). That is 2681 changes inside the budget.
+(2699 cells). That is 2689 changes inside the budget.
 
 4. Figures
 ==========
@@ -58,17 +58,17 @@ A0 and B0 at the B0 figures are compared below.
 =========================  ======  ======
 Figure                     A0      B0
 =========================  ======  ======
-setup func SS (ps)         76.16   76.17
+setup func SS (ps)         79.24   79.24
 hold func SS (ps)          16.00   16.00
-setup func FF (ps)         259.06  259.29
-hold func FF (ps)          4.94    4.94
-setup shift SS (ps)        470.89  470.89
+setup func FF (ps)         256.76  256.61
+hold func FF (ps)          4.67    4.67
+setup shift SS (ps)        464.68  464.67
 hold shift SS (ps)         16.00   16.00
-setup shift FF (ps)        679.52  679.52
-hold shift FF (ps)         4.94    4.94
+setup shift FF (ps)        674.29  674.28
+hold shift FF (ps)         4.67    4.67
 hold endpoints under 0 ps  0       0
-pins over 110 ps at SS     129     0
-worst slew at SS (ps)      136.3   108.4
+pins over 110 ps at SS     114     0
+worst slew at SS (ps)      135.1   106.9
 =========================  ======  ======
 
 The B0 figures are met.
