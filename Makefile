@@ -333,7 +333,9 @@ signoff-flow: $(FLOW_DIR)/6_final.gds
 # Once the A0 layout is built the two revisions share nothing but its files,
 # so 'make -j2 signoff' runs them side by side; their steps are told not to
 # remake the A0 layout (make -o), so that neither checks the flow's input
-# hashes while the other reads its files. SIGNOFF_FLAGS passes options to
+# hashes while the other reads its files. Two whole sign-off runs at once
+# took over 42 GB, so on a machine with less than about 64 GB run
+# signoff-a0 and then signoff-b0. SIGNOFF_FLAGS passes options to
 # both sign-off runs: --record, or --release once the record is committed
 # (the sign-off command takes the two only in separate runs).
 SIGNOFF_FLAGS ?=
