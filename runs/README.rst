@@ -35,6 +35,8 @@ A0 closure sign-off          sign-off         +87.8     0        +9.6    0      
 B0 ECO, own extraction       B0 rounds        +76.2     0        +4.9 *  0         0      16 cells resized            this table
 B0 ECO, OpenROAD extraction  B0 rounds        +79.2     0        +4.7 *  0         0      9 cells resized             ``b0_rounds.rst``
 B0 whole sign-off, d9433ec   sign-off         +87.8     0        +4.6 *  0         0      89,948 cells placed         ``b0_signoff.rst``
+release 1.0 A0, b25d6a4      sign-off         +87.8     0        +9.6    0         0      89,948 cells placed         ``release_1_0.rst``
+release 1.0 B0, b25d6a4      sign-off         +87.8     0        +4.6 *  0         0      89,948 cells placed         ``release_1_0.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
