@@ -25,24 +25,35 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 
 ## Status
 
-Revision A0 is **signed off**: one whole run of the sign-off command gave
-SIGNOFF PASS in both modes and at every corner on the layout built from the
-committed files of commit d397ff0 in an empty build folder, judged from a
-clean checkout of commit 46e6551. Commit 667fccb then qualified one RTL
-assertion that failed the project's four-state reset check; synthesis
-ignores it, the synthesized netlist is byte for byte the same, and from that
-commit on the project's own checks all pass on that layout. The run record in `runs/` (Sign-off of the A0 closure layout) gives
-its report lines, its figures and the worst paths. The lock check had
-nothing to compare in that checkout and was run apart; it passes, as does
-continuous integration, at commit 76dc134.
+Both revisions are **signed off**, each by one whole run of the sign-off
+command that gave SIGNOFF PASS in both modes and at every corner:
 
-Revision B0, the hold-and-slew ECO on that A0 database, is built, checked
-and proved equivalent to A0, but is **not yet signed off**: its first whole
-sign-off run found two pins over the B0 slew limit, because the ECO rounds
-were timed on the layout tool's own extraction. The rounds are now timed on
-OpenROAD's extraction, which sign-off reads, and on the ECO so built (commit
-0d4f954) sign-off's electrical and slack checks pass (see below). The whole
-B0 run is the release run of 1.0, which has not been made.
+- **A0**, the first revision: the layout built from the committed files of commit
+  d397ff0 in an empty build folder, judged from a clean checkout of commit
+  46e6551 (run record in `runs/`, Sign-off of the A0 closure layout).
+  Commit 667fccb then qualified one RTL assertion that failed the project's
+  four-state reset check; synthesis ignores it, the synthesized netlist is
+  byte for byte the same, and from that commit on the project's own checks
+  all pass on that layout. The lock check had nothing to compare in that
+  checkout and was run apart; it passes, as does continuous integration, at
+  commit 76dc134. Continuous integration (`.ci/run` with an empty HOME, in a
+  clean clone) passes again at commit 41a5c2c: 2 steps passed, 0 failed.
+- **B0**, the hold-and-slew ECO on that A0 database: the A0 layout rebuilt
+  from empty from a clean clone of commit d9433ec (every stage's DEF equal
+  to the d397ff0 build's) and `make b0` on it, judged by
+  `signoff run signoff/sneffels_odp_b0.toml --record` (30 checks passed;
+  run record in `runs/`, Whole sign-off of revision B0). Its figures are the
+  B0 record in `runs/signoff.csv`, committed in b25d6a4.
+
+Release 1.0 is the build of commit b25d6a4 from a clean clone and an empty
+build folder, with `signoff run --release` for each revision; the
+Sneffels-ODP release 1.0 notes in `doc/` say how it was run and what it
+gave, and the Release 1.0 record gives both verdicts and the SHA-256 sum of
+every view. Both release runs gave SIGNOFF PASS with the release bars (A0:
+30 checks passed, 4 not applicable; B0: 31 passed, 3 not applicable), and
+gave the same value for every figure in the tables below, the mutant scores
+being those given for the bench of commit f2acfff. Commit b25d6a4 carries
+the tag `v1.0` (run record in `runs/`, Release 1.0 sign-off).
 
 The RTL was frozen at commit fd25ae7 with the outline (die 345.6 x 177.12
 um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605 north
@@ -80,7 +91,7 @@ gives the report lines and the worst paths.
 | SRAM clock lead | at least 40 ps at FF | 43.8 ps against the driving flops | met |
 | Scan outputs after reset | no unknown control output | none, on the RTL and both netlists | met |
 | Power | estimate at TT on the workload | 174.4 mW (SRAMs at the specification's figures) | recorded |
-| B0 change budget | at most 3% of instances | 10 cells resized of 89,969 (0.01%), `make b0` of commit 0d4f954 on this layout | within |
+| B0 change budget | at most 3% of instances | 9 cells resized (10 resizes) of 89,969 (0.01%), `make b0` in the d9433ec build | within |
 
 The cell count is about 52% over the first estimate of 50,000; the count at
 `TRACKER_DEPTH` = 24, the smallest accepted depth, is the corrected planned
@@ -94,9 +105,14 @@ flat timing across a hierarchy does not apply.
 
 B0 raises the hold uncertainty to 10 ps and lowers the data-net transition
 limit to 110 ps, on the A0 database with its macros, pins, power grid and
-clock tree frozen. `make b0` of commit 0d4f954 ran on the signed-off A0
-layout of commit d397ff0, each round timed on OpenROAD's extraction of its
-routed DEF (`flow/extract.tcl`):
+clock tree frozen. `make b0` runs the ECO on the routed A0 layout
+(`build/flow/6_final.odb`) into `build/b0/`: each round times both modes at
+SS and FF on OpenROAD's extraction of the round's routed DEF
+(`flow/extract.tcl`), plans hold cells and resizes (`eco/b0_plan.py`), and
+applies them on the routed database with fillers out, incremental routing
+of the touched nets and fill back (`eco/b0_apply.tcl`), until the B0
+figures are met. In the build of commit d9433ec (and again in the release
+build, with the same figures):
 
 | Round | Added | Resized | Moved (largest) | Nets rerouted | Worst hold (ps) | Worst slew (ps) |
 |---|---|---|---|---|---|---|
@@ -105,31 +121,34 @@ routed DEF (`flow/extract.tcl`):
 
 No hold fix was needed, because the A0 hold repair, with its margin of 7 ps
 over 5 ps from the measured correlation, leaves every endpoint at least
-4.6 ps above the B0 uncertainty. The 10 resized cells are 0.01% of the A0
-instances against 3%. The B0 netlist is proved equivalent to A0
-(`make b0-equivalence`), every moved cell stays within 2 um and no macro
-moved (`make b0-checks`), and the text views of both revisions are in
-`views/`.
+4.6 ps above the B0 uncertainty. The 10 resizes touch 9 cells, 0.01% of the
+A0 instances against 3% (run record in `runs/`, B0 ECO rounds). The whole
+B0 sign-off run of that build gave:
 
-The first whole B0 sign-off run (from a clean checkout of commit 8138444)
-failed only its electrical check, at two pins of the net from
-`dma_req_data[26]` (117 and 110.2 ps at SS): on the same layout and rules
-file the layout tool's extraction, on which those ECO rounds were timed,
-gives that net 14.5 fF and OpenROAD's, which sign-off reads, 16.0 fF (121.1
-and 111.8 pF over all nets, differing net by net). On the layout that the
-rounds now build, a sign-off run of the electrical and slack checks alone
-passes both: no data pin over 110 ps, hold +4.6 ps at 10 ps uncertainty and
-setup +87.8 ps. That run is no sign-off; the whole B0 run is part of the
-release run.
+| Target | Specification | Result (B0) | Status |
+|---|---|---|---|
+| Hold | 10 ps uncertainty at SS and FF | +4.6 ps (FF, both modes) | met |
+| Max transition | 110 ps on data nets | no pin over the limit | met |
+| Setup | 30 ps uncertainty | +87.8 ps (func, SS) | met |
+| Frozen | ports, pins, outline, clock tree, logic, M8, M9 | all kept | met |
+| Moves | at most 2 um, no macro | 5 cells, largest 1.08 um | met |
+| Equivalence to A0 | proved | equivalent, register by register | met |
+
+The first B0 ECO timed its rounds on the layout tool's own extraction, which
+gives the net from `dma_req_data[26]` 14.5 fF where OpenROAD's, which
+sign-off reads, gives 16.0 fF (121.1 and 111.8 pF over all nets, differing
+net by net); its whole sign-off run failed the transition limit at two pins
+of that net (117 and 110.2 ps). The rounds, the hand-off SPEF and the timing
+models now take OpenROAD's extraction.
+
+To rebuild B0: `make` (the A0 layout), then `make b0`, `make views
+REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0`, and
+`signoff run signoff/sneffels_odp_b0.toml`; or `make signoff-b0`, which runs
+them all with the B0 checks and proof. To rerun only the ECO on an existing
+A0 layout, delete `build/b0/`, or give `A0_DIR` another routed layout.
 
 ## Open items and known weaknesses
 
-- B0 sign-off. B0 is not signed off until its whole run passes; that run is
-  part of the release run.
-- Release 1.0. The release run from a clean checkout and an empty build
-  folder (`make -j2 signoff SIGNOFF_FLAGS="--release -j 7"`, which runs
-  `signoff run --release` for each revision) and its tag have not been
-  made.
 - Hold at the DMA request inputs. The flow reads these paths up to 17 ps
   better than sign-off at global route, more than the hold repair margin of
   7 ps. They pass because the repair leaves them well above the margin; an
@@ -168,7 +187,7 @@ early sign-off of the placed layout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make signoff` | both revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof (`make -j2` runs the two side by side; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make signoff` | both revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof (`make -j2` runs the two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0` and then `make signoff-b0`; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
 | `make release-record` | `doc/release_record.rst` from a release build: both verdicts and figures and each view's SHA-256 |
 | `make b0` | the B0 ECO rounds on the routed A0 layout, into `build/b0/`, with its GDS |
 | `make b0-equivalence`, `make b0-checks` | B0 proved against A0; B0 moves and change budget |
