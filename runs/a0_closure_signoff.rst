@@ -25,7 +25,7 @@ The run ended as follows.
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no <lock file>, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 87 s
     PASS  structure    7 of 7 items passed, 99 s
@@ -61,7 +61,8 @@ The run ended as follows.
     SIGNOFF PASS sneffels_odp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock check had nothing to compare in that checkout, because the checkout
-lay outside the project's usual place. It passes in the project's own
+lay outside the project's usual place (the lock file's path in its line is
+shown here as ``<lock file>``). It passes in the project's own
 checkout at commit 76dc134 and in the continuous integration run of the same
 commit. The record check wrote ``runs/signoff.csv`` rather than comparing
 it, since the run was made with ``--record``. No hand-off view was listed
