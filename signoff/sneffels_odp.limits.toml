@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 100000                 # planned cells; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
