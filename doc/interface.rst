@@ -1202,3 +1202,118 @@ reset within four ``core_clk`` cycles and the ``csr_clk`` side within two
 Each reset must be held low for at least the minimum given in the integration
 notes, section 2, and ``scan_en`` must be low in functional operation. While
 ``scan_en`` is high, every functional output has no meaning.
+
+C0 revision
+===========
+
+C0 changes how prefetching stops and adds one status bit. Every other port,
+register and outcome is as in the sections above, which also stay in force
+for A0 and B0. The internal timing is given in the specification, section 9.
+
+Register changes
+----------------
+
+The following fields differ in C0. ``STATUS`` keeps its reset value of
+0x00000001, because the enable is 1 after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Field
+     - Access
+     - Meaning in C0
+   * - ``CONTROL.prefetch_enable`` (bit 0)
+     - RW
+     - While 0, no prefetch entry is allocated. Offers and candidates in
+       flight are dropped. Entries already allocated complete.
+   * - ``STATUS.prefetch_idle`` (bit 2)
+     - RO
+     - 1 when ``prefetch_enable`` is 0 and no open tracker entry is a
+       prefetch entry. Reads 0 in A0 and B0.
+
+Edge of a register access
+-------------------------
+
+The core performs an access at edge p, the third ``core_clk`` edge after the
+first edge at which it samples ``csr_req`` high, or one edge later while an
+upper counter half takes a carry. In silicon the request synchronizer can
+resolve one edge later. A write of ``CONTROL`` takes effect at p, so the
+enable reads the new value in the cycle after p. A read returns the state as
+it stands after edge p - 1, and ``csr_ack`` rises after p.
+
+Prefetch disable
+----------------
+
+Let W be the edge at which a write of ``prefetch_enable`` = 0 is performed.
+
+1. No prefetch entry is allocated at any edge after W while the enable stays
+   0. An offer made by a request at ORD before W, a candidate in the queue and
+   a candidate at the allocation stage at W are all dropped.
+2. A prefetch entry allocated at or before W goes on as in A0: its ATS request
+   is presented, possibly after W, its completion is used and the cache is
+   filled. A prefetch entry allocated at edge a presents its ATS request at
+   edge a + 1 at the earliest.
+3. Demand misses, replays, invalidations and fills are not affected. The
+   stream state is still updated at ORD, but no offer is made.
+4. When 1 is written again at edge W', requests at ORD from W' on offer
+   again, through the same pipeline of offer register, push registers,
+   queue and allocation stage, which start empty.
+
+Prefetch idle
+-------------
+
+A read performed at edge r returns ``prefetch_idle`` = 1 if the enable was 0
+and the prefetch count was 0 after edge r - 1. The count rises by one at each
+prefetch allocation. It falls by one when a prefetch entry frees (after its
+completion is used and its fill probe has passed, or when it is stale with no
+waiter), and at the edge at which a demand miss or replay at SEL joins the
+entry, which then stays open as a demand entry. An entry that a demand has
+joined never counts again.
+
+Where the rules meet
+--------------------
+
+The following outcomes hold where a write of ``CONTROL`` or a read of
+``STATUS`` meets other work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Meeting
+     - Outcome
+   * - A write of 0 with an offer in the offer register, offers in the push
+       registers, 0 to 4 candidates queued and one at the allocation stage
+     - All are dropped. No prefetch entry is allocated after W.
+   * - A write of 0 while a prefetch entry's ATS request is unsent or held
+       by ``ats_req_ready`` low
+     - The request is presented and completes as usual. ``prefetch_idle``
+       reads 0 until the entry frees.
+   * - A completion of an open prefetch entry after the write of 0
+     - The cache is filled and the entry frees at its fill probe.
+       ``prefetch_idle`` reads 1 from the first read performed after that.
+   * - An invalidation of the page of an open prefetch entry after the write
+       of 0
+     - The entry becomes stale. Its completion is used without a fill and the
+       entry frees. ``prefetch_idle`` reads 0 until then.
+   * - A demand miss of the page of an open prefetch entry after the write
+       of 0
+     - The miss joins the entry, which becomes a demand entry. The count
+       falls at that edge, so ``prefetch_idle`` can read 1 while the entry's
+       ATS request is still outstanding. The miss is answered from the
+       completion as usual.
+   * - A write of 0 and a write of 1 in back-to-back accesses
+     - Nothing allocated between W and W'. Offers resume from W'.
+   * - A read of ``STATUS`` while the enable is 1, or with ``THRESHOLD`` = 0
+       and the enable 1
+     - ``prefetch_idle`` reads 0.
+   * - A core reset alone while prefetch entries drain
+     - The enable returns to 1 and the tracker is emptied. The first read
+       performed after the reset returns ``prefetch_idle`` = 0, and the host
+       must write the enable again.
+   * - A register-port reset alone while prefetch entries drain
+     - A write of 0 cut short by the reset is not performed, so the enable
+       stays 1 and ``prefetch_idle`` reads 0. A write of 0 performed before
+       the reset keeps its effect, and the drain goes on.
+

@@ -15,7 +15,8 @@ acceptance, one cycle inside the specification's bound of six. Misses are sent
 to the PCIe hub as ATS translation requests, the next pages of confident
 streams are prefetched, and faulted requests are parked until the host answers
 a PRI page request. The block is one flat level, ``sneffels_odp``, in ASAP7
-with 21 SRAM macros and about 55,000 standard cells (an estimate). Its ports
+with 21 SRAM macros and about 76,500 standard cells, the planned size at a
+tracker depth of 24 (section 8; 76,089 were synthesized). Its ports
 and registers are defined in the Sneffels-ODP interface document.
 
 Names
@@ -820,3 +821,102 @@ every unchanged cell locked, reroutes the touched nets and fills again. When
 the budget runs short, endpoints that still meet hold are left out first.
 Rounds continue until the B0 figures are met, and the stage fails if the
 changes would exceed 3% of the A0 instances.
+
+C0 revision
+===========
+
+C0 is a functional ECO on the signed-off B0 database. It changes how
+prefetching stops and adds one status bit, so that the host can stop
+prefetching and then see that no prefetch is left in flight, for example
+before it tears down an address space. Everything else is B0, at B0's
+figures. A0 and B0 are still delivered, and the sections above describe them
+except where this section says otherwise. The outcomes at the ports are given
+in the interface document, section 8.
+
+Prefetch disable
+----------------
+
+In A0 and B0, ``CONTROL.prefetch_enable`` = 0 only stops new offers, and up to
+four queued candidates may still be fetched. In C0 it is a condition held
+while the enable register is 0, not an event at the write. Let W be the
+``core_clk`` edge at which the write of 0 takes effect. A lookup at ORD at
+edge t offers through three registers ahead of the tracker, and a candidate
+taken from the queue in the cycle that ends at edge s is allocated at edge
+s + 1, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register
+     - Loaded at
+     - In C0, while the enable is 0
+   * - Offer register
+     - t + 1
+     - Not loaded (as in A0).
+   * - Push registers (one for each offered page)
+     - t + 2
+     - Not loaded. An offer already in the offer register is dropped.
+   * - Candidate queue (four entries)
+     - t + 3
+     - Held empty. Pushes already in the push registers are dropped, and the
+       queued candidates are discarded at edge W + 1.
+   * - Allocation stage (stage C of the completion port)
+     - s
+     - Not loaded.
+   * - Prefetch allocation
+     - s + 1
+     - Blocked, also for a candidate loaded into stage C at edge W.
+
+Every stage therefore holds nothing from edge W + 1 on, and no prefetch entry
+is allocated at any edge after W while the enable is 0. An entry allocated at
+or before W goes on to its ATS request, completion and fill, and its ATS
+request can be presented after W. When 1 is written again, taking effect at
+edge W', lookups at ORD from edge W' on offer again.
+
+The change adds no flop. The gating reads the enable register, whose net B0
+already carries to the stream unit.
+
+Prefetch idle
+-------------
+
+``STATUS`` bit 2, ``prefetch_idle``, is 1 when ``prefetch_enable`` is 0 and the
+tracker's prefetch count is 0. The prefetch count is the number of open
+tracker entries that a prefetch allocated and no demand has joined (rule 1:
+an entry with a waiter or a mask bit is a demand entry, whatever allocated
+it). It rises at each prefetch allocation and falls when such an entry frees,
+or at the SEL edge at which a demand miss or a replay joins it. A read
+performed at edge r returns the enable and the count as they stand after
+edge r - 1.
+
+A core reset sets the enable back to 1 and empties the tracker, and a
+register-port reset that cuts the write of 0 short leaves the enable at 1. In
+both cases ``prefetch_idle`` reads 0 afterwards, and the host writes the
+enable again.
+
+The bit is built from the count that rule 7 keeps, so no flop is added. A
+flag per entry for "allocated by a prefetch" would read 1 for an entry that a
+demand has joined, but it would add 24 flops, which the frozen clock tree and
+scan chains of B0 do not allow.
+
+Implementation
+--------------
+
+The change is made as patches to a copy of the RTL, the reference model and
+the testbench. The patched RTL is synthesized with the A0 synthesis script and
+settings, and that netlist is C0's reference. On B0's final database only the
+logic that the patch changes is added: the reference netlist's cones of the
+changed registers, cut where they meet nets that B0 already carries. New cells
+take free sites next to their loads, unchanged cells move at most 2 um, and
+the touched nets are rerouted. The B0 timing rounds then run at C0's
+figures, which are B0's.
+
+Macros, ports, pins and pin order, the outline, the clock tree with its
+sinks, the power grid (M8, M9 and their vias) and the scan chains are frozen.
+Cells added, removed and resized are counted over the functional step and
+the timing rounds together, against 3% of B0's instances, and every unchanged
+cell stays within 2 um of its place in B0's final placement in every round.
+The change is expected to be tens of cells, in the stream unit's candidate
+queue and the tracker's prefetch stage in the centre-north band, and in the
+register read path near the south edge.
+
