@@ -1208,7 +1208,7 @@ C0 revision
 
 C0 changes how prefetching stops and adds one status bit. Every other port,
 register and outcome is as in the sections above, which also stay in force
-for A0 and B0. The internal timing is given in the specification, section 9.
+for A0 and B0. The internal timing is given in the specification, section 10.
 
 Register changes
 ----------------
