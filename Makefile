@@ -282,7 +282,7 @@ layout-picture: $(FLOW_DIR)/6_final.odb
 	$(call picture,flow/picture.tcl,$(FLOW_DIR)/layout_picture.log,PICTURE_DEF=$(FLOW_DIR)/6_final.def \
 	  PLACEMENT_PNG=doc/layout_placement.png ROUTED_PNG=doc/layout_routed.png SMALL_PNG=doc/layout.png)
 	$(call picture,flow/picture_congestion.tcl,$(FLOW_DIR)/congestion_picture.log,PICTURE_DEF=$(FLOW_DIR)/6_2_grt.def \
-	  CONGESTION_PNG=doc/layout_congestion.png)
+	  FLOW_CONGESTION=$(FLOW_DIR)/6_2_congestion.rpt CONGESTION_PNG=doc/layout_congestion.png)
 	@grep -h '^wrote\|^cells by unit\|^Total ' $(FLOW_DIR)/layout_picture.log $(FLOW_DIR)/congestion_picture.log
 
 # ----------------------------------------------------------------------------

@@ -168,9 +168,59 @@ which the chip grid must reach; the LEF view gives their positions. The
 static IR-drop limit of 3% on each rail is the block's share of the chip's
 budget, because the drops of block and chip add, and the chip grid must keep
 its own drop within what remains. For the chip's analysis the macros count
-42.5 mW. The workload run gives 174.4 mW for the whole block at TT, the
-SRAMs' own Liberty power included, and the block's own drop is 1.11% on the
-A0 layout; B0 adds no cell to it.
+42.5 mW, at the specification's 3.0 mW for each 256x128 SRAM, 1.5 mW for
+each 128x64 and 0.5 mW for the 64x64.
+
+The A0 sign-off run of the release build of commit b25d6a4 gives 174.4 mW
+for the whole block at TT on the workload, and a drop of 1.11% (7.8 mV).
+The sign-off command adds each macro's specified power to the power that the
+macro's Liberty view gives at the workload's activity, so every SRAM is
+counted with both. The split below is summed by cell from the run's power
+report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 18 22
+
+   * - Cells
+     - Count
+     - Liberty on the workload (mW)
+     - Specified (mW)
+     - In the block figure (mW)
+   * - Standard cells
+     - 89,948
+     - 37.5
+     -
+     - 37.5
+   * - 256x128 SRAM
+     - 8
+     - 22.7
+     - 24.0
+     - 46.7
+   * - 128x64 register file
+     - 12
+     - 66.2
+     - 18.0
+     - 84.2
+   * - 64x64 register file
+     - 1
+     - 5.5
+     - 0.5
+     - 6.0
+   * - Block
+     -
+     - 131.9
+     - 42.5
+     - 174.4
+
+The block figure and the drop therefore carry the SRAMs at 136.9 mW, about
+three times the specified 42.5 mW, so the drop is pessimistic. Each 128x64
+register file alone gives about 5.5 mW in Liberty, where the specification
+gives 1.5 mW. With the SRAMs at the specified figures, the block would take
+about 80 mW at TT on the workload (37.5 mW of standard cells and 42.5 mW of
+SRAMs). This is an estimate for the chip's power budget, which no run has
+checked. B0 resizes 9 cells and adds none, and its sign-off run of the same
+build gives the same figures.
 
 Scan
 ====

@@ -7,7 +7,7 @@ Sneffels-ODP release 1.0 notes
 Release 1.0 hands over two revisions of the ``sneffels_odp`` block, each with
 its full set of views: A0, the signed-off layout, and B0, the hold-and-slew
 ECO on the A0 database. Both were built and judged in one release build of
-commit b25d6a4, which carries the tag ``v1.0``. The Release 1.0 record
+commit b25d6a4, the release commit. The Release 1.0 record
 gives the verdict and main figures of each revision's sign-off run and the
 SHA-256 sum of every view from that build.
 
@@ -169,6 +169,11 @@ reasons:
 
 * The SRAM macros have typical-only timing views; paths through them rest
   on those views with a 10% derate and are estimates.
+* The power of 174.4 mW and the static IR drop count each SRAM at its
+  Liberty power on the workload plus its specified power, 136.9 mW for the
+  21 SRAMs against the specified 42.5 mW, so the drop is pessimistic. The
+  Sneffels-ODP integration notes (section 5, Power) give the split and an
+  estimate of about 80 mW with the SRAMs at the specified figures.
 * The timing models leave out path exceptions written with ``-to`` and
   model the functional mode only; scan shift is timed flat.
 * The DRC deck was run on the windows that the sign-off command draws, not

@@ -15,8 +15,10 @@ The A0 layout built at commit d397ff0, drawn by `make layout-picture`: the
 standard cells coloured by unit and the macros outlined and named. The same
 target draws the larger views `doc/layout_placement.png`,
 `doc/layout_routed.png` (signal wiring) and `doc/layout_congestion.png`
-(global-route usage of the same placement, routed again by the picture
-script).
+(global-route usage of the placement after global route, routed again by
+the open global router with the flow's settings, with circles on the gcell
+edges that the flow's own global route left over capacity, as the open
+items explain).
 
 The design is described in the Sneffels-ODP specification, its ports and
 registers in the Sneffels-ODP interface, and its clocks, resets, pins, scan
@@ -52,8 +54,8 @@ gave, and the Release 1.0 record gives both verdicts and the SHA-256 sum of
 every view. Both release runs gave SIGNOFF PASS with the release bars (A0:
 30 checks passed, 4 not applicable; B0: 31 passed, 3 not applicable), and
 gave the same value for every figure in the tables below, the mutant scores
-being those given for the bench of commit f2acfff. Commit b25d6a4 carries
-the tag `v1.0` (run record in `runs/`, Release 1.0 sign-off).
+being those given for the bench of commit f2acfff. The run record in `runs/`
+(Release 1.0 sign-off) gives both runs' check lines.
 
 The RTL was frozen at commit fd25ae7 with the outline (die 345.6 x 177.12
 um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605 north
@@ -90,7 +92,7 @@ gives the report lines and the worst paths.
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% in the sign-off run; 29 of 30 and 19 of 20 with the bench of commit f2acfff | met |
 | SRAM clock lead | at least 40 ps at FF | 43.8 ps against the driving flops | met |
 | Scan outputs after reset | no unknown control output | none, on the RTL and both netlists | met |
-| Power | estimate at TT on the workload | 174.4 mW (SRAMs at the specification's figures) | recorded |
+| Power | estimate at TT on the workload | 174.4 mW in the release run, with the standard cells at 37.5 mW and the SRAMs at 136.9 mW (94.4 mW from Liberty plus the specified 42.5 mW). About 80 mW with the SRAMs at the specified figures, an estimate (see below) | recorded |
 | B0 change budget | at most 3% of instances | 9 cells resized (10 resizes) of 89,969 (0.01%), `make b0` in the d9433ec build | within |
 
 The cell count is about 52% over the first estimate of 50,000; the count at
@@ -100,6 +102,18 @@ size (specification, section 8), and the locked sign-off size check takes
 the sign-off command draws, not on the whole die. SRAM timing and power rest
 on typical views only and are estimates. The design is one flat level, so
 flat timing across a hierarchy does not apply.
+
+The power split comes from the power report of the A0 sign-off run of the
+release build of commit b25d6a4 (run record in `runs/`, Release 1.0
+sign-off). The sign-off command adds each macro's specified power to the
+power that its Liberty view gives at the workload's activity. The SRAMs'
+Liberty views give 94.4 mW (2.8 mW for each 256x128, 5.5 mW for each 128x64,
+where the specification gives 1.5 mW, and 5.5 mW for the 64x64), so the
+block figure and the static IR drop carry the SRAMs at 136.9 mW, about three
+times the specified 42.5 mW, and the drop is pessimistic. With the SRAMs at
+the specified 3.0, 1.5 and 0.5 mW, the block would take about 80 mW (37.5
+mW of standard cells plus 42.5 mW), an estimate that no run has checked.
+The B0 sign-off run of the same build gives the same split.
 
 ## Revision B0
 
@@ -166,9 +180,17 @@ A0 layout, delete `build/b0/`, or give `A0_DIR` another routed layout.
   open fill has claimed is reached by no run, so branch coverage fell to
   98.3%. With fill probes at least three slots apart it appears
   unreachable, but this is not proven.
-- The congestion picture is a second global route of the same placement by
-  the picture script, not the flow's own, which reported one overflowing
-  edge where the picture shows none.
+- The congestion picture shows the open global router's usage, not the
+  flow's. The open tools can't read the grid usage that the layout tool
+  keeps in its database, and the guides carry none, so the picture script
+  routes the placement after global route again with the flow's layers,
+  adjustment and iterations, on the same 0.57 um grid. In the release build
+  of commit b25d6a4 that route ends without overflow, while the flow's own
+  global route left four horizontal gcell edges one track over their
+  adjusted capacity, each with free tracks left. The two are different
+  routers, and the open one clears its last overflow in two extra
+  iterations. The picture circles those four edges from the flow's
+  congestion report, and detailed routing finished with no violation.
 - The timing views leave out path exceptions written with `-to` and model
   the functional mode only; scan shift at the parent is timed flat.
 
