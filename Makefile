@@ -9,6 +9,9 @@ SHELL := /bin/bash
 -include tb/bench.mk
 -include checks/checks.mk
 -include eco/b0.mk
+-include eco/c0.mk
+-include eco/c0/bench_c0.mk
+-include eco/c0/model_c0.mk
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow
@@ -21,7 +24,7 @@ export FLOW_DIR
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
-        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 release-record b0-whatif FORCE
+        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 signoff-c0 release-record b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
 gds: finish
@@ -37,7 +40,9 @@ help:
 	@echo "         equivalence-bad"
 	@echo "b0:      b0 (the ECO from A0_DIR, build/flow, into B0_DIR, build/b0), b0-equivalence b0-equivalence-bad,"
 	@echo "         b0-checks; B0_HOLD_UNCERTAINTY sets a trial's hold uncertainty in ps"
-	@echo "signoff: signoff = signoff-a0 signoff-b0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
+	@echo "c0:      c0 (the functional ECO and rounds on B0_DIR into C0_DIR, build/c0), c0-sources, c0-synth,"
+	@echo "         c0-equivalence c0-equivalence-bad c0-rtl-equivalence, c0-checks, c0-rule-mutants, c0-model"
+	@echo "signoff: signoff = signoff-a0 signoff-b0 signoff-c0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
 	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --record or --release -j 7;"
 	@echo "         release-record (doc/release_record.rst from a release build)"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
@@ -341,7 +346,7 @@ signoff-flow: $(FLOW_DIR)/6_final.gds
 SIGNOFF_FLAGS ?=
 A0_BUILT      := -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds
 
-signoff: signoff-a0 signoff-b0
+signoff: signoff-a0 signoff-b0 signoff-c0
 
 signoff-a0: $(FLOW_DIR)/6_final.gds
 	@status=0; \
@@ -356,6 +361,17 @@ signoff-b0: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory $(A0_BUILT) views REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0 || status=1; \
 	signoff run signoff/sneffels_odp_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory $(A0_BUILT) b0-checks b0-equivalence b0-equivalence-bad || status=1; \
+	exit $$status
+
+# C0 on the B0 layout: the functional step and rounds, C0's views, its whole
+# sign-off run, the own checks and the proofs against B0 and the patched RTL
+signoff-c0: $(FLOW_DIR)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory $(A0_BUILT) b0 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) c0 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) views REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0 || status=1; \
+	signoff run signoff/sneffels_odp_c0.toml $(SIGNOFF_FLAGS) --out build/signoff-c0 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) c0-checks c0-equivalence c0-equivalence-bad c0-rtl-equivalence || status=1; \
 	exit $$status
 
 # The release record: both sign-off runs' verdicts and figures and the sums of
