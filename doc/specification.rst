@@ -885,7 +885,9 @@ tracker's prefetch count is 0. The prefetch count is the number of open
 tracker entries that a prefetch allocated and no demand has joined (rule 1:
 an entry with a waiter or a mask bit is a demand entry, whatever allocated
 it). It rises at each prefetch allocation and falls when such an entry frees,
-or at the SEL edge at which a demand miss or a replay joins it. A read
+or when a demand miss or a replay joins it. The join is decided while the
+operation is in SEL and takes effect at the edge at which it leaves SEL for
+ORD, edge t + 4 for a request accepted at edge t. A read
 performed at edge r returns the enable and the count as they stand after
 edge r - 1.
 
