@@ -80,5 +80,5 @@ if sys.argv[3] == "2":
             sys.exit(f"point not decided: {item}")
         points.add(point.rsplit(":", 1)[0])
 open(sys.argv[2], "w").write("".join(point + "\n" for point in sorted(points)))
-print(f"Verdict: {report['verdict']}, {len(points)} differing points listed in points.txt")
+print(f"every point decided, {len(points)} differ (listed in points.txt)" if points else "equivalent, no point differs")
 PYTHON
