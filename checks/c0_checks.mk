@@ -52,16 +52,18 @@ check-c0-moves-bad:
 check-c0-budget:
 	@python3 checks/c0_changes.py --lef-dir $(C0_LEF_DIR) budget $(C0_START_DEF) $(C0_LAYOUTS)
 
-# A functional step that removes 1.6% of B0's cells, and rounds that resize
+# A functional step that removes 1.6% of B0's cells, and a round that resizes
 # another 1.6%: each within 3% of its own start, 3.2% of B0 together
 check-c0-budget-bad:
 	@mkdir -p $(C0_CHECKS_DIR)
 	@perl -ne 'if (/^\s*- \S+ (?!FILLER|TAPCELL|fake)\S+ / && $$n++ % 61 == 7) { next } print' \
 	  $(C0_START_DEF) > $(C0_CHECKS_DIR)/functional.def
-	@perl -pe 's/( (?!FILLER|TAPCELL|fake)\S+_ASAP7_75t_L )/$$n++ % 61 == 30 ? ($$1 =~ s|x1_|x2_|r) : $$1/e' \
+	@perl -pe 's/( (?!FILLER|TAPCELL|fake)\S+_ASAP7_75t_L )/$$n++ % 45 == 30 ? ($$1 =~ s|x1_|x2_|r) : $$1/e' \
 	  $(C0_CHECKS_DIR)/functional.def > $(C0_CHECKS_DIR)/round_1.def
 	@python3 checks/c0_changes.py --lef-dir $(C0_LEF_DIR) budget $(C0_START_DEF) $(C0_CHECKS_DIR)/functional.def \
 	  | sed 's/^/functional step alone: /'
+	@python3 checks/c0_changes.py --lef-dir $(C0_LEF_DIR) budget $(C0_CHECKS_DIR)/functional.def $(C0_CHECKS_DIR)/round_1.def \
+	  | sed 's/^/round alone: /'
 	@$(call c0_expect_failure,c0-budget,C0_LAYOUTS="$(C0_CHECKS_DIR)/functional.def $(C0_CHECKS_DIR)/round_1.def",over 3 % of instances)
 
 # ----------------------------------------------------------------------------
@@ -79,9 +81,12 @@ check-c0-scan:
 # The scan inputs of the 100th and the 9000th scan flop swapped
 check-c0-scan-bad:
 	@mkdir -p $(C0_CHECKS_DIR)
-	@perl -0777 -pe 'my $$n = 0; my %si; s/(\n\s*SDFH\S+ [^;]*?\.SI\()([^)]*)(\))/$$n++; $$si{$$n} = $$2 if $$n == 100 || $$n == 9000; "$$1$$2$$3"/ge; \
-	  $$n = 0; s/(\n\s*SDFH\S+ [^;]*?\.SI\()([^)]*)(\))/$$n++; $$n == 100 ? "$$1$$si{9000}$$3" : $$n == 9000 ? "$$1$$si{100}$$3" : "$$1$$2$$3"/ge' \
-	  $(C0_DIR)/6_final.v > $(C0_CHECKS_DIR)/swapped.v
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  found = [m for m in re.finditer(r"\n\s*SDFH\S+ [^;]*?\.SI\(([^)]*)\)", text)]; \
+	  first, second = found[99], found[8999]; \
+	  spans = sorted([(first.start(1), first.end(1), second.group(1)), (second.start(1), second.end(1), first.group(1))]); \
+	  text = text[:spans[0][0]] + spans[0][2] + text[spans[0][1]:spans[1][0]] + spans[1][2] + text[spans[1][1]:]; \
+	  open(sys.argv[2], "w").write(text)' $(C0_DIR)/6_final.v $(C0_CHECKS_DIR)/swapped.v
 	@python3 checks/scan_compare.py $(B0_DIR)/6_final.v $(C0_CHECKS_DIR)/swapped.v > $(C0_CHECKS_DIR)/c0-scan-bad.log 2>&1; \
 	line=$$(grep -m1 '^FAIL c0-scan' $(C0_CHECKS_DIR)/c0-scan-bad.log); \
 	if [ -n "$$line" ]; then echo "PASS c0-scan-bad fails as it must: $$line"; \

@@ -40,10 +40,11 @@ c0-sources: $(C0_SRC)/patched
 # ----------------------------------------------------------------------------
 
 # The patched RTL with the A0 synthesis script and settings
+# The bench patch does not touch the RTL, so only the RTL patch counts here.
 $(C0_DIR)/synth.hash: FORCE
-	$(call hash_inputs,$(C0_PATCHES) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,depth=$(TRACKER_DEPTH))
+	$(call hash_inputs,eco/c0/rtl.patch $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,depth=$(TRACKER_DEPTH))
 
-$(C0_DIR)/synth.v: $(C0_DIR)/synth.hash $(C0_SRC)/patched
+$(C0_DIR)/synth.v: $(C0_DIR)/synth.hash | $(C0_SRC)/patched
 	@printf '%s\n' $(C0_RTL_FILES) > $(C0_DIR)/rtl_files.txt
 	$(call synthesize,$(C0_DIR),$(TRACKER_DEPTH),$(C0_DIR)/rtl_files.txt,$(FUNC_SDC),$(C0_DIR)/1_synth.log)
 	python3 flow/count_cells.py $@ | tee $(C0_DIR)/synth_count.rpt
