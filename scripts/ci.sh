@@ -31,6 +31,12 @@ step() {
 checks=lock,design,bench,mutants,coverage
 step signoff-sources signoff run signoff/sneffels_odp.toml --only "${checks}" --out build/signoff-ci
 
+# Revision C0: the patches applied to a copy of the sources, then the same
+# groups but coverage on the patched RTL and bench
+c0_checks=lock,design,bench,mutants
+step c0-sources make c0-sources
+step signoff-c0-sources signoff run signoff/sneffels_odp_c0.toml --only "${c0_checks}" --out build/signoff-ci-c0
+
 # Flow through global placement, equivalence, early sign-off, floorplan check
 step flow make ci-flow
 
