@@ -439,3 +439,73 @@ Sign-off of the A0 closure layout).
        are kept in ``runs/``.
      - ``doc/layout_*.png``; run record of the sign-off.
      - done
+
+Revision C0 review
+==================
+
+The C0 change, a prefetch disable held as a condition and the
+``STATUS.prefetch_idle`` bit (specification, section 10), was reviewed as a
+plan before its patch was written. The review reported the following cases,
+numbered C1 to C4 within this section. Bench runs are those of the C0
+testbench, which is the bench with the C0 patch applied, on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 25 21 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - A prefetch entry for page P is open when the enable is written 0, and
+       a demand miss of P then joins it, which clears its prefetch mark and
+       the prefetch count while its ATS request is outstanding. A flag for
+       "allocated by a prefetch" would need a flop per entry, which breaks
+       the frozen clock tree and scan chains.
+     - serious
+     - Section 10.2. ``prefetch_idle`` is built from the prefetch count, and
+       an entry that a demand has joined is a demand entry (rule 1). No flop
+       is added.
+     - ``+test=review_cases``: completion, invalidation and demand join of an
+       open prefetch entry around the write, with ``prefetch_idle`` read at
+       each step; sign-off frozen check (clock tree) and ``check-c0-scan``.
+     - passes
+   * - C2
+     - A core reset alone during a drain sets the enable back to 1 and empties
+       the tracker, so a held STATUS read returns ``prefetch_idle`` = 1 while
+       prefetching is on again. A register-port reset that cuts the CONTROL
+       write leaves the enable at 1 and can read 1 between offers.
+     - serious
+     - Section 10.2. ``prefetch_idle`` also requires the enable to be 0, so
+       after either reset it reads 0 and the host writes again.
+     - ``+test=core_reset`` and ``+test=csr_reset``: each reset alone during a
+       drain, with a STATUS read in the first access after it ends.
+     - passes
+   * - C3
+     - The functional step moves an unchanged cell 1.8 um and a later round
+       moves it 1.8 um more, 3.6 um from B0, and the rounds take a fresh 3%
+       budget on top of the functional change, because the B0 rounds measure
+       from their own start layout.
+     - serious
+     - Section 10.3. Moves are measured from B0's final placement in every
+       round, and one budget covers the functional step and the rounds,
+       removed cells included.
+     - ``check-c0-moves`` and ``check-c0-budget``, each with its bad input (a
+       cell 2.5 um from its B0 place after two rounds, and an overrun counted
+       over both steps).
+     - passes, 0 cells moved, 27 changes
+   * - C4
+     - A flush keyed to the CONTROL write misses the offers already in the two
+       registers ahead of the candidate queue, which enter the queue one edge
+       after the clear and allocate at W + 3 and W + 4.
+     - serious
+     - Section 10.1. The disable is a condition held while the enable register
+       is 0: pushes dropped, queue and allocation stage held empty, allocation
+       blocked.
+     - ``+test=review_cases``: the write with an offer in each register ahead
+       of the queue, 0 to 4 candidates queued and one at the allocation stage;
+       ``make c0-rule-mutants`` (the flush at the write is caught).
+     - passes

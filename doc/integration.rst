@@ -261,12 +261,13 @@ low in the same way when misses outrun the hub.
 Hand-off views
 ==============
 
-Both revisions, A0 and B0, are delivered with the views below. They are
-written from the routed database by ``make views``, which names every file
-after the revision (``sneffels_odp_a0`` and ``sneffels_odp_b0``), lists the
+The three revisions, A0, B0 and C0, are delivered with the views below. They
+are written from the routed database by ``make views``, which names every
+file after the revision (``sneffels_odp_a0``, ``sneffels_odp_b0`` and
+``sneffels_odp_c0``), lists the
 files with their SHA-256 sums in ``sneffels_odp_a0.sha256``, and reads each
 view back before it finishes. The block's cell is ``sneffels_odp`` in every
-view and in both revisions.
+view and in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +360,39 @@ constraints (a hold uncertainty of 10 ps and a data-net transition limit of
 110 ps), and carry the name ``sneffels_odp_b0``. The parent keeps its
 floorplan and routing to the block, replaces the A0 files with the B0 ones,
 and times the chip again with the B0 models and parasitics.
+
+C0 is a functional ECO on the signed-off B0 database, timed at B0's figures
+with B0's constraints. Its ports, pins and pin order, outline, clock tree,
+power grid and scan chains are those of B0, so the LEF, the pin timing
+budgets and the SDC of each mode are unchanged in form, and the parent keeps
+its floorplan, routing and constraints. Only the register behaviour below
+differs, through 27 added cells and 2 resized ones (the C0 ECO rounds record
+in ``runs/``). The parent replaces the B0 files with the ``sneffels_odp_c0``
+ones and times the chip again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - C0 against B0
+   * - Ports and pins
+     - Unchanged.
+   * - ``CONTROL.prefetch_enable``
+     - 0 is a condition held while the register is 0: no prefetch entry is
+       allocated after the edge of the write, and offers and candidates in
+       flight are dropped (Sneffels-ODP interface, section 8).
+   * - ``STATUS.prefetch_idle`` (bit 2)
+     - New, read-only. 1 when the enable is 0 and no prefetch entry is open.
+       Reads 0 in A0 and B0. ``STATUS`` still resets to 0x00000001.
+   * - ``ID``
+     - Unchanged, so software that must tell C0 from B0 reads
+       ``STATUS.prefetch_idle`` after writing the enable 0 with no prefetch
+       open.
+   * - Views
+     - Same files, pins and cell name, rebuilt from the C0 database. The LEF
+       equals B0's but for its name. The timing models are timed anew on
+       C0's extraction, and the SDC's port budgets count from the register
+       nearest the mean clock arrival of C0's tree, which can be another
+       register than in B0.
+
