@@ -1265,9 +1265,9 @@ Prefetch idle
 
 A read performed at edge r returns ``prefetch_idle`` = 1 if the enable was 0
 and the prefetch count was 0 after edge r - 1. The count rises by one at each
-prefetch allocation. It falls by one when a prefetch entry frees (after its
-completion is used and its fill probe has passed, or when it is stale with no
-waiter), and when a demand miss or replay joins the entry, which then stays
+prefetch allocation. It falls by one when a prefetch entry frees, as the fill
+probe of its completion passes SEL (a stale entry frees there too, without a
+fill), and when a demand miss or replay joins the entry, which then stays
 open as a demand entry. A join by a request accepted at edge t takes effect
 at edge t + 4, as the request leaves SEL. An entry that a demand has
 joined never counts again.

@@ -192,8 +192,11 @@ not reached fails the run.
 Runs
 ====
 
-The runs below were made with ``make model`` on the models of commit 0c833e5,
-on 20 December 2026, with four threads.
+The runs below were made with ``make model`` on the models of commit 1cd3187,
+on 21 December 2026, with four threads. The pipeline model changed at commit
+4761034 (admission reserves only for requests that may still take an entry
+or a record), after the runs of commit 0c833e5 that an earlier version of
+this table gave (2,695,009 and 871,541 states for the two pipeline runs).
 
 .. list-table::
    :header-rows: 1
@@ -205,18 +208,16 @@ on 20 December 2026, with four threads.
      - Result
    * - Message model
      - 2,765,894
-     - 102
+     - 116
      - Pass
    * - Pipeline model
-     - 2,695,009
-     - 74
+     - 4,507,680
+     - 124
      - Pass
    * - Pipeline model, 2 + 1 tracker entries
-     - 871,541
-     - 25
-     - Pass. Two cases are out of reach at this size, a prefetch entry in
-       use with a request in flight (no surplus is left) and a lookup that
-       hits a way being refilled.
+     - 2,063,140
+     - 47
+     - Pass, every case reached
 
 What the models leave out
 =========================
@@ -344,3 +345,188 @@ review's run).
      - The second of two fills at consecutive edges misses the replacement
        update that the first made at SEL.
      - ``miss_merge``, replacement order
+
+C0 revision
+===========
+
+In C0 a prefetch enable of 0 is a condition held while the register is 0,
+and ``STATUS.prefetch_idle`` reads 1 when the enable is 0 and the tracker's
+prefetch count is 0, as the C0 revision section of the specification gives.
+Both models take these rules from the patch ``eco/c0/model.patch``, which
+``make c0-model`` applies to a copy of ``model/`` in ``build/c0/model`` before
+it makes the runs below under the same rules as ``make model``.
+
+Model changes
+-------------
+
+The host writes ``CONTROL.prefetch_enable`` to 0 or 1 between any two steps.
+The enable resets to 1. The prefetch count rises at each prefetch allocation
+and falls when a demand miss attaches to a prefetch entry, when a replay
+marks one, and when one frees after its completion, stale or not. Every
+entry carries the mark that the count follows, as the tracker does, and the
+idle bit is formed from the enable and the count.
+
+In the message model a prefetch is one step, from the offer to the
+allocation of the entry and its ATS request, and that step is taken only
+while the enable is 1. Nothing of a prefetch is in flight between steps at
+this level.
+
+The pipeline model holds the allocation stage as a register. A candidate is
+loaded into it at an edge at which the enable is 1 and no open entry matches
+its page, and at the next edge it allocates ahead of SEL or is dropped. It is
+dropped whenever the enable is 0, which includes a candidate loaded at the
+edge of the write. A write between two edges takes effect at the edge before,
+so an allocation at that edge is still allowed and none follows while the
+enable stays 0.
+
+Once no prefetch can come and the count is 0, the enable changes no step of
+the model and the idle property holds for either value, so the enable is
+dropped from the state to keep the runs inside the time limit. In the
+pipeline model a write of 0 is taken only while a candidate or a prefetch
+entry is in flight, for the same reason. A write with neither only holds off
+later candidates, which the model reaches by offering them later.
+
+Properties
+----------
+
+Both models check the three properties below, in every reachable state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Property
+     - Check
+   * - No allocation while disabled
+     - A prefetch entry allocated at a step or edge at which the enable is 0
+       is recorded, and the record must stay clear.
+   * - Idle
+     - While ``prefetch_idle`` is 1, no open entry is a prefetch entry that
+       no demand has joined.
+   * - Count
+     - The prefetch count equals the number of open entries with neither a
+       waiter nor a mask bit. A demand allocation attaches or marks in the
+       same step, so such an entry is a prefetch entry that no demand has
+       joined.
+
+The count is compared with the entries themselves and not with their marks,
+so a mark that is kept after a join or cleared without one also fails it.
+The runs must reach a miss and a replay that join a prefetch entry while the
+enable is 0 (after which ``prefetch_idle`` can read 1 while the entry's ATS
+request is outstanding), a prefetch entry open while the enable is 0, and in
+the pipeline model a candidate in the allocation stage while the enable is 0.
+A stale prefetch entry while the enable is 0 needs an invalidation and a
+prefetch in one run, so only the runs with two of them must reach it.
+
+Runs
+----
+
+The runs below were made with ``make c0-model`` on the models of commit
+0ed58fc with the patch applied, on 21 December 2026, with four threads. The
+settled runs without the C0 rules, made the same day on the same machine, are
+given for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 8 14 16
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+     - Without C0
+     - Result
+   * - Message model
+     - 2,995,917
+     - 11,035,946
+     - 125
+     - 2,765,894 states, 116 s
+     - Pass
+   * - Pipeline model
+     - 6,678,769
+     - 16,063,066
+     - 245
+     - 4,507,680 states, 124 s
+     - Pass
+   * - Pipeline model, 2 + 1 tracker entries
+     - 2,963,261
+     - 6,988,016
+     - 87
+     - 2,063,140 states, 47 s
+     - Pass
+   * - Message model, 3 requests, two invalidations or prefetches
+     - 1,536,067
+     - 6,693,498
+     - 71
+     -
+     - Pass
+   * - Pipeline model, 1 request, two invalidations or prefetches
+     - 360,058
+     - 971,698
+     - 13
+     -
+     - Pass. Back-to-back requests of one slot and a replay followed by a
+       request of its slot are out of reach with one request.
+
+The pipeline model at its settled size takes 245 s of the 300 s limit. With
+two invalidations or prefetches, the message model at its settled size and
+the pipeline model even at 2 + 1 entries did not finish within the limit
+(7.3 and 10.2 million states explored), so those runs were cut to three
+requests and to one.
+
+Test faults
+-----------
+
+``make c0-model-bad`` applies the test patch
+``tests/cases/c0_model_bad.patch`` on top of the C0 patch and runs
+each fault alone in both models. Each run must end on its own property, as
+the following table gives, and the target fails otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Fault
+     - Property
+     - Counterexample
+   * - A prefetch allocates while the enable is 0
+     - No allocation while disabled
+     - Message model: the enable is written 0, then a prefetch allocates.
+       Pipeline model: a candidate is loaded at an edge, 0 is written at
+       that edge, and the candidate allocates at the next one.
+   * - A join leaves the count as it is
+     - Count
+     - A prefetch entry is allocated and a miss of its page joins it.
+   * - ``prefetch_idle`` reads the enable alone
+     - Idle
+     - A prefetch entry is allocated and the enable is written 0.
+
+Every counterexample was found in under a second, after two to five steps.
+
+What the C0 models leave out
+----------------------------
+
+The C0 models leave out the following, which the testbench covers.
+
+* The offer register, the push registers and the four-entry candidate queue.
+  A candidate can arrive at any step or edge while the enable is 1, which
+  is more often than streams offer, and the queue being held empty is
+  checked only through the allocation stage that it feeds.
+* The register port. The access edge and the read timing of ``STATUS`` are
+  not modelled, and ``prefetch_idle`` is checked in every state, as if it
+  were read at every edge.
+* Resets of either domain, after which the enable is 1 again.
+* The difference between an ATS request that is unsent or held by
+  ``ats_req_ready`` and one that is presented. Both models send it when the
+  entry is allocated.
+* ``THRESHOLD`` and the stream rules, as before.
+* At the settled sizes a run has one invalidation or one prefetch, so a
+  stale prefetch entry is checked only in the two cut runs.
+* In the pipeline model a candidate whose page misses at SEL in the same
+  cycle allocates ahead of SEL, and the miss then joins it, so the count
+  rises and falls at one edge. The tracker drops such a candidate instead.
+  Both leave one open entry for the page and the count at 0.
+
+A stale prefetch entry frees at the SEL stage of its completion's probe, as
+rule 3 gives, and not at the invalidation, so ``prefetch_idle`` reads 0 until
+that probe has passed.
