@@ -34,3 +34,21 @@ sneffels_odp_b0,setup_slack_ns,0.087802
 sneffels_odp_b0,synth_cells,76089
 sneffels_odp_b0,timed_endpoints,73220
 sneffels_odp_b0,wire_length_um,726953
+sneffels_odp_c0,bench_hit_latency_cycles,5
+sneffels_odp_c0,bench_lookups_per_ns,1
+sneffels_odp_c0,bench_window_end_ns,36055
+sneffels_odp_c0,bench_window_start_ns,5976
+sneffels_odp_c0,cell_area_um2,13673.3
+sneffels_odp_c0,core_area_um2,56771
+sneffels_odp_c0,die_area_um2,61212.7
+sneffels_odp_c0,eco_budget_left,2671.44
+sneffels_odp_c0,excepted_endpoints,330
+sneffels_odp_c0,exceptions,16
+sneffels_odp_c0,hold_slack_ns,0.004633
+sneffels_odp_c0,max_delays_ns,6
+sneffels_odp_c0,period_ns,1
+sneffels_odp_c0,power_mw,174.384
+sneffels_odp_c0,setup_slack_ns,0.082347
+sneffels_odp_c0,synth_cells,76147
+sneffels_odp_c0,timed_endpoints,73220
+sneffels_odp_c0,wire_length_um,727902
