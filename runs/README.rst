@@ -37,11 +37,14 @@ B0 ECO, OpenROAD extraction  B0 rounds        +79.2     0        +4.7 *  0      
 B0 whole sign-off, d9433ec   sign-off         +87.8     0        +4.6 *  0         0      89,948 cells placed         ``b0_signoff.rst``
 release 1.0 A0, b25d6a4      sign-off         +87.8     0        +9.6    0         0      89,948 cells placed         ``release_1_0.rst``
 release 1.0 B0, b25d6a4      sign-off         +87.8     0        +4.6 *  0         0      89,948 cells placed         ``release_1_0.rst``
+C0 ECO, gate list            C0 rounds        +79.2     0        +4.7 *  0         0      27 cells added              ``c0_rounds.rst``
+C0 sign-off, gate sim fail   sign-off         +82.3     0        +4.6 *  0         0      89,975 cells placed         ``c0_signoff.rst``
+C0 whole sign-off            sign-off         +82.3     0        +4.6 *  0         0      89,975 cells placed         ``c0_signoff.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
 layout. Hold is the worst hold slack over SS and FF after repair, with 5 ps
-of uncertainty, except where marked * (10 ps, at the B0 figures). DRC is the
+of uncertainty, except where marked * (10 ps, at the B0 and C0 figures). DRC is the
 router's marker count. The rows whose stage is "sign-off" and the macro
 strap row give the sign-off command's own figures, with DRC from the kit's
 deck on the windows it draws; every other row gives the flow's own timing,
@@ -49,6 +52,11 @@ and its record gives the sign-off figures of the checks that were run. On the
 closure trial, the sign-off slack, electrical and ir checks passed with setup
 +94.6 ps, hold +9.3 ps and an IR drop of 1.24%. Area is the standard-cell
 area without fillers and taps; the 21 macros add 14,841 um2.
+
+The first whole C0 sign-off run failed only the gate simulation of the final
+netlist, because the testbench wrote ``csr_req`` from a class task, which the
+simulator showed to the routed netlist's port logic one edge late; the
+second, with the register-port inputs driven by a module process, passed.
 
 The first B0 ECO timed its rounds on the layout tool's own extraction; its
 whole sign-off run failed the transition limit at two pins that the rounds

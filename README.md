@@ -27,8 +27,8 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 
 ## Status
 
-Both revisions are **signed off**, each by one whole run of the sign-off
-command that gave SIGNOFF PASS in both modes and at every corner:
+All three revisions are **signed off**, each by one whole run of the
+sign-off command that gave SIGNOFF PASS in both modes and at every corner:
 
 - **A0**, the first revision: the layout built from the committed files of commit
   d397ff0 in an empty build folder, judged from a clean checkout of commit
@@ -39,13 +39,20 @@ command that gave SIGNOFF PASS in both modes and at every corner:
   all pass on that layout. The lock check had nothing to compare in that
   checkout and was run apart; it passes, as does continuous integration, at
   commit 76dc134. Continuous integration (`.ci/run` with an empty HOME, in a
-  clean clone) passes again at commit 41a5c2c: 2 steps passed, 0 failed.
+  clean clone) passes at commit ef0cf97: 4 steps passed, 0 failed, in
+  1,173 s, the C0 source checks on the patched copy among them.
 - **B0**, the hold-and-slew ECO on that A0 database: the A0 layout rebuilt
   from empty from a clean clone of commit d9433ec (every stage's DEF equal
   to the d397ff0 build's) and `make b0` on it, judged by
   `signoff run signoff/sneffels_odp_b0.toml --record` (30 checks passed;
   run record in `runs/`, Whole sign-off of revision B0). Its figures are the
   B0 record in `runs/signoff.csv`, committed in b25d6a4.
+- **C0**, the prefetch-quiesce functional ECO on that B0 database: `make c0`
+  on the B0 layout of the release build of commit b25d6a4, with the ECO
+  files of commit 0ed58fc and the testbench of commit ef0cf97, judged by
+  `signoff run signoff/sneffels_odp_c0.toml --record` (30 checks
+  passed; run record in `runs/`, Whole sign-off of revision C0). Its figures
+  are the C0 record in `runs/signoff.csv`, committed in 1d14db1.
 
 Release 1.0 is the build of commit b25d6a4 from a clean clone and an empty
 build folder, with `signoff run --release` for each revision; the
@@ -56,6 +63,10 @@ every view. Both release runs gave SIGNOFF PASS with the release bars (A0:
 gave the same value for every figure in the tables below, the mutant scores
 being those given for the bench of commit f2acfff. The run record in `runs/`
 (Release 1.0 sign-off) gives both runs' check lines.
+
+Release 1.1, the three revisions built and judged with the release bars
+from one clean checkout, has not been made yet; it stands open in
+`signoff/pending`.
 
 The RTL was frozen at commit fd25ae7 with the outline (die 345.6 x 177.12
 um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605 north
@@ -161,6 +172,84 @@ REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0`, and
 them all with the B0 checks and proof. To rerun only the ECO on an existing
 A0 layout, delete `build/b0/`, or give `A0_DIR` another routed layout.
 
+## Revision C0
+
+C0 changes how prefetching stops and adds one status bit, as a functional
+ECO on the signed-off B0 database at B0's figures (specification, section
+10; interface, section 8). `CONTROL.prefetch_enable` = 0 becomes a condition
+held while the register is 0: pushes into the candidate queue are dropped,
+the queue and the allocation stage are held empty and prefetch allocation is
+blocked, so no prefetch entry is allocated after the edge of the write.
+`STATUS.prefetch_idle` (bit 2) reads 1 when the enable is 0 and no open
+tracker entry is a prefetch entry. The frozen sources are not edited: the
+RTL, testbench, reference model and protocol model changes are patches in
+`eco/c0/`, which make applies to a copy of the sources in `build/c0/src/`.
+
+`make c0` synthesizes the patched RTL with the A0 synthesis script and
+settings (C0's reference netlist), writes the change list
+(`eco/c0_changes.py`), applies it on B0's final database
+(`eco/c0_apply.tcl`: fillers out, the new cells beside their loads with
+every other cell locked, the touched nets routed again, fill back) and then
+runs the B0 timing rounds at C0's figures, with moves planned from B0's final
+placement. The change list is a gate list of 24 cells on B0's nets, one
+group for each hunk of the RTL patch, where the reference netlist's cones of
+the changed registers, cut at nets that B0 carries, hold at least 3,593
+cells. In the C0 ECO run (run record in `runs/`, C0 ECO rounds):
+
+| Step | Added | Removed | Rewired | Resized | Moved from B0 | Nets rerouted | Worst hold (ps) | Worst slew (ps) | Setup through changed cells (ps) |
+|---|---|---|---|---|---|---|---|---|---|
+| functional | 24 | 0 | 12 pins | 0 | 0 | 69 | +4.67 to +4.67 | 106.9 to 342.1 | 80.6 |
+| round 1 | 3 | 0 | | 1 | 0 | 7 | +4.67 to +4.67 | 342.1 to 119.0 | 81.9 |
+| round 2 | 0 | 0 | | 1 | 0 | 2 | +4.67 to +4.67 | 119.0 to 106.9 | 82.0 |
+
+No changed cell lies in the north band (the 60 um below the north edge): the
+stream and tracker gates stand 60 to 70 um below it, next to their
+registers, and the read path of `STATUS` at the south edge. The worst setup
+path of the layout, +82.3 ps at sign-off, runs through the gate in front of
+the tracker's allocation-stage register. The slew of the functional step
+came from the enable register's output, which now also runs from the
+register port at the south edge to the new gates beside the stream and
+tracker registers, and from two bits of the prefetch count that run to the
+`STATUS` read gates; round 1 buffered those nets and sized up the enable's
+new inverter. Both resizes were of cells that the functional step added, so
+against B0 the layout has 27 cells added and none removed or resized, 0.03%
+of B0's 89,969 instances against 3%, and no B0 cell moved.
+
+`make c0-equivalence` proves C0's final netlist against B0's with registers
+paired: they differ at 2,120 registers, each listed in
+`runs/c0_equivalence_points.txt`, and every one lies behind a gate or a
+rewired pin of the change list; `make c0-equivalence-bad` shows a point
+outside it on a copy with one more changed gate. `make c0-rtl-equivalence`
+proves the final netlist against the patched RTL. The whole C0 sign-off run
+gave:
+
+| Target | Specification | Result (C0) | Status |
+|---|---|---|---|
+| Hold | 10 ps uncertainty at SS and FF | +4.6 ps (FF, both modes) | met |
+| Max transition | 110 ps on data nets | no pin over the limit | met |
+| Setup | 30 ps uncertainty | +82.3 ps (func, SS) | met |
+| Frozen | ports, pins, pin order, outline, clock tree, M8, M9 | all kept | met |
+| Budget | 3% of B0's instances over both steps | 27 added, 0.03% | met |
+| Moves | at most 2 um from B0, no macro | no B0 cell moved | met |
+| Equivalence | reference netlist and patched RTL | equivalent | met |
+| Throughput | 1.0 lookups/ns with prefetching on | 1.0 on the RTL and on both netlists from every start (24 of 24 gate simulations) | met |
+| Coverage, mutants | as A0 | 98.9% of lines and 98.3% of branches; 96.7% and 95% of mutants | met |
+
+The patched testbench checks both rules at the cycle in the existing
+twelve runs, and four rule mutants (`make c0-rule-mutants`) each fail their
+run. The two protocol models were run with the C0 rules (`make c0-model`,
+Protocol models, section 8). The own checks (`make c0-checks`) hold the moves
+and the budget to B0's placement over every step, each with its bad input,
+and pass the scan shift check with the chains equal to B0's and the
+four-state reset check on C0's netlists.
+
+To rebuild C0: `make` and `make b0`, then `make c0`, `make views REVISION=c0
+FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` and
+`signoff run signoff/sneffels_odp_c0.toml`; or `make signoff-c0`, which runs
+them with the C0 checks and proofs. To rerun only the ECO on a B0 layout,
+delete `build/c0/` (the patched sources and reference netlist are made
+again), or give `B0_DIR` another routed layout.
+
 ## Open items and known weaknesses
 
 - Hold at the DMA request inputs. The flow reads these paths up to 17 ps
@@ -193,6 +282,23 @@ A0 layout, delete `build/b0/`, or give `A0_DIR` another routed layout.
   congestion report, and detailed routing finished with no violation.
 - The timing views leave out path exceptions written with `-to` and model
   the functional mode only; scan shift at the parent is timed flat.
+- Release 1.1 is open: the three whole runs with the release bars from one
+  clean checkout take about four hours one after another, and have not been
+  made.
+- C0 testbench. Some edges that the specification leaves unobservable are
+  checked to the tightest bound it allows: a candidate is judged by its
+  earliest allocation edge, the ATS request of an allocated entry is
+  expected within 200 edges, and candidates that made no request by the end
+  of a drain are taken as dropped. The counter-carry delay of a register
+  access and the request synchronizer resolving one edge later are not
+  exercised.
+- C0 protocol models. They leave out the offer register, the push registers
+  and the candidate queue (the pipeline model checks the allocation stage),
+  the register port's timing and both resets, and the runs with two
+  invalidations or prefetches are cut to three requests and to one to stay
+  inside five minutes.
+- The C0 timing rounds name their cells after the B0 planner
+  (`b0_r1_slew_1` and so on), since they reuse its scripts.
 
 ## Build and test
 
@@ -201,7 +307,9 @@ The test command, which continuous integration runs, is
     bash scripts/ci.sh
 
 It runs the sign-off command on the sources (lock, design, testbench,
-mutants and coverage), then the flow through global placement with the
+mutants and coverage), then, on a copy of the sources with the C0 patches
+applied, the C0 configuration's lock, design, testbench and mutants checks,
+then the flow through global placement with the
 floorplan and flow checks and their bad inputs, the equivalence proof of the
 placed netlist against the RTL (and its failure on a changed gate) and the
 early sign-off of the placed layout.
@@ -209,11 +317,14 @@ early sign-off of the placed layout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make signoff` | both revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof (`make -j2` runs the two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0` and then `make signoff-b0`; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make signoff` | all three revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof; the same for C0 (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-b0` and `make signoff-c0` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
 | `make release-record` | `doc/release_record.rst` from a release build: both verdicts and figures and each view's SHA-256 |
 | `make b0` | the B0 ECO rounds on the routed A0 layout, into `build/b0/`, with its GDS |
 | `make b0-equivalence`, `make b0-checks` | B0 proved against A0; B0 moves and change budget |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0) |
+| `make c0` | the C0 functional step and timing rounds on the routed B0 layout, into `build/c0/`, with its GDS (`make c0-sources` and `make c0-synth` for the patched copy and the reference netlist) |
+| `make c0-equivalence`, `make c0-rtl-equivalence`, `make c0-checks` | C0 against B0 with every differing point listed; C0 against the patched RTL; C0 moves, budget, scan and reset checks |
+| `make c0-rule-mutants`, `make c0-model` | the C0 rule mutants against the patched testbench; the protocol models with the C0 rules |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0, `REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` for C0) |
 | `make checks` | the project's own checks (described in `checks/`), `make checks-bad` their bad inputs |
 | `make ci-flow` | the flow through global placement and its checks |
 | `make layout-picture` | the pictures in `doc/` |
@@ -221,7 +332,8 @@ early sign-off of the placed layout.
 | `make -f tb/bench.mk all` | every testbench run in the Verilator build |
 
 B0 is rebuilt by `make b0` after `make`, and signed off by
-`signoff run signoff/sneffels_odp_b0.toml` (both within `make signoff`). `build/` is a link to a folder
+`signoff run signoff/sneffels_odp_b0.toml`; C0 by `make c0` after those, and
+`signoff run signoff/sneffels_odp_c0.toml` (all within `make signoff`). `build/` is a link to a folder
 outside the checkout, made by hand; every result rebuilds from the committed
 files, and a stage reruns when the content of its inputs changes. Run
 records are in `runs/`.
