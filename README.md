@@ -203,7 +203,7 @@ cells. In the C0 ECO run (run record in `runs/`, C0 ECO rounds):
 | round 2 | 0 | 0 | | 1 | 0 | 2 | +4.67 to +4.67 | 119.0 to 106.9 | 82.0 |
 
 No changed cell lies in the north band (the 60 um below the north edge): the
-stream and tracker gates stand 60 to 70 um below it, next to their
+stream and tracker gates stand 60 to 75 um below it, next to their
 registers, and the read path of `STATUS` at the south edge. The worst setup
 path of the layout, +82.3 ps at sign-off, runs through the gate in front of
 the tracker's allocation-stage register. The slew of the functional step
