@@ -31,6 +31,11 @@ and one ``STATUS`` read beside a demand join, for example:
     CHECK FAILED [review_cases] edge 14345: page offered at ORD W - 4 fetched after the write of 0 at edge 14213
     CHECK FAILED [review_cases] edge 23154: STATUS.prefetch_idle read 1 with a demand entering SEL at edge r - 1 performed at edge 21053, expected 0 after edge 21052: enable 0, prefetch count 1 to 1
 
+A clean clone of commit f12eb7f with an empty build folder then ran
+``make c0`` (the A0 layout, B0 and C0 in 1,555 s at eight threads): B0's
+final DEF, the change list, C0's final DEF and netlist and the rounds record
+came out equal to those of the judged layout.
+
 2. Diagnosis and fix
 ====================
 

@@ -52,7 +52,10 @@ sign-off command that gave SIGNOFF PASS in both modes and at every corner:
   files of commit 0ed58fc and the testbench of commit ef0cf97, judged by
   `signoff run signoff/sneffels_odp_c0.toml --record` (30 checks
   passed; run record in `runs/`, Whole sign-off of revision C0). Its figures
-  are the C0 record in `runs/signoff.csv`, committed in 1d14db1.
+  are the C0 record in `runs/signoff.csv`, committed in 1d14db1. A clean
+  clone of commit f12eb7f with an empty build folder rebuilt A0, B0 and C0
+  with `make c0`, and the C0 DEF and netlist came out equal to the judged
+  ones.
 
 Release 1.0 is the build of commit b25d6a4 from a clean clone and an empty
 build folder, with `signoff run --release` for each revision; the
