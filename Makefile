@@ -24,7 +24,7 @@ export FLOW_DIR
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
-        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 signoff-c0 release-record b0-whatif FORCE
+        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 signoff-c0 release-record release-record-bad views-compare views-compare-bad b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
 gds: finish
@@ -35,6 +35,7 @@ help:
 	@echo "views:   views views-check views-check-bad, set by REVISION (a0), VIEWS_SDC (constraints, the folder"
 	@echo "         of func.sdc and shift.sdc), FLOW_DIR, and VIEWS_DB, VIEWS_GDS, VIEWS_DIR (\$$FLOW_DIR/6_final.odb,"
 	@echo "         \$$FLOW_DIR/6_final.gds, \$$FLOW_DIR/views), such as REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0"
+	@echo "         views-compare VIEWS_REF=DIR views-compare-bad (another build's views, time stamps aside)"
 	@echo "checks:  ci-flow check-floorplan check-floorplan-bad check-flow-bad equivalence signoff-early"
 	@echo "         signoff-flow b0-whatif"
 	@echo "         equivalence-bad"
@@ -44,7 +45,7 @@ help:
 	@echo "         c0-equivalence c0-equivalence-bad c0-rtl-equivalence, c0-checks, c0-rule-mutants, c0-model"
 	@echo "signoff: signoff = signoff-a0 signoff-b0 signoff-c0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
 	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --record or --release -j 7;"
-	@echo "         release-record (doc/release_record.rst from a release build)"
+	@echo "         release-record release-record-bad (doc/release_1_1_record.rst from a release build; RELEASE=1.0 for the first)"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
 # ----------------------------------------------------------------------------
@@ -261,6 +262,21 @@ views-check-bad:
 	grep "^FAIL  spef ss: 1 drivers with loads unannotated" $(VIEWS_DIR)-bad/check.log
 	@echo "views_check.py fails on the fast model with the slow delays and on the missing net, as it must"
 
+# The views of revision REVISION against another build's in VIEWS_REF, with
+# the GDS's and SPEF's time stamps left out of the comparison; the bad target
+# must fail on a copy with one GDS coordinate and one SS capacitance changed.
+views-compare:
+	@test -n "$(VIEWS_REF)" || { echo "give VIEWS_REF, the other build's views folder"; exit 1; }
+	python3 scripts/views_compare.py $(VIEWS_REF) $(VIEWS_DIR) $(VIEW_NAME)
+
+views-compare-bad:
+	rm -rf $(VIEWS_DIR)-changed
+	python3 scripts/views_compare.py --bad-copy $(VIEWS_DIR)-changed $(VIEWS_DIR) $(VIEW_NAME)
+	! python3 scripts/views_compare.py $(VIEWS_DIR) $(VIEWS_DIR)-changed $(VIEW_NAME) > $(VIEWS_DIR)-changed/compare.log
+	grep "^FAIL  $(VIEW_NAME).gds: differs beyond its stamps" $(VIEWS_DIR)-changed/compare.log
+	grep "^FAIL  $(VIEW_NAME)_ss.spef: differs beyond its stamps" $(VIEWS_DIR)-changed/compare.log
+	@echo "views_compare.py fails on the changed GDS coordinate and SS capacitance, as it must"
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
@@ -374,11 +390,25 @@ signoff-c0: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory $(A0_BUILT) c0-checks c0-equivalence c0-equivalence-bad c0-rtl-equivalence || status=1; \
 	exit $$status
 
-# The release record: both sign-off runs' verdicts and figures and the sums of
-# every view, after 'make -j2 signoff SIGNOFF_FLAGS="--release -j 7"'.
-# It fails unless both runs passed with the release bars.
+# The record of release RELEASE (1.0: A0 and B0; 1.1: A0, B0 and C0): each
+# sign-off run's verdict and figures and the sums of every view, after
+# 'make signoff SIGNOFF_FLAGS="--release -j 14"'. It fails unless every run
+# passed with the release bars and the release notes give each view's sum.
+# release-record-bad must fail on notes with one sum changed.
+RELEASE        ?= 1.1
+RELEASE_STEM   := doc/release_$(subst .,_,$(RELEASE))
 release-record:
-	python3 scripts/release_record.py --commit $$(git rev-parse --short HEAD) --out doc/release_record.rst
+	python3 scripts/release_record.py --release $(RELEASE) --commit $$(git rev-parse --short HEAD) \
+	  --out $(RELEASE_STEM)_record.rst --notes $(RELEASE_STEM)_notes.rst
+
+release-record-bad:
+	mkdir -p build/release-bad
+	awk '!done && $$NF ~ /^[0-9a-f]{64}$$/ { $$NF = substr($$NF, 1, 63) ($$NF ~ /0$$/ ? "1" : "0"); done = 1 } { print }' \
+	  $(RELEASE_STEM)_notes.rst > build/release-bad/notes.rst
+	! python3 scripts/release_record.py --release $(RELEASE) --commit $$(git rev-parse --short HEAD) \
+	  --out build/release-bad/record.rst --notes build/release-bad/notes.rst > build/release-bad/check.log
+	grep "^notes: .* gives no line with " build/release-bad/check.log
+	@echo "release_record.py fails on notes with one changed sum, as it must"
 
 # The routed A0 layout timed at the B0 hold uncertainty and slew limit
 b0-whatif: $(FLOW_DIR)/6_final.odb flow/b0_whatif.tcl

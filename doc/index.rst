@@ -33,10 +33,10 @@ Sneffels-ODP is the translation prefetch and page-fault replay engine of a
      - Findings of the plan reviews, their fixes and the runs that cover
        them.
    * - Sneffels-ODP release 1.0 notes
-     - `release_notes.rst <release_notes.rst>`_
+     - `release_1_0_notes.rst <release_1_0_notes.rst>`_
      - What release 1.0 hands over for revisions A0 and B0, how the release
        build was run, its results and the known limitations.
    * - Release 1.0 record
-     - `release_record.rst <release_record.rst>`_
+     - `release_1_0_record.rst <release_1_0_record.rst>`_
      - Both release runs' verdicts and figures and the SHA-256 sum of every
        view, written by ``scripts/release_record.py``.

@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
-"""Write the release record: the verdict and main figures of each revision's
+"""Write a release record: the verdict and main figures of each revision's
 sign-off run and the SHA-256 sum of every hand-off view, from a release build.
 
-    python3 scripts/release_record.py --commit COMMIT --out doc/release_record.rst
+    python3 scripts/release_record.py --release 1.1 --commit COMMIT --out doc/release_1_1_record.rst
 
-It reads build/signoff/report.json and build/signoff-b0/report.json, and the
-sum files that 'make views' writes (build/flow/views/sneffels_odp_a0.sha256,
-build/b0/views/sneffels_odp_b0.sha256). Every file must be there and every
-view must be listed in its sum file; a run that was not a release run, or
-not a pass, is written as it is and makes the script exit with status 1.
+Release 1.0 holds A0 and B0, release 1.1 A0, B0 and C0. For each revision it
+reads the sign-off report (build/signoff/report.json, build/signoff-b0/...,
+build/signoff-c0/...) and the sum file that 'make views' writes
+(build/flow/views/sneffels_odp_a0.sha256, build/b0/views/..., build/c0/views/...).
+Every file must be there and every view must be listed in its sum file; a run
+that was not a release run, or not a pass, is written as it is and makes the
+script exit with status 1.
+
+With --notes FILE, the script also reads the release notes and exits with
+status 1 unless every view's file name and sum stand on one line there, so
+that the sums in the notes are those of the build.
 """
 
 import argparse
@@ -16,11 +22,14 @@ import json
 import os
 import sys
 
-REVISIONS = [
+ALL_REVISIONS = [
     # revision, sign-off name, report, sum file
     ("A0", "sneffels_odp", "build/signoff/report.json", "build/flow/views/sneffels_odp_a0.sha256"),
     ("B0", "sneffels_odp_b0", "build/signoff-b0/report.json", "build/b0/views/sneffels_odp_b0.sha256"),
+    ("C0", "sneffels_odp_c0", "build/signoff-c0/report.json", "build/c0/views/sneffels_odp_c0.sha256"),
 ]
+
+RELEASES = {"1.0": ["A0", "B0"], "1.1": ["A0", "B0", "C0"]}
 
 VIEW_KINDS = [
     # suffix, what it is
@@ -61,9 +70,12 @@ def table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--release", required=True, choices=sorted(RELEASES))
     parser.add_argument("--commit", required=True, help="the commit that the release build was made from")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--notes", help="release notes that must give every view's sum")
     arguments = parser.parse_args()
+    REVISIONS = [entry for entry in ALL_REVISIONS if entry[0] in RELEASES[arguments.release]]
 
     failed = []
     reports = {}
@@ -99,10 +111,11 @@ def main():
             sys.exit(f"{sum_path} lists files that the record does not know: {', '.join(extra)}")
         sums[revision] = rows
 
+    title = f"Release {arguments.release} record"
     lines = [
-        "==================",
-        "Release 1.0 record",
-        "==================",
+        "=" * len(title),
+        title,
+        "=" * len(title),
         "",
         f"Written by ``scripts/release_record.py`` from the release build of commit {arguments.commit}:",
         "the report of each revision's sign-off run with ``--release`` and the",
@@ -130,6 +143,14 @@ def main():
         title = f"{number}. Views of {revision}"
         lines += [title, "=" * len(title), ""]
         lines += [table(["File", "View", "SHA-256"], [list(row) for row in sums[revision]]), ""]
+    missing = []
+    if arguments.notes:
+        with open(arguments.notes) as handle:
+            notes = [line.split() for line in handle]
+        for revision, *_ in REVISIONS:
+            for file_name, _what, digest in sums[revision]:
+                if not any(file_name in words and digest in words for words in notes):
+                    missing.append(f"{arguments.notes} gives no line with {file_name} and its sum {digest}")
     if failed:
         lines += ["Not a release", "=============", ""] + [f"- {text}" for text in failed] + [""]
     with open(arguments.out, "w") as handle:
@@ -137,7 +158,11 @@ def main():
     print(f"wrote {arguments.out}")
     for text in failed:
         print(f"not a release: {text}")
-    return 1 if failed else 0
+    for text in missing:
+        print(f"notes: {text}")
+    if arguments.notes and not missing:
+        print(f"{arguments.notes} gives every view's sum")
+    return 1 if failed or missing else 0
 
 
 if __name__ == "__main__":

@@ -321,7 +321,8 @@ early sign-off of the placed layout.
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
 | `make signoff` | all three revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof; the same for C0 (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-b0` and `make signoff-c0` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
-| `make release-record` | `doc/release_record.rst` from a release build: both verdicts and figures and each view's SHA-256 |
+| `make release-record` | `doc/release_1_1_record.rst` from a release build (`RELEASE=1.0` for the first release): each revision's verdict and figures and each view's SHA-256, and a check that the release notes give every sum (`make release-record-bad` shows it failing) |
+| `make views-compare VIEWS_REF=DIR` | one revision's views against another build's, the time stamps in the GDS and SPEF aside (`make views-compare-bad` shows it failing) |
 | `make b0` | the B0 ECO rounds on the routed A0 layout, into `build/b0/`, with its GDS |
 | `make b0-equivalence`, `make b0-checks` | B0 proved against A0; B0 moves and change budget |
 | `make c0` | the C0 functional step and timing rounds on the routed B0 layout, into `build/c0/`, with its GDS (`make c0-sources` and `make c0-synth` for the patched copy and the reference netlist) |
