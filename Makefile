@@ -395,17 +395,19 @@ signoff-c0: $(FLOW_DIR)/6_final.gds
 # 'make signoff SIGNOFF_FLAGS="--release -j 14"'. It fails unless every run
 # passed with the release bars and the release notes give each view's sum.
 # release-record-bad must fail on notes with one sum changed.
+# RELEASE_COMMIT names the commit that the release build was made from.
 RELEASE        ?= 1.1
 RELEASE_STEM   := doc/release_$(subst .,_,$(RELEASE))
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
 release-record:
-	python3 scripts/release_record.py --release $(RELEASE) --commit $$(git rev-parse --short HEAD) \
+	python3 scripts/release_record.py --release $(RELEASE) --commit $(RELEASE_COMMIT) \
 	  --out $(RELEASE_STEM)_record.rst --notes $(RELEASE_STEM)_notes.rst
 
 release-record-bad:
 	mkdir -p build/release-bad
-	awk '!done && $$NF ~ /^[0-9a-f]{64}$$/ { $$NF = substr($$NF, 1, 63) ($$NF ~ /0$$/ ? "1" : "0"); done = 1 } { print }' \
+	awk '!done && length($$NF) == 64 && $$NF ~ /^[0-9a-f]+$$/ { $$NF = substr($$NF, 1, 63) ($$NF ~ /0$$/ ? "1" : "0"); done = 1 } { print }' \
 	  $(RELEASE_STEM)_notes.rst > build/release-bad/notes.rst
-	! python3 scripts/release_record.py --release $(RELEASE) --commit $$(git rev-parse --short HEAD) \
+	! python3 scripts/release_record.py --release $(RELEASE) --commit $(RELEASE_COMMIT) \
 	  --out build/release-bad/record.rst --notes build/release-bad/notes.rst > build/release-bad/check.log
 	grep "^notes: .* gives no line with " build/release-bad/check.log
 	@echo "release_record.py fails on notes with one changed sum, as it must"

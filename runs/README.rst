@@ -40,6 +40,9 @@ release 1.0 B0, b25d6a4      sign-off         +87.8     0        +4.6 *  0      
 C0 ECO, gate list            C0 rounds        +79.2     0        +4.7 *  0         0      27 cells added              ``c0_rounds.rst``
 C0 sign-off, gate sim fail   sign-off         +82.3     0        +4.6 *  0         0      89,975 cells placed         ``c0_signoff.rst``
 C0 whole sign-off            sign-off         +82.3     0        +4.6 *  0         0      89,975 cells placed         ``c0_signoff.rst``
+release 1.1 A0, 471126b      sign-off         +87.8     0        +9.6    0         0      89,948 cells placed         ``release_1_1.rst``
+release 1.1 B0, 471126b      sign-off         +87.8     0        +4.6 *  0         0      89,948 cells placed         ``release_1_1.rst``
+release 1.1 C0, 471126b      sign-off         +82.3     0        +4.6 *  0         0      89,975 cells placed         ``release_1_1.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the

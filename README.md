@@ -67,9 +67,23 @@ gave the same value for every figure in the tables below, the mutant scores
 being those given for the bench of commit f2acfff. The run record in `runs/`
 (Release 1.0 sign-off) gives both runs' check lines.
 
-Release 1.1, the three revisions built and judged with the release bars
-from one clean checkout, has not been made yet; it stands open in
-`signoff/pending`.
+Release 1.1, the current release, is the build of commit 471126b from a
+clean clone and an empty build folder: `make signoff-a0`, `make signoff-b0`
+and `make signoff-c0`, each with `signoff run --release`. The three release
+runs gave SIGNOFF PASS with the release bars (A0: 30 checks passed, 4 not
+applicable; B0: 31 passed, 3 not applicable; C0: 31 passed, 3 not
+applicable), each record check passed, and every recorded figure of A0, B0
+and C0 came out equal, so every figure in the tables below stands for the
+release build too. The own checks and proofs of the three layouts passed in
+the same build. The Sneffels-ODP release 1.1 notes in `doc/` say how it was
+run, what it gave and what changed, and give the SHA-256 sum of every view;
+the Release 1.1 record gives the three verdicts, the main figures and the
+same sums; the run record in `runs/` (Release 1.1 sign-off) gives every
+check line. No tag marks the release commit. The GDS and SPEF carry the
+time at which they were written, so their sums differ from build to build;
+with those stamps left out (`make views-compare`), every view of A0 and B0
+equals release 1.0's, and every view of C0 equals that of the judged C0
+layout.
 
 The RTL was frozen at commit fd25ae7 with the outline (die 345.6 x 177.12
 um, 61,212.672 um2; core 336.96 x 168.48 um) and the order of the 605 north
@@ -285,9 +299,10 @@ again), or give `B0_DIR` another routed layout.
   congestion report, and detailed routing finished with no violation.
 - The timing views leave out path exceptions written with `-to` and model
   the functional mode only; scan shift at the parent is timed flat.
-- Release 1.1 is open: the three whole runs with the release bars from one
-  clean checkout take about four hours one after another, and have not been
-  made.
+- View sums. The GDS holds the time it was written in its library and
+  structure headers and the SPEF in its `*DATE` line, so a rebuild gives
+  other sums for those files than the release notes; compare them with
+  `make views-compare`, which leaves the stamps out.
 - C0 testbench. Some edges that the specification leaves unobservable are
   checked to the tightest bound it allows: a candidate is judged by its
   earliest allocation edge, the ATS request of an allocated entry is
