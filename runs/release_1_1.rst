@@ -29,7 +29,11 @@ Sneffels-ODP release 1.1 notes give (times in UTC):
   ``make c0-equivalence``, ``make c0-equivalence-bad`` and
   ``make c0-rtl-equivalence``, ended at 02:14.
 * ``make release-record``, which wrote the Release 1.1 record and found
-  every view's sum in the release 1.1 notes.
+  every view's sum in the release 1.1 notes. Run again at commit 410e7dd in
+  the same build with ``RELEASE_COMMIT=471126b``, it wrote the committed
+  record byte for byte, and ``make release-record-bad`` failed on a copy of
+  the notes with one sum changed, as it must (``notes: ... gives no line
+  with sneffels_odp_a0.gds and its sum 7fb26c5e...``).
 
 2. Verdicts
 ===========
