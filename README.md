@@ -39,8 +39,8 @@ sign-off command that gave SIGNOFF PASS in both modes and at every corner:
   all pass on that layout. The lock check had nothing to compare in that
   checkout and was run apart; it passes, as does continuous integration, at
   commit 76dc134. Continuous integration (`.ci/run` with an empty HOME, in a
-  clean clone) passes at commit ef0cf97: 4 steps passed, 0 failed, in
-  1,173 s, the C0 source checks on the patched copy among them.
+  clean clone) passes at commit 9650cd4: 4 steps passed, 0 failed, in
+  1,006 s, the C0 source checks on the patched copy among them.
 - **B0**, the hold-and-slew ECO on that A0 database: the A0 layout rebuilt
   from empty from a clean clone of commit d9433ec (every stage's DEF equal
   to the d397ff0 build's) and `make b0` on it, judged by
