@@ -17,10 +17,14 @@ include tools/tools.mk
 FLOW_DIR      ?= build/flow
 TRACKER_DEPTH ?= 24
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC      := constraints/func.sdc
-SDC_FILES     := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SETTINGS      ?= flow/settings.tcl
+SDC_DIR       ?= constraints
+FUNC_SDC      := $(SDC_DIR)/func.sdc
+SDC_FILES     := $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/common.sdc
 COMMON_FLOW   := flow/libraries.tcl flow/checks.tcl
 export FLOW_DIR
+export FLOW_SETTINGS := $(SETTINGS)
+export FLOW_SDC_DIR  := $(SDC_DIR)
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
@@ -64,7 +68,7 @@ endef
 # the sections above it, so a change reruns the flow from the stage it
 # belongs to. $(call settings_hash,SECTION)
 settings_hash = $(shell awk -v last='$(1)' 'previous ~ /^\# -+$$/ && /^\# [^-]/ { if (done) exit; title = substr($$0, 3) } \
-                { previous = $$0 } /^set / { print } title == last { done = 1 }' flow/settings.tcl | sha256sum | cut -c1-16)
+                { previous = $$0 } /^set / { print } title == last { done = 1 }' $(SETTINGS) | sha256sum | cut -c1-16)
 
 # ----------------------------------------------------------------------------
 # 1. Synthesis
@@ -94,7 +98,7 @@ $(FLOW_DIR)/floorplan.hash: FORCE
 	$(call hash_inputs,flow/floorplan.tcl flow/floorplan.py flow/settings.py flow/scan_swap.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Floorplan))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.hash
-	python3 flow/floorplan.py $< flow/settings.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/outline.rpt
+	python3 flow/floorplan.py $< $(SETTINGS) $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/outline.rpt
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -107,7 +111,7 @@ $(FLOW_DIR)/pins.hash: FORCE
 	$(call hash_inputs,flow/pins.tcl flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv $(COMMON_FLOW),settings=$(call settings_hash,Pins))
 
 $(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/pins.hash
-	python3 flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv flow/settings.tcl $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/pin_order.tcl
+	python3 flow/pins.py rtl/sneffels_odp_pkg.sv rtl/sneffels_odp.sv $(SETTINGS) $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/pin_order.tcl
 	$(call layout,flow/pins.tcl,$(FLOW_DIR)/3_pins.log)
 
 pins: $(FLOW_DIR)/3_pins.odb
@@ -149,7 +153,7 @@ place: $(FLOW_DIR)/5_2_place.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/cts.hash: FORCE
-	$(call hash_inputs,flow/cts.tcl flow/sram_clock.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Timing repair))
+	$(call hash_inputs,flow/cts.tcl flow/sram_clock.tcl flow/reports.tcl flow/hold_margin.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Timing repair))
 
 $(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_2_place.odb $(FLOW_DIR)/cts.hash
 	$(call layout,flow/cts.tcl,$(FLOW_DIR)/6_1_cts.log)
@@ -157,7 +161,7 @@ $(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_2_place.odb $(FLOW_DIR)/cts.hash
 cts: $(FLOW_DIR)/6_1_cts.odb
 
 $(FLOW_DIR)/grt.hash: FORCE
-	$(call hash_inputs,flow/global_route.tcl flow/sram_clock.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Routing))
+	$(call hash_inputs,flow/global_route.tcl flow/sram_clock.tcl flow/reports.tcl flow/hold_margin.tcl $(LAYOUT_HOOKS) $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Routing))
 
 $(FLOW_DIR)/6_2_grt.odb: $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/grt.hash
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/6_2_grt.log)

@@ -4,15 +4,16 @@
 
 set flow_dir $::env(FLOW_DIR)
 set timing_corners {ss ff}
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/libraries.tcl
 source flow/checks.tcl
 source flow/sram_clock.tcl
 source flow/reports.tcl
+source flow/hold_margin.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $flow_dir/5_2_place.odb
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_SDC_DIR)/func.sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -65,7 +66,7 @@ if {[lindex $best 1] != $round} {
 set ::clock_tree_built 1
 
 # Port budgets now count from the mean arrival of the built tree.
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 file delete $flow_dir/6_1_cts_clock.rpt
@@ -77,6 +78,7 @@ report_clock_offsets $flow_dir/6_1_cts_clock.rpt "after the tree"
 
 with_scan_enable_free { repair_design_all_ports -slew_margin $slew_margin }
 repair_timing -setup -setup_margin $setup_margin
+widen_input_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -4,7 +4,7 @@
 
 set flow_dir $::env(FLOW_DIR)
 set timing_corners {ss ff}
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/libraries.tcl
 source flow/checks.tcl
 source flow/sram_clock.tcl
@@ -13,7 +13,7 @@ source $::env(LAYOUT_HOOKS)
 
 read_db $flow_dir/6_3_route.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -3,13 +3,13 @@
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/libraries.tcl
 source flow/checks.tcl
 
 read_verilog $flow_dir/synth.v
 link_design sneffels_odp
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_SDC_DIR)/func.sdc
 
 # ----------------------------------------------------------------------------
 # Outline

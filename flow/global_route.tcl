@@ -4,16 +4,17 @@
 
 set flow_dir $::env(FLOW_DIR)
 set timing_corners {ss ff}
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/libraries.tcl
 source flow/checks.tcl
 source flow/sram_clock.tcl
 source flow/reports.tcl
+source flow/hold_margin.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $flow_dir/6_1_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -38,6 +39,7 @@ report_stage $flow_dir/6_2_grt_before
 global_route -start_incremental
 with_scan_enable_free { repair_design_all_ports -slew_margin $slew_margin }
 repair_timing -setup -setup_margin $setup_margin
+widen_input_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/6_2_congestion.rpt

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/libraries.tcl
 source flow/checks.tcl
 

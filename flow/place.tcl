@@ -3,13 +3,13 @@
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/libraries.tcl
 source flow/checks.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $flow_dir/5_1_global.odb
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_SDC_DIR)/func.sdc
 source flow/sram_clock.tcl
 set_sram_clock_lead $sram_clock_lead
 

@@ -4,14 +4,14 @@
 
 set flow_dir $::env(FLOW_DIR)
 set timing_corners {ss ff}
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/libraries.tcl
 source flow/checks.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $flow_dir/6_2_grt.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
