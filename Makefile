@@ -12,6 +12,7 @@ SHELL := /bin/bash
 -include eco/c0.mk
 -include eco/c0/bench_c0.mk
 -include eco/c0/model_c0.mk
+-include d0/d0.mk
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow
@@ -366,7 +367,7 @@ signoff-flow: $(FLOW_DIR)/6_final.gds
 SIGNOFF_FLAGS ?=
 A0_BUILT      := -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds
 
-signoff: signoff-a0 signoff-b0 signoff-c0
+signoff: signoff-a0 signoff-b0 signoff-c0 signoff-d0
 
 signoff-a0: $(FLOW_DIR)/6_final.gds
 	@status=0; \

@@ -37,6 +37,9 @@ c0_checks=lock,design,bench,mutants
 step c0-sources make c0-sources
 step signoff-c0-sources signoff run signoff/sneffels_odp_c0.toml --only "${c0_checks}" --out build/signoff-ci-c0
 
+# Revision D0 on the same patched copy, with the bench at 0.832 ns
+step signoff-d0-sources signoff run signoff/sneffels_odp_d0.toml --only lock,design,bench --out build/signoff-ci-d0
+
 # Flow through global placement, equivalence, early sign-off, floorplan check
 step flow make ci-flow
 
