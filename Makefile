@@ -40,7 +40,7 @@ help:
 	@echo "views:   views views-check views-check-bad, set by REVISION (a0), VIEWS_SDC (constraints, the folder"
 	@echo "         of func.sdc and shift.sdc), FLOW_DIR, and VIEWS_DB, VIEWS_GDS, VIEWS_DIR (\$$FLOW_DIR/6_final.odb,"
 	@echo "         \$$FLOW_DIR/6_final.gds, \$$FLOW_DIR/views), such as REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0"
-	@echo "         views-compare VIEWS_REF=DIR views-compare-bad (another build's views, time stamps aside)"
+	@echo "         views-compare VIEWS_REF=DIR views-compare-bad (another build's views, whole files; VIEWS_STAMPS=aside for stamped ones)"
 	@echo "checks:  ci-flow check-floorplan check-floorplan-bad check-flow-bad equivalence signoff-early"
 	@echo "         signoff-flow b0-whatif"
 	@echo "         equivalence-bad"
@@ -210,6 +210,9 @@ finish: $(FLOW_DIR)/6_final.gds
 # corner (the kit's rules file has one). Each corner's timing model and each
 # mode's constraints are written in a session of their own. The text views
 # are committed, so the layout tool's stamp comes off their first line.
+# The SPEF header must hold a *DATE line, so the extraction's time of writing
+# is replaced by an empty date there. With the GDS merged without dates, a
+# rebuild of the same layout gives every view the same sum.
 REVISION   ?= a0
 VIEWS_SDC  ?= constraints
 VIEWS_DB   ?= $(FLOW_DIR)/6_final.odb
@@ -236,6 +239,9 @@ views:
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) $(VIEW_NAME).sha256)
 	$(call extract_rc,$(VIEWS_DEF),$(VIEWS_DIR)/$(VIEW_NAME)_ss.spef,$(VIEWS_DIR)/$(VIEW_NAME)_extract.log)
+	sed -i '0,/^\*DATE /s/^\*DATE .*/*DATE ""/' $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef
+	head -n 20 $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef | grep -qx '\*DATE ""' \
+	  || { echo "no *DATE line in the header of $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef"; exit 1; }
 	cp $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef $(VIEWS_DIR)/$(VIEW_NAME)_tt.spef
 	cp $(VIEWS_DIR)/$(VIEW_NAME)_ss.spef $(VIEWS_DIR)/$(VIEW_NAME)_ff.spef
 	for step in $(VIEW_STEPS); do \
@@ -267,20 +273,32 @@ views-check-bad:
 	grep "^FAIL  spef ss: 1 drivers with loads unannotated" $(VIEWS_DIR)-bad/check.log
 	@echo "views_check.py fails on the fast model with the slow delays and on the missing net, as it must"
 
-# The views of revision REVISION against another build's in VIEWS_REF, with
-# the GDS's and SPEF's time stamps left out of the comparison; the bad target
-# must fail on a copy with one GDS coordinate and one SS capacitance changed.
+# The views of revision REVISION against another build's in VIEWS_REF, whole
+# files by their SHA-256. Views written with time stamps in the GDS and SPEF
+# (release 1.1 and earlier) are compared with VIEWS_STAMPS=aside, which
+# zeroes the GDS's dates and leaves out the SPEF's *DATE line. The bad target
+# must fail in both modes on a copy with one GDS coordinate and one SS
+# capacitance changed, and in the whole-file mode alone on a dated TT SPEF.
+VIEWS_STAMPS ?= compared
+
 views-compare:
 	@test -n "$(VIEWS_REF)" || { echo "give VIEWS_REF, the other build's views folder"; exit 1; }
-	python3 scripts/views_compare.py $(VIEWS_REF) $(VIEWS_DIR) $(VIEW_NAME)
+	python3 scripts/views_compare.py --stamps $(VIEWS_STAMPS) $(VIEWS_REF) $(VIEWS_DIR) $(VIEW_NAME)
 
 views-compare-bad:
 	rm -rf $(VIEWS_DIR)-changed
 	python3 scripts/views_compare.py --bad-copy $(VIEWS_DIR)-changed $(VIEWS_DIR) $(VIEW_NAME)
-	! python3 scripts/views_compare.py $(VIEWS_DIR) $(VIEWS_DIR)-changed $(VIEW_NAME) > $(VIEWS_DIR)-changed/compare.log
-	grep "^FAIL  $(VIEW_NAME).gds: differs beyond its stamps" $(VIEWS_DIR)-changed/compare.log
-	grep "^FAIL  $(VIEW_NAME)_ss.spef: differs beyond its stamps" $(VIEWS_DIR)-changed/compare.log
-	@echo "views_compare.py fails on the changed GDS coordinate and SS capacitance, as it must"
+	! python3 scripts/views_compare.py --stamps compared $(VIEWS_DIR) $(VIEWS_DIR)-changed $(VIEW_NAME) \
+	  > $(VIEWS_DIR)-changed/compare.log
+	grep "^FAIL  $(VIEW_NAME).gds: SHA-256 differs" $(VIEWS_DIR)-changed/compare.log
+	grep "^FAIL  $(VIEW_NAME)_ss.spef: SHA-256 differs" $(VIEWS_DIR)-changed/compare.log
+	grep "^FAIL  $(VIEW_NAME)_tt.spef: SHA-256 differs" $(VIEWS_DIR)-changed/compare.log
+	! python3 scripts/views_compare.py --stamps aside $(VIEWS_DIR) $(VIEWS_DIR)-changed $(VIEW_NAME) \
+	  > $(VIEWS_DIR)-changed/compare_aside.log
+	grep "^FAIL  $(VIEW_NAME).gds: differs beyond its stamps" $(VIEWS_DIR)-changed/compare_aside.log
+	grep "^FAIL  $(VIEW_NAME)_ss.spef: differs beyond its stamps" $(VIEWS_DIR)-changed/compare_aside.log
+	grep "^PASS  $(VIEW_NAME)_tt.spef: equal without the \*DATE line" $(VIEWS_DIR)-changed/compare_aside.log
+	@echo "views_compare.py fails on the changed GDS coordinate and SS capacitance in both modes, and on the dated TT SPEF byte for byte, as it must"
 
 # ----------------------------------------------------------------------------
 # Pictures

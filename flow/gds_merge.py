@@ -53,7 +53,12 @@ def main():
     if unknown:
         sys.exit(f"no layout for {len(unknown)} masters: {' '.join(unknown[:10])}")
 
-    layout.write(args.out)
+    # The library and structure dates are written as zeros, not the time of
+    # writing, so two merges of one layout give the same file and sum.
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(args.out)
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: top {top.name}, {top.child_instances()} instances of "
           f"{len(masters)} masters, {len(masters.keys() & drawn)} from the cell layouts, "
           f"empty macros: {' '.join(empty) or 'none'}")

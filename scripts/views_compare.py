@@ -1,39 +1,39 @@
 #!/usr/bin/env python3
-"""Compare two builds' hand-off views of one revision, stamps aside.
+# ============================================================================
+# views_compare.py : two builds' hand-off views of one revision
+# ============================================================================
 
-    python3 scripts/views_compare.py OLD_DIR NEW_DIR STEM
-    python3 scripts/views_compare.py --bad-copy BAD_DIR NEW_DIR STEM
-
-STEM is the views' name stem, such as sneffels_odp_a0. Each view named in
-NEW_DIR/STEM.sha256 is compared with the file of the same name in OLD_DIR.
-The GDS carries the time it was written in its library and structure
-headers (the BGNLIB and BGNSTR records), and the SPEF in its *DATE line, so
-those files' sums differ between any two builds. The script compares the
-GDS record by record with the twelve date fields of those records set to
-zero, and the SPEF line by line without its *DATE line; every other view
-byte for byte. It prints one line a view and exits with status 1 if any view
-differs beyond its stamps, or is missing, or cannot be parsed.
-
-With --bad-copy, it writes into BAD_DIR a copy of NEW_DIR's views in which
-the first XY coordinate of the GDS is one unit larger and the first
-capacitance of the SS SPEF is changed, the other views linked, for the
-comparison to be seen failing on both.
-"""
-
+import argparse
 import hashlib
 import os
 import struct
 import sys
+import time
 
 BGNLIB = 0x0102
 BGNSTR = 0x0502
+ENDLIB = 0x0400
+XY = 0x1003
 
 
-def gds_digest(path):
-    """SHA-256 of the GDS stream with the dates of BGNLIB and BGNSTR zeroed,
-    and the number of records whose dates were zeroed."""
+# ----------------------------------------------------------------------------
+# Digests
+# ----------------------------------------------------------------------------
+
+def file_digest(path):
     digest = hashlib.sha256()
-    stamped = 0
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Views written before the GDS and SPEF lost their stamps (release 1.1 and
+# earlier) hold the time of writing in the twelve date fields of every
+# BGNLIB and BGNSTR record and in the SPEF's *DATE line. The digests below
+# leave exactly those out.
+def gds_digest(path):
+    digest = hashlib.sha256()
     with open(path, "rb") as handle:
         data = handle.read()
     position = 0
@@ -48,16 +48,15 @@ def gds_digest(path):
             if length != 28:
                 raise ValueError(f"{path}: date record of {length} bytes at byte {position}")
             record = record[:4] + bytes(24)
-            stamped += 1
         digest.update(record)
         position += length
-        if kind == 0x0400:  # ENDLIB: what follows is padding
+        if kind == ENDLIB:
             if any(data[position:]):
                 raise ValueError(f"{path}: data after ENDLIB")
             break
     else:
         raise ValueError(f"{path}: no ENDLIB record")
-    return digest.hexdigest(), stamped
+    return digest.hexdigest()
 
 
 def spef_digest(path):
@@ -71,14 +70,17 @@ def spef_digest(path):
             digest.update(line)
     if dates != 1:
         raise ValueError(f"{path}: {dates} *DATE lines, not 1")
-    return digest.hexdigest(), dates
+    return digest.hexdigest()
 
 
-def file_digest(path):
-    with open(path, "rb") as handle:
-        return hashlib.sha256(handle.read()).hexdigest(), 0
+# ----------------------------------------------------------------------------
+# Bad copy
+# ----------------------------------------------------------------------------
 
-
+# The GDS gets one XY coordinate one unit larger and the SS SPEF one
+# capacitance doubled, which both comparisons must find. The TT SPEF gets
+# the time of writing in its *DATE line, which only the whole-file
+# comparison must find.
 def bad_copy(bad_dir, new_dir, stem):
     os.makedirs(bad_dir, exist_ok=True)
     with open(os.path.join(new_dir, stem + ".sha256")) as handle:
@@ -94,7 +96,7 @@ def bad_copy(bad_dir, new_dir, stem):
             position = 0
             while True:
                 length, kind = struct.unpack(">HH", data[position:position + 4])
-                if kind == 0x1003:  # XY
+                if kind == XY:
                     value = struct.unpack(">i", data[position + 4:position + 8])[0]
                     data[position + 4:position + 8] = struct.pack(">i", value + 1)
                     break
@@ -112,24 +114,33 @@ def bad_copy(bad_dir, new_dir, stem):
                         fields[-1] = b"%g" % (float(fields[-1]) * 2)
                         line, changed = b" ".join(fields) + b"\n", True
                     out.write(line)
+        elif name == stem + "_tt.spef":
+            stamp = time.strftime("%H:%M:%S %A %B %d, %Y").encode()
+            with open(source, "rb") as handle, open(target, "wb") as out:
+                for line in handle:
+                    if line.startswith(b"*DATE "):
+                        line = b'*DATE "' + stamp + b'"\n'
+                    out.write(line)
         else:
             os.symlink(source, target)
-    print(f"wrote {bad_dir}: one GDS coordinate and one SS capacitance changed")
+    print(f"wrote {bad_dir}: one GDS coordinate and one SS capacitance changed, the TT SPEF dated")
 
 
-def main():
-    if len(sys.argv) == 5 and sys.argv[1] == "--bad-copy":
-        return bad_copy(*sys.argv[2:])
-    if len(sys.argv) != 4:
-        sys.exit(__doc__)
-    old_dir, new_dir, stem = sys.argv[1:]
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+def compare(old_dir, new_dir, stem, stamps):
     sum_path = os.path.join(new_dir, stem + ".sha256")
     if not os.path.exists(sum_path):
-        sys.exit(f"FAIL  no sum file {sum_path}")
+        print(f"FAIL  no sum file {sum_path}")
+        return 1
     with open(sum_path) as handle:
         names = [line.split()[1] for line in handle if line.strip()]
     if not names:
-        sys.exit(f"FAIL  {sum_path} lists no view")
+        print(f"FAIL  {sum_path} lists no view")
+        return 1
+
     failed = 0
     for name in names:
         old, new = os.path.join(old_dir, name), os.path.join(new_dir, name)
@@ -137,27 +148,59 @@ def main():
             print(f"FAIL  {name}: missing in {old_dir if not os.path.exists(old) else new_dir}")
             failed += 1
             continue
+        old_sum, new_sum = file_digest(old), file_digest(new)
+        if old_sum == new_sum:
+            print(f"PASS  {name}: equal byte for byte, SHA-256 {new_sum}")
+            continue
+        if stamps == "compared":
+            print(f"FAIL  {name}: SHA-256 differs, {old_sum[:16]} in {old_dir} and {new_sum[:16]} in {new_dir}")
+            failed += 1
+            continue
+
         if name.endswith(".gds"):
-            compare, how = gds_digest, "equal with the BGNLIB and BGNSTR dates zeroed"
+            digest, how = gds_digest, "equal with the BGNLIB and BGNSTR dates zeroed"
         elif name.endswith(".spef"):
-            compare, how = spef_digest, "equal without the *DATE line"
+            digest, how = spef_digest, "equal without the *DATE line"
         else:
-            compare, how = file_digest, "equal byte for byte"
+            print(f"FAIL  {name}: differs, and it has no stamps")
+            failed += 1
+            continue
         try:
-            (old_digest, _), (new_digest, stamps) = compare(old), compare(new)
+            same = digest(old) == digest(new)
         except ValueError as error:
             print(f"FAIL  {name}: {error}")
             failed += 1
             continue
-        if old_digest == new_digest:
-            whole_same = file_digest(old)[0] == file_digest(new)[0]
-            note = "equal byte for byte" if whole_same else f"{how} ({stamps} stamped records)"
-            print(f"PASS  {name}: {note}")
+        if same:
+            print(f"PASS  {name}: {how}")
         else:
             print(f"FAIL  {name}: differs beyond its stamps")
             failed += 1
-    print(f"{len(names) - failed} of {len(names)} views equal, stamps aside")
+
+    equal = "equal byte for byte" if stamps == "compared" else "equal, stamps aside"
+    print(f"{len(names) - failed} of {len(names)} views {equal}")
     return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stamps", choices=("compared", "aside"), default="compared",
+                        help="aside: GDS dates and the SPEF *DATE line left out, for stamped views")
+    parser.add_argument("--bad-copy", metavar="BAD_DIR",
+                        help="write a changed copy of NEW_DIR's views into BAD_DIR instead")
+    parser.add_argument("old_dir", nargs="?", metavar="OLD_DIR")
+    parser.add_argument("new_dir", metavar="NEW_DIR")
+    parser.add_argument("stem", metavar="STEM", help="name stem of the views, such as sneffels_odp_c0")
+    arguments = parser.parse_args()
+
+    if arguments.bad_copy:
+        if arguments.old_dir:
+            parser.error("--bad-copy takes NEW_DIR and STEM only")
+        bad_copy(arguments.bad_copy, arguments.new_dir, arguments.stem)
+        return 0
+    if not arguments.old_dir:
+        parser.error("give OLD_DIR, NEW_DIR and STEM")
+    return compare(arguments.old_dir, arguments.new_dir, arguments.stem, arguments.stamps)
 
 
 if __name__ == "__main__":
