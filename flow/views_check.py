@@ -288,11 +288,17 @@ foreach line [split [string trim $text] \\n] {{
     continue
   }}
   if {{$name eq ""}} continue
+  # A port's net goes by the port's name, since the timer finds no net of a port.
   set driver [get_pins -quiet $name]
-  if {{$driver eq ""}} {{ set driver [get_ports -quiet $name] }}
-  set loads {{}}
+  set net ""
   if {{$driver ne ""}} {{
     set net [get_nets -quiet -of_objects $driver]
+  }} else {{
+    set driver [get_ports -quiet $name]
+    set net [get_nets -quiet $name]
+  }}
+  set loads {{}}
+  if {{$driver ne ""}} {{
     if {{$net ne ""}} {{
       set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                         [get_ports -quiet -of_objects $net -filter "direction == output"]]
