@@ -3,7 +3,7 @@
 # ============================================================================
 
 include d0/bench_d0.mk
--include checks/d0_checks.mk
+include checks/d0_checks.mk
 
 D0_DIR      ?= build/d0
 D0_SETTINGS := flow/d0_settings.tcl
