@@ -63,3 +63,23 @@ signoff-d0: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/sneffels_odp_d0.toml $(SIGNOFF_FLAGS) --out build/signoff-d0 || status=1; \
 	$(MAKE) --no-print-directory $(A0_BUILT) d0-checks d0-equivalence || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hold correlation
+# ----------------------------------------------------------------------------
+
+# The flow's hold at global route against FF alone on the final extraction,
+# endpoint by endpoint, for the repair margins of flow/d0_settings.tcl
+.PHONY: d0-hold-correlation
+
+d0-hold-correlation:
+	@test -f $(D0_DIR)/6_2_grt.odb -a -f $(D0_DIR)/6_final.spef || { echo "no routed D0 layout in $(D0_DIR)"; exit 1; }
+	mkdir -p $(D0_DIR)/correlation
+	FLOW_SETTINGS=$(D0_SETTINGS) FLOW_SDC_DIR=$(D0_SDC_DIR) CORRELATION_DB=$(D0_DIR)/6_2_grt.odb \
+	  CORRELATION_OUT=$(D0_DIR)/correlation/flow_grt.tsv \
+	  $(call layout,flow/hold_correlation.tcl,$(D0_DIR)/correlation/flow_grt.log)
+	FLOW_SETTINGS=$(D0_SETTINGS) FLOW_SDC_DIR=$(D0_SDC_DIR) CORRELATION_DB=$(D0_DIR)/6_final.odb \
+	  CORRELATION_SPEF=$(D0_DIR)/6_final.spef CORRELATION_OUT=$(D0_DIR)/correlation/final_ff.tsv \
+	  $(call layout,flow/hold_correlation.tcl,$(D0_DIR)/correlation/final_ff.log)
+	python3 scripts/hold_correlation.py $(D0_DIR)/correlation/flow_grt.tsv $(D0_DIR)/correlation/final_ff.tsv \
+	  | tee $(D0_DIR)/correlation/summary.txt

@@ -922,3 +922,114 @@ The change is expected to be tens of cells, in the stream unit's candidate
 queue and the tracker's prefetch stage in the centre-north band, and in the
 register read path near the south edge.
 
+
+D0 revision
+===========
+
+D0 is the C0 function laid out again with ``core_clk`` at 0.832 ns
+(1.202 GHz), for a fast bin of the chip. At one request a cycle it keeps
+1.0 G lookups/s with up to a sixth of the cycles taken by fills and replays.
+The outline, ports, pins, pin order and M9 power straps are A0's, so that the
+chip floorplan and its grid take D0 unchanged. Everything below M9 is laid
+out anew: macro places, the M8 and lower straps, placement, clock tree, scan
+stitching and routing. The RTL is C0's patched copy at ``TRACKER_DEPTH`` 24,
+and the ports behave cycle for cycle as in C0. A0, B0 and C0 are still
+delivered and rebuild unchanged.
+
+Figures
+-------
+
+D0 takes B0's hold and slew figures and keeps every target of the
+specification other than the clock, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - A0, B0 and C0
+     - D0
+   * - ``core_clk``, functional
+     - 1.0 ns
+     - 0.832 ns
+   * - Register port, scan shift
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, maximum transition
+     - A0 5 / 30 ps, 160 ps; B0 and C0 10 / 30 ps, 110 ps
+     - 10 / 30 ps, 110 ps
+   * - Port budgets outside the block
+     - DMA 350 / 400 ps, ATS and PRI 500 / 550 ps, register port 4 ns
+     - The same
+   * - SRAM power for the IR analysis
+     - 3.0, 1.5 and 0.5 mW
+     - 3.6, 1.8 and 0.6 mW
+   * - Throughput, hit latency
+     - 1.0 lookups/ns, at most six cycles
+     - 1.2 lookups/ns, at most six cycles
+   * - SLVT, hold buffers, IR drop, layers, outline
+     - 28% of cells, 10% of cell area, 3%, M1 to M7, 2:1 at 48%
+     - The same, on A0's outline
+
+The period has a whole number of picoseconds in each half, because the
+testbench's clock generator rounds a half period to 1 ps. At 0.833 ns it runs
+at 0.834 ns, and its review_cases run then fails, because that run plans
+register accesses from the stated period. The port
+budgets outside the block are not scaled with the period, because the
+neighbours' clock-to-output and the chip wires do not get faster with this
+block. The inside gets what is left of 0.832 ns.
+
+Budgets
+-------
+
+The budgets of section 8 at 0.832 ns are given below, with the same terms
+(30 ps of setup uncertainty, 30 ps of skew, 35 ps of scan flop setup, 18 ps of
+clock OCV and 5% OCV on cells and nets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Left before derating
+   * - Flop to flop
+     - 832 - 30 - 30 - 35 - 18 = 719, about 685 ps
+   * - Into an SRAM
+     - 832 - 30 - 70 - 55 - 18 = 659, about 630 ps
+   * - SRAM read to its channel register
+     - 832 - 30 - 30 - 35 - 18 - 240 = 479, about 455 ps, plus about 90 ps
+       from the early SRAM clock
+   * - ``dma_*`` inputs, pin to register
+     - 832 - 350 - 30 - 35 - 30 = 387, about 370 ps
+   * - ``dma_*`` outputs, clock to pin
+     - 832 - 400 - 30 - 30 = 372, about 355 ps
+   * - ``ats_*``, ``pri_*`` inputs, pin to register
+     - 832 - 500 - 30 - 35 - 30 = 237, about 225 ps
+   * - ``ats_*``, ``pri_*`` outputs, clock to pin
+     - 832 - 550 - 30 - 30 = 222, about 210 ps
+
+The ATS and PRI ports have the least time. Their completion and invalidation
+inputs are registered at the port and their ready inputs pass a few gates, so
+no port path carries more logic than in C0, and each port register stays
+within about 60 um of its pin. The SRAM hold budget is B0's: every SRAM keeps
+its clock at least 40 ps ahead of its driving flops at FF, because the hold
+cells that a shorter lead needs would land on the same address and data pins.
+
+Implementation
+--------------
+
+C0's RTL is synthesized at 0.832 ns with the A0 synthesis script and
+settings. The floorplan was planned from C0's routed layout timed at D0's
+figures: its failing paths were deep logic built for 1.0 ns (the replay
+read addresses, the tracker's send pick, the way select) rather than long
+wires, and resynthesized at 0.832 ns they met with A0's macro places. D0
+therefore keeps A0's macro places, with the replay register files in two
+columns facing their issue logic, each column under a pair of M9 straps, and
+A0's M5 and M8 straps. The static drop is checked at D0's power.
+
+The hold repair margins are set by path group from the measured
+difference between the flow's hold and sign-off's: 8 ps for register paths,
+20 ps for the DMA request inputs, which read up to 17.4 ps better in the flow
+than at sign-off on an A0 layout, and the register margin for the ATS and PRI
+inputs, whose setup is the tightest. SLVT cells are used only where the
+repair needs them, planned to at most about 20% of cells.

@@ -109,12 +109,16 @@ set sram_lead_accuracy 5
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Register paths: the flow's hold at global route read up to 4.6 ps better
-# than sign-off's at the endpoints it repairs. Input ports: up to 17.4 ps
-# better at the DMA request inputs. Each with 2 ps of allowance (the run
-# record runs/repair_margins.rst).
-set hold_margin        7
-set input_hold_margin  20
+# Margins over the flow's hold at global route, by path group, each the
+# worst amount by which the flow read hold better than sign-off plus 2 ps of
+# allowance. Register paths: +5.6 ps on D0's first layout. DMA request
+# inputs: +17.4 ps on an A0 layout, where the reference register of the port
+# budgets differed between the flow's session and sign-off's (the run records
+# runs/repair_margins.rst and runs/d0_layout.rst). The ATS and PRI inputs read
+# within 4 ps on D0 and take the register margin, since their setup is the
+# tightest of the block.
+set hold_margin        8
+set input_hold_margins {dma_inputs 20}
 set slew_margin        0
 
 # ----------------------------------------------------------------------------
