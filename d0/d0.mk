@@ -83,3 +83,19 @@ d0-hold-correlation:
 	  $(call layout,flow/hold_correlation.tcl,$(D0_DIR)/correlation/final_ff.log)
 	python3 scripts/hold_correlation.py $(D0_DIR)/correlation/flow_grt.tsv $(D0_DIR)/correlation/final_ff.tsv \
 	  | tee $(D0_DIR)/correlation/summary.txt
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Placement by unit at about 1,600 pixels and the small one for the README
+D0_PICTURES := doc/layout_d0_placement.png doc/layout_d0.png
+
+.PHONY: d0-layout-picture
+
+d0-layout-picture:
+	@test -f $(D0_DIR)/6_final.def || { echo "no D0 layout in $(D0_DIR)"; exit 1; }
+	rm -f $(D0_PICTURES)
+	$(call picture,flow/picture.tcl,$(D0_DIR)/layout_picture.log,PICTURE_DEF=$(D0_DIR)/6_final.def \
+	  PLACEMENT_PNG=doc/layout_d0_placement.png SMALL_PNG=doc/layout_d0.png)
+	@grep -h '^wrote\|^cells by unit' $(D0_DIR)/layout_picture.log
