@@ -29,7 +29,7 @@ export FLOW_SDC_DIR  := $(SDC_DIR)
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
-        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 signoff-c0 release-record release-record-bad views-compare views-compare-bad b0-whatif FORCE
+        equivalence equivalence-bad signoff-early signoff-flow signoff signoff-a0 signoff-b0 signoff-c0 release-record release-record-bad release-compare release-standing-bad views-compare views-compare-bad b0-whatif FORCE
 
 # The bench's make file has its own 'all', so the layout's goal is named gds.
 gds: finish
@@ -48,9 +48,13 @@ help:
 	@echo "         b0-checks; B0_HOLD_UNCERTAINTY sets a trial's hold uncertainty in ps"
 	@echo "c0:      c0 (the functional ECO and rounds on B0_DIR into C0_DIR, build/c0), c0-sources, c0-synth,"
 	@echo "         c0-equivalence c0-equivalence-bad c0-rtl-equivalence, c0-checks, c0-rule-mutants, c0-model"
-	@echo "signoff: signoff = signoff-a0 signoff-b0 signoff-c0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
+	@echo "d0:      d0 (C0's sources laid out at 0.832 ns into D0_DIR, build/d0), d0-STAGE, d0-checks, d0-equivalence,"
+	@echo "         d0-c0-endpoints, d0-hold-correlation, d0-bench-0833, d0-layout-picture, signoff-d0"
+	@echo "signoff: signoff = signoff-a0 signoff-b0 signoff-c0 signoff-d0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
 	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --record or --release -j 7;"
-	@echo "         release-record release-record-bad (doc/release_1_1_record.rst from a release build; RELEASE=1.0 for the first)"
+	@echo "         release-record release-record-bad release-compare release-standing-bad (doc/release_1_2_record.rst from a"
+	@echo "         release build; release-compare: A0, B0 and C0 against RELEASE_STANDING's, stamps aside;"
+	@echo "         RELEASE=1.0 or 1.1 for the earlier ones, RELEASE_STANDING=DIR for sign-off runs that stand from DIR"
 	@echo "trials:  trial-synthesis (TRACKER_DEPTH 24, 32 and 40)"
 
 # ----------------------------------------------------------------------------
@@ -413,18 +417,49 @@ signoff-c0: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory $(A0_BUILT) c0-checks c0-equivalence c0-equivalence-bad c0-rtl-equivalence || status=1; \
 	exit $$status
 
-# The record of release RELEASE (1.0: A0 and B0; 1.1: A0, B0 and C0): each
-# sign-off run's verdict and figures and the sums of every view, after
-# 'make signoff SIGNOFF_FLAGS="--release -j 14"'. It fails unless every run
-# passed with the release bars and the release notes give each view's sum.
-# release-record-bad must fail on notes with one sum changed.
+# The record of release RELEASE (1.0: A0 and B0; 1.1: A0, B0 and C0; 1.2:
+# all four): each sign-off run's verdict and figures and the sums of every
+# view, after 'make signoff SIGNOFF_FLAGS="--release -j 14"'. It fails unless
+# every run passed with the release bars and the release notes give each
+# view's sum. RELEASE_STANDING names an earlier release build whose sign-off
+# of a revision not run here stands, if every file that run read is unchanged.
+# release-record-bad must fail on notes with one sum changed, and
+# release-standing-bad on an earlier run that read one file otherwise.
 # RELEASE_COMMIT names the commit that the release build was made from.
-RELEASE        ?= 1.1
-RELEASE_STEM   := doc/release_$(subst .,_,$(RELEASE))
-RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+RELEASE          ?= 1.2
+RELEASE_STEM     := doc/release_$(subst .,_,$(RELEASE))
+RELEASE_COMMIT   ?= $(shell git rev-parse --short HEAD)
+RELEASE_STANDING ?=
 release-record:
 	python3 scripts/release_record.py --release $(RELEASE) --commit $(RELEASE_COMMIT) \
-	  --out $(RELEASE_STEM)_record.rst --notes $(RELEASE_STEM)_notes.rst
+	  --out $(RELEASE_STEM)_record.rst --notes $(RELEASE_STEM)_notes.rst $(if $(RELEASE_STANDING),--standing $(RELEASE_STANDING))
+
+# A0, B0 and C0 of this build against an earlier release build: the final
+# DEF and netlist byte for byte, the views with the time stamps left out
+release-compare:
+	@test -n "$(RELEASE_STANDING)" || { echo "give RELEASE_STANDING, the earlier release build"; exit 1; }
+	@status=0; \
+	for pair in flow:a0 b0:b0 c0:c0; do \
+	  folder=$${pair%%:*}; revision=$${pair##*:}; \
+	  for file in 6_final.def 6_final.v; do \
+	    if cmp -s build/$$folder/$$file $(RELEASE_STANDING)/$$folder/$$file; then echo "PASS  $$folder/$$file equal"; \
+	    else echo "FAIL  $$folder/$$file differs from $(RELEASE_STANDING)/$$folder/$$file"; status=1; fi; \
+	  done; \
+	  $(MAKE) --no-print-directory views-compare REVISION=$$revision FLOW_DIR=build/$$folder \
+	    VIEWS_REF=$(RELEASE_STANDING)/$$folder/views VIEWS_STAMPS=aside || status=1; \
+	done; exit $$status
+
+release-standing-bad:
+	@test -n "$(RELEASE_STANDING)" || { echo "give RELEASE_STANDING, the earlier release build"; exit 1; }
+	rm -rf build/release-standing-bad && mkdir -p build/release-standing-bad/signoff
+	for name in signoff-b0 signoff-c0 flow b0 c0; do ln -s $(abspath $(RELEASE_STANDING))/$$name build/release-standing-bad/$$name; done
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); path = next(p for p in sorted(report["inputs"]) if not p.endswith(".gds")); \
+	  report["inputs"][path] = "0" * 64; json.dump(report, open(sys.argv[2], "w")); print("changed the recorded sum of", path)' \
+	  $(RELEASE_STANDING)/signoff/report.json build/release-standing-bad/signoff/report.json
+	! python3 scripts/release_record.py --release $(RELEASE) --commit $(RELEASE_COMMIT) --standing build/release-standing-bad \
+	  --out build/release-standing-bad/record.rst > build/release-standing-bad/check.log
+	grep "^not a release: A0: 1 files read by its sign-off changed" build/release-standing-bad/check.log
+	@echo "release_record.py refuses an earlier sign-off that read a file otherwise, as it must"
 
 release-record-bad:
 	mkdir -p build/release-bad

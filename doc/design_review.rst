@@ -509,3 +509,89 @@ testbench, which is the bench with the C0 patch applied, on the patched RTL.
        of the queue, 0 to 4 candidates queued and one at the allocation stage;
        ``make c0-rule-mutants`` (the flush at the write is caught).
      - passes
+
+Revision D0 review
+==================
+
+The D0 plan, C0's function laid out again at 0.832 ns on A0's outline, pins
+and M9 straps (specification, section 11), was reviewed before its layout
+began. The review reported the following cases, numbered D1 to D5 within
+this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 25 21 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - At 0.833 ns the testbench's clock generator rounds each half period to
+       0.417 ns, so the clock runs at 0.834 ns. The review_cases run then
+       fails ("write of 0 among offers performed at edge 15950, planned for
+       edge 15951"), and the workload figure, divided by 0.833, reads 1.2004
+       lookups/ns where the clock gives 1.199.
+     - serious
+     - Section 11.1. ``core_clk`` at 0.832 ns (1.202 GHz), whose halves are
+       whole picoseconds. The fault at 0.833 ns is a known weakness of the
+       testbench as released in 1.1, which D0 does not change.
+     - All twelve runs at 0.832 ns in sign-off's bench check and in
+       continuous integration; ``make d0-bench-0833`` reproduces the failure
+       at 0.833 ns.
+     - passes at 0.832 ns; fault reproduced
+   * - D2
+     - Port budgets scaled with the period ask the neighbours for 291 / 333
+       ps (DMA) and 416 / 458 ps (ATS, PRI) outside the block. Their
+       clock-to-output and the chip wires do not shrink, so a hub output that
+       needs its 550 ps misses by up to 92 ps at chip level while D0 signs
+       off.
+     - serious
+     - Section 11.1. The budgets outside the block stay at 350 / 400 ps,
+       500 / 550 ps and 4 ns, and the inside gets what is left of 0.832 ns
+       (section 11.2).
+     - Whole D0 sign-off with the locked port budgets; the worst path of
+       each port group in the run record.
+     - see the D0 sign-off record
+   * - D3
+     - The chip grid meets the block's M9 straps, whose places are in the
+       LEF. A D0 with straps moved still passes its own checks, yet the chip
+       cannot take it unchanged. Moving the replay register files away from
+       their strap pair raised the VSS drop to 2.62% at 1.0 GHz in an A0
+       trial, about 3.1% at 1.2 GHz.
+     - serious
+     - Section 11.3. ``[frozen]`` keeps the M9 layer. No macro is moved, so
+       each register-file column stays under its strap pair, and the drop is
+       checked at D0's power.
+     - Sign-off frozen check on M9 against A0's final DEF; ``check-d0-pins``
+       (every pin equal to A0's); sign-off ir check at D0's power.
+     - frozen passes; 1.48% on the first D0 layout
+   * - D4
+     - Re-planning each SRAM's clock lead against 55 + 10 ps of hold leaves
+       out the OCV on the SRAM's own clock branch. A 31 ps lead at FF leaves
+       direct flop-to-SRAM inputs about 12 ps short, and the hold cells land
+       on the replay address and data pins whose setup the shorter lead was
+       meant to recover.
+     - serious
+     - Section 11.2. Every SRAM keeps the lead of at least 40 ps at FF; the
+       replay paths are recovered by synthesis at 0.832 ns with A0's macro
+       places.
+     - ``check-d0-sram-clock`` at FF; the replay SRAM input paths before
+       (C0's layout at D0's figures, -88.8 ps) and after (D0, +32.9 ps in
+       the flow) in the D0 run records.
+     - passes, 42.9 ps
+   * - D5
+     - The release run compares against a committed record, so D0 needs a
+       recorded run before its release run. The make files and release
+       scripts change for D0, and four release runs of 85 minutes in a row do
+       not fit in one session.
+     - serious
+     - D0's recorded run first, then its release run from a clean checkout;
+       A0, B0 and C0 rebuilt in that build and shown equal to release 1.1's,
+       their 1.1 sign-off standing only where their configurations' files are
+       unchanged, otherwise signed off again one run at a time.
+     - D0's recorded and release runs; the rebuilt revisions compared with
+       release 1.1's; ``make release-record RELEASE=1.2``.
+     - open

@@ -4,10 +4,17 @@ sign-off run and the SHA-256 sum of every hand-off view, from a release build.
 
     python3 scripts/release_record.py --release 1.1 --commit COMMIT --out doc/release_1_1_record.rst
 
-Release 1.0 holds A0 and B0, release 1.1 A0, B0 and C0. For each revision it
-reads the sign-off report (build/signoff/report.json, build/signoff-b0/...,
-build/signoff-c0/...) and the sum file that 'make views' writes
-(build/flow/views/sneffels_odp_a0.sha256, build/b0/views/..., build/c0/views/...).
+Release 1.0 holds A0 and B0, release 1.1 A0, B0 and C0, release 1.2 all four
+with D0. For each revision it reads the sign-off report (build/signoff/report.json,
+build/signoff-b0/..., build/signoff-c0/..., build/signoff-d0/...) and the sum
+file that 'make views' writes (build/flow/views/sneffels_odp_a0.sha256,
+build/b0/views/..., build/c0/views/..., build/d0/views/...).
+
+With --standing BUILD, a revision whose report is missing here is taken from
+the earlier release build BUILD, where its sign-off stands only if every file
+that the report lists as read has here the sum it had there. A GDS is compared
+with the dates of its library and structure records set to zero, since
+earlier builds wrote the time of writing there.
 Every file must be there and every view must be listed in its sum file; a run
 that was not a release run, or not a pass, is written as it is and makes the
 script exit with status 1.
@@ -18,18 +25,23 @@ that the sums in the notes are those of the build.
 """
 
 import argparse
+import hashlib
 import json
 import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from views_compare import gds_digest  # noqa: E402
 
 ALL_REVISIONS = [
     # revision, sign-off name, report, sum file
     ("A0", "sneffels_odp", "build/signoff/report.json", "build/flow/views/sneffels_odp_a0.sha256"),
     ("B0", "sneffels_odp_b0", "build/signoff-b0/report.json", "build/b0/views/sneffels_odp_b0.sha256"),
     ("C0", "sneffels_odp_c0", "build/signoff-c0/report.json", "build/c0/views/sneffels_odp_c0.sha256"),
+    ("D0", "sneffels_odp_d0", "build/signoff-d0/report.json", "build/d0/views/sneffels_odp_d0.sha256"),
 ]
 
-RELEASES = {"1.0": ["A0", "B0"], "1.1": ["A0", "B0", "C0"]}
+RELEASES = {"1.0": ["A0", "B0"], "1.1": ["A0", "B0", "C0"], "1.2": ["A0", "B0", "C0", "D0"]}
 
 VIEW_KINDS = [
     # suffix, what it is
@@ -68,19 +80,58 @@ def table(header, rows):
     return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
 
 
+def file_digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def inputs_changed(report, earlier_build):
+    """Files that the report lists as read and whose content differs here,
+    a GDS with its dates left out."""
+    changed = []
+    for path, digest in sorted(report.get("inputs", {}).items()):
+        if not os.path.exists(path):
+            changed.append(f"{path} (missing)")
+        elif path.endswith(".gds"):
+            earlier = os.path.join(earlier_build, os.path.relpath(path, "build"))
+            if not os.path.exists(earlier):
+                changed.append(f"{path} (no earlier GDS at {earlier})")
+            elif file_digest(earlier) != digest:
+                changed.append(f"{path} (the earlier GDS is not the one that was read)")
+            elif gds_digest(path) != gds_digest(earlier):
+                changed.append(path)
+        elif file_digest(path) != digest:
+            changed.append(path)
+    if not report.get("inputs"):
+        changed.append("the report lists no inputs")
+    return changed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--release", required=True, choices=sorted(RELEASES))
     parser.add_argument("--commit", required=True, help="the commit that the release build was made from")
     parser.add_argument("--out", required=True)
     parser.add_argument("--notes", help="release notes that must give every view's sum")
+    parser.add_argument("--standing", help="an earlier release build whose sign-off of unchanged revisions stands")
     arguments = parser.parse_args()
     REVISIONS = [entry for entry in ALL_REVISIONS if entry[0] in RELEASES[arguments.release]]
 
     failed = []
     reports = {}
     sums = {}
+    standing = {}
     for revision, name, report_path, sum_path in REVISIONS:
+        if not os.path.exists(report_path) and arguments.standing:
+            earlier = os.path.join(arguments.standing, os.path.relpath(report_path, "build"))
+            if not os.path.exists(earlier):
+                sys.exit(f"no sign-off report {report_path} here or {earlier}")
+            with open(earlier) as handle:
+                changed = inputs_changed(json.load(handle), arguments.standing)
+            standing[revision] = (earlier, changed)
+            if changed:
+                failed.append(f"{revision}: {len(changed)} files read by its sign-off changed: {', '.join(changed[:5])}")
+            report_path = earlier
         if not os.path.exists(report_path):
             sys.exit(f"no sign-off report {report_path}")
         if not os.path.exists(sum_path):
@@ -125,9 +176,20 @@ def main():
         "================",
         "",
     ]
+    if standing:
+        lines += [
+            "The sign-off of each revision below stands from the earlier release build, because",
+            "every file that its run read has the same content in this build, each GDS with",
+            "its dates left out: " + ", ".join(
+                f"{revision} ({len(reports[revision].get('inputs', {}))} files, "
+                f"{'none changed' if not changed else str(len(changed)) + ' changed'})"
+                for revision, (_path, changed) in standing.items()) + ".",
+            "",
+        ]
     header = ["Figure"] + [f"{revision} ({reports[revision]['name']})" for revision, *_ in REVISIONS]
     rows = [["Verdict"] + [reports[revision]["verdict"] for revision, *_ in REVISIONS]]
     rows.append(["Release bars"] + ["yes" if reports[revision].get("release") else "no" for revision, *_ in REVISIONS])
+    rows.append(["Run"] + ["earlier release" if revision in standing else "this build" for revision, *_ in REVISIONS])
     rows.append(["Sign-off version"] + [reports[revision].get("version", "?") for revision, *_ in REVISIONS])
     rows.append(["Checks"] + [str(len(reports[revision].get("checks", {}))) for revision, *_ in REVISIONS])
     for key, label, scale, form in FIGURES:
