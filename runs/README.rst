@@ -43,12 +43,21 @@ C0 whole sign-off            sign-off         +82.3     0        +4.6 *  0      
 release 1.1 A0, 471126b      sign-off         +87.8     0        +9.6    0         0      89,948 cells placed         ``release_1_1.rst``
 release 1.1 B0, 471126b      sign-off         +87.8     0        +4.6 *  0         0      89,948 cells placed         ``release_1_1.rst``
 release 1.1 C0, 471126b      sign-off         +82.3     0        +4.6 *  0         0      89,975 cells placed         ``release_1_1.rst``
+C0 layout at D0's figures    timing only      -88.8     -16,990  met *   n/a       n/a    89,975 cells placed         ``d0_c0_timing.rst``
+D0 synthesis, 0.832 ns       synthesis        -57 est.  n/a      n/a     n/a       n/a    77,089 cells, 10,957 um2    ``d0_layout.rst``
+D0, A0 places and margins    global route     +14.7     0        +7.9 *  not kept  n/a    not counted                 ``d0_layout.rst``
+D0 run 1, inputs at 20 ps    GDS              +18.1     0        +7.2 *  2 edges   0      97,656 cells, 14,403 um2    ``d0_layout.rst``
+D0 run 1, part of sign-off   sign-off, part   +19.5     0        +7.5 *  2 edges   n/a    97,656 cells placed         ``d0_layout.rst``
+D0 run 2, margins by group   GDS              +20.1     0        +8.1 *  1 edge    0      97,322 cells, 14,403 um2    ``d0_layout.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
 layout. Hold is the worst hold slack over SS and FF after repair, with 5 ps
-of uncertainty, except where marked * (10 ps, at the B0 and C0 figures). DRC is the
-router's marker count. The rows whose stage is "sign-off" and the macro
+of uncertainty, except where marked * (10 ps, at the B0, C0 and D0 figures). DRC is the
+router's marker count. In the D0 rows, which are at 0.832 ns, overflow counts
+the gcell edges that the flow's global route left one or two tracks over
+their adjusted capacity, each with free tracks, which detailed routing
+cleared. The rows whose stage is "sign-off" and the macro
 strap row give the sign-off command's own figures, with DRC from the kit's
 deck on the windows it draws; every other row gives the flow's own timing,
 and its record gives the sign-off figures of the checks that were run. On the

@@ -269,11 +269,13 @@ again), or give `B0_DIR` another routed layout.
 
 ## Open items and known weaknesses
 
-- Hold at the DMA request inputs. The flow reads these paths up to 17 ps
-  better than sign-off at global route, more than the hold repair margin of
-  7 ps. They pass because the repair leaves them well above the margin; an
-  input path left at the margin could miss sign-off hold (run record, Hold
-  and setup repair margins for A0).
+- Hold at the DMA request inputs. On an A0 layout the flow read these paths
+  up to 17 ps better than sign-off at global route, more than A0's hold
+  repair margin of 7 ps; they passed because the repair had left them well
+  above the margin (run record, Hold and setup repair margins for A0). A0,
+  B0 and C0 keep that margin. D0 repairs them with 20 ps; on D0's layouts
+  the flow and sign-off read them within 4 ps, and the margins rest on those
+  two layouts (run record, D0 layout runs).
 - Mutants. Two mutants survive the bench of commit f2acfff and are argued
   equivalent, not proved. Inverting the scan enable at the stream unit's
   clock gate changes only clock power in functional mode, and in shift mode
@@ -299,10 +301,24 @@ again), or give `B0_DIR` another routed layout.
   congestion report, and detailed routing finished with no violation.
 - The timing views leave out path exceptions written with `-to` and model
   the functional mode only; scan shift at the parent is timed flat.
-- View sums. The GDS holds the time it was written in its library and
-  structure headers and the SPEF in its `*DATE` line, so a rebuild gives
-  other sums for those files than the release notes; compare them with
-  `make views-compare`, which leaves the stamps out.
+- View sums. Since release 1.2 the GDS is merged with its library and
+  structure dates set to zero and each SPEF view is written with an empty
+  `*DATE`, so a rebuild of one layout gives every view the same SHA-256
+  sum, and `make views-compare VIEWS_REF=DIR` compares whole files. The GDS
+  and SPEF of release 1.1 and earlier carry the time at which they were
+  written, so their sums in those release notes cannot be rebuilt;
+  `VIEWS_STAMPS=aside` compares them with the GDS dates zeroed and the
+  SPEF's `*DATE` line left out.
+- The testbench at 0.833 ns. Its `core_clk` generator toggles every half
+  period rounded to the simulator's 1 ps precision, so at 0.833 ns the clock
+  runs at 0.834 ns while the bench still counts with 0.833 ns. The
+  review_cases run plans the edge of a register write from the stated period
+  (`access_edge()`), counts one edge too many, and fails ("write of 0 among
+  offers performed at edge 15950, planned for edge 15951"); the workload
+  figure, divided by 0.833 ns, reads 1.2004 lookups/ns where the clock gives
+  about 1.199. D0 runs at 0.832 ns, whose halves are whole picoseconds, and
+  `make d0-bench-0833` reproduces the failure. The testbench is the one
+  released in 1.1 and is not changed for D0.
 - C0 testbench. Some edges that the specification leaves unobservable are
   checked to the tightest bound it allows: a candidate is judged by its
   earliest allocation edge, the ATS request of an allocated entry is
@@ -326,8 +342,9 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command on the sources (lock, design, testbench,
 mutants and coverage), then, on a copy of the sources with the C0 patches
-applied, the C0 configuration's lock, design, testbench and mutants checks,
-then the flow through global placement with the
+applied, the C0 configuration's lock, design, testbench and mutants checks
+and the D0 configuration's lock, design and testbench checks (the testbench
+at 0.832 ns), then the flow through global placement with the
 floorplan and flow checks and their bad inputs, the equivalence proof of the
 placed netlist against the RTL (and its failure on a changed gate) and the
 early sign-off of the placed layout.
@@ -335,15 +352,20 @@ early sign-off of the placed layout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make signoff` | all three revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof; the same for C0 (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-b0` and `make signoff-c0` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
-| `make release-record` | `doc/release_1_1_record.rst` from a release build (`RELEASE=1.0` for the first release): each revision's verdict and figures and each view's SHA-256, and a check that the release notes give every sum (`make release-record-bad` shows it failing) |
-| `make views-compare VIEWS_REF=DIR` | one revision's views against another build's, the time stamps in the GDS and SPEF aside (`make views-compare-bad` shows it failing) |
+| `make signoff` | all four revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof; the same for C0 and for the D0 layout (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-b0`, `make signoff-c0` and `make signoff-d0` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make release-record` | `doc/release_1_2_record.rst` from a release build (`RELEASE=1.0` or `1.1` for the earlier ones; `RELEASE_STANDING=DIR` takes the sign-off of a revision not run again from an earlier release build, if every file that run read is unchanged): each revision's verdict and figures and each view's SHA-256, and a check that the release notes give every sum (`make release-record-bad` and `make release-standing-bad` show it failing) |
+| `make release-compare RELEASE_STANDING=DIR` | A0, B0 and C0 against an earlier release build: final DEF and netlist byte for byte, views with the time stamps aside |
+| `make views-compare VIEWS_REF=DIR` | one revision's views against another build's, whole files by their SHA-256 (`VIEWS_STAMPS=aside` for the stamped views of release 1.1 and earlier; `make views-compare-bad` shows both failing) |
 | `make b0` | the B0 ECO rounds on the routed A0 layout, into `build/b0/`, with its GDS |
 | `make b0-equivalence`, `make b0-checks` | B0 proved against A0; B0 moves and change budget |
 | `make c0` | the C0 functional step and timing rounds on the routed B0 layout, into `build/c0/`, with its GDS (`make c0-sources` and `make c0-synth` for the patched copy and the reference netlist) |
 | `make c0-equivalence`, `make c0-rtl-equivalence`, `make c0-checks` | C0 against B0 with every differing point listed; C0 against the patched RTL; C0 moves, budget, scan and reset checks |
 | `make c0-rule-mutants`, `make c0-model` | the C0 rule mutants against the patched testbench; the protocol models with the C0 rules |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0, `REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` for C0) |
+| `make d0` | the D0 layout: C0's patched sources synthesized at 0.832 ns and laid out with `flow/d0_settings.tcl` and `constraints/d0/`, into `build/d0/` (`make d0-STAGE` for one stage) |
+| `make d0-checks`, `make d0-equivalence` | D0's own checks, each with its bad input; D0's final netlist against C0's patched RTL |
+| `make d0-c0-endpoints`, `make d0-hold-correlation` | C0's routed layout at D0's figures, failing endpoints by class and unit; the flow's hold against sign-off's by path group |
+| `make d0-bench-0833`, `make d0-layout-picture` | the testbench's failure at 0.833 ns reproduced; the D0 pictures in `doc/` |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0, `REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` for C0, `REVISION=d0 FLOW_DIR=build/d0 VIEWS_SDC=constraints/d0` for D0) |
 | `make checks` | the project's own checks (described in `checks/`), `make checks-bad` their bad inputs |
 | `make ci-flow` | the flow through global placement and its checks |
 | `make layout-picture` | the pictures in `doc/` |
@@ -352,7 +374,8 @@ early sign-off of the placed layout.
 
 B0 is rebuilt by `make b0` after `make`, and signed off by
 `signoff run signoff/sneffels_odp_b0.toml`; C0 by `make c0` after those, and
-`signoff run signoff/sneffels_odp_c0.toml` (all within `make signoff`). `build/` is a link to a folder
+`signoff run signoff/sneffels_odp_c0.toml`; D0 by `make d0` after `make`, and
+`signoff run signoff/sneffels_odp_d0.toml` (all within `make signoff`). `build/` is a link to a folder
 outside the checkout, made by hand; every result rebuilds from the committed
 files, and a stage reruns when the content of its inputs changes. Run
 records are in `runs/`.
