@@ -261,10 +261,10 @@ low in the same way when misses outrun the hub.
 Hand-off views
 ==============
 
-The three revisions, A0, B0 and C0, are delivered with the views below. They
-are written from the routed database by ``make views``, which names every
-file after the revision (``sneffels_odp_a0``, ``sneffels_odp_b0`` and
-``sneffels_odp_c0``), lists the
+The four revisions, A0, B0, C0 and D0, are delivered with the views below.
+They are written from the routed database by ``make views``, which names
+every file after the revision (``sneffels_odp_a0``, ``sneffels_odp_b0``,
+``sneffels_odp_c0`` and ``sneffels_odp_d0``), lists the
 files with their SHA-256 sums in ``sneffels_odp_a0.sha256``, and reads each
 view back before it finishes. The block's cell is ``sneffels_odp`` in every
 view and in every revision.
@@ -395,4 +395,43 @@ ones and times the chip again.
        C0's extraction, and the SDC's port budgets count from the register
        nearest the mean clock arrival of C0's tree, which can be another
        register than in B0.
+
+D0 is the C0 function in a layout of its own for a fast bin, with
+``core_clk`` at 0.832 ns (1.202 GHz) and the hold and slew figures of B0
+(specification, section 11). Its outline, ports, pins, pin order and M9
+straps equal A0's, so the LEF's outline, pins and supply pins are those of
+A0, B0 and C0, and the parent keeps its floorplan, pin routing and grid.
+Everything below M9 is new: macro places (kept at A0's), placement, clock
+tree, scan stitching and routing. The parent replaces the files with the
+``sneffels_odp_d0`` ones, runs ``core_clk`` at 0.832 ns and times the chip
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - D0 against C0
+   * - Clock
+     - ``core_clk`` at 0.832 ns. ``csr_clk`` and scan shift stay at 10 ns.
+   * - Port budgets
+     - Unchanged outside the block: the parent still gives the DMA ports
+       350 / 400 ps, the ATS and PRI ports 500 / 550 ps and the register port
+       4 ns, and the block meets them inside 0.832 ns.
+   * - Ports, pins, pin order, M9 straps
+     - Equal to A0's, as the own pin check and sign-off's frozen check hold.
+   * - Registers and cycle behaviour
+     - Those of C0, including ``STATUS.prefetch_idle``.
+   * - Scan
+     - The same 16 chains and ports, holding the same flops in another
+       order, since they are stitched anew.
+   * - Timing models
+     - Written at 0.832 ns from D0's extraction, with the clock insertion
+       delay of D0's own tree (392 ps at SS); the SDC's port budgets count
+       from the register nearest the mean clock arrival of that tree.
+   * - Power
+     - 209.8 mW on the workload at TT, with the standard cells at 45.9 mW and
+       the SRAMs at 163.9 mW (their Liberty power plus the specified 3.6, 1.8
+       and 0.6 mW), against 174.4 mW for C0 at 1.0 GHz; the static drop is
+       1.48%. Both are estimates, since the SRAMs have typical views only.
 

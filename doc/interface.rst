@@ -40,7 +40,7 @@ The clocks, resets and scan ports are placed on the south edge.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz.
+     - Core clock, 1.0 GHz (1.202 GHz in D0).
    * - ``core_rst_n``
      - in
      - 1
@@ -1318,3 +1318,12 @@ The following outcomes hold where a write of ``CONTROL`` or a read of
        stays 1 and ``prefetch_idle`` reads 0. A write of 0 performed before
        the reset keeps its effect, and the drain goes on.
 
+
+D0 revision
+===========
+
+D0 is C0 with ``core_clk`` at 0.832 ns (1.202 GHz). Every port, register and
+outcome is as in C0, counted in ``core_clk`` edges, so the edges given in
+this document and the C0 section hold for D0 at the shorter period. The port
+budgets of the integration notes, section 4, are unchanged, and the
+specification, section 11, gives D0's figures.

@@ -16,8 +16,8 @@ PORT_GROUPS = [
     ("DMA outputs", "out", r"^dma_(req_ready|rsp_)"),
     ("ATS and PRI inputs", "in", r"^(ats_req_ready|ats_cpl_|ats_inv_(valid|pasid|page|all)|pri_req_ready|pri_rsp_(valid|index|status))"),
     ("ATS and PRI outputs", "out", r"^(ats_req_|ats_cpl_ready|ats_inv_(ready|done)|pri_req_|pri_rsp_ready)"),
-    ("register port", "any", r"^csr_"),
     ("resets", "in", r"^(core|csr)_rst_n"),
+    ("register port", "any", r"^csr_"),
     ("scan ports", "any", r"^scan_"),
 ]
 
