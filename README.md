@@ -7,7 +7,8 @@ later, merges misses into up to 24 outstanding PCIe ATS requests, prefetches
 the next pages of confident streams, parks faulted requests in eight replay
 queues behind PRI page requests, and keeps the requests of each queue-pair
 slot in order. It is built in ASAP7 at 1.0 GHz as one flat block with 21 SRAM
-macros and full scan.
+macros and full scan, and as revision D0 at 1.2 GHz (0.832 ns) for a fast
+bin of the chip, on the same outline and pins.
 
 ![A0 layout, placement by unit](doc/layout.png)
 
@@ -27,7 +28,7 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 
 ## Status
 
-All three revisions are **signed off**, each by one whole run of the
+All four revisions are **signed off**, each by one whole run of the
 sign-off command that gave SIGNOFF PASS in both modes and at every corner:
 
 - **A0**, the first revision: the layout built from the committed files of commit
@@ -56,6 +57,16 @@ sign-off command that gave SIGNOFF PASS in both modes and at every corner:
   clone of commit f12eb7f with an empty build folder rebuilt A0, B0 and C0
   with `make c0`, and the C0 DEF and netlist came out equal to the judged
   ones.
+
+- **D0**, the 1.2 GHz speed grade: C0's RTL synthesized at 0.832 ns and laid
+  out anew on A0's outline, pins and M9 straps (`make d0`, the second D0
+  layout run, from the files of commit c4b1da9), judged by
+  `signoff run signoff/sneffels_odp_d0.toml --record` from the checkout of
+  commit ddcb2e9 (30 checks passed; run record in `runs/`, Whole sign-off of
+  revision D0). Its figures are the D0 record in `runs/signoff.csv`,
+  committed in 89acf54. Continuous integration, with D0's lock, design and
+  testbench checks, passes at commit 4859ae3: 5 steps passed, 0 failed, in
+  1,000 s.
 
 Release 1.0 is the build of commit b25d6a4 from a clean clone and an empty
 build folder, with `signoff run --release` for each revision; the
@@ -266,6 +277,64 @@ FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` and
 them with the C0 checks and proofs. To rerun only the ECO on a B0 layout,
 delete `build/c0/` (the patched sources and reference netlist are made
 again), or give `B0_DIR` another routed layout.
+
+## Revision D0
+
+D0 is the C0 function laid out again with `core_clk` at 0.832 ns (1.202
+GHz), for a fast bin of the chip, at B0's hold and slew figures
+(specification, section 11). The outline, ports, pins, pin order and M9
+straps are A0's, so the chip floorplan and its grid take D0 unchanged;
+everything below M9 is laid out anew. `doc/layout_d0.png` and
+`doc/layout_d0_placement.png`, drawn by `make d0-layout-picture` from the D0
+layout of the sign-off run, show its standard cells by unit. The port budgets outside the block stay at the
+specification's figures, and the testbench, the one released in 1.1, runs
+all twelve of its runs at 0.832 ns, whose half periods are whole
+picoseconds (see the known weaknesses for 0.833 ns).
+
+C0's routed layout timed at D0's figures (`make d0-c0-endpoints`) failed by
+up to 88.8 ps at 638 endpoints, on deep logic built for 1.0 ns rather than
+long wires (run record, C0's layout at D0's figures). Synthesized at 0.832
+ns with the A0 script and settings, the RTL met with A0's macro places and
+straps: +36.5 ps at placement, and the SRAMs kept their clock lead. The hold
+repair margins were then set by path group from the measured difference
+between the flow and sign-off (`make d0-hold-correlation`): 8 ps for
+register paths and the ATS and PRI inputs, 20 ps for the DMA request
+inputs. That moved the ATS and PRI inputs from +20.3 to +34.5 ps in the flow
+and the endpoints under 40 ps from 169 to 36 (run record, D0 layout runs).
+The RTL is C0's, unchanged. The whole D0 sign-off run gave:
+
+| Target | Specification | Result (D0) | Status |
+|---|---|---|---|
+| Clock | core 0.832 ns (1.202 GHz), register port 100 MHz | setup +18.2 ps (func, SS, the `core_rst_n` recovery), +33.2 ps on register paths; clock skew 30.6 ps, port registers within 14.8 ps of the mean arrival | met |
+| Hold | 10 ps uncertainty at SS and FF | +7.9 ps (FF, both modes) | met |
+| Port budgets outside | DMA 350 / 400 ps, ATS and PRI 500 / 550 ps, register port 4 ns | as specified; worst inside: ATS and PRI outputs +26.9 ps, inputs +36.0 ps, DMA +123.5 ps | met |
+| Throughput | 1.2 lookups/ns | 1.2019 on the RTL and on both netlists from every start (24 of 24 gate simulations) | met |
+| Hit latency | at most 6 cycles | 5 cycles in every run | met |
+| Max transition | 110 ps on data nets | no pin over the limit | met |
+| Frozen | A0's ports, pins, pin order, outline, M9 | all kept; 723 pins equal to A0's (own check) | met |
+| Cells | planned 76,500 (locked size check at 100,000) | 77,089 synthesized, 97,322 placed with scan, tree and repair | met |
+| SLVT share | at most 28% of cells, planned about 20% | 5.8% | met |
+| Hold buffers | under 10% of cell area | 3.47% | met |
+| SRAM clock lead | at least 40 ps at FF | 42.9 ps | met |
+| Static IR drop | 3% per rail, SRAMs at 3.6, 1.8 and 0.6 mW | 1.48% (10.35 mV) | met |
+| Power | estimate at TT on the workload | 209.8 mW, standard cells 45.9 mW, SRAMs 163.9 mW | recorded |
+| DRC, LVS | kit deck | pass; 0 router violations | met |
+| Equivalence | synthesized netlist and C0's patched RTL | equivalent (sign-off equiv and rtl, `make d0-equivalence`) | met |
+| Coverage, mutants | as C0 | 98.9% and 98.3%; 96.7% and 95% | met |
+
+The own checks (`make d0-checks`) pass on the same layout, each with its bad
+input: scan shift through the 16 chains with B0's ports and chained flops,
+the four-state reset check on the RTL and both netlists, pin order and every
+pin equal to A0's, SRAM clock lead at FF, hold buffers, SLVT share and the
+starting utilization (48.06%).
+
+To rebuild D0: `make` (the A0 layout, whose final DEF is D0's frozen
+reference), then `make d0`, `make views REVISION=d0 FLOW_DIR=build/d0
+VIEWS_SDC=constraints/d0` and `signoff run signoff/sneffels_odp_d0.toml`;
+or `make signoff-d0`, which runs them with the own checks and the proof.
+D0's settings are `flow/d0_settings.tcl` and its constraints
+`constraints/d0/`; `make d0-STAGE` reruns one stage, and a stage reruns when
+the content of its inputs changes.
 
 ## Open items and known weaknesses
 
