@@ -554,7 +554,7 @@ this section.
        (section 11.2).
      - Whole D0 sign-off with the locked port budgets; the worst path of
        each port group in the run record.
-     - see the D0 sign-off record
+     - passes; worst group ATS and PRI outputs, +26.9 ps
    * - D3
      - The chip grid meets the block's M9 straps, whose places are in the
        LEF. A D0 with straps moved still passes its own checks, yet the chip
@@ -567,7 +567,7 @@ this section.
        checked at D0's power.
      - Sign-off frozen check on M9 against A0's final DEF; ``check-d0-pins``
        (every pin equal to A0's); sign-off ir check at D0's power.
-     - frozen passes; 1.48% on the first D0 layout
+     - passes; 1.48% in the whole D0 run
    * - D4
      - Re-planning each SRAM's clock lead against 55 + 10 ps of hold leaves
        out the OCV on the SRAM's own clock branch. A 31 ps lead at FF leaves
@@ -581,7 +581,7 @@ this section.
      - ``check-d0-sram-clock`` at FF; the replay SRAM input paths before
        (C0's layout at D0's figures, -88.8 ps) and after (D0, +32.9 ps in
        the flow) in the D0 run records.
-     - passes, 42.9 ps
+     - passes, 42.9 ps; replay inputs +32.9 ps
    * - D5
      - The release run compares against a committed record, so D0 needs a
        recorded run before its release run. The make files and release
