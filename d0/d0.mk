@@ -56,7 +56,7 @@ d0-equivalence:
 
 # The D0 layout from A0's (the frozen start), its views, the whole sign-off
 # run, the own checks and the proof. Every step runs.
-signoff-d0: $(FLOW_DIR)/6_final.gds
+signoff-d0: $(A0_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory $(A0_BUILT) d0 || status=1; \
 	$(MAKE) --no-print-directory $(A0_BUILT) views REVISION=d0 FLOW_DIR=$(D0_DIR) VIEWS_SDC=$(D0_SDC_DIR) || status=1; \
