@@ -466,7 +466,8 @@ release-record-bad:
 	awk '!done && length($$NF) == 64 && $$NF ~ /^[0-9a-f]+$$/ { $$NF = substr($$NF, 1, 63) ($$NF ~ /0$$/ ? "1" : "0"); done = 1 } { print }' \
 	  $(RELEASE_STEM)_notes.rst > build/release-bad/notes.rst
 	! python3 scripts/release_record.py --release $(RELEASE) --commit $(RELEASE_COMMIT) \
-	  --out build/release-bad/record.rst --notes build/release-bad/notes.rst > build/release-bad/check.log
+	  --out build/release-bad/record.rst --notes build/release-bad/notes.rst \
+	  $(if $(RELEASE_STANDING),--standing $(RELEASE_STANDING)) > build/release-bad/check.log
 	grep "^notes: .* gives no line with " build/release-bad/check.log
 	@echo "release_record.py fails on notes with one changed sum, as it must"
 

@@ -32,6 +32,16 @@ Sneffels-ODP is the translation prefetch and page-fault replay engine of a
      - `design_review.rst <design_review.rst>`_
      - Findings of the plan reviews, their fixes and the runs that cover
        them.
+   * - Sneffels-ODP release 1.2 notes
+     - `release_1_2_notes.rst <release_1_2_notes.rst>`_
+     - What release 1.2 hands over for revisions A0, B0, C0 and the new D0,
+       how the release build was run, its results, every view's SHA-256 sum
+       and the known limitations.
+   * - Release 1.2 record
+     - `release_1_2_record.rst <release_1_2_record.rst>`_
+     - D0's release run and the standing runs of A0, B0 and C0, their
+       verdicts and figures and the SHA-256 sum of every view, written by
+       ``scripts/release_record.py``.
    * - Sneffels-ODP release 1.1 notes
      - `release_1_1_notes.rst <release_1_1_notes.rst>`_
      - What release 1.1 hands over for revisions A0, B0 and C0, how the

@@ -68,7 +68,7 @@ sign-off of revision C0), C0 at 1.0 ns and D0 at 0.832 ns:
 Figure                            C0 run                D0 run
 ================================  ====================  ====================
 Period, ``core_clk``              1.0 ns                0.832 ns
-Setup slack, func SS              +82.3 ps              +18.2 ps
+Setup slack, func SS              +82.3 ps              +18.15 ps
 Setup slack, func TT, FF          +222.3, +275.0 ps     +111.1, +147.7 ps
 Setup slack, shift SS             +466.7 ps             +368.2 ps
 Hold slack, FF (both modes)       +4.6 ps               +7.9 ps

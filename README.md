@@ -305,7 +305,7 @@ The RTL is C0's, unchanged. The whole D0 sign-off run gave:
 
 | Target | Specification | Result (D0) | Status |
 |---|---|---|---|
-| Clock | core 0.832 ns (1.202 GHz), register port 100 MHz | setup +18.2 ps (func, SS, the `core_rst_n` recovery), +33.2 ps on register paths; clock skew 30.6 ps, port registers within 14.8 ps of the mean arrival | met |
+| Clock | core 0.832 ns (1.202 GHz), register port 100 MHz | setup +18.15 ps (func, SS, the `core_rst_n` recovery), +33.2 ps on register paths; clock skew 30.6 ps, port registers within 14.8 ps of the mean arrival | met |
 | Hold | 10 ps uncertainty at SS and FF | +7.9 ps (FF, both modes) | met |
 | Port budgets outside | DMA 350 / 400 ps, ATS and PRI 500 / 550 ps, register port 4 ns | as specified; worst inside: ATS and PRI outputs +26.9 ps, inputs +36.0 ps, DMA +123.5 ps | met |
 | Throughput | 1.2 lookups/ns | 1.2019 on the RTL and on both netlists from every start (24 of 24 gate simulations) | met |
