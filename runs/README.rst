@@ -50,6 +50,7 @@ D0 run 1, inputs at 20 ps    GDS              +18.1     0        +7.2 *  2 edges
 D0 run 1, part of sign-off   sign-off, part   +19.5     0        +7.5 *  2 edges   n/a    97,656 cells placed         ``d0_layout.rst``
 D0 run 2, margins by group   GDS              +20.1     0        +8.1 *  1 edge    0      97,322 cells, 14,403 um2    ``d0_layout.rst``
 D0 whole sign-off            sign-off         +18.15    0        +7.9 *  1 edge    0      97,322 cells placed         ``d0_signoff.rst``
+release 1.2 D0, 2d90025      sign-off         +18.15    0        +7.9 *  1 edge    0      97,322 cells placed         ``release_1_2.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the

@@ -78,7 +78,22 @@ gave the same value for every figure in the tables below, the mutant scores
 being those given for the bench of commit f2acfff. The run record in `runs/`
 (Release 1.0 sign-off) gives both runs' check lines.
 
-Release 1.1, the current release, is the build of commit 471126b from a
+Release 1.2, the current release, is the build of commit 2d90025 from a
+clean clone and an empty build folder. D0 was signed off there by
+`make signoff-d0` with `signoff run --release`: SIGNOFF PASS, 31 checks
+passed, and all 19 recorded figures came out equal; its own checks and
+proof passed, and its DEF, netlist and views equal those of the recorded
+run. A0, B0 and C0 were rebuilt in the same build, and their final DEF,
+netlist and views equal release 1.1's (the GDS and SPEF with their time
+stamps left out), and every file that their release 1.1 runs read is
+unchanged, so their release 1.1 sign-off stands (`make release-compare`,
+`make release-record RELEASE_STANDING=...`). The Sneffels-ODP release 1.2
+notes and the Release 1.2 record in `doc/` give the results and every view's
+SHA-256 sum, which a rebuild now repeats; the run record in `runs/`
+(Release 1.2 sign-off) gives every check line. No tag marks the release
+commit.
+
+Release 1.1 is the build of commit 471126b from a
 clean clone and an empty build folder: `make signoff-a0`, `make signoff-b0`
 and `make signoff-c0`, each with `signoff run --release`. The three release
 runs gave SIGNOFF PASS with the release bars (A0: 30 checks passed, 4 not
