@@ -13,6 +13,7 @@ SHELL := /bin/bash
 -include eco/c0/bench_c0.mk
 -include eco/c0/model_c0.mk
 -include d0/d0.mk
+-include e0/e0.mk
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow
@@ -20,12 +21,14 @@ TRACKER_DEPTH ?= 24
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS      ?= flow/settings.tcl
 SDC_DIR       ?= constraints
+SPARES        ?=
 FUNC_SDC      := $(SDC_DIR)/func.sdc
 SDC_FILES     := $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/common.sdc
 COMMON_FLOW   := flow/libraries.tcl flow/checks.tcl
 export FLOW_DIR
 export FLOW_SETTINGS := $(SETTINGS)
 export FLOW_SDC_DIR  := $(SDC_DIR)
+export FLOW_SPARES   := $(SPARES)
 
 .PHONY: gds help synth trial-synthesis floorplan pins pdn global-place place cts global-route \
         route finish views views-check views-check-bad pictures layout-picture ci-flow check-floorplan check-floorplan-bad check-flow-bad \
@@ -138,7 +141,7 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/global.hash: FORCE
-	$(call hash_inputs,flow/global_place.tcl flow/scan_stitch.tcl flow/sram_clock.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Placement))
+	$(call hash_inputs,flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SPARES) flow/sram_clock.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Placement))
 
 $(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/global.hash
 	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/5_1_global.log)

@@ -28,6 +28,11 @@ global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
 check_constrained
 
+# Spare groups, where the revision's make file names a spare plan
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+  source flow/spares.tcl
+}
+
 detailed_placement
 check_placement
 

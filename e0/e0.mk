@@ -1,0 +1,21 @@
+# ============================================================================
+# e0.mk : revision E0, the spare-cell base at D0's figures
+# ============================================================================
+
+E0_DIR      ?= build/e0
+E0_SPARES   := flow/e0_spares.tcl
+E0_STAGES   := synth floorplan pins pdn global-place place cts global-route route finish
+
+# E0 runs D0's flow, settings and constraints on C0's patched sources, with
+# the spare stage of the plan after global placement. Outline, pins and the
+# M9 mesh come out as A0's.
+E0_FLOW = FLOW_DIR=$(E0_DIR) SETTINGS=$(D0_SETTINGS) SDC_DIR=$(D0_SDC_DIR) RTL_FILES="$(C0_RTL_FILES)" \
+          SPARES=$(E0_SPARES)
+
+.PHONY: e0 $(addprefix e0-,$(E0_STAGES))
+
+e0: c0-sources
+	$(MAKE) --no-print-directory gds $(E0_FLOW)
+
+$(addprefix e0-,$(E0_STAGES)): e0-%: c0-sources
+	$(MAKE) --no-print-directory $* $(E0_FLOW)
