@@ -19,3 +19,17 @@ e0: c0-sources
 
 $(addprefix e0-,$(E0_STAGES)): e0-%: c0-sources
 	$(MAKE) --no-print-directory $* $(E0_FLOW)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: e0-layout-picture
+
+# Spare groups over the placement, at about 1,600 pixels
+e0-layout-picture:
+	@test -f $(E0_DIR)/6_final.def || { echo "no E0 layout in $(E0_DIR)"; exit 1; }
+	rm -f doc/layout_e0_spares.png
+	$(call picture,flow/picture_spares.tcl,$(E0_DIR)/spares_picture.log,PICTURE_DEF=$(E0_DIR)/6_final.def \
+	  SPARES_PNG=doc/layout_e0_spares.png)
+	@grep -h '^wrote' $(E0_DIR)/spares_picture.log

@@ -51,6 +51,8 @@ D0 run 1, part of sign-off   sign-off, part   +19.5     0        +7.5 *  2 edges
 D0 run 2, margins by group   GDS              +20.1     0        +8.1 *  1 edge    0      97,322 cells, 14,403 um2    ``d0_layout.rst``
 D0 whole sign-off            sign-off         +18.15    0        +7.9 *  1 edge    0      97,322 cells placed         ``d0_signoff.rst``
 release 1.2 D0, 2d90025      sign-off         +18.15    0        +7.9 *  1 edge    0      97,322 cells placed         ``release_1_2.rst``
+E0 run 1, spare groups       GDS              +13.8     0        +7.8 *  0         0      99,594 cells, 14,637 um2    ``e0_layout.rst``
+E0 whole sign-off            sign-off         +12.97    0        +7.7 *  0         0      99,594 cells placed         ``e0_signoff.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the
