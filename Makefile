@@ -14,6 +14,7 @@ SHELL := /bin/bash
 -include eco/c0/model_c0.mk
 -include d0/d0.mk
 -include e0/e0.mk
+-include eco/e1/e1.mk
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow

@@ -1327,3 +1327,119 @@ outcome is as in C0, counted in ``core_clk`` edges, so the edges given in
 this document and the C0 section hold for D0 at the shorter period. The port
 budgets of the integration notes, section 4, are unchanged, and the
 specification, section 11, gives D0's figures.
+
+E0 revision
+===========
+
+E0 is D0 laid out again with spare cells, as a base for changes in metal
+only. Every port, register and outcome is as in D0, cycle for cycle. The
+spare cells have no connection to the logic.
+
+E1 revision
+===========
+
+E1 is E0 with one register bit added by a change in metal only:
+``CONTROL`` bit 2, ``replay_hold``. It lets the host hold page-fault replays
+while it changes page tables that the parked requests name, and release them
+in queue order afterwards. With the bit never written, E1 behaves as C0 and D0
+at every port and edge. Every other port, register and outcome is as in D0.
+
+Register changes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Field
+     - Access
+     - Meaning in E1
+   * - ``CONTROL.replay_hold`` (bit 2)
+     - RW, reset 0
+     - While 1, no replay is issued (below). Reads 0 and ignores writes in
+       A0 to E0.
+
+``CONTROL`` keeps its reset value of 0x00000003 and reads 0x00000007 after a
+write of all ones (0x00000003 in A0 to E0). Like the other configuration
+registers, the bit is reset by ``core_rst_n`` only. Every write of
+``CONTROL`` writes all three bits, so a host that changes
+``prefetch_enable`` or ``count_enable`` during a hold writes bit 2 as 1 to keep
+the hold.
+
+Replay issue
+------------
+
+The replay unit issues a replay by reading the descriptor of a queue from
+its register file. A replay issued at edge i is registered at edge i + 1 and
+judged at edge i + 2, where a queue head that needs a page request (the kept
+entry of rule 5, or a new entry after a repeat fault in rule 6) takes its PRI
+entry and its page request is made. The judged replay then waits in a
+two-entry candidate queue for a pipeline slot, which the arbiter gives it
+after all other internal work (specification, section 3). The arbiter
+plans the slot at i + 3 at the earliest, so the replay enters IN at edge
+i + 4 at the earliest. At most two replays are issued and not yet
+in IN at any time.
+
+Edge of effect
+--------------
+
+Let p be the edge at which a write of ``CONTROL`` is performed (section
+"Edge of a register access" of the C0 revision). The ``CONTROL`` register
+takes bit 2 at p, and a register beside the replay issue takes it from
+there at p + 1. The hold therefore takes effect at edge H = p + 1:
+
+1. While the bit is 1, no replay is issued at any edge after H. A replay
+   issued at or before H goes on through the pipeline as usual: it is judged,
+   a head among them takes its PRI entry and sends its page request, and it
+   enters IN, misses, hits, is returned or parks as in D0.
+2. A replay issued at or before H that is not the head when it reaches ORD is
+   discarded, as rule 6 gives, and waits with the rest of its queue. It is
+   issued again after release.
+3. A head's own page request is made only when a replay of the head is
+   judged. Under the hold, a head that needs one, because it was parked
+   "request not sent" (rule 5) or because its replay faulted again (rule 6),
+   therefore sends no page request until it is issued after release. Its
+   page request is then sent as the head is judged, in queue order. A host
+   that waits for all open page requests to be answered before it releases
+   the hold must not count such heads: ``PRI_REQUESTS`` and the PRI port show
+   only the requests sent.
+4. A write of 0 performed at edge p' releases the hold at edge p' + 1, and
+   replays may be issued again from edge p' + 2, each queue in its own order
+   and the queues round robin from where the pick stood. No descriptor is
+   lost, repeated or reordered.
+
+Work that continues under the hold
+----------------------------------
+
+Only the replay issue stops. New requests are looked up, returned or parked
+as in D0. A faulted request that parks still joins a shared PRI entry or
+takes a free one and sends its page request, or parks "request not sent".
+Page responses, ATS completions, fills, waiter returns, invalidations, the
+wake of waiting heads and the order rule are unchanged, so a slot with
+parked work keeps parking new work behind it. As the queues fill, rule 7
+holds ``dma_req_ready`` low once a queue has fewer than two free credits;
+no accepted request is refused or lost, and the intake resumes as the queues
+drain after release.
+
+Where the hold meets resets
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Meeting
+     - Outcome
+   * - A core reset during a hold
+     - ``CONTROL`` returns to 0x00000003, so the hold ends, and the queues and
+       PRI entries are emptied as for every core reset. The host writes the
+       bit again if it still needs the hold.
+   * - A register-port reset alone during a hold
+     - The hold stays, like every configuration register. A write cut short by
+       the reset is not performed, so a write of 0 that the reset cut short
+       leaves the hold in force; a write performed before the reset keeps its
+       effect.
+   * - A write of 1 during a fault storm, then a write of 0
+     - Replays issued at or before H complete; none is issued until p' + 2;
+       the parked work is then replayed in each queue's order, and every
+       accepted request is answered once.

@@ -1,0 +1,103 @@
+{
+  "top": "sneffels_odp",
+  "files": [
+    "build/e1/src/rtl/sneffels_odp_pkg.sv",
+    "build/e1/src/rtl/odp_clock_gate.sv",
+    "build/e1/src/rtl/odp_reset_sync.sv",
+    "build/e1/src/rtl/odp_reset_bridge.sv",
+    "build/e1/src/rtl/odp_sync_bit.sv",
+    "build/e1/src/rtl/odp_sram_256x128.sv",
+    "build/e1/src/rtl/odp_regfile_128x64.sv",
+    "build/e1/src/rtl/odp_regfile_64x64.sv",
+    "build/e1/src/rtl/odp_csr.sv",
+    "build/e1/src/rtl/odp_intake.sv",
+    "build/e1/src/rtl/odp_pipeline.sv",
+    "build/e1/src/rtl/odp_cache_way.sv",
+    "build/e1/src/rtl/odp_cache.sv",
+    "build/e1/src/rtl/odp_order.sv",
+    "build/e1/src/rtl/odp_stream.sv",
+    "build/e1/src/rtl/odp_tracker.sv",
+    "build/e1/src/rtl/odp_replay.sv",
+    "build/e1/src/rtl/odp_invalidate.sv",
+    "build/e1/src/rtl/sneffels_odp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.832,
+      "target_ns": 0.832
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sneffels_odp_tb",
+    "files": [
+      "build/e1/src/tb/cells/ICGx1_ASAP7_75t_L.sv",
+      "build/e1/src/macros/fakeram_256x128.sv",
+      "build/e1/src/macros/fakeregfile_128x64.sv",
+      "build/e1/src/macros/fakeregfile_64x64.sv",
+      "build/e1/src/tb/odp_reference_model.sv",
+      "build/e1/src/tb/odp_hub_model.sv",
+      "build/e1/src/tb/sneffels_odp_tb.sv"
+    ],
+    "inc": [
+      "build/e1/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=miss_merge",
+      "+test=prefetch",
+      "+test=fault_replay",
+      "+test=order",
+      "+test=invalidate",
+      "+test=protocol_errors",
+      "+test=resources_full",
+      "+test=core_reset",
+      "+test=csr_reset",
+      "+test=registers",
+      "+test=review_cases",
+      "+test=replay_hold"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/e1/src/tb/odp_reference_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/d0/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
