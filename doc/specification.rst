@@ -1033,3 +1033,206 @@ difference between the flow's hold and sign-off's: 8 ps for register paths,
 than at sign-off on an A0 layout, and the register margin for the ATS and PRI
 inputs, whose setup is the tightest. SLVT cells are used only where the
 repair needs them, planned to at most about 20% of cells.
+
+E0 revision
+===========
+
+E0 is D0 laid out again with spare cells, as a base on which a later
+functional change can be made in metal only, after the base wafers are
+started. Its RTL is C0's patched copy, unchanged, and its function, ports,
+figures and budgets are D0's (section 11). The outline, ports, pins, pin
+order and M9 straps are A0's. The layout is D0's flow, settings and
+constraints with one stage added after global placement, which places the
+spare groups before legalization, so that the standard cells are legalized
+and the tree, repair and routing are planned around them.
+
+Spare plan
+----------
+
+Each group holds the cells below, in two rows of 3.7 um, 1.78 um2 in all.
+Every cell is of the L flavor, which is 98.6% of the logic, and none is
+SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cells
+     - Count
+     - Reason
+   * - INVx2, INVx1
+     - 1 each
+     - The two inverter sizes that timing repair inserts most (656 and 536
+       in A0's final netlist)
+   * - BUFx2, BUFx4
+     - 1 each
+     - The two buffer sizes that repair inserts most (3,527 and 2,115), for
+       hold cells and long wires
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Any function, with the ties of the group
+   * - AND2x2, OR2x2, XOR2x2, AO22x1, AOI21x1, OAI21x1
+     - 1 each
+     - The complex gates and sizes that the netlist uses most; AO22 serves as
+       a 2:1 multiplexer, which the kit lacks
+   * - SDFHx1
+     - 1
+     - The scan master of the flow, at the size of nearly every register
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - Hold every spare input
+
+The high tie holds the inputs of the NAND2, AND2 and AO22 gates and the low
+tie every other input, so that each group offers both constants to a change.
+The flop's clock, data, scan input and scan enable are tied low, so it is no
+clock sink and stays out of the scan chains. Outputs are unconnected. The
+gates and ties are ``dont_touch``, and the flop is left free, because the
+clock tree tool stops on a ``dont_touch`` flop. Groups are fixed in place
+from the spare stage on.
+
+Groups stand on a grid of 17 columns at 19.8 um and 9 lines at 18.9 um,
+centred on the core, so that no two neighbours are more than 20 um apart. A
+point that falls on a macro, its halo or a tap moves to the nearest free
+place within 3 um, and a point with none is left out. The core's channels
+between macros that the grid misses then take fill groups until every row
+lies within 15 um of a group, so that a change finds a spare of each kind
+near any standard cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - E0
+   * - Grid groups, fill groups
+     - 122 of 153 points, 11
+   * - Spare cells, area
+     - 2,261 cells, 236.6 um2
+   * - Share of standard-cell area without spares
+     - 1.6%
+   * - Farthest standard cell from a group
+     - 14.7 um
+
+The area is above the 1% first planned, because a third of the core is
+macros with narrow channels between them, and the channels need groups of
+their own. The utilization at the frozen outline, the SLVT share and the
+hold-buffer area are reported by the E0 checks with and without the spares,
+the last two counted without them.
+
+The groups of the E0 layout are given below, as ``scripts/spare_table.py``
+writes them from the spare report of the spare stage.
+
+Grid groups, 122 of 153 points: the lower left corner of each
+group in um as x/y, a row for each grid column and a column for each
+grid line, or a dash where the point lay on a macro.
+
+======  ==========  ==========  ==========  ==========  ==========  ===========  ===========  ===========  ===========
+Column  Line 0      Line 1      Line 2      Line 3      Line 4      Line 5       Line 6       Line 7       Line 8
+======  ==========  ==========  ==========  ==========  ==========  ===========  ===========  ===========  ===========
+0       13.9/12.7   13.9/31.6   13.9/50.5   13.9/69.4   13.9/88.3   13.9/107.2   13.9/126.1   12.6/145.0   12.6/163.9
+1       -           -           -           -           32.3/89.1   32.3/107.2   32.3/126.1   32.3/145.0   32.3/163.9
+2       52.2/12.7   52.2/31.6   52.2/50.5   52.2/69.4   52.2/88.3   52.2/107.2   52.2/126.1   50.6/145.0   50.6/163.9
+3       -           -           -           -           72.0/89.1   72.0/107.2   72.0/126.1   72.0/145.0   72.0/163.9
+4       92.7/12.7   92.7/31.6   92.7/50.5   92.7/69.4   91.7/89.1   91.7/107.2   91.7/126.1   91.7/145.0   91.7/163.9
+5       -           -           -           -           109.9/89.1  109.9/107.2  109.9/126.1  111.6/145.0  111.6/163.9
+6       -           -           -           -           131.4/89.1  131.4/107.2  131.4/126.1  131.4/145.0  131.4/163.9
+7       -           -           -           -           151.1/89.1  151.1/107.2  151.1/126.1  150.4/145.0  150.4/163.9
+8       -           -           -           -           171.0/89.1  171.0/107.2  171.0/126.1  171.0/145.0  171.0/163.9
+9       190.5/12.7  190.5/31.6  190.5/50.5  190.5/69.4  190.5/88.3  190.8/107.2  190.8/126.1  190.8/145.0  190.8/163.9
+10      213.2/12.7  213.2/31.6  213.2/50.5  213.2/69.4  209.7/89.1  209.7/107.2  209.7/126.1  210.5/145.0  210.5/163.9
+11      230.4/12.7  230.4/31.6  230.4/50.5  230.4/69.4  230.4/88.3  230.4/107.2  230.4/126.1  230.4/145.0  230.4/163.9
+12      250.2/12.7  250.2/31.6  250.2/50.5  248.3/69.4  250.2/89.1  250.2/107.2  250.2/126.1  250.2/145.0  250.2/163.9
+13      269.9/12.7  269.9/31.6  269.9/50.5  269.9/69.4  269.9/88.3  269.9/107.2  269.9/126.1  269.9/145.0  269.9/163.9
+14      289.4/12.7  289.4/31.6  289.4/50.5  289.4/69.4  289.4/88.3  289.4/107.2  289.4/126.1  289.8/145.0  289.8/163.9
+15      309.6/12.7  309.6/31.6  309.6/50.5  309.6/69.4  309.6/88.3  309.6/107.2  309.6/126.1  309.6/145.0  309.6/163.9
+16      -           -           -           -           -           -            -            329.3/145.0  329.3/163.9
+======  ==========  ==========  ==========  ==========  ==========  ===========  ===========  ===========  ===========
+
+Fill groups, 11:
+
+=========  ======  ======
+Group      x (um)  y (um)
+=========  ======  ======
+spare_f00   138.5    16.7
+spare_f01   322.8    16.7
+spare_f02    24.1    34.0
+spare_f03   144.7    41.6
+spare_f04   325.0    30.8
+spare_f05   324.8    57.8
+spare_f06   138.5    66.4
+spare_f07    24.1    71.8
+spare_f08   324.8    84.8
+spare_f09   322.8   111.8
+spare_f10   325.0   125.8
+=========  ======  ======
+
+
+E1 revision
+===========
+
+E1 is E0 with ``CONTROL`` bit 2, ``replay_hold``, added by a change in metal
+only. The register bit and its edge of effect are given in the interface
+document, E1 revision. The figures are D0's, and with the bit never written
+E1 behaves as C0 at every port and edge.
+
+Logic
+-----
+
+The bit is a configuration register of the register unit, on its gated
+clock, reset by the core reset. A second register beside the replay issue
+logic, on the ungated ``core_clk``, takes it one edge later, and its output
+gates the FIFO room term of the read start. The replay unit's own clock gate
+can be off when the host writes the bit, so that register cannot take the
+unit's gated clock. The read start gate drives the replay register files'
+read enables and the read registers. Its FIFO room input comes from three
+registers through one gate, with 254.4 ps of setup slack at SS on E0 (run
+record, Whole sign-off of revision E0), while the issue pick into the replay
+SRAM address, D0's deepest register path, is left as it is. The edge of
+effect, H = p + 1 for a write performed at edge p, counts the second
+register.
+
+Implementation
+--------------
+
+The patched RTL is synthesized at 0.832 ns with the A0 script, and that
+netlist is E1's reference. The change is a gate list on E0's final database
+(``eco/e1/gates.tcl``), in which every gate is a spare of E0 of the same
+function. No cell is added, removed, resized or moved, fill included: only
+connections change. E0's nets are found from register names, pin names and
+the pins of the drivers on the way back from a register, buffers passed, so
+that the list applies to any rebuild of E0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Group
+     - Spares
+     - Function
+   * - ``spare_c11_l03``, beside ``u_csr.threshold[2]``
+     - SDFHx1, INVx2, INVx1, AO22, AND2, AOI21, NAND2, BUFx2
+     - The ``CONTROL`` bit: next state ``core_reset_n & (control_write ?
+       wdata[2] : bit)``, the bit from the flop's QN, bit 2 of the read data
+       or-ed with the CONTROL address decode and the bit, and a buffer in the
+       scan link to the flop's chain successor
+   * - ``spare_c12_l07``, beside the read start gate
+     - SDFHx1, AND2, BUFx2
+     - The register beside the replay issue, the FIFO room term and-ed with
+       its QN, and a buffer in its scan link
+
+Each spare flop is clocked from the clock leaf of the register beside it:
+the register unit's gated clock for the ``CONTROL`` bit, which is open for
+every register access, and an ungated ``core_clk`` leaf of the replay unit
+for the second register. Each joins a ``core_clk`` scan chain behind that
+register, so the chains of those two registers grow by one flop each and
+invert once more, and no flop joins the ``csr_clk`` chain.
+
+The changed nets are routed in a session from the patched DEF in which every
+other net is held as special wiring of its own shapes, so that no other wire
+and no clock trunk moves (``eco/e1_hold.py``, ``eco/e1_route.tcl``). A net of
+E0 that only gains pins keeps its wiring in that session, and the router adds
+the branches to the new pins, though it may lay parts of the net again near
+them. The routed wiring of the changed nets is spliced
+into the patched DEF (``eco/e1_splice.py``). The changed nets are routed on
+M2 to M4. Timing repair after the change uses spares and routing only.
+
