@@ -73,9 +73,8 @@
       "+test=resources_full",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=registers",
-      "+test=review_cases",
-      "+test=replay_hold"
+      "+test=registers,replay_hold",
+      "+test=review_cases"
     ]
   },
   "spec": "doc/specification.rst",
