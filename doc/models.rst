@@ -530,3 +530,255 @@ The C0 models leave out the following, which the testbench covers.
 A stale prefetch entry frees at the SEL stage of its completion's probe, as
 rule 3 gives, and not at the invalidation, so ``prefetch_idle`` reads 0 until
 that probe has passed.
+
+
+E1 revision
+===========
+
+In E1, ``CONTROL.replay_hold`` stops the replay issue while it is 1, as the E1
+revision sections of the specification and the interface document give.
+Parking, page requests of shared entries, page responses, completions, fills,
+waiter returns, invalidations and the order rule go on, and a head's own page
+request waits for the release. Both models take these rules from the patch
+``eco/e1/model.patch``, which ``make e1-model`` applies after the C0 patch to
+a copy of ``model/`` in ``build/e1/model`` before it makes the runs below
+under the same rules as ``make model``.
+
+Model changes
+-------------
+
+The host writes the hold between any two steps or edges, and each model holds
+it as the replay issue sees it. Only the replay issue reads it.
+
+In the message model, every step of a queue head stands for one issue of that
+head: a replay, the return of a descriptor parked with an error, the return
+of a head whose page request failed, the kept entry of a head parked "request
+not sent", and the new PRI entry of a head that faulted again. These steps
+are taken only while the hold is 0. A completion that wakes a head no longer
+acts for it at once. An error status marks the head to be returned with the
+error, and a fault marks it to take a new PRI entry and send its page request,
+each at the head's next issue, as the replay unit does when it judges the
+head. The head keeps the PRI entry that it names until then.
+
+The pipeline model holds the register beside the replay issue. No replay is
+planned while it is 1, while a replay already in the plan register or in the
+pipeline goes on, and one discarded at ORD waits with its queue. A head that
+faults again is marked at the SEL stage of its completion's probe. Its page
+request is made at an edge at which the head is judged while the hold is 0,
+one head an edge, outside the arbiter, since the judgement takes no pipeline
+slot. The pipeline model has no PRI entries, so the constant ``PRI_FULL``
+stands for every shared entry being taken by faults of other sets. With it,
+every fault parks "request not sent" and makes its page request when its head
+is judged.
+
+Two rules keep the runs short without leaving out an outcome. The hold is
+forgotten when the last descriptor leaves its queue. A write of either value
+is taken only where a step of a head could come next, or in the pipeline
+model where a head could be issued or judged or its replay is in flight. A
+write at any other point has the outcome of one at the next such point,
+because no step in between reads the hold.
+
+Properties
+----------
+
+Both models check the properties below in every reachable state, besides
+those of the base models and of C0. That no descriptor is lost or repeated
+rests on the base checks: no request is answered twice, the message model
+holds every live request exactly once, and in both models the drain answers
+every request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Property
+     - Check
+   * - No replay while held
+     - A head that replays or is returned at a step at which the hold is 1
+       (message model), or a replay planned at an edge at which it is 1
+       (pipeline model), is recorded, and the record must stay clear.
+   * - No own page request while held
+     - A kept entry taken by a "request not sent" head, or a new PRI entry
+       taken by a head that faulted again, while the hold is 1 is recorded,
+       and the record must stay clear.
+   * - Shared requests go on
+     - A fault that parks "request not sent" while a shared entry is free is
+       recorded, and the record must stay clear. In the pipeline model this
+       is a fault that parks without its page request while ``PRI_FULL`` is
+       off.
+   * - Queue order
+     - Every descriptor carries its place in the queue from its park, moved
+       with it at every shift, and must stand at that place.
+   * - Release
+     - The drain of the deadlock check keeps the hold while the hub answers
+       and the engine and the pipeline work, and releases it only when
+       nothing else can move. It must still answer one more request. The work
+       under a hold therefore comes to rest, and a release leaves no request
+       unanswered.
+
+The runs must also reach the cases below. In the pipeline model the repeat
+fault and the "request not sent" head are each reached in one of its two
+runs, so each counts as hit in the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Message model
+     - Pipeline model
+   * - Head with a repeat fault while held
+     - Yes
+     - ``PRI_FULL`` off
+   * - Head parked as "request not sent" while held
+     - Yes
+     - ``PRI_FULL`` on
+   * - Queue full while held (pipeline model: two of three places taken, so
+       ``dma_req_ready`` is held low by rule 7)
+     - Yes
+     - Yes
+   * - Hold released with parked work, and with a head that waits for its
+       own page request
+     - Yes
+     - Yes
+   * - Page request of a shared entry sent at a park while held
+     - Yes
+     - ``PRI_FULL`` off
+   * - Page response while held
+     -
+     - Yes
+   * - Head that waits for the completion of its replay while held, head
+       with an error status while held
+     - Yes
+     -
+   * - Replay in flight while held, replay discarded at ORD while held
+     -
+     - Yes
+
+Runs
+----
+
+The runs below were made with ``make e1-model`` on the models and patches
+as committed with the E1 model patch, with four threads. The
+C0 runs, made the same day on the same machine, are given for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 8 14 16
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+     - Without E1
+     - Result
+   * - Message model
+     - 5,917,585
+     - 23,358,382
+     - 204
+     - 2,995,917 states, 94 s
+     - Pass
+   * - Pipeline model, 2 + 1 tracker entries
+     - 8,407,293
+     - 24,601,019
+     - 208
+     - 2,963,261 states, 64 s
+     - Pass
+   * - Pipeline model, 2 + 1 tracker entries, ``PRI_FULL``
+     - 8,549,606
+     - 24,866,988
+     - 213
+     -
+     - Pass
+
+Every case was reached in every run. At its settled size of 3 + 1 tracker
+entries, the pipeline model with the E1 rules passed once, run by hand
+without the time limit, with 17,526,547 states and 51,701,501 rules fired in
+490 s, against 6,678,769 states in 169 s without E1. That is past the limit,
+so ``make e1-model`` runs it with 2 + 1 entries. The message model at its
+settled size takes 204 s of the 300 s limit.
+
+Test faults
+-----------
+
+``make e1-model-bad`` applies the test patch
+``tests/cases/e1_model_bad.patch`` on top of both patches and runs each fault
+alone in both models. Each run must end on its own property, as the following
+table gives, and the target fails otherwise. The last column gives the
+testbench mutant of the same or the nearest fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 42 18
+
+   * - Fault
+     - Property
+     - Counterexample
+     - Testbench
+   * - A head that faults again makes its page request at the wake
+     - No own page request while held
+     - Message model: a write joins a read's page request, is granted
+       read-only, replays and misses, the hold is written, and the completion
+       gives read-only. Pipeline model: the hold is written while a head's
+       replay is in flight, and the replay misses and its completion is not
+       present.
+     - ``e1_head_request_sent``
+   * - A replay is issued while held
+     - No replay while held
+     - A fault parks, its page response arrives, the hold is written and the
+       head replays.
+     - ``e1_hold_ignored``
+   * - The release swaps the first two descriptors of a queue
+     - Queue order
+     - Two descriptors park in one queue, and the hold is written and
+       released.
+     - ``e1_release_reordered``, which reorders across queues
+   * - A fault parks "request not sent" while held
+     - Shared requests go on
+     - A fault parks while held with a shared entry free (pipeline model:
+       with ``PRI_FULL`` off).
+     - ``e1_shared_requests_blocked``
+
+Every counterexample was found within 26 s, after 5 to 35 steps or edges.
+
+What the E1 models leave out
+----------------------------
+
+The E1 models leave out the following, which the testbench covers.
+
+* The register port, the ``CONTROL`` register and the edge of effect. A write
+  is taken between two steps or edges at the register that the issue reads,
+  so p + 1, p' + 2 and the edges from issue to IN are not modelled.
+* The replay unit's read, fetch and judgement registers and its two-entry
+  candidate queue. The pipeline model plans a replay straight from the head,
+  and only heads replay, so a replay that is not the head at ORD is never
+  discarded. A replay discarded for want of a kept tracker entry is reached.
+* The order across queues after a release. Only the order within each queue
+  is checked.
+* Resets, so neither the core reset that clears the hold nor a register-port
+  reset during a hold.
+* In the pipeline model, PRI entries, joins and PRI failures. A "request not
+  sent" head is reached only in the run in which every fault takes that
+  path.
+* The pipeline model at 3 + 1 tracker entries, except in the one run by hand.
+
+Decisions
+---------
+
+The models needed the following decisions where the specification is not
+explicit. Each is asked of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Point
+     - Decision
+   * - Wake of a head
+     - A completion that faults or gives an error status for a waiting head
+       marks the head, and the new PRI entry or the error return comes at
+       the head's next issue. With the hold at 0, a park in between can take
+       the last shared entry, and the head then takes its kept entry.
+   * - Old PRI entry of a head that faulted again
+     - Kept until the head is judged. No park can join it meanwhile, since
+       its request was answered.
