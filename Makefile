@@ -15,6 +15,8 @@ SHELL := /bin/bash
 -include d0/d0.mk
 -include e0/e0.mk
 -include eco/e1/e1.mk
+-include checks/e0_checks.mk
+-include checks/e1_checks.mk
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow

@@ -11,6 +11,13 @@ KIT_LEF     := $(KIT_DIR)/lef
 KIT_MODELS  := $(KIT_DIR)/verilog/stdcell
 CHECKS      := scan xreset vt hold-buffers utilization pin-order sram-clock
 
+# Spare cells, by a pattern of their instance names, are left out of the scan
+# count, the Vt share and the hold buffer area, and shown apart in the
+# utilization, whose floorplan layout has none yet (SPARE_DEF holds them).
+SPARE_CELLS ?=
+SPARE_DEF   ?=
+spare_option = $(if $(SPARE_CELLS),--spares '$(SPARE_CELLS)')
+
 # The first of the named layout files that exists, else the first name
 latest = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))) $(CHECK_FLOW)/$(firstword $(1)))
 
@@ -59,7 +66,7 @@ SCAN_DIR     ?= $(CHECKS_DIR)/scan
 
 check-scan:
 	@mkdir -p $(SCAN_DIR)
-	@python3 checks/scan_chains.py $(SCAN_NETLIST) --models $(KIT_MODELS)/*.v macros/*.sv \
+	@python3 checks/scan_chains.py $(SCAN_NETLIST) $(spare_option) --models $(KIT_MODELS)/*.v macros/*.sv \
 	  --cone $(SCAN_DIR)/cone.v --header $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.rpt \
 	  || { tail -1 $(SCAN_DIR)/chains.rpt; exit 1; }
 	@iverilog -g2012 -gno-specify -s scan_tb -I $(SCAN_DIR) -o $(SCAN_DIR)/scan.vvp $(SCAN_DIR)/cone.v \
@@ -121,7 +128,7 @@ HOLD_DEF      ?= $(call latest,6_final.def 6_3_route.def 6_1_cts.def)
 FLOORPLAN_DEF ?= $(CHECK_FLOW)/2_floorplan.def
 
 check-vt:
-	@python3 checks/layout_targets.py --lef-dir $(KIT_LEF) vt $(LAYOUT_DEF)
+	@python3 checks/layout_targets.py --lef-dir $(KIT_LEF) $(spare_option) vt $(LAYOUT_DEF)
 
 # Every LVT cell turned SLVT
 check-vt-bad:
@@ -130,7 +137,7 @@ check-vt-bad:
 	@$(call expect_failure,vt,LAYOUT_DEF=$(CHECKS_DIR)/vt-bad.def,over 28)
 
 check-hold-buffers:
-	@python3 checks/layout_targets.py --lef-dir $(KIT_LEF) hold-buffers $(HOLD_DEF)
+	@python3 checks/layout_targets.py --lef-dir $(KIT_LEF) $(spare_option) hold-buffers $(HOLD_DEF)
 
 # Every cell of the units named as the hold repair names its buffers
 check-hold-buffers-bad:
@@ -139,7 +146,8 @@ check-hold-buffers-bad:
 	@$(call expect_failure,hold-buffers,HOLD_DEF=$(CHECKS_DIR)/hold-buffers-bad.def,not under 10)
 
 check-utilization:
-	@python3 checks/layout_targets.py --lef-dir $(KIT_LEF) utilization $(FLOORPLAN_DEF)
+	@python3 checks/layout_targets.py --lef-dir $(KIT_LEF) $(spare_option) $(if $(SPARE_DEF),--spares-def $(SPARE_DEF)) \
+	  utilization $(FLOORPLAN_DEF)
 
 # The rows of the upper half of the core taken away
 check-utilization-bad:

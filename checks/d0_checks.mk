@@ -38,7 +38,7 @@ d0-checks:
 # are held to B0's, not the order.
 check-d0-scan:
 	@mkdir -p $(D0_CHECKS_DIR)
-	@python3 checks/scan_members.py --name d0-scan $(D0_SCAN_REFERENCE) $(D0_NETLIST)
+	@python3 checks/scan_members.py --name d0-scan $(spare_option) $(D0_SCAN_REFERENCE) $(D0_NETLIST)
 	@$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(D0_NETLIST) SCAN_DIR=$(D0_CHECKS_DIR)/scan \
 	  > $(D0_CHECKS_DIR)/scan.log 2>&1; $(call verdict,scan,$(D0_CHECKS_DIR)/scan.log); echo "$$line"; [ $$ok = 1 ]
 

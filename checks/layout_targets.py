@@ -16,6 +16,7 @@ class Layout:
     """Die, rows and components of a DEF, with each master's LEF size."""
 
     def __init__(self, path, lef_dir):
+        self.path = path
         self.sizes = {}
         for lef in Path(lef_dir).glob("*.lef"):
             for master, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
@@ -44,27 +45,37 @@ class Layout:
         if missing:
             raise ValueError(f"no LEF size for {sorted(missing)[:3]}")
 
-    def cells(self):
-        """Standard cells that carry logic: no macro, tap, end cap or fill."""
+    def cells(self, spares=None):
+        """Standard cells that carry logic: no macro, tap, end cap or fill,
+        and no spare cell when a pattern of their names is given."""
         return [(name, master) for name, master in self.components
-                if not master.startswith(MACROS + PHYSICAL)]
+                if not master.startswith(MACROS + PHYSICAL) and not (spares and spares.search(name))]
+
+    def spare_count(self, spares):
+        return sum(1 for name, _ in self.components if spares and spares.search(name))
+
+
+def spares_left_out(layout, options):
+    count = layout.spare_count(options.spares)
+    return f", {count} spare cells left out" if options.spares else ""
 
 
 def vt_mix(layout, options):
-    cells = layout.cells()
+    cells = layout.cells(options.spares)
     slvt = sum(1 for _, master in cells if master.endswith("_ASAP7_75t_SL"))
     share = 100 * slvt / len(cells)
-    figure = f"SLVT {share:.1f} % of {len(cells)} standard cells ({slvt})"
+    figure = f"SLVT {share:.1f} % of {len(cells)} standard cells ({slvt}){spares_left_out(layout, options)}"
     return share <= options.limit, figure, f"over {options.limit} %"
 
 
 def hold_buffers(layout, options):
-    cells = layout.cells()
+    cells = layout.cells(options.spares)
     total = sum(layout.sizes[master] for _, master in cells)
     hold = [master for name, master in cells if re.match(options.pattern, name) or master.startswith("HB")]
     area = sum(layout.sizes[master] for master in hold)
     share = 100 * area / total
-    figure = f"hold buffers {share:.2f} % of {total:.0f} um2 cell area ({len(hold)} cells, {area:.0f} um2)"
+    figure = (f"hold buffers {share:.2f} % of {total:.0f} um2 cell area ({len(hold)} cells, {area:.0f} um2)"
+              f"{spares_left_out(layout, options)}")
     return share < options.limit, figure, f"not under {options.limit} %"
 
 
@@ -74,10 +85,23 @@ def outline(layout, options):
     right = max(row[2] for row in layout.rows)
     top = max(row[1] for row in layout.rows) + options.row_height
     width, height = right - left, top - bottom
-    used = sum(layout.sizes[master] for _, master in layout.components)
+    spares = options.spares
+    used = sum(layout.sizes[master] for name, master in layout.components if not (spares and spares.search(name)))
     utilization = 100 * used / (width * height)
     ratio = width / height
-    figure = f"utilization {utilization:.2f} %, core {width:.2f} x {height:.2f} um, {ratio:.3f}:1"
+    figure = f"utilization {utilization:.2f} %"
+
+    # Spares are placed after the floorplan, so the target holds the layout
+    # without them and the figure with them is shown beside it.
+    if spares:
+        holder = Layout(options.spares_def, options.lef_dir) if options.spares_def else layout
+        spare_cells = [master for name, master in holder.components if spares.search(name)]
+        if not spare_cells:
+            raise ValueError(f"no spare cell in {holder.path}")
+        spare_area = sum(holder.sizes[master] for master in spare_cells)
+        figure += (f" without spares, {100 * (used + spare_area) / (width * height):.2f} % with the "
+                   f"{len(spare_cells)} spare cells of {holder.path} ({spare_area:.1f} um2)")
+    figure += f", core {width:.2f} x {height:.2f} um, {ratio:.3f}:1"
     reasons = []
     if abs(utilization - options.target) > options.tolerance:
         reasons.append(f"utilization not {options.target} +-{options.tolerance} %")
@@ -89,6 +113,8 @@ def outline(layout, options):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--spares", type=re.compile, help="instance names of spare cells, left out of every count")
+    parser.add_argument("--spares-def", help="layout that holds the spares, when the checked one has none yet")
     commands = parser.add_subparsers(dest="check", required=True)
     command = commands.add_parser("vt")
     command.add_argument("--limit", type=float, default=28.0, help="most SLVT cells, percent")
@@ -108,9 +134,10 @@ def main():
         command.add_argument("def_file")
     options = parser.parse_args()
 
-    if not Path(options.def_file).is_file():
-        print(f"FAIL {options.check} - missing {options.def_file}")
-        return 1
+    for path in (options.def_file, options.spares_def):
+        if path and not Path(path).is_file():
+            print(f"FAIL {options.check} - missing {path}")
+            return 1
     try:
         passed, figure, reason = options.run(Layout(options.def_file, options.lef_dir), options)
     except (ValueError, ZeroDivisionError, AttributeError, NameError, IndexError) as error:

@@ -143,6 +143,7 @@ def main():
     parser.add_argument("--models", required=True, nargs="+", help="cell and macro models")
     parser.add_argument("--cone", required=True, help="netlist of the cells that take part in a shift")
     parser.add_argument("--header", required=True, help="chain lengths and parities for the bench")
+    parser.add_argument("--spares", type=re.compile, help="instance names of spare flops, which may stay off the chains")
     options = parser.parse_args()
 
     netlist = Path(options.netlist)
@@ -188,6 +189,15 @@ def main():
     scan_flops = sum(1 for master, _ in instances.values() if master.startswith("SDF"))
     for index in range(CHAINS):
         print(f"chain {index:2d}: {lengths[index]:5d} flops, {'inverting' if inverted[index] else 'not inverting'}")
+
+    # An unused spare flop has its scan pins tied and is on no chain. It is
+    # left out of the count; every other scan flop must still be chained.
+    if options.spares:
+        chained = {flop for flops, _ in chains.values() for flop in flops}
+        spares = [name for name, (master, _) in instances.items()
+                  if master.startswith("SDF") and options.spares.search(name) and name not in chained]
+        scan_flops -= len(spares)
+        print(f"{len(spares)} spare scan flops off the chains, left out of the count")
     print(f"{sum(lengths)} flops on chains, {scan_flops} scan flops in {netlist}")
     if sum(lengths) != scan_flops:
         print(f"FAIL scan - {scan_flops - sum(lengths)} scan flops on no chain")

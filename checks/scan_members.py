@@ -15,8 +15,9 @@ from scan_chains import CHAINS, read_netlist, trace  # noqa: E402
 REGISTER_CHAIN = CHAINS - 1
 
 
-def scan_of(path):
-    """Scan port declarations, the flops of each chain and the flops on none."""
+def scan_of(path, spares=None):
+    """Scan port declarations, the flops of each chain and the flops on none,
+    spare flops aside."""
     text = Path(path).read_text()
     ports = sorted(re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(scan_\w+)\s*;", text, re.M))
     instances, assigns, _ = read_netlist(text)
@@ -25,7 +26,8 @@ def scan_of(path):
         raise ValueError(chains)
     chained = {flop for flops, _ in chains.values() for flop in flops}
     flops = {name for name, (master, _) in instances.items() if master.startswith(("SDF", "DFF"))}
-    return ports, chains, chained, flops - chained
+    spare_flops = {name for name in flops if spares and spares.search(name)}
+    return ports, chains, chained - spare_flops, flops - chained - spare_flops, spare_flops
 
 
 def main():
@@ -33,6 +35,8 @@ def main():
     parser.add_argument("reference_netlist")
     parser.add_argument("netlist")
     parser.add_argument("--name", default="scan-members", help="check name in the verdict")
+    parser.add_argument("--spares", type=re.compile,
+                        help="instance names of spare flops, left out of the comparison on both sides")
     options = parser.parse_args()
 
     for path in (options.reference_netlist, options.netlist):
@@ -40,13 +44,13 @@ def main():
             print(f"FAIL {options.name} - missing {path}")
             return 1
     try:
-        reference = scan_of(options.reference_netlist)
-        compared = scan_of(options.netlist)
+        reference = scan_of(options.reference_netlist, options.spares)
+        compared = scan_of(options.netlist, options.spares)
     except ValueError as error:
         print(f"FAIL {options.name} - {error}")
         return 1
-    ports, chains, chained, unchained = compared
-    reference_ports, reference_chains, reference_chained, reference_unchained = reference
+    ports, chains, chained, unchained, spare_flops = compared
+    reference_ports, reference_chains, reference_chained, reference_unchained, _ = reference
 
     reasons = []
     if not reference_ports or ports != reference_ports:
@@ -66,8 +70,11 @@ def main():
     if register_flops != set(reference_chains[REGISTER_CHAIN][0]):
         reasons.append(f"chain {REGISTER_CHAIN} does not hold the reference's csr_clk flops")
 
-    figure = (f"{len(chains)} chains of {len(chained)} flops, {len(unchained)} flops off the chains, "
-              f"against {options.reference_netlist}")
+    figure = f"{len(chains)} chains of {len(chained)} flops, {len(unchained)} flops off the chains"
+    if options.spares:
+        spares_chained = sum(1 for flops, _ in chains.values() for flop in flops if flop in spare_flops)
+        figure += f", {len(spare_flops)} spare flops left out ({spares_chained} chained)"
+    figure += f", against {options.reference_netlist}"
     if reasons:
         print(f"FAIL {options.name} {figure}, {options.netlist}: {'; '.join(reasons)}")
         return 1

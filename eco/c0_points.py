@@ -71,7 +71,9 @@ def main():
                 if netlist.kind(load_cell) == "logic":
                     stack.append(load)
                 elif load_pin not in ("SI", "SE", "CLK"):
+                    # a macro's input is a point of its own
                     reached.add(load)
+                    reached.add(f"{load}.{load_pin}")
     Path(args.out).write_text("".join(point + "\n" for point in sorted(reached)))
 
     points = [line.strip() for line in Path(args.points).read_text().splitlines() if line.strip()]

@@ -128,6 +128,15 @@ e1-equivalence:
 $(E1_DIR)/changes.tsv: $(E1_DIR)/1_patched.def
 	awk -F'\t' 'NR > 1 { print "connect\t" $$1 "\t" $$2 }' $(E1_DIR)/1_patched.applied.tsv | sed 's/\\//g' > $@
 
+# One row for each pin that the gate list and rounds moved: its net in E0
+# and its net in E1, as the own checks read them
+$(E1_DIR)/gate_list.tsv: $(E1_DIR)/1_patched.def
+	python3 -c 'import sys; rows = {}; \
+	  [rows.setdefault((f[0], f[1]), [f[2], f[3]]).__setitem__(1, f[3]) for f in \
+	   (line.rstrip("\n").replace("\\", "").split("\t") for line in list(open(sys.argv[1]))[1:])]; \
+	  print("instance\tpin\te0_net\te1_net"); [print(f"{i}\t{p}\t{a}\t{b}") for (i, p), (a, b) in rows.items()]' \
+	  $(E1_DIR)/1_patched.applied.tsv > $@
+
 # E1's netlist against E0's, register by register. They must differ exactly
 # at registers and outputs behind the pins that the gate list moved, and each
 # point is listed in $(E1_DIR)/e0_equivalence/points.txt.
