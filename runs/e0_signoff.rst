@@ -162,7 +162,34 @@ Slack (ps)  Group     Startpoint                                 Endpoint
 ==========  ========  =========================================  =========================================
 
 
-6. Layout
+6. Own checks
+=============
+
+``make e0-checks`` on the same layout gave the lines below. Each check's bad
+input failed as it must (15 bad inputs, among them a spare input on a logic
+net and a spare output given a load, each in the DEF and in the netlist, and
+a group moved 30 um off its grid point). The spare cells are left out of the
+scan, Vt and hold-buffer counts, and the scan members are held to D0's
+netlist, whose chained flops E0 keeps.
+
+::
+
+    PASS e0-spares 133 groups (122 on the 17 x 9 grid, 11 fill) of 17 cells, 2261 cells, 236.6 um2, 1.62 % of 14637 um2 standard-cell area; largest grid offset 2.60 um (spare_c10_l03), farthest cell 14.81 um from a group (rebuffer19361), every input tied, every output open, build/e0/6_final.def, build/e0/6_final.v
+    PASS d0-scan 16 chains of 17143 flops, 6 flops off the chains, 133 spare flops left out (0 chained), against build/d0/6_final.v, the same scan ports and chained flops, build/e0/6_final.v
+    PASS scan 16 chains of 2 to 1145 flops, 2201 bits compared after 1209 shifts, build/e0/6_final.v
+    PASS xreset 0 of 4600 cycles with an unknown control output, three resets, RTL synth.v 6_final.v, seeds 1 2 3
+    PASS pin-order 605 north pins in the hub's order, build/e0/6_final.def
+    PASS d0-pins 723 pins equal to build/flow/6_final.def in name, direction, layer, size and place, build/e0/6_final.def
+    PASS sram-clock least SRAM clock lead 45.6 ps at FF (u_cache.gen_way[0].u_way.u_sram.u_macro), 21 SRAMs, wires extracted, build/e0/6_final.def
+    PASS hold-buffers hold buffers 3.56 % of 14401 um2 cell area (6129 cells, 512 um2), 2261 spare cells left out, build/e0/6_final.def
+    PASS vt SLVT 6.5 % (planned about 20 %) of 97333 standard cells (6354), 2261 spare cells left out, build/e0/6_final.def
+    PASS utilization utilization 48.06 % without spares, 48.48 % with the 2261 spare cells of build/e0/6_final.def (236.6 um2), core 336.96 x 168.48 um, 2.000:1, build/e0/2_floorplan.def
+
+The utilization at the frozen outline is 48.06% without the spares and
+48.48% with them; the SLVT share (6.5%) and the hold-buffer area (3.56%) are
+counted without them.
+
+7. Layout
 =========
 
 The spare groups over E0's placement, with the macro outlines
@@ -170,7 +197,7 @@ The spare groups over E0's placement, with the macro outlines
 
 .. image:: ../doc/layout_e0_spares.png
 
-7. Not checked
+8. Not checked
 ==============
 
 SRAM timing and power rest on typical-only models and are estimates, as for
