@@ -53,6 +53,8 @@ D0 whole sign-off            sign-off         +18.15    0        +7.9 *  1 edge 
 release 1.2 D0, 2d90025      sign-off         +18.15    0        +7.9 *  1 edge    0      97,322 cells placed         ``release_1_2.rst``
 E0 run 1, spare groups       GDS              +13.8     0        +7.8 *  0         0      99,594 cells, 14,637 um2    ``e0_layout.rst``
 E0 whole sign-off            sign-off         +12.97    0        +7.7 *  0         0      99,594 cells placed         ``e0_signoff.rst``
+E1 change 4, metal only     GDS              +13.8     0        +7.8 *  n/a       0      0 cells added or moved      ``e1_layout.rst``
+E1 whole sign-off            sign-off         +12.97    0        +7.7 *  n/a       0      99,594 cells placed         ``e1_signoff.rst``
 ===========================  ===============  ========  =======  ======  ========  =====  ==========================  ==============================
 
 Synthesis slacks marked "est." are the synthesis tool's estimate of the

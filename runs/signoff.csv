@@ -86,3 +86,20 @@ sneffels_odp_e0,setup_slack_ns,0.012965
 sneffels_odp_e0,synth_cells,77089
 sneffels_odp_e0,timed_endpoints,73220
 sneffels_odp_e0,wire_length_um,720632
+sneffels_odp_e1,bench_hit_latency_cycles,5
+sneffels_odp_e1,bench_lookups_per_ns,1.2019
+sneffels_odp_e1,bench_window_end_ns,30039
+sneffels_odp_e1,bench_window_start_ns,5019
+sneffels_odp_e1,cell_area_um2,14637.5
+sneffels_odp_e1,core_area_um2,56771
+sneffels_odp_e1,die_area_um2,61212.7
+sneffels_odp_e1,excepted_endpoints,330
+sneffels_odp_e1,exceptions,16
+sneffels_odp_e1,hold_slack_ns,0.007685
+sneffels_odp_e1,max_delays_ns,5.664
+sneffels_odp_e1,period_ns,0.832
+sneffels_odp_e1,power_mw,212.186
+sneffels_odp_e1,setup_slack_ns,0.012965
+sneffels_odp_e1,synth_cells,77526
+sneffels_odp_e1,timed_endpoints,73228
+sneffels_odp_e1,wire_length_um,720876

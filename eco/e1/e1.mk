@@ -149,3 +149,17 @@ e1-e0-equivalence-bad: $(E1_DIR)/changes.tsv
 	awk '!done && / INVx1_ASAP7_75t_L / && !/spare_/ { sub(/ INVx1_ASAP7_75t_L /, " BUFx2_ASAP7_75t_L "); done = 1 } { print }' \
 	  $(E1_DIR)/6_final.v > $(E1_DIR)/e0_equivalence_bad.v
 	$(call refute_e1_points,$(E1_DIR)/e0_equivalence_bad,$(E0_DIR)/6_final.v,$(E1_DIR)/e0_equivalence_bad.v,$<,$(E1_DIR)/e0_equivalence_bad.log)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: e1-layout-picture
+
+# Spare groups over the placement, the spares that the change uses marked
+e1-layout-picture:
+	@test -f $(E1_DIR)/6_final.def || { echo "no E1 layout in $(E1_DIR)"; exit 1; }
+	rm -f doc/layout_e1_spares.png
+	$(call picture,flow/picture_spares.tcl,$(E1_DIR)/spares_picture.log,PICTURE_DEF=$(E1_DIR)/6_final.def \
+	  SPARES_PNG=doc/layout_e1_spares.png SPARES_USED=$(abspath $(E1_DIR)/1_patched.spares.txt))
+	@grep -h '^wrote' $(E1_DIR)/spares_picture.log
