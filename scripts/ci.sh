@@ -40,6 +40,12 @@ step signoff-c0-sources signoff run signoff/sneffels_odp_c0.toml --only "${c0_ch
 # Revision D0 on the same patched copy, with the bench at 0.832 ns
 step signoff-d0-sources signoff run signoff/sneffels_odp_d0.toml --only lock,design,bench --out build/signoff-ci-d0
 
+# Revision E0 on the same patched copy, and revision E1 on its own, with the
+# replay hold run
+step signoff-e0-sources signoff run signoff/sneffels_odp_e0.toml --only lock,design,bench --out build/signoff-ci-e0
+step e1-sources make e1-sources
+step signoff-e1-sources signoff run signoff/sneffels_odp_e1.toml --only lock,design,bench --out build/signoff-ci-e1
+
 # Flow through global placement, equivalence, early sign-off, floorplan check
 step flow make ci-flow
 
