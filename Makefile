@@ -395,7 +395,8 @@ signoff-flow: $(FLOW_DIR)/6_final.gds
 SIGNOFF_FLAGS ?=
 A0_BUILT      := -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds
 
-signoff: signoff-a0 signoff-b0 signoff-c0 signoff-d0
+signoff: signoff-a0 signoff-b0 signoff-c0 signoff-d0 signoff-e0 signoff-e1
+signoff-e1: signoff-e0
 
 signoff-a0: $(FLOW_DIR)/6_final.gds
 	@status=0; \

@@ -33,3 +33,19 @@ e0-layout-picture:
 	$(call picture,flow/picture_spares.tcl,$(E0_DIR)/spares_picture.log,PICTURE_DEF=$(E0_DIR)/6_final.def \
 	  SPARES_PNG=doc/layout_e0_spares.png)
 	@grep -h '^wrote' $(E0_DIR)/spares_picture.log
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-e0
+
+# The E0 layout from A0's (the frozen start), its views, the whole sign-off
+# run and the own checks. Every step runs.
+signoff-e0: $(A0_DIR)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory $(A0_BUILT) e0 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) views REVISION=e0 FLOW_DIR=$(E0_DIR) VIEWS_SDC=$(D0_SDC_DIR) || status=1; \
+	signoff run signoff/sneffels_odp_e0.toml $(SIGNOFF_FLAGS) --out build/signoff-e0 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) e0-checks || status=1; \
+	exit $$status

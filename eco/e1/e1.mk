@@ -163,3 +163,19 @@ e1-layout-picture:
 	$(call picture,flow/picture_spares.tcl,$(E1_DIR)/spares_picture.log,PICTURE_DEF=$(E1_DIR)/6_final.def \
 	  SPARES_PNG=doc/layout_e1_spares.png SPARES_USED=$(abspath $(E1_DIR)/1_patched.spares.txt))
 	@grep -h '^wrote' $(E1_DIR)/spares_picture.log
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-e1
+
+# The change on E0's layout, E1's views, the whole sign-off run, the own
+# checks and the proofs against E0. E0 must be built first (signoff-e0).
+signoff-e1:
+	@status=0; \
+	$(MAKE) --no-print-directory $(A0_BUILT) -o $(E0_DIR)/6_final.odb e1-sources e1-synth e1 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) -o $(E0_DIR)/6_final.odb views REVISION=e1 FLOW_DIR=$(E1_DIR) VIEWS_SDC=$(D0_SDC_DIR) || status=1; \
+	signoff run signoff/sneffels_odp_e1.toml $(SIGNOFF_FLAGS) --out build/signoff-e1 || status=1; \
+	$(MAKE) --no-print-directory $(A0_BUILT) -o $(E0_DIR)/6_final.odb e1-checks e1-d0-checks e1-e0-equivalence e1-e0-equivalence-bad || status=1; \
+	exit $$status
