@@ -8,7 +8,8 @@ the next pages of confident streams, parks faulted requests in eight replay
 queues behind PRI page requests, and keeps the requests of each queue-pair
 slot in order. It is built in ASAP7 at 1.0 GHz as one flat block with 21 SRAM
 macros and full scan, and as revision D0 at 1.2 GHz (0.832 ns) for a fast
-bin of the chip, on the same outline and pins.
+bin of the chip, on the same outline and pins. Revision E0 is D0 laid out
+with spare cells, and E1 adds a register bit to E0 by a change in metal only.
 
 ![A0 layout, placement by unit](doc/layout.png)
 
@@ -28,7 +29,7 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 
 ## Status
 
-All four revisions are **signed off**, each by one whole run of the
+All six revisions are **signed off**, each by one whole run of the
 sign-off command that gave SIGNOFF PASS in both modes and at every corner:
 
 - **A0**, the first revision: the layout built from the committed files of commit
@@ -67,6 +68,20 @@ sign-off command that gave SIGNOFF PASS in both modes and at every corner:
   committed in 89acf54. Continuous integration, with D0's lock, design and
   testbench checks, passes at commit 4859ae3: 5 steps passed, 0 failed, in
   1,000 s.
+- **E0**, the spare-cell base: D0's flow with 133 spare groups placed after
+  global placement (`make e0`, the first E0 layout run), judged by
+  `signoff run signoff/sneffels_odp_e0.toml --record` from the checkout of
+  commit 98eadef (30 checks passed; run record in `runs/`, Whole sign-off of
+  revision E0). Its figures are the E0 record in `runs/signoff.csv`,
+  committed in bc7666c.
+- **E1**, `CONTROL.replay_hold` added to E0 in metal only: `make e1` on
+  that E0 layout with the gate list of commit a580909, judged by
+  `signoff run signoff/sneffels_odp_e1.toml --record` from the checkout of
+  commit 4710223 (30 checks passed; run record in `runs/`, Whole sign-off of
+  revision E1). Its figures are the E1 record in `runs/signoff.csv`,
+  committed in e3c0f02. Continuous integration, with E0's and E1's lock,
+  design and testbench checks, passes at commit 4667e20: 8 steps passed, 0
+  failed, in 764 s.
 
 Release 1.0 is the build of commit b25d6a4 from a clean clone and an empty
 build folder, with `signoff run --release` for each revision; the
@@ -78,7 +93,8 @@ gave the same value for every figure in the tables below, the mutant scores
 being those given for the bench of commit f2acfff. The run record in `runs/`
 (Release 1.0 sign-off) gives both runs' check lines.
 
-Release 1.2, the current release, is the build of commit 2d90025 from a
+E0 and E1 are in no release yet; release 1.3 is to add them (see the open
+items). Release 1.2, the current release, is the build of commit 2d90025 from a
 clean clone and an empty build folder. D0 was signed off there by
 `make signoff-d0` with `signoff run --release`: SIGNOFF PASS, 31 checks
 passed, and all 19 recorded figures came out equal; its own checks and
@@ -351,8 +367,101 @@ D0's settings are `flow/d0_settings.tcl` and its constraints
 `constraints/d0/`; `make d0-STAGE` reruns one stage, and a stage reruns when
 the content of its inputs changes.
 
+## Revisions E0 and E1
+
+E0 is D0 laid out again with spare cells, so that a later functional change
+can be made in metal only once the base wafers are started (specification,
+E0 and E1 revisions). A spare stage after global placement
+(`flow/spares.tcl`, plan in `flow/e0_spares.tcl`) places 133 groups of 17
+cells, two inverters, two buffers, nine gates, a scan flop and two ties,
+every input tied and every output open: 122 on a 19.8 x 18.9 um grid and 11
+in the channels between macros, so that every standard cell has a group
+within 15 um. E0 otherwise runs D0's flow, settings and constraints, and D0
+rebuilds unchanged. `doc/layout_e0_spares.png` (`make e0-layout-picture`,
+from the signed-off layout) shows the groups.
+
+| Target | Specification | Result (E0) | Status |
+|---|---|---|---|
+| Clock | core 0.832 ns, register port 100 MHz | setup +12.97 ps (func, SS, a register path), +22.9 ps on the `core_rst_n` recovery; clock skew 35.7 ps, port registers within 16.6 ps | met |
+| Hold | 10 ps uncertainty at SS and FF | +7.7 ps (FF, both modes) | met |
+| Throughput, latency | 1.2 lookups/ns, at most 6 cycles | 1.2019, 5 cycles | met |
+| Frozen | A0's ports, pins, pin order, outline, M9 | all kept; 723 pins equal to A0's | met |
+| Spares | groups at most 20 um apart, about 1% of cell area | 133 groups, 2,261 cells, 236.6 um2, 1.62% of the cell area without spares; farthest cell 14.8 um from a group | met, area above plan |
+| Utilization | 48% starting | 48.06% without spares, 48.48% with them | met |
+| SLVT, hold buffers | at most 28% of cells, under 10% of area (spares left out) | 6.5%, 3.56% | met |
+| SRAM clock lead | at least 40 ps at FF | 45.6 ps | met |
+| Static IR drop, power | 3% per rail; estimate at TT | 1.48% (10.32 mV); 212.2 mW | met |
+| Setup where E1's hold enters | at least 40 ps at SS | +254.4 ps on sign-off's extraction | met |
+
+E1 adds `CONTROL` bit 2, `replay_hold`, which stops the issue of page-fault
+replays while the host changes page tables, and releases them in queue
+order (interface, E1 revision). The RTL, testbench, reference model and
+protocol models change by patches in `eco/e1/` on C0's patched copy. The
+patched RTL synthesized at 0.832 ns is E1's reference netlist, and
+`eco/e1/gates.tcl` makes the change on E0's routed database with 11 spares
+of two groups, found with E0's nets by register and pin names. The changed
+nets are routed on M2 to M4 around every other net held as special wiring,
+and spliced into E0's DEF; one timing round puts a spare buffer in each new
+scan link. `doc/layout_e1_spares.png` (`make e1-layout-picture`) marks the
+spares used.
+
+| Target | Specification | Result (E1) | Status |
+|---|---|---|---|
+| Clock, hold | as E0 | setup +12.97 ps, hold +7.7 ps (E0's paths) | met |
+| Metal only | no cell added, removed, resized or moved, fill included | 0, 0, 0, 0 (sign-off frozen check); 27 nets routed again | met |
+| Clock tree | E0's, spare flops as new sinks | 1,119 clock nets' wiring equal to E0's, 2 leaves with a branch to a spare flop | met |
+| Masks | base and power layers unchanged | V1 to M4 and, where four nets of E0 were routed again near the change, V4, M5, V5 and M6 (10 masks); no base or power layer differs | met, 10 masks |
+| Hold entry | at least 40 ps at SS on E0 | +215.3 ps through the spare gate in E1 | met |
+| Scan | `core_clk` chains, shift hold at FF | both spare flops in `core_clk` chains (16 chains, up to 1,146 flops), links +13.2 and +13.4 ps at FF | met |
+| Function | the hold's edge of effect, queue order, E-r1 | all 12 sign-off runs pass, with `registers` and `replay_hold` as one; 6 rule mutants caught; models pass with 4 faults caught | met |
+| Equivalence | reference netlist and patched RTL; E1 against E0 | sign-off equiv and rtl pass; 30 points differ from E0, all behind the gate list | met |
+
+To rebuild E0 and E1: `make` (A0, the frozen start), then `make e0`,
+`make views REVISION=e0 FLOW_DIR=build/e0 VIEWS_SDC=constraints/d0` and
+`signoff run signoff/sneffels_odp_e0.toml`; then `make e1-sources e1-synth
+e1`, `make views REVISION=e1 FLOW_DIR=build/e1 VIEWS_SDC=constraints/d0` and
+`signoff run signoff/sneffels_odp_e1.toml`. `make signoff-e0` and
+`make signoff-e1` run these with the own checks (`make e0-checks`,
+`make e1-checks`, `make e1-d0-checks`) and the proofs of E1 against E0
+(`make e1-e0-equivalence` and its bad input). `make e1-bench`,
+`make e1-rule-mutants`, `make e1-model` and `make e1-model-bad` run E1's
+testbench, mutants and protocol models.
+
 ## Open items and known weaknesses
 
+- Release 1.3 is open. E0 and E1 have their recorded runs; their release
+  runs, from a clean checkout of the release commit and an empty build folder
+  with E0 shown equal to its record before E1 is applied, and A0 to D0
+  rebuilt and compared with release 1.2, are not yet made (row in
+  `signoff/pending`).
+- E0's spare area is 1.62% of the cell area, above the plan's 1%: a 20 um
+  grid over a core that is one third macros needs 122 grid groups, and the
+  channels between macros 11 more.
+- E1's mask list holds V4, M5, V5 and M6 as well as V1 to M4. The router,
+  though it kept the wiring of the nets of E0 that only gain pins, laid
+  parts of four of them again near the new pins on M2 to M4 and dropped five
+  of their vias to M5 and M6 (run record, E1 change runs).
+- Sign-off's bench takes twelve runs at most, so E1's sign-off runs the
+  `registers` and `replay_hold` tests as one run, each from power-on reset;
+  `make e1-bench` and the rule mutants run `replay_hold` on its own as well.
+- E1 testbench. The exact edges of the hold checks assume a quiet block
+  (a replay enters IN four edges after its issue); the limit on kept-entry
+  page requests under a hold has not been seen failing a mutant; the PRI
+  port latency is bounded from below only; and some replay answers (a head
+  answered with an error after its replay missed) are not judged.
+- E1 protocol models. They leave out the register port, the edges of effect,
+  the replay unit's read, fetch and judge registers, its candidate queue and
+  both resets; the pipeline model has no PRI entries and reaches "request
+  not sent" only in its `PRI_FULL` run, and at the settled size of three
+  kept and one unkept entry it was run once, in 490 s, outside the time
+  limit, so `make e1-model` runs it at two and one.
+- The own proof of E1's final netlist against its patched RTL
+  (`make e1-equivalence`) ended its first proof equivalent and its second,
+  against the plain reference with registers free, without an answer in its
+  300 s budget; sign-off's rtl check proves the pair.
+- The own scan member check leaves spare flops out on both sides, so E1's two
+  new chain members are counted ("2 chained") and flushed by the shift check
+  but not held to a member list.
 - Hold at the DMA request inputs. On an A0 layout the flow read these paths
   up to 17 ps better than sign-off at global route, more than A0's hold
   repair margin of 7 ps; they passed because the repair had left them well
@@ -427,8 +536,9 @@ The test command, which continuous integration runs, is
 It runs the sign-off command on the sources (lock, design, testbench,
 mutants and coverage), then, on a copy of the sources with the C0 patches
 applied, the C0 configuration's lock, design, testbench and mutants checks
-and the D0 configuration's lock, design and testbench checks (the testbench
-at 0.832 ns), then the flow through global placement with the
+and the D0 and E0 configurations' lock, design and testbench checks (the
+testbench at 0.832 ns), then on a copy with the E1 patches the E1
+configuration's lock, design and testbench checks, then the flow through global placement with the
 floorplan and flow checks and their bad inputs, the equivalence proof of the
 placed netlist against the RTL (and its failure on a changed gate) and the
 early sign-off of the placed layout.
@@ -436,7 +546,7 @@ early sign-off of the placed layout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make signoff` | all four revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof; the same for C0 and for the D0 layout (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-b0`, `make signoff-c0` and `make signoff-d0` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make signoff` | all six revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof; the same for C0, for the D0 layout and for E0 and E1 (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-b0`, `make signoff-c0`, `make signoff-d0`, `make signoff-e0` and `make signoff-e1` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
 | `make release-record` | `doc/release_1_2_record.rst` from a release build (`RELEASE=1.0` or `1.1` for the earlier ones; `RELEASE_STANDING=DIR` takes the sign-off of a revision not run again from an earlier release build, if every file that run read is unchanged): each revision's verdict and figures and each view's SHA-256, and a check that the release notes give every sum (`make release-record-bad` and `make release-standing-bad` show it failing) |
 | `make release-compare RELEASE_STANDING=DIR` | A0, B0 and C0 against an earlier release build: final DEF and netlist byte for byte, views with the time stamps aside |
 | `make views-compare VIEWS_REF=DIR` | one revision's views against another build's, whole files by their SHA-256 (`VIEWS_STAMPS=aside` for the stamped views of release 1.1 and earlier; `make views-compare-bad` shows both failing) |
@@ -449,7 +559,11 @@ early sign-off of the placed layout.
 | `make d0-checks`, `make d0-equivalence` | D0's own checks, each with its bad input; D0's final netlist against C0's patched RTL |
 | `make d0-c0-endpoints`, `make d0-hold-correlation` | C0's routed layout at D0's figures, failing endpoints by class and unit; the flow's hold against sign-off's by path group |
 | `make d0-bench-0833`, `make d0-layout-picture` | the testbench's failure at 0.833 ns reproduced; the D0 pictures in `doc/` |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0, `REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` for C0, `REVISION=d0 FLOW_DIR=build/d0 VIEWS_SDC=constraints/d0` for D0) |
+| `make e0`, `make e0-checks`, `make e0-layout-picture` | the E0 layout with its spare stage, into `build/e0/`; E0's own checks (spare check and D0's checks with spares left out), each with its bad input; the spare picture |
+| `make e1`, `make e1-checks`, `make e1-d0-checks` | the E1 change on E0's routed layout, into `build/e1/` (`make e1-sources`, `make e1-synth` for the patched copy and the reference netlist, `make e1-timing` for the changed nets' paths); spares used, clock wiring and mask list against E0; D0's checks on E1 |
+| `make e1-e0-equivalence`, `make e1-equivalence` | E1 against E0 with every differing point held to the gate list (`-bad` with one more changed gate); E1 against its patched RTL |
+| `make e1-bench`, `make e1-rule-mutants`, `make e1-model` | E1's testbench runs at 0.832 ns; the six rule mutants; the protocol models with the hold (`make e1-model-bad` for the faults) |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0, `REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` for C0, `REVISION=d0 FLOW_DIR=build/d0 VIEWS_SDC=constraints/d0` for D0, and `e0` or `e1` with `build/e0` or `build/e1` and `constraints/d0`) |
 | `make checks` | the project's own checks (described in `checks/`), `make checks-bad` their bad inputs |
 | `make ci-flow` | the flow through global placement and its checks |
 | `make layout-picture` | the pictures in `doc/` |
