@@ -261,10 +261,12 @@ low in the same way when misses outrun the hub.
 Hand-off views
 ==============
 
-The four revisions, A0, B0, C0 and D0, are delivered with the views below.
+The six revisions, A0, B0, C0, D0, E0 and E1, are delivered with the views
+below.
 They are written from the routed database by ``make views``, which names
 every file after the revision (``sneffels_odp_a0``, ``sneffels_odp_b0``,
-``sneffels_odp_c0`` and ``sneffels_odp_d0``), lists the
+``sneffels_odp_c0``, ``sneffels_odp_d0``, ``sneffels_odp_e0`` and
+``sneffels_odp_e1``), lists the
 files with their SHA-256 sums in ``sneffels_odp_a0.sha256``, and reads each
 view back before it finishes. The block's cell is ``sneffels_odp`` in every
 view and in every revision.
@@ -434,4 +436,59 @@ again.
        the SRAMs at 163.9 mW (their Liberty power plus the specified 3.6, 1.8
        and 0.6 mW), against 174.4 mW for C0 at 1.0 GHz; the static drop is
        1.48%. Both are estimates, since the SRAMs have typical views only.
+
+E0 is D0 with spare cells, as a base for changes in metal only. Its ports,
+pins, pin order, outline and M9 straps equal A0's, its registers and cycle
+behaviour are D0's, and its figures are D0's within a few picoseconds
+(specification, E0 revision). The parent takes its views as D0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - E0 against D0
+   * - Spare cells
+     - 133 groups of 17 cells (2,261 cells, 236.6 um2) on a 19.8 x 18.9 um
+       grid, with every input tied and every output open. They are in the
+       netlist and GDS views, named ``spare_cNN_lNN_*`` and ``spare_fNN_*``,
+       and hold no function. Their tie cells and the spare flops are
+       ordinary cells to LVS and power analysis.
+   * - Scan
+     - The same 16 chains and ports; the spare flops are in no chain.
+   * - Timing models, power
+     - Written from E0's extraction; 212.2 mW on the workload at TT, 2.3 mW
+       over D0 for the spares' leakage; static drop 1.48%.
+
+E1 is E0 with ``CONTROL.replay_hold`` (interface, E1 revision), made by a
+change in metal only. Everything at the ports is as in E0 while the bit is
+0, and the parent replaces the views with the ``sneffels_odp_e1`` ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - E1 against E0
+   * - Register
+     - ``CONTROL`` bit 2, read-write, reset 0 by ``core_rst_n``. It takes
+       effect at edge p + 1 for a write performed at edge p: no replay is
+       issued after that edge while it is 1, and a head's own page request
+       waits for the release. Software that writes ``CONTROL`` must write
+       bit 2 as it wants it, since every write sets all three bits.
+   * - Cells and places
+     - E0's, fill included: 11 spares of two groups are connected, and no
+       cell is added, removed, resized or moved.
+   * - Masks
+     - The metal revision needs the masks of V1, M2, V2, M3, V3, M4, V4,
+       M5, V5 and M6. The change is routed on M2 to M4; V4 to M6 change
+       where the router laid parts of four nets again near the change. The
+       base layers, M1, M7 to M9 and their vias are E0's.
+   * - Scan
+     - The same 16 chains and ports, two of them one flop longer, each new
+       flop inverting the rest of its chain once more; no flop joins the
+       ``csr_clk`` chain. Patterns for E0 must be generated again for E1.
+   * - Timing models, power
+     - Written from E1's extraction; the worst paths, clock latency and
+       power are E0's within 0.1 ps and 0.01 mW.
 
