@@ -595,3 +595,90 @@ this section.
      - D0's recorded and release runs; the rebuilt revisions compared with
        release 1.1's; ``make release-record RELEASE=1.2``.
      - open
+
+Revisions E0 and E1 review
+==========================
+
+The E0 and E1 plan, a spare-cell base and a change in metal only on it
+(specification, E0 and E1 revisions), was reviewed before E0's layout
+began. The review reported the following cases, numbered E-r1 to E-r5
+within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 25 21 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E-r1
+     - A queue head replays at edge t and the hold takes effect at t + 1.
+       The replay misses, its completion returns "not present", and rule 6
+       asks for a new page request, which the replay unit sends only when
+       the issue reads the head, which the hold stops. A host that waits for
+       its open faults before release waits for ever against an interface
+       that says page requests go on. The same holds for a head parked
+       "request not sent".
+     - serious
+     - Interface, E1 revision: a head's own page request waits under the
+       hold and is sent after release, in queue order; page requests of
+       shared entries at park time go on.
+     - The replay_hold run: a repeat fault of a head issued at H - 1 and at
+       H, and a "request not sent" head, each under a hold and released;
+       the mutants that send the head's request under the hold or block
+       shared requests; the protocol models' invariants and faults.
+     - passes
+   * - E-r2
+     - The natural change adds the hold to the issue pick, which drives the
+       replay SRAM address through 20 stages and closed at about +33 ps on
+       D0. A fixed-size spare gate up to 15 um away costs about 30 ps at SS,
+       so E1 misses 0.832 ns by design.
+     - serious
+     - Specification, E1 revision: the hold enters through its own register
+       beside the replay issue, at the FIFO room term of the read start,
+       measured on E0 before the gate list; the edge of effect counts that
+       register.
+     - E0's slack at that net in E0's record; the paths through the changed
+       nets in E1's record.
+     - passes; +254.4 ps on E0, +215.3 ps in E1
+   * - E-r3
+     - Rerouting on a routed database also moves neighbouring wires and
+       clock trunks. With thousands of register endpoints under 22 ps of
+       hold, a moved trunk can open hold misses that only spare buffers can
+       fix, while the frozen clock tree check passes, and the mask list grows
+       to every layer.
+     - serious
+     - Specification, E1 revision: changed nets routed in a session from
+       the patched DEF with every other net held as special wiring and
+       spliced in; unused layers in ``[frozen] layers``; an own check of
+       every clock net's wiring.
+     - ``check-e1-clock-wiring`` with its bad input; the mask list; E1's
+       hold at FF.
+     - passes; 1,119 clock nets equal, 2 with a branch; hold +7.7 ps;
+       masks V1 to M6
+   * - E-r4
+     - The used flop is stitched into the nearest chain, which near the
+       register port is the two-flop ``csr_clk`` chain. In shift the core
+       tree's insertion delay against the short ``csr_clk`` tree leaves about
+       200 ps of hold miss on that link, which no sign-off check judges, and
+       the scan flop's QN inverts the rest of the chain for the scan check.
+     - serious
+     - Specification, E1 revision: each flop joins a ``core_clk`` chain
+       behind a register of its own clock leaf; shift hold timed at FF; the
+       scan check flushes the chains with the new members.
+     - The scan shift check on E1 (16 chains, 2 spare flops chained); shift
+       hold at FF in E1's whole run and on the new links.
+     - passes; links +13.2 and +13.4 ps at FF after a spare buffer each
+   * - E-r5
+     - The gate list names E0's spares and generated nets from the recorded
+       E0. A release build whose E0 differs makes E1 stop or connect the
+       wrong nets, and the four whole runs do not fit one session.
+     - serious
+     - The gate list finds nets by register, pin and instance names; E0's
+       and E1's recorded runs first, then a release build that shows E0
+       equal to its record before E1 is applied, and E1 equal to its record.
+     - The release 1.3 run record with the E0 and E1 comparisons.
+     - open
