@@ -15,11 +15,11 @@ Sneffels-ODP is the translation prefetch and page-fault replay engine of a
    * - Sneffels-ODP specification
      - `specification.rst <specification.rst>`_
      - Design, pipeline, miss, fault and order rules, floorplan, clocking,
-       budgets and the B0 and C0 revisions.
+       budgets and the B0, C0, D0, E0 and E1 revisions, with E0's spare plan.
    * - Sneffels-ODP interface
      - `interface.rst <interface.rst>`_
      - Ports, transfers, registers, the outcome where requests meet, resets
-       at the ports, and what C0 changes.
+       at the ports, and what C0 and E1 change (E1's ``CONTROL.replay_hold``).
    * - Sneffels-ODP integration notes
      - `integration.rst <integration.rst>`_
      - Clocks, resets, pins, port budgets, power, scan, stalls and hand-off
@@ -27,7 +27,7 @@ Sneffels-ODP is the translation prefetch and page-fault replay engine of a
    * - Protocol models
      - `models.rst <models.rst>`_
      - The models of the messages and of the pipeline, what they check, and
-       their runs with the C0 rules.
+       their runs with the C0 and E1 rules.
    * - Sneffels-ODP design review
      - `design_review.rst <design_review.rst>`_
      - Findings of the plan reviews, their fixes and the runs that cover
