@@ -72,3 +72,23 @@ displacement (18.7 um at most). The worst register path after routing is
 unit's PRI count update, which the groups beside it lengthen by a few
 wires. Sign-off read +13.0 ps on it (run record, Whole sign-off of revision
 E0).
+
+4. A0 and D0 after the change
+=============================
+
+The spare stage is sourced only when a spare plan is named, but it changed
+the inputs of the global placement stage of every layout, so A0 and D0 were
+built again from global placement on (``make``, then ``make d0``) from the
+files of commit 37e3997. Their final DEF and netlist equal byte for byte
+those built before the change from the same sources:
+
+::
+
+    b4e520506a8ac80ff06838b762d1db784ee51ecf8c33d94e961a353cafcd6ce1  build/flow/6_final.def
+    f6296d95f859b1fa3cec8b16bb4b90f5c570fa8966e194f7a7f377fd404ae60a  build/flow/6_final.v
+    c946ffd3cec4ee795d6b0d1400142d5f287732ca58aad728351d93b687f724bf  build/d0/6_final.def
+    a63d8a660a0967298ba661e52a972cc3069e148ca05e5b55e83a42b5647d56a5  build/d0/6_final.v
+
+E0's final netlist was also proved equal to C0's patched RTL with scan held
+off (``make d0-equivalence D0_DIR=build/e0``), both proofs ending
+equivalent.
