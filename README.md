@@ -80,8 +80,8 @@ sign-off command that gave SIGNOFF PASS in both modes and at every corner:
   commit 4710223 (30 checks passed; run record in `runs/`, Whole sign-off of
   revision E1). Its figures are the E1 record in `runs/signoff.csv`,
   committed in e3c0f02. Continuous integration, with E0's and E1's lock,
-  design and testbench checks, passes at commit 4667e20: 8 steps passed, 0
-  failed, in 764 s.
+  design and testbench checks, passes at commit 4667e20 (8 steps passed, 0
+  failed, in 764 s) and at commit 11ada02 (8 passed, 0 failed, 745 s).
 
 Release 1.0 is the build of commit b25d6a4 from a clean clone and an empty
 build folder, with `signoff run --release` for each revision; the
@@ -456,9 +456,11 @@ testbench, mutants and protocol models.
   kept and one unkept entry it was run once, in 490 s, outside the time
   limit, so `make e1-model` runs it at two and one.
 - The own proof of E1's final netlist against its patched RTL
-  (`make e1-equivalence`) ended its first proof equivalent and its second,
-  against the plain reference with registers free, without an answer in its
-  300 s budget; sign-off's rtl check proves the pair.
+  (`make e1-equivalence`) ended its first proof, registers paired,
+  equivalent, and its second, against the plain reference with registers
+  free, without an answer in its 300 s budget ("no relation between the
+  registers was found"), also when given both resets; E0's netlist against
+  C0's RTL passes both. Sign-off's rtl check proves E1's pair.
 - The own scan member check leaves spare flops out on both sides, so E1's two
   new chain members are counted ("2 chained") and flushed by the shift check
   but not held to a member list.
