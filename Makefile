@@ -15,6 +15,7 @@ SHELL := /bin/bash
 -include d0/d0.mk
 -include e0/e0.mk
 -include eco/e1/e1.mk
+-include f0/f0.mk
 -include checks/e0_checks.mk
 -include checks/e1_checks.mk
 include tools/tools.mk
