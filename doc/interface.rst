@@ -17,7 +17,10 @@ counters. The internal design is described in the Sneffels-ODP specification.
 Edges are rising edges of ``core_clk`` unless a port belongs to the register
 port, and "edge t" is the edge at which a transfer is sampled. Directions are
 seen from the block. ``TRACKER_DEPTH`` is the number of tracker entries, 24
-unless the top is built with another value (24 to 40).
+unless the top is built with another value (24 to 40). Sections 1 to 7,
+with the C0 and E1 revision sections, give revision F0. Where revisions A0
+to E1 differ from F0 in sections 1 to 7, the specification lists it in its
+F0 revision section.
 
 Ports
 =====
@@ -624,7 +627,8 @@ other:
 * The first pipeline stage is planned for internal work at that edge (a fill
   probe, a fill write, a waiter return, a replay, or an invalidation probe or
   clear), one edge for each such operation.
-* A global invalidation is sweeping the cache.
+* A global invalidation is sweeping the cache, from the second edge after its
+  probe to the edge of its ``ats_inv_done``.
 * The admission count fails. It fails when the free tracker entries outside
   the four kept for replays, or the free waiter records, are fewer than the
   requests accepted and not yet past the SEL stage plus two. It also fails
@@ -646,13 +650,20 @@ for the same PASID and page are outstanding at once. The hub must answer every
 ATS request with exactly one completion carrying the same tag, PASID and page.
 Completions may come in any order.
 
+Unsent ATS requests are presented in round-robin order of tag: the port
+searches from the entry after the one it presented last. An entry whose
+request is waiting is therefore presented after at most ``TRACKER_DEPTH`` - 1
+presentations of other entries, the one already in the port included, each
+ended by the hub taking it.
+
 A completion is taken at every edge at which ``ats_cpl_valid`` is high outside
 reset and initialization. It is used only if the entry named by its tag has an
 ATS request outstanding, taken by the hub at an earlier edge, and that request
 named the same PASID and page. Every other completion is dropped and counted in
 ``PROTOCOL_ERRORS``. Dropping covers a completion that matches no outstanding
-request, a second completion for one request, and a tag that names an entry
-holding another PASID or page. A dropped completion changes nothing else.
+request, a second completion for one request, a tag that names an entry
+holding another PASID or page, and a tag of ``TRACKER_DEPTH`` or above. A
+dropped completion changes nothing else.
 
 An entry whose page is invalidated while its request is outstanding becomes
 stale. Its completion is used but neither fills the cache nor answers anybody.
@@ -685,8 +696,12 @@ when the invalidation was accepted.
 Responses given before edge d may carry it. Parked requests, page requests and
 stream state are not affected.
 
-``ats_inv_done`` pulses at most 100 cycles after acceptance for a page
-invalidation and at most 400 cycles after acceptance for a global one.
+With nothing waiting, ``ats_inv_done`` pulses at edge i + 13 for a page
+invalidation and at edge i + 266 for a global one. The walks of waiter lists
+closed before the invalidation delay it, and it pulses at most 83 + 3 x
+``TRACKER_DEPTH`` cycles after acceptance for a page invalidation and at most
+336 + 3 x ``TRACKER_DEPTH`` cycles for a global one (155 and 408 at a depth
+of 24, 203 and 456 at 40). The specification, section 8.6, derives both.
 
 PRI page requests and responses
 -------------------------------
@@ -695,15 +710,23 @@ PRI page requests and responses
 generation of this request. An entry has at most one page request outstanding,
 from the edge at which the hub takes it until its response is used. The hub
 must answer every page request with exactly one response carrying its index.
-Responses may come in any order. Two outstanding page requests can name the
-same PASID and page, one from a kept entry and one from a shared entry.
+Responses may come in any order. Several outstanding page requests can name
+the same PASID and page: a read and a write request from shared entries, one
+from each head that faulted again, and one from each kept entry.
+
+Pending page requests are presented in round-robin order of PRI entry: the
+port searches from the entry after the one it presented last. A pending
+entry is therefore presented after at most 23 presentations of other
+entries, the one already in the port included, each ended by the hub taking
+it.
 
 A response is taken at every edge at which ``pri_rsp_valid`` is high outside
 reset and initialization. It is used only if its entry is below 24, the entry
 has a page request outstanding that the hub took at an earlier edge, and the
 generation matches. Every other response is dropped and counted in
 ``PROTOCOL_ERRORS``. Dropping covers an entry of 24 or above, an idle entry, an
-entry already answered, and a stale generation.
+entry whose page request is still in the port or is taken at the edge of the
+response, an entry already answered, and a stale generation.
 
 Register accesses
 -----------------
@@ -720,10 +743,18 @@ the one before:
 4. The block lowers ``csr_ack``. The master may raise ``csr_req`` again at
    any edge after it has seen ``csr_ack`` low.
 
-``csr_req`` and the acknowledge each cross with a two-flop synchronizer. While
-the core is out of reset and initialized, ``csr_ack`` follows ``csr_req`` in
-two or three ``csr_clk`` cycles in both directions (planned). A write takes
-effect in the core before ``csr_ack`` rises.
+The block registers ``csr_req`` and the fields on ``csr_clk``. At the first
+``csr_clk`` edge at which ``csr_req`` is high, a request flag rises and
+``csr_clk`` registers take ``csr_write``, ``csr_addr`` and ``csr_wdata``. They
+hold until the flag falls, at the first ``csr_clk`` edge at which ``csr_req``
+is low. The fields therefore need only meet the ``csr_clk`` input budget. The
+core samples the flag through a two-flop synchronizer and performs the access
+(section "Edge of a register access" of the C0 revision), and the
+acknowledge crosses back through two ``csr_clk`` flops, the second of which is
+``csr_ack``. While the core is out of reset and initialized, ``csr_ack``
+follows ``csr_req`` in three ``csr_clk`` cycles in both directions, or four
+where a synchronizer resolves one edge late. A write takes effect in the
+core before ``csr_ack`` rises.
 
 Timing at the ports
 ===================
@@ -884,8 +915,9 @@ Counters
 
 Each counter is 32 bits wide, wraps, and rises by one in every ``core_clk``
 cycle in which its event occurs while ``CONTROL.count_enable`` is 1. A write
-to ``COUNTER_CLEAR`` clears every counter, and an event in the cycle of the
-clear is lost. Only ``PROTOCOL_ERRORS`` can see two events in one cycle (a
+to ``COUNTER_CLEAR`` performed at edge p clears every counter at p, and the
+events counted at p are lost (for ``REQUESTS``, a request accepted at edge
+p - 1). Only ``PROTOCOL_ERRORS`` can see two events in one cycle (a
 completion and a page response dropped at the same edge), and it then rises by
 one.
 
@@ -901,16 +933,17 @@ one.
      - A request is accepted on ``dma_req``.
    * - 0x104
      - ``HITS``
-     - A response with ``RSP_OK`` whose translation was read from the cache,
-       for a new request or a replay.
+     - A response with ``RSP_OK`` whose translation was read from the cache
+       or from a fill's forwarding entry, for a new request or a replay.
    * - 0x108
      - ``MISSES``
-     - An ATS request is taken by the hub for an entry allocated by the miss
-       of a request or a replay, including a repeat after an invalidation.
+     - An ATS request is taken by the hub for a demand entry: one that the
+       miss of a request or a replay allocated, or joined before the request
+       was presented, including a repeat after an invalidation.
    * - 0x10C
      - ``PREFETCHES``
-     - An ATS request is taken by the hub for an entry allocated by a
-       prefetch.
+     - An ATS request is taken by the hub for an entry that a prefetch
+       allocated and no demand had joined when the request was presented.
    * - 0x110
      - ``FAULTS``
      - An operation is parked by a fault, or a queue head's replay faults.
@@ -931,7 +964,8 @@ one.
      - ``ats_inv_done`` pulses.
    * - 0x128
      - ``STALL_CYCLES``
-     - ``dma_req_ready`` is low after the initialization sweep.
+     - ``dma_req_ready`` is low while ``STATUS.init_done`` is 1. After a core
+       reset both rise at the same edge.
 
 Where requests meet
 ===================
@@ -1095,11 +1129,12 @@ The following outcomes hold for faults and responses on the PRI entries.
    * - Meeting
      - Outcome
    * - A fault on a page whose request in a shared entry is not yet answered,
-       whether or not the hub has taken it
+       whether or not the hub has taken it, and asks for write if the fault
+       needs write
      - Joins it. No new page request. The response wakes every request that
        names the entry, each when it reaches the head of its queue.
    * - A fault on a page whose request was already answered, or is held in a
-       kept entry
+       kept entry, or a write fault beside an outstanding read request
      - Does not join. It takes a free shared entry and sends a new page
        request, or parks marked "request not sent".
    * - A fault with every shared entry taken
@@ -1111,9 +1146,10 @@ The following outcomes hold for faults and responses on the PRI entries.
    * - A failure response for an entry named by several requests
      - Each is answered with ``RSP_FAULT`` when it reaches the head of its
        queue.
-   * - A stray response (entry 24 or above, idle, already answered, stale
-       generation, or before its request was taken)
-     - Dropped and counted in ``PROTOCOL_ERRORS``.
+   * - A response that section 2.5 drops, such as one for an entry whose
+       page request is still in the port or is taken at the same edge
+     - Dropped and counted in ``PROTOCOL_ERRORS``. The entry's page request
+       stays outstanding and is answered by its own response.
    * - Two responses to one page request
      - The first is used. The second is dropped and counted.
 
@@ -1208,7 +1244,8 @@ C0 revision
 
 C0 changes how prefetching stops and adds one status bit. Every other port,
 register and outcome is as in the sections above, which also stay in force
-for A0 and B0. The internal timing is given in the specification, section 10.
+for A0 and B0, except as the specification's F0 revision section lists. The
+internal timing is given in the specification, section 10.
 
 Register changes
 ----------------
@@ -1236,11 +1273,12 @@ Edge of a register access
 -------------------------
 
 The core performs an access at edge p, the third ``core_clk`` edge after the
-first edge at which it samples ``csr_req`` high, or one edge later while an
-upper counter half takes a carry. In silicon the request synchronizer can
-resolve one edge later. A write of ``CONTROL`` takes effect at p, so the
-enable reads the new value in the cycle after p. A read returns the state as
-it stands after edge p - 1, and ``csr_ack`` rises after p.
+first edge at which it samples the request flag high (section 2.6), or one
+edge later while an upper counter half takes a carry. In silicon the flag's
+synchronizer can resolve one edge later. A write of ``CONTROL`` takes effect
+at p, so the enable reads the new value in the cycle after p. A read
+returns the state as it stands after edge p - 1, and ``csr_ack`` rises
+after p.
 
 Prefetch disable
 ----------------
@@ -1373,9 +1411,11 @@ The replay unit issues a replay by reading the descriptor of a queue from
 its register file. A replay issued at edge i is registered at edge i + 1 and
 judged at edge i + 2, where a queue head that needs a page request (the kept
 entry of rule 5, or a new entry after a repeat fault in rule 6) takes its PRI
-entry and its page request is made. The judged replay then waits in a
-two-entry candidate queue for a pipeline slot, which the arbiter gives it
-after all other internal work (specification, section 3). The arbiter
+entry and its page request is made. A head that takes its PRI entry at its
+judgement takes no pipeline slot and is not counted in ``REPLAYS``. Every
+other judged replay, unless it still waits for a page response (rule 6),
+waits in a two-entry candidate queue for a pipeline slot, which the arbiter
+gives it after all other internal work (specification, section 3). The arbiter
 plans the slot at i + 3 at the earliest, so the replay enters IN at edge
 i + 4 at the earliest. At most two replays are issued and not yet
 in IN at any time.
@@ -1389,8 +1429,8 @@ takes bit 2 at p, and a register beside the replay issue takes it from
 there at p + 1. The hold therefore takes effect at edge H = p + 1:
 
 1. While the bit is 1, no replay is issued at any edge after H. A replay
-   issued at or before H goes on through the pipeline as usual: it is judged,
-   a head among them takes its PRI entry and sends its page request, and it
+   issued at or before H goes on as usual: it is judged, where a head among
+   them may take its PRI entry and send its page request, and otherwise it
    enters IN, misses, hits, is returned or parks as in D0.
 2. A replay issued at or before H that is not the head when it reaches ORD is
    discarded, as rule 6 gives, and waits with the rest of its queue. It is
@@ -1401,7 +1441,7 @@ there at p + 1. The hold therefore takes effect at edge H = p + 1:
    therefore sends no page request until it is issued after release. Its
    page request is then sent as the head is judged, in queue order. A host
    that waits for all open page requests to be answered before it releases
-   the hold must not count such heads: ``PRI_REQUESTS`` and the PRI port show
+   the hold must not count such heads: ``PAGE_REQUESTS`` and the PRI port show
    only the requests sent.
 4. A write of 0 performed at edge p' releases the hold at edge p' + 1, and
    replays may be issued again from edge p' + 2, each queue in its own order

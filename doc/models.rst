@@ -230,7 +230,10 @@ The models leave out the following, which the testbench covers.
   at any time.
 * The message model takes a lookup at acceptance and a waiter walk in one
   step, has one unkept tracker entry and no eviction, and takes the exact
-  outcome of the admission count instead of the count itself.
+  outcome of the admission count instead of the count itself. Its faults join
+  an outstanding shared page request whatever that request's access, while
+  the design joins a write fault only to a request that asks for write
+  (specification, rule 5).
 * The pipeline model has no error completions and no PRI failures, and only
   the head of a queue replays, one at a time, so the replay issue pointer
   never runs ahead. Its set has two ways, while the real set has eight with
@@ -717,9 +720,10 @@ testbench mutant of the same or the nearest fault.
      - Testbench
    * - A head that faults again makes its page request at the wake
      - No own page request while held
-     - Message model: a write joins a read's page request, is granted
-       read-only, replays and misses, the hold is written, and the completion
-       gives read-only. Pipeline model: the hold is written while a head's
+     - Message model: a write joins a read's page request (the design sends
+       a write page request of its own instead), is granted read-only,
+       replays and misses, the hold is written, and the completion gives
+       read-only. Pipeline model: the hold is written while a head's
        replay is in flight, and the replay misses and its completion is not
        present.
      - ``e1_head_request_sent``

@@ -127,8 +127,10 @@ be returned with (translation to be looked up, error or malformed). That is
 The tracker entries, the PRI table and the fill forwarding entries number 24,
 24 and 3, so their entry numbers can name entries that do not exist. A number
 past the last entry names the entry with the top bit of its number cleared
-(tracker entry 27 reads entry 11, forwarding entry 3 reads entry 1). No read
-reaches past the end of an array, in simulation or in the netlist.
+(tracker entry 27 reads entry 11, forwarding entry 3 reads entry 1). This
+holds for reads inside the block, and a completion or page response with such
+a number is dropped. No read reaches past the end of an array, in simulation
+or in the netlist.
 
 Lookup pipeline
 ===============
@@ -184,9 +186,9 @@ is the per-slot bypass loop named as a risk in the requirements.
 A fill takes two pipeline slots, a probe and a write, because the ways are
 single-ported. The probe compares the page with all ways, so a page already
 present is refreshed in its own way and never written twice. Otherwise the
-victim is the lowest-numbered invalid way, or else the way that the
-replacement bits point to. A way already claimed by another open fill of the
-set is never chosen, and the lowest-numbered unclaimed way is taken instead.
+victim is the lowest-numbered invalid way that no other open fill of the set
+has claimed, or else the way that the replacement bits point to, or, if
+another open fill has claimed that way, the lowest-numbered unclaimed way.
 This claim rule overrides the replacement bits, so a hit between two fills of
 one set can give a victim other than the one that the same fills made one at
 a time would give. Each fill holds a forwarding entry from the edge after its
@@ -234,54 +236,61 @@ the testbench runs listed in the design review.
 
 3. **Completion outcome.** A successful completion with read permission fills
    the cache, closes the entry's waiter list at SEL and walks the list,
-   injecting one waiter per cycle. A write waiter of a read-only page faults,
-   and every other waiter is answered with the translation. A completion
-   without read permission (not present) walks the list in the same way and
-   every waiter faults. A completion with an error status walks the list and
-   answers every waiter with ``RSP_ERROR``. The completion also wakes the
-   head of every queue marked in the wake mask (rule 6), at the SEL stage of
-   its probe, where the list is closed. A prefetch entry
-   without waiters or marks is freed without filling on any outcome other than
-   success. An entry marked stale by an invalidation (rule 9) neither fills
-   nor walks on its completion. If it has waiters or marks, it sends the same
-   ATS request again and keeps them, and otherwise it is freed.
+   injecting one waiter per cycle. Closed lists are walked one at a time, in
+   round-robin order of entry number from the entry after the one walked last,
+   so a closed list waits for at most ``TRACKER_DEPTH`` - 1 other walks. A
+   write waiter of a read-only page faults, and every other waiter is answered
+   with the translation. A completion without read permission (not present)
+   walks the list in the same way and every waiter faults. A completion with
+   an error status walks the list and answers every waiter with ``RSP_ERROR``.
+   The completion also wakes the head of every queue marked in the wake mask
+   (rule 6), at the SEL stage of its probe, where the list is closed. A
+   prefetch entry without waiters or marks is freed without filling on any
+   outcome other than success. An entry marked stale by an invalidation (rule
+   9) neither fills nor walks on its completion. If it has waiters or marks,
+   it sends the same ATS request again and keeps them, and otherwise it is
+   freed.
 
 4. **Order.** At ORD, an operation of slot S is returned only if the parked
    count of S is zero or the operation is the head of the queue of S.
    Otherwise it parks at the tail of queue (S modulo 8) and the count of S
    rises by one. This applies to every response, whether a translation, an
    error or a malformed request. An operation that faults always parks. A
-   descriptor parked with an error or a malformed status keeps that status
-   and is returned with it at the head. Every other descriptor is looked up
-   again at the head. A miss that waits as a waiter is not parked, so later
-   requests of its slot can pass it. A malformed request (a reserved bit set,
-   a length of zero, or ``va[11:0] + length`` above 4096) looks up nothing
-   and goes straight to the order decision with ``RSP_MALFORMED``.
+   descriptor parked with an error or a malformed status keeps that status and
+   is returned with it at the head. Every other descriptor is looked up again
+   at the head. A miss that waits as a waiter is not parked, so later requests
+   of its slot can pass it. A miss attaches or allocates at SEL whether or not
+   its slot has parked work, and the order rule applies when its waiter
+   returns. A malformed request (a reserved bit set, a length of zero, or
+   ``va[11:0] + length`` above 4096) looks up nothing and goes straight to the
+   order decision with ``RSP_MALFORMED``.
 
 5. **PRI entries.** A faulted descriptor names a PRI entry. It joins a shared
-   entry of the same PASID and page only while that entry's request is
-   outstanding, that is, allocated and not yet answered. Otherwise it takes a
-   free shared entry and a page request is sent. If every shared entry is
-   taken, it parks marked "request not sent" and takes its queue's kept entry
-   when it becomes the head. A shared entry is held until the last descriptor
-   naming it leaves its queue. A kept entry serves only the current head of
-   its queue, is released when that head leaves, and is never joined. A
-   descriptor parked only for order names no entry. Each page request carries
-   ``{generation, entry}``, and the entry's 4-bit generation steps with every
-   request it sends.
+   entry of the same PASID and page whose request asks for write if the fault
+   needs write, only while that entry's request is outstanding, that is,
+   allocated and not yet answered. Otherwise it takes a free shared entry and
+   a page request is sent. If every shared entry is taken, it parks marked
+   "request not sent" and takes its queue's kept entry when it becomes the
+   head. A shared entry is held until the last descriptor naming it leaves its
+   queue. A kept entry serves only the current head of its queue, is released
+   when that head leaves, and is never joined. A descriptor parked only for
+   order names no entry. Each page request carries ``{generation, entry}``,
+   and the entry's 4-bit generation steps with every request it sends.
 
 6. **Replays.** A queue head replays when it names no PRI entry or its entry
    has its response. The replay issue pointer may run ahead of the head, up to
    the first descriptor that still waits for a page response, and a queue
    whose head waits for a completion issues nothing. A replay that is not the
-   head when it reaches ORD is discarded and issued again. A replay
-   stays in its queue until its translation or an error is returned, and the
-   count of its slot then falls by one. A replay that misses follows rule 1
-   and waits for the completion of its entry. On success the head replays
-   again. On a fault it stays in place, takes a new PRI entry (a free shared
-   one, else its kept one) and a new page request is sent. On an error status
-   it is returned with ``RSP_ERROR`` through ORD and leaves its queue. A PRI
-   failure returns the head with ``RSP_FAULT``.
+   head when it reaches ORD is discarded and issued again. A discard at ORD
+   winds the issue pointer of its queue back to the head, from which the queue
+   issues again, and no judgement made before the discard holds the queue. A
+   replay stays in its queue until its translation or an error is returned,
+   and the count of its slot then falls by one. A replay that misses follows
+   rule 1 and waits for the completion of its entry. On success the head
+   replays again. On a fault it stays in place, takes a new PRI entry (a free
+   shared one, else its kept one) and a new page request is sent. On an error
+   status it is returned with ``RSP_ERROR`` through ORD and leaves its queue.
+   A PRI failure returns the head with ``RSP_FAULT``.
 
 7. **Admission.** Every accepted request holds one credit of its slot's queue
    from acceptance until it is returned, so a park always finds space. At
@@ -325,7 +334,7 @@ the testbench runs listed in the design review.
    matching ways invalid, and at SEL it marks the open tracker entries of the
    page stale. ``ats_inv_done`` is raised once the clear has passed ORD. A
    global invalidation marks every open entry stale and clears all 256 sets,
-   one set per cycle, with new requests held off.
+   one set per cycle, with new requests held off until ``ats_inv_done``.
 
 What a reset does to these rules is given in section 5.2.
 
@@ -353,6 +362,10 @@ returns do not. For a request to page P the update is as follows.
    * - Any other P
      - Stride becomes P minus the last page if it lies in -128 to 127, else
        0. Confidence 0, last page P.
+
+P minus the last page is the signed difference of the two pages, without
+wrap, so the step from page 2^52 - 1 to page 0 is -(2^52 - 1), outside -128
+to 127.
 
 After the update the stream is confident if ``THRESHOLD`` is not 0 and the
 confidence is at least ``THRESHOLD``. A request that moves a confident stream
@@ -391,10 +404,12 @@ The block has two clocks, which enter on the south edge.
      - 100 MHz
      - Register port, asynchronous to ``core_clk``. 100 MHz in scan shift.
 
-The register port crosses by a four-phase handshake. ``csr_req`` and the
-acknowledge are synchronized with two flops, and the address, write data and
-read data are held stable by the protocol. The configuration registers and
-counters are in the core domain.
+The register port crosses by a four-phase handshake. ``csr_req`` is
+registered on ``csr_clk`` as a request flag, beside ``csr_clk`` registers that
+take the write flag, address and write data at the edge that raises it. The
+flag and the acknowledge are synchronized with two flops, and the field
+registers and the read data are held stable by the protocol. The
+configuration registers and counters are in the core domain.
 
 Resets
 ------
@@ -731,6 +746,66 @@ time left inside follows.
 Every port register is within about 60 um of its pin, so these budgets hold
 with a few buffers. The ATS completion is registered at the port before its
 PASID and page are broadcast to the tracker CAM.
+
+Invalidation
+------------
+
+The time from the acceptance of an invalidation at edge i to its
+``ats_inv_done`` is its own pipeline work plus its wait for the walks of the
+lists closed before it (rule 9). With nothing waiting it takes the edges
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Page
+     - Global
+   * - Acceptance to the probe at IN
+     - 3
+     - 3
+   * - Probe to the last clear at IN (one clear four slots after the probe,
+       or 256 clears one a cycle from the second edge after it)
+     - 4
+     - 257
+   * - Last clear at IN to ORD, then to the edge of ``ats_inv_done``
+     - 6
+     - 6
+   * - **Nothing waiting**
+     - **13**
+     - **266**
+
+A list of n waiters takes n + 3 cycles from the start of its walk to the
+edge at which the next walk can start or the invalidation's probe can be
+planned: the start, n waiter slots and two cycles to free the entry. No fill
+probe is planned after edge i + 1, and the list that the last fill probe
+closes can start its walk at edge i + 7, five edges after the probe of an
+invalidation with nothing waiting is planned. A completion that loads the probe register can hold one
+walk start back by a cycle. For L lists of W waiters in all, the wait is
+therefore at most 6 + W + 3L cycles. W is at most the 64 waiter records, and
+L is at most ``TRACKER_DEPTH``, because a new request can attach to any open
+entry, the four kept for replays included. A page invalidation thus
+completes within 83 + 3 x ``TRACKER_DEPTH`` cycles and a global one within
+336 + 3 x ``TRACKER_DEPTH``, as the following table gives for the accepted
+depths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``TRACKER_DEPTH``
+     - Page (cycles)
+     - Global (cycles)
+   * - 24
+     - 155
+     - 408
+   * - 32
+     - 179
+     - 432
+   * - 40
+     - 203
+     - 456
 
 Size and physical targets
 -------------------------
@@ -1236,3 +1311,46 @@ them. The routed wiring of the changed nets is spliced
 into the patched DEF (``eco/e1_splice.py``). The changed nets are routed on
 M2 to M4. Timing repair after the change uses spares and routing only.
 
+
+F0 revision
+===========
+
+F0 is E1's function with the five behaviors below changed, laid out by E0's
+flow, spare groups included, at D0's figures on A0's outline, ports, pins,
+pin order and M9 straps. Its sign-off level is ``sneffels_odp_f0``. The
+sections above and the interface document give F0's behavior, and revisions
+A0 to E1 differ from it as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Behavior
+     - A0 to E1
+     - F0
+   * - Order of ATS requests, list walks and page requests
+     - The lowest-numbered unsent tracker entry, closed list and pending PRI
+       entry go first, so under sustained misses a request can wait without
+       bound.
+     - Round robin from the entry after the one served last (rule 3,
+       interface sections 2.3 and 2.5).
+   * - Replay queue after a discard at ORD
+     - A judgement behind the head that blocked the queue still holds it
+       after a discarded head's replay winds the issue pointer back. The
+       queue can then stop until a page response arrives for any entry.
+     - The discard releases the queue, which issues again from its head
+       (rule 6).
+   * - Register fields
+     - Taken into ``core_clk`` registers two ``core_clk`` edges after the
+       first synchronizer stage samples ``csr_req``, so fields later than
+       about 1.6 ns (0.832 ns clock) to 2.0 ns (1.0 ns clock) after the
+       ``csr_clk`` edge can be missed.
+     - Taken on ``csr_clk`` at the edge that raises the request flag
+       (interface section 2.6).
+   * - Page response before its request is taken
+     - Used for an entry whose page request is still in the port or is
+       taken at the edge of the response.
+     - Dropped and counted in ``PROTOCOL_ERRORS`` (interface section 2.5).
+   * - Stream step
+     - Taken modulo 2^52, so the step from page 2^52 - 1 to page 0 is +1.
+     - Signed, without wrap (section 4).
