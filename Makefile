@@ -18,6 +18,7 @@ SHELL := /bin/bash
 -include f0/f0.mk
 -include checks/e0_checks.mk
 -include checks/e1_checks.mk
+-include checks/f0_checks.mk
 include tools/tools.mk
 
 FLOW_DIR      ?= build/flow
@@ -57,8 +58,10 @@ help:
 	@echo "         c0-equivalence c0-equivalence-bad c0-rtl-equivalence, c0-checks, c0-rule-mutants, c0-model"
 	@echo "d0:      d0 (C0's sources laid out at 0.832 ns into D0_DIR, build/d0), d0-STAGE, d0-checks, d0-equivalence,"
 	@echo "         d0-c0-endpoints, d0-hold-correlation, d0-bench-0833, d0-layout-picture, signoff-d0"
-	@echo "signoff: signoff = signoff-a0 signoff-b0 signoff-c0 signoff-d0 (layouts, views, whole sign-off runs, own checks; make -j2 runs"
-	@echo "         the two side by side), SIGNOFF_FLAGS for both runs, such as --record or --release -j 7;"
+	@echo "e0, f0:  e0 f0 (the spare-cell base and the mended function, each laid out), f0-STAGE, f0-sources, f0-bench,"
+	@echo "         f0-bench-40, f0-before, f0-checks, f0-equivalence, f0-layout-picture, signoff-e0, signoff-f0"
+	@echo "signoff: signoff = signoff-a0 signoff-d0 signoff-e0 signoff-f0 (layouts, views, whole sign-off runs, own checks;"
+	@echo "         signoff-b0 signoff-c0 signoff-e1 apart), SIGNOFF_FLAGS for every run, such as --record or --release -j 7;"
 	@echo "         release-record release-record-bad release-compare release-standing-bad (doc/release_1_2_record.rst from a"
 	@echo "         release build; release-compare: A0, B0 and C0 against RELEASE_STANDING's, stamps aside;"
 	@echo "         RELEASE=1.0 or 1.1 for the earlier ones, RELEASE_STANDING=DIR for sign-off runs that stand from DIR"
@@ -145,7 +148,7 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/global.hash: FORCE
-	$(call hash_inputs,flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SPARES) flow/sram_clock.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Placement))
+	$(call hash_inputs,flow/global_place.tcl flow/reset_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SPARES) flow/sram_clock.tcl $(COMMON_FLOW) $(SDC_FILES),settings=$(call settings_hash,Placement))
 
 $(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/global.hash
 	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/5_1_global.log)
@@ -396,7 +399,10 @@ signoff-flow: $(FLOW_DIR)/6_final.gds
 SIGNOFF_FLAGS ?=
 A0_BUILT      := -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds
 
-signoff: signoff-a0 signoff-b0 signoff-c0 signoff-d0 signoff-e0 signoff-e1
+# The layouts of the current build. The ECO and metal-change stages of B0, C0
+# and E1 stay as their own targets (signoff-b0, signoff-c0, signoff-e1),
+# outside this list and CI; the README names the commits at which they ran.
+signoff: signoff-a0 signoff-d0 signoff-e0 signoff-f0
 signoff-e1: signoff-e0
 
 signoff-a0: $(FLOW_DIR)/6_final.gds

@@ -38,14 +38,14 @@ f0-sources: $(F0_SRC)/patched
 # Layout
 # ----------------------------------------------------------------------------
 
-F0_SETTINGS := $(D0_SETTINGS)
+F0_SETTINGS := flow/f0_settings.tcl
 F0_SDC_DIR  := constraints/f0
 F0_SPARES   := $(E0_SPARES)
 F0_STAGES   := synth floorplan pins pdn global-place place cts global-route route finish
 
-# F0 runs E0's flow, with D0's settings and the spare stage, on the mended
-# sources and its own constraints. Outline, pins and the M9 mesh come out as
-# A0's.
+# F0 runs E0's flow with the spare stage, D0's settings with the reset
+# synchronizers fixed beside their pin, its own constraints and the mended
+# sources. Outline, pins and the M9 mesh come out as A0's.
 F0_FLOW = FLOW_DIR=$(F0_DIR) SETTINGS=$(F0_SETTINGS) SDC_DIR=$(F0_SDC_DIR) RTL_FILES="$(F0_RTL_FILES)" \
           SPARES=$(F0_SPARES)
 

@@ -43,6 +43,12 @@ foreach item $drivers {
   dict set asked [get_full_name [lindex $item 0]] $sram_clock_lead
 }
 set best {}
+# With sram_trial_arrival set, every round is built, and of the trials whose
+# least lead at FF reaches sram_clock_least the one with the earliest mean
+# flop arrival at SS is kept, since that arrival counts into every port
+# budget. Without such a trial the highest least lead at SS is kept.
+set by_arrival [expr {[info exists sram_trial_arrival] && $sram_trial_arrival}]
+set kept_arrival {}
 for {set round 1} {$round <= $sram_lead_rounds} {incr round} {
   begin_layout_trial
   build_sram_clock_tree $drivers $asked
@@ -50,9 +56,22 @@ for {set round 1} {$round <= $sram_lead_rounds} {incr round} {
   set least [tcl::mathfunc::min {*}[dict values $leads]]
   set most [tcl::mathfunc::max {*}[dict values $leads]]
   puts [format "SRAM clock trial %d: leads at SS %.1f to %.1f ps over the own driving flops" $round $least $most]
+  if {$by_arrival} {
+    set least_ff [tcl::mathfunc::min {*}[dict values [sram_leads $drivers ff]]]
+    set ::clock_tree_built 1
+    set arrival [mean_clock_arrival core_clk ss]
+    unset ::clock_tree_built
+    puts [format "SRAM clock trial %d: least lead at FF %.1f ps, mean flop arrival at SS %.1f ps" $round $least_ff $arrival]
+    if {$least_ff >= $sram_clock_least && (![llength $kept_arrival] || $arrival < [lindex $kept_arrival 0])} {
+      set kept_arrival [list $arrival $round $asked]
+    }
+  }
   if {![llength $best] || $least > [lindex $best 0]} { set best [list $least $round $asked] }
   set settled [expr {$sram_clock_lead - $least <= $sram_lead_accuracy && $most - $sram_clock_lead <= 3 * $sram_lead_accuracy}]
-  set last [expr {$settled || $round == $sram_lead_rounds}]
+  set last [expr {(!$by_arrival && $settled) || $round == $sram_lead_rounds}]
+  if {$last && [llength $kept_arrival]} {
+    set best [list {} [lindex $kept_arrival 1] [lindex $kept_arrival 2]]
+  }
   end_layout_trial [expr {$last && [lindex $best 1] == $round}]
   if {$last} break
   dict for {name lead} $leads {

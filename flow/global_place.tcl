@@ -19,6 +19,11 @@ check_constrained
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Reset synchronizers beside their pin, where the revision's settings name them
+if {[info exists reset_sync_cells]} {
+  source flow/reset_place.tcl
+}
+
 global_placement -density $place_density -skip_io
 
 # ----------------------------------------------------------------------------

@@ -46,6 +46,10 @@ step signoff-e0-sources signoff run signoff/sneffels_odp_e0.toml --only lock,des
 step e1-sources make e1-sources
 step signoff-e1-sources signoff run signoff/sneffels_odp_e1.toml --only lock,design,bench --out build/signoff-ci-e1
 
+# Revision F0 on its own patched copy, with the five tests of its mends
+step f0-sources make f0-sources
+step signoff-f0-sources signoff run signoff/sneffels_odp_f0.toml --only lock,design,bench --out build/signoff-ci-f0
+
 # Flow through global placement, equivalence, early sign-off, floorplan check
 step flow make ci-flow
 
