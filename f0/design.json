@@ -88,7 +88,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/d0/func.sdc"
+      "constraints/f0/func.sdc"
     ]
   },
   "goal": {
