@@ -75,3 +75,26 @@ f0-before:
 	$(MAKE) --no-print-directory -C $(F0_BEFORE_DIR)/src -f tb/bench.mk build \
 	  BENCH_DIR=$(abspath $(F0_BEFORE_DIR))/bench JOBS=$(F0_BENCH_JOBS)
 	@status=0; $(foreach test,$(F0_TESTS),$(call f0_caught,$(test),$(F0_CAUGHT_$(test)))) exit $$status
+
+# ----------------------------------------------------------------------------
+# Mutant of the register-port reset
+# ----------------------------------------------------------------------------
+
+# The csr_clk reset synchronizer's first stage held at 1 releases the
+# register port one csr_clk edge early. The csr_reset run must catch it on
+# the edge of the first csr_ack after the reset.
+F0_MUTANT_DIR := build/f0-mutant
+
+.PHONY: f0-mutant
+
+f0-mutant:
+	$(MAKE) --no-print-directory f0-sources F0_DIR=$(F0_MUTANT_DIR)
+	patch -s -p1 -d $(F0_MUTANT_DIR)/src < tests/cases/f0_csr_reset_early.patch
+	$(MAKE) --no-print-directory -C $(F0_MUTANT_DIR)/src -f tb/bench.mk build \
+	  BENCH_DIR=$(abspath $(F0_MUTANT_DIR))/bench JOBS=$(F0_BENCH_JOBS)
+	@log=$(F0_MUTANT_DIR)/csr_reset.log; \
+	$(F0_MUTANT_DIR)/bench/verilator/sneffels_odp_tb +test=csr_reset +seed=1 +period_ns=$(F0_PERIOD) > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [[ "$$last" == "BENCH FAIL"* ]] && grep -q 'CHECK FAILED \[csr_reset\] .*csr_ack high at csr_clk edge 4' $$log; then \
+	  echo "f0_csr_reset_early caught: $$last"; grep -m1 'CHECK FAILED' $$log; \
+	else echo "f0_csr_reset_early NOT CAUGHT: $$last"; exit 1; fi
