@@ -15,11 +15,13 @@ Sneffels-ODP is the translation prefetch and page-fault replay engine of a
    * - Sneffels-ODP specification
      - `specification.rst <specification.rst>`_
      - Design, pipeline, miss, fault and order rules, floorplan, clocking,
-       budgets and the B0, C0, D0, E0 and E1 revisions, with E0's spare plan.
+       budgets and the B0, C0, D0, E0, E1 and F0 revisions, with E0's spare plan
+       and the table of what A0 to E1 do where F0 is mended.
    * - Sneffels-ODP interface
      - `interface.rst <interface.rst>`_
      - Ports, transfers, registers, the outcome where requests meet, resets
-       at the ports, and what C0 and E1 change (E1's ``CONTROL.replay_hold``).
+       at the ports, and what C0 and E1 change (E1's ``CONTROL.replay_hold``),
+       as F0 builds them.
    * - Sneffels-ODP integration notes
      - `integration.rst <integration.rst>`_
      - Clocks, resets, pins, port budgets, power, scan, stalls and hand-off

@@ -261,12 +261,12 @@ low in the same way when misses outrun the hub.
 Hand-off views
 ==============
 
-The six revisions, A0, B0, C0, D0, E0 and E1, are delivered with the views
-below.
+The seven revisions, A0, B0, C0, D0, E0, E1 and F0, are delivered with the
+views below.
 They are written from the routed database by ``make views``, which names
 every file after the revision (``sneffels_odp_a0``, ``sneffels_odp_b0``,
-``sneffels_odp_c0``, ``sneffels_odp_d0``, ``sneffels_odp_e0`` and
-``sneffels_odp_e1``), lists the
+``sneffels_odp_c0``, ``sneffels_odp_d0``, ``sneffels_odp_e0``,
+``sneffels_odp_e1`` and ``sneffels_odp_f0``), lists the
 files with their SHA-256 sums in ``sneffels_odp_a0.sha256``, and reads each
 view back before it finishes. The block's cell is ``sneffels_odp`` in every
 view and in every revision.
@@ -492,3 +492,35 @@ change in metal only. Everything at the ports is as in E0 while the bit is
      - Written from E1's extraction; the worst paths, clock latency and
        power are E0's within 0.1 ps and 0.01 mW.
 
+F0 is E1's function with five mends (specification, F0 revision), laid out
+anew by E0's flow, spare groups included, at D0's figures. Its outline,
+ports, pins, pin order and M9 straps equal A0's, so the parent keeps its
+floorplan, pin routing and grid, replaces the views with the
+``sneffels_odp_f0`` ones and times the chip again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - F0 against E1
+   * - Register port
+     - ``csr_req`` and the fields are registered on ``csr_clk``, so the fields
+       need only meet the 4 ns budget of section 4. Each access is performed
+       about one ``csr_clk`` cycle later than in E1, and ``csr_ack`` follows
+       ``csr_req`` in three ``csr_clk`` cycles each way, four where a
+       synchronizer resolves late (interface, section 2.6). When the chip
+       declares the two clocks asynchronous, no arc of the register port
+       inputs crosses into ``core_clk``.
+   * - Cycle behaviour
+     - E1's, with the order of ATS requests, page requests and list walks
+       round robin, and the stray page responses and stream steps of the
+       F0 revision table. Software sees no new register or bit.
+   * - Cells, scan
+     - A new netlist: the same 16 chains and ports, with the new
+       ``csr_clk`` registers on the ``csr_clk`` chain. Patterns must be
+       generated for F0. The spare groups are E0's plan, placed anew.
+   * - Timing models, power
+     - Written from F0's extraction, with the clock insertion delay of F0's
+       own tree (376.6 ps at SS); 211.3 mW on the workload at TT and a
+       static drop of 1.33%.

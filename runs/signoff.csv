@@ -103,3 +103,20 @@ sneffels_odp_e1,setup_slack_ns,0.012965
 sneffels_odp_e1,synth_cells,77526
 sneffels_odp_e1,timed_endpoints,73228
 sneffels_odp_e1,wire_length_um,720876
+sneffels_odp_f0,bench_hit_latency_cycles,5
+sneffels_odp_f0,bench_lookups_per_ns,1.2019
+sneffels_odp_f0,bench_window_end_ns,30076
+sneffels_odp_f0,bench_window_start_ns,5049
+sneffels_odp_f0,cell_area_um2,14762.8
+sneffels_odp_f0,core_area_um2,56771
+sneffels_odp_f0,die_area_um2,61212.7
+sneffels_odp_f0,excepted_endpoints,296
+sneffels_odp_f0,exceptions,15
+sneffels_odp_f0,hold_slack_ns,0.007525
+sneffels_odp_f0,max_delays_ns,5.664
+sneffels_odp_f0,period_ns,0.832
+sneffels_odp_f0,power_mw,211.284
+sneffels_odp_f0,setup_slack_ns,0.028772
+sneffels_odp_f0,synth_cells,78172
+sneffels_odp_f0,timed_endpoints,73588
+sneffels_odp_f0,wire_length_um,743585

@@ -10,6 +10,9 @@ slot in order. It is built in ASAP7 at 1.0 GHz as one flat block with 21 SRAM
 macros and full scan, and as revision D0 at 1.2 GHz (0.832 ns) for a fast
 bin of the chip, on the same outline and pins. Revision E0 is D0 laid out
 with spare cells, and E1 adds a register bit to E0 by a change in metal only.
+Revision F0 is E1's function with five RTL defects mended, laid out anew at
+D0's figures; it is the revision to build, and the only one that carries
+the mends.
 
 ![A0 layout, placement by unit](doc/layout.png)
 
@@ -29,7 +32,7 @@ and the Sneffels-ODP design review are in `doc/`, listed in its index.
 
 ## Status
 
-All six revisions are **signed off**, each by one whole run of the
+All seven revisions are **signed off**, each by one whole run of the
 sign-off command that gave SIGNOFF PASS in both modes and at every corner:
 
 - **A0**, the first revision: the layout built from the committed files of commit
@@ -74,6 +77,13 @@ sign-off command that gave SIGNOFF PASS in both modes and at every corner:
   commit 98eadef (30 checks passed; run record in `runs/`, Whole sign-off of
   revision E0). Its figures are the E0 record in `runs/signoff.csv`,
   committed in bc7666c.
+- **F0**, E1's function with five RTL defects mended, laid out anew by
+  E0's flow (`make f0`, the third F0 layout run), judged by
+  `make signoff-f0 SIGNOFF_FLAGS=--record` from the checkout of commit
+  f4d147b: SIGNOFF PASS, 30 checks passed (run record in `runs/`, Whole
+  sign-off of revision F0), own checks and proofs passed. Its figures are
+  the F0 record in `runs/signoff.csv`. F0 alone carries the mends; A0 to E1
+  keep the defects listed under Revision F0.
 - **E1**, `CONTROL.replay_hold` added to E0 in metal only: `make e1` on
   that E0 layout with the gate list of commit a580909, judged by
   `signoff run signoff/sneffels_odp_e1.toml --record` from the checkout of
@@ -427,13 +437,93 @@ e1`, `make views REVISION=e1 FLOW_DIR=build/e1 VIEWS_SDC=constraints/d0` and
 `make e1-rule-mutants`, `make e1-model` and `make e1-model-bad` run E1's
 testbench, mutants and protocol models.
 
+## Revision F0
+
+F0 is E1's function with five defects mended at their causes
+(specification, F0 revision), laid out once by E0's flow, spare groups
+included, at D0's figures on A0's outline, pins and M9 straps. The mends are
+`f0/rtl.patch` on E1's patched copy (`make f0-sources`), and the testbench
+gains one test for each in `f0/bench.patch`; each test fails on E1's RTL
+(`make f0-before`) and passes on F0's at `TRACKER_DEPTH` 24 and 40
+(`make f0-bench`, `make f0-bench-40`).
+
+| Defect in A0 to E1 | Mend in F0 | Test |
+|---|---|---|
+| A replay queue can stop for good: a block set by a descriptor behind the head survives the discard of the head's replay at ORD, so the queue waits for a page response that may never come, fills, and holds `dma_req_ready` low for every slot | a rewind of the queue clears its block, and a judgement blocks only while the issue pointer still names its descriptor | `f0_replay_rewind` |
+| Requests can wait without bound under sustained misses or faults: the walk of closed waiter lists, the ATS request port and the PRI request port each take the lowest-numbered entry first | all three pick round robin from the entry after the one served last (interface, sections 2.3 and 2.5, give the order and the bound) | `f0_fairness` |
+| Register fields later than two `core_clk` edges after the synchronized request (1,664 ps at 0.832 ns, 2,000 ps at 1.0 ns) can be missed, though their budget is 4,000 ps | `csr_req` and the fields are registered on `csr_clk`, and the core synchronizes a request flag; an access is about one `csr_clk` cycle later | `f0_csr_skew` |
+| A page response for an entry whose request is still in the port, or taken at the same edge, is used | such a response is dropped and counted in `PROTOCOL_ERRORS` | `f0_stray_response` |
+| A stream step across the end of the page space is taken modulo 2^52, so pages 2^52 - 1 then 0 prefetch pages 1 and 2 | the step is a 53-bit signed difference | `f0_stride_wrap` |
+
+The first layout run missed the `core_rst_n` recovery at sign-off by
+13.5 ps. The SRAM-lead trial that the flow kept gave a tree whose flops
+arrived 36 ps later than E0's after routing (420.8 against 384.5 ps at SS),
+and that bound leaves the reset's path one period less the 350 ps budget
+and the tree's mean arrival. The third run, F0's layout, keeps the
+earliest of the four tree trials whose SRAM lead at FF reaches 40 ps, and
+fixes the four reset synchronizer flops beside their pin (run record in
+`runs/`, F0 layout runs). Both settings are F0's alone; A0 rebuilt after the
+change equals its earlier build byte for byte. `doc/layout_f0.png`
+(`make f0-layout-picture`, from that run) shows the placement by unit.
+
+The figures come from the whole sign-off run of F0 run 3 from the checkout
+of commit f4d147b (run record in `runs/`, Whole sign-off of revision F0;
+figures in `runs/signoff.csv`).
+
+| Target | Specification | Result (F0) | Status |
+|---|---|---|---|
+| Clock | core 0.832 ns, register port 100 MHz | setup +28.77 ps (func, SS, a clock-gate enable), +70.6 ps on the `core_rst_n` recovery; clock skew 23.5 ps, port registers within 12.5 ps | met |
+| Hold | 10 ps uncertainty at SS and FF | +7.5 ps (FF, both modes) | met |
+| Throughput, latency | 1.2 lookups/ns, at most 6 cycles | 1.2019, 5 cycles, equal to D0's | met |
+| Frozen | A0's ports, pins, pin order, outline, M9 | all kept; 723 pins equal to A0's | met |
+| Function | the five mends, E1's function otherwise | all 12 sign-off runs pass with the five new tests; each new test fails on E1's RTL; the register-port reset mutant caught | met |
+| Equivalence | final netlist against the mended RTL | sign-off equiv and rtl pass; `make f0-equivalence` both proofs equivalent | met |
+| Spares, utilization | E0's plan | 133 groups, 2,261 cells, 236.6 um2; 48.27% without spares | met |
+| SLVT, hold buffers, SRAM lead | at most 28% of cells, under 10% of area, at least 40 ps at FF | 10.9%, 3.14%, 48.6 ps | met |
+| Static IR drop, power | 3% per rail; estimate at TT | 1.33% (9.34 mV); 211.3 mW | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% | 99.0% and 98.4%; 96.7% and 95% | met |
+
+To rebuild F0: `make` (A0, the frozen start), then `make f0`,
+`make views REVISION=f0 FLOW_DIR=build/f0 VIEWS_SDC=constraints/f0` and
+`signoff run signoff/sneffels_odp_f0.toml`; `make signoff-f0` runs these
+with the own checks (`make f0-checks`) and the proof of the final netlist
+against the mended RTL (`make f0-equivalence`).
+
 ## Open items and known weaknesses
 
+- A0 to E1 keep the five defects that F0 mends (table in Revision F0):
+  a replay queue that can stop for good and then hold `dma_req_ready` low,
+  requests that can wait without bound under sustained misses or faults,
+  register fields that can be missed inside their 4 ns budget, a page
+  response used before its request is taken, and a stream step taken
+  modulo 2^52. F0 alone carries the mends.
 - Release 1.3 is open. E0 and E1 have their recorded runs; their release
   runs, from a clean checkout of the release commit and an empty build folder
   with E0 shown equal to its record before E1 is applied, and A0 to D0
   rebuilt and compared with release 1.2, are not yet made (row in
-  `signoff/pending`).
+  `signoff/pending`). F0 is in no release either.
+- The ECO and metal-change stages of B0, C0 and E1 (`eco/`), which F0's new
+  layout does not need, are no longer part of `make signoff` or continuous
+  integration. They stay in the tree as the targets `signoff-b0`,
+  `signoff-c0` and `signoff-e1`. B0's and C0's last ran in the release 1.2
+  build of commit 2d90025, and E1's in its recorded run from the checkout of
+  commit 4710223; none has been run since.
+- F0's own scan check flushes every chain and holds every scan flop on one,
+  but does not compare the chain members with a reference netlist, since F0
+  adds flops to E0's; the `csr_clk` chain's new members are counted by the
+  stitch log only.
+- F0 testbench. `f0_fairness` drives the hub at fixed take periods, not at
+  random, so its bounds (twice the round-robin wait) hold for those
+  patterns; `f0_csr_skew` needs `core_clk` to drift against `csr_clk` and
+  fails rather than skips at a 1.0 ns period, where the two do not drift;
+  the tests at depth 40 are the five new ones and the runs that hold them.
+  Every F0 run uses seed 1.
+- The invalidation bounds of interface section 2.4 (83 + 3 x `TRACKER_DEPTH`
+  and 336 + 3 x `TRACKER_DEPTH` cycles) are derived from the RTL's cycle
+  counts; loaded simulation at depth 24 stayed far below them, and no run
+  drives the worst case.
+- F0's worst path is the port reset's hold-low of `ats_req_valid`, from the
+  synchronizer now fixed beside the south pins to the north edge.
 - E0's spare area is 1.62% of the cell area, above the plan's 1%: a 20 um
   grid over a core that is one third macros needs 122 grid groups, and the
   channels between macros 11 more.
@@ -540,7 +630,9 @@ mutants and coverage), then, on a copy of the sources with the C0 patches
 applied, the C0 configuration's lock, design, testbench and mutants checks
 and the D0 and E0 configurations' lock, design and testbench checks (the
 testbench at 0.832 ns), then on a copy with the E1 patches the E1
-configuration's lock, design and testbench checks, then the flow through global placement with the
+configuration's lock, design and testbench checks, then on a copy with the
+F0 patches the F0 configuration's lock, design and testbench checks (the
+five tests of its mends among them), then the flow through global placement with the
 floorplan and flow checks and their bad inputs, the equivalence proof of the
 placed netlist against the RTL (and its failure on a changed gate) and the
 early sign-off of the placed layout.
@@ -548,7 +640,7 @@ early sign-off of the placed layout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, pins, power grid, placement with scan, clock tree, routing, GDS in `build/flow/` |
-| `make signoff` | all six revisions: A0 views, whole sign-off run and own checks; the B0 ECO, its views, whole sign-off run, own checks and proof; the same for C0, for the D0 layout and for E0 and E1 (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-b0`, `make signoff-c0`, `make signoff-d0`, `make signoff-e0` and `make signoff-e1` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`) |
+| `make signoff` | the four layouts: A0 views, whole sign-off run and own checks, and the same for the D0, E0 and F0 layouts, with their proofs (`make -j2` runs two side by side, which took over 42 GB, so on a smaller machine run `make signoff-a0`, `make signoff-d0`, `make signoff-e0` and `make signoff-f0` one after another; `SIGNOFF_FLAGS` passes `--record` or `--release`); `make signoff-b0`, `make signoff-c0` and `make signoff-e1` run the ECO and metal-change revisions apart |
 | `make release-record` | `doc/release_1_2_record.rst` from a release build (`RELEASE=1.0` or `1.1` for the earlier ones; `RELEASE_STANDING=DIR` takes the sign-off of a revision not run again from an earlier release build, if every file that run read is unchanged): each revision's verdict and figures and each view's SHA-256, and a check that the release notes give every sum (`make release-record-bad` and `make release-standing-bad` show it failing) |
 | `make release-compare RELEASE_STANDING=DIR` | A0, B0 and C0 against an earlier release build: final DEF and netlist byte for byte, views with the time stamps aside |
 | `make views-compare VIEWS_REF=DIR` | one revision's views against another build's, whole files by their SHA-256 (`VIEWS_STAMPS=aside` for the stamped views of release 1.1 and earlier; `make views-compare-bad` shows both failing) |
@@ -565,7 +657,9 @@ early sign-off of the placed layout.
 | `make e1`, `make e1-checks`, `make e1-d0-checks` | the E1 change on E0's routed layout, into `build/e1/` (`make e1-sources`, `make e1-synth` for the patched copy and the reference netlist, `make e1-timing` for the changed nets' paths); spares used, clock wiring and mask list against E0; D0's checks on E1 |
 | `make e1-e0-equivalence`, `make e1-equivalence` | E1 against E0 with every differing point held to the gate list (`-bad` with one more changed gate); E1 against its patched RTL |
 | `make e1-bench`, `make e1-rule-mutants`, `make e1-model` | E1's testbench runs at 0.832 ns; the six rule mutants; the protocol models with the hold (`make e1-model-bad` for the faults) |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0, `REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` for C0, `REVISION=d0 FLOW_DIR=build/d0 VIEWS_SDC=constraints/d0` for D0, and `e0` or `e1` with `build/e0` or `build/e1` and `constraints/d0`) |
+| `make f0`, `make f0-checks`, `make f0-equivalence` | the F0 layout on the mended sources, into `build/f0/` (`make f0-STAGE` for one stage, `make f0-sources` for the patched copy); F0's own checks, each with its bad input; F0's final netlist against its patched RTL |
+| `make f0-bench`, `make f0-bench-40`, `make f0-before`, `make f0-layout-picture` | F0's testbench runs at 0.832 ns at depth 24; its five new tests at depth 40; each new test failing on E1's RTL; the F0 pictures in `doc/` |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode (`REVISION=b0 FLOW_DIR=build/b0 VIEWS_SDC=constraints/b0` for B0, `REVISION=c0 FLOW_DIR=build/c0 VIEWS_SDC=constraints/b0` for C0, `REVISION=d0 FLOW_DIR=build/d0 VIEWS_SDC=constraints/d0` for D0, `e0` or `e1` with `build/e0` or `build/e1` and `constraints/d0`, and `REVISION=f0 FLOW_DIR=build/f0 VIEWS_SDC=constraints/f0` for F0) |
 | `make checks` | the project's own checks (described in `checks/`), `make checks-bad` their bad inputs |
 | `make ci-flow` | the flow through global placement and its checks |
 | `make layout-picture` | the pictures in `doc/` |
