@@ -83,7 +83,9 @@ sign-off command that gave SIGNOFF PASS in both modes and at every corner:
   f4d147b: SIGNOFF PASS, 30 checks passed (run record in `runs/`, Whole
   sign-off of revision F0), own checks and proofs passed. Its figures are
   the F0 record in `runs/signoff.csv`. F0 alone carries the mends; A0 to E1
-  keep the defects listed under Revision F0.
+  keep the defects listed under Revision F0. Continuous integration, with
+  F0's lock, design and testbench checks, passes at commit 29dfdab (10 steps
+  passed, 0 failed, in about 1,429 s of steps).
 - **E1**, `CONTROL.replay_hold` added to E0 in metal only: `make e1` on
   that E0 layout with the gate list of commit a580909, judged by
   `signoff run signoff/sneffels_odp_e1.toml --record` from the checkout of
